@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work,
+in three readings: ordinary operation; limits, errors and mode changes; and
+budgets. A second reading of the plan added cases R2-1 to R2-4. Each row names
+the failing case, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
+has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The copy read the window buffer in bit-reversed order. At decimation
+       16 and 256 points, word 1 is rewritten 32 cycles after the frame
+       completes but read at copy cycle 128 or later.
+     - serious
+     - The copy reads in natural order and writes the engine at the
+       bit-reversed address. The deadline includes the grant-to-read latency.
+     - ``decim16_256``: every frame compared with the model.
+   * - DR-2
+     - A 256-point frame can wait only one decimation period. Three windows
+       at decimation 32 or 64 enabled together lose a third of their frames;
+       decimation 16 plus any other 256-point window drops at any phase.
+     - serious
+     - Per-window start offset, earliest-deadline granting, and the
+       envelope of drop-free 256-point mixes in the specification.
+     - ``workload`` (``cycles_per_sample``), ``mix256`` (drops reported, and
+       two windows at decimation 32 with offsets and no drops); the
+       scheduling model's tests.
+   * - DR-3
+     - Oldest-first granting at 128 points and mix 16/64/64/128 lets an
+       older decimation-128 frame take the engine while the decimation-16
+       frame expires.
+     - serious
+     - Grant by smallest deadline countdown; drop only when it runs out.
+     - ``workload`` at two seeds with zero drops; the scheduling model's
+       random-phase test.
+   * - DR-4
+     - "The first frame writes instead of adding" at rebin 8 keeps only each
+       channel's last bin.
+     - serious
+     - Only the first bin of each channel (``b mod REBIN = 0``) of the first
+       frame writes; the others add through the forwarding path.
+     - ``rebin8`` and ``first_frame`` (one-frame and two-frame
+       integrations, and an integration whose first frame is dropped).
+   * - DR-5
+     - Two engines given two frames of one window both read its single-port
+       buffer every cycle, on top of the writer.
+     - serious
+     - At most one copy per window buffer at a time.
+     - ``buffer_share``.
+   * - DR-6
+     - ``m_axis_tready`` low during a dump parks readouts, a later frame
+       overtakes the dump, and two stalled readouts park the whole pool.
+     - serious
+     - A readout starts only when no queued spectrum of its bank covers its
+       channels, in frame order per window, and is abandoned and counted
+       after 2048 cycles of waiting.
+     - ``backpressure``: ``tready`` low for 20,000 cycles mid-spectrum.
+   * - DR-7
+     - A window re-enabled with new settings while its old frame is in an
+       engine writes the old frame with the new rebin over other windows.
+     - serious
+     - Settings travel with the frame; an enable generation cancels old
+       frames; channels above 255 are discarded.
+     - ``reconfigure``.
+   * - DR-8
+     - A reset of one domain alone, asserted near the other clock's edge,
+       changes crossing registers between edges; a toggle repeats a request.
+     - serious
+     - Crossing registers reset synchronously from their own domain's
+       synchronized reset. No request crosses as a toggle: the enable is a
+       level.
+     - ``resets``: each reset alone in mid-traffic at two phases, and an
+       access in the first cycle after each.
+   * - DR-9
+     - The band between rows F and B held both engines, both power units and
+       two DDCs, about 79% full, while the other bands were 37% and 22%.
+     - serious
+     - Row B placed by band area; power units in the foot's west part; band
+       heights derived from synthesized areas.
+     - First placement: per-band utilization and congestion map in runs/.
+   * - DR-10
+     - AXI4-Lite accepted accesses during a core reset alone.
+     - minor
+     - Ready and valid outputs low while either domain is in reset.
+     - ``resets``.
+   * - DR-11
+     - A core reset mid-packet leaves the formatter without ``tlast``; a
+       configuration reset loses an outstanding response.
+     - minor
+     - The integration notes name the partner resets that go with ours.
+     - Integration notes.
+   * - DR-12
+     - Two strips and a channel take 913 of 960 um, so 40 um halos don't fit
+       at the die edge.
+     - minor
+     - 20 um keep-outs at the die edge, in the floorplan script and its CI
+       check.
+     - Floorplan check in CI.
+   * - DR-13
+     - The IR analysis spends the whole 3% inside the block.
+     - minor
+     - Feed at the chip's TopMetal2 crossings; the block's share is aimed
+       near 1% and stated in the integration notes.
+     - Sign-off ``ir`` figure (not run yet).
+   * - DR-14
+     - SRAM input hold needs delay cells at about 336 pins; the 2P macros
+       have two clock pins each.
+     - minor
+     - Bit masks tied; hold cells in the cell budget; ten SRAM clock pins in
+       the clock tree.
+     - First placement and clock tree reports (clock tree not run yet).
+   * - R2-1
+     - An abandoned first readout of an integration writes part of a frame
+       with its first-frame flag, and the next frame adds onto the old
+       spectrum.
+     - serious
+     - The first-frame flag is kept per window and read at readout
+       admission, not at grant. A readout is admitted whole or not at all,
+       so no partial frame reaches a bank, and the flag clears only when a
+       readout completes. Integrations count completed readouts.
+     - ``first_frame`` and ``backpressure``.
+   * - R2-2
+     - A window disabled while its spectrum is stalled on ``tready``: the
+       dump either carries another window's data or ends without ``tlast``.
+     - serious
+     - A closed spectrum is queued with its own settings and is sent whole
+       after a disable or a configuration reset. No readout starts on
+       channels that a queued spectrum of the same bank covers.
+     - ``backpressure`` and ``resets``.
+   * - R2-3
+     - Skew between the ``clk`` and ``cfg_clk`` ports has no budget, so the
+       direct crossings can fail hold on the chip while block sign-off and
+       the Liberty views pass.
+     - serious
+     - 100 ps of arrival difference between the clock ports is added to the
+       setup and hold uncertainty of every path between the clocks. The
+       integration notes require the chip to hold it at both instances.
+     - Sign-off timing of both modes (constraints in ``constraints/``);
+       integration notes.
+   * - R2-4
+     - The plan did not say whether an enabled window restarts after a core
+       reset alone.
+     - minor
+     - The enable is a level. When the core reset ends, every window whose
+       enable bit is set starts as if newly enabled, with its current
+       settings.
+     - ``resets``.

@@ -1,0 +1,493 @@
+Blumenau-SPEC specification
+===========================
+
+Blumenau-SPEC is the tunable spectrometer core of a single-dish line-survey
+back end. It takes one 8-bit real ADC stream at 133 MHz, downconverts it in
+four independent windows, transforms frames of each window on two shared FFT
+engines, integrates power spectra in two accumulator banks and sends finished
+spectra out on a 32-bit AXI4-Stream. Settings and status sit behind AXI4-Lite.
+The block is hardened flat on IHP SG13G2 and is placed twice on the chip,
+mirrored, one copy per polarization.
+
+Ports and registers are tabled in the interface description. This document
+gives the function that the reference model (``model/``) computes bit for bit,
+the units and their pipelines, the clocking and resets, the throughput budget
+and the floorplan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   adc_data -> ddc[w] -> frame_writer[w] -> window buffer[w] (1P 256x32)
+                                               |
+                       frame_scheduler --grant--> crossbar (two copy channels)
+                                               |
+                             engine data SRAM[e] (1P 256x32) <-> fft_engine[e]
+                                               |
+                                  power_unit[e] -> accumulator_bank[b] (2P 256x32)
+                                                       |
+                                             stream_output -> m_axis_*
+
+``w`` runs over the windows (``NUM_WINDOWS``, default 4), ``e`` over the two
+engines and ``b`` over the two banks. Every engine can feed either bank.
+
+Arithmetic
+----------
+
+This section is normative. The reference model implements it and the
+testbench checks the block against it. All right shifts of signed values are
+arithmetic, and "round half up" of ``v / 2^s`` means ``(v + 2^(s-1)) >> s``.
+
+Samples and windows
+~~~~~~~~~~~~~~~~~~~
+
+Each window has its own sample index ``n``. Sample 0 is the value of
+``adc_data`` captured at the first ``clk`` rising edge after the ``cfg_clk``
+rising edge at which ``s_axil_bvalid`` rises for the write that sets the
+window's enable bit (or, after a core reset with the enable bit set, at the
+first ``clk`` edge at which the core is out of reset, see `Resets`_). The
+sample is read as an 8-bit two's-complement value ``x[n]``.
+
+Numerically controlled oscillator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase is ``p[n] = (n * FTW) mod 2^24`` with the window's 24-bit tuning
+word ``FTW``, so ``p[0] = 0``. The table index is ``u = p[23:14]`` (10 bits),
+split into the quadrant ``q = u[9:8]`` and the address ``a = u[7:0]``.
+
+The quarter-wave table has 256 entries of 12 bits:
+
+``T[a] = floor(2047 * sin(2 * pi * (a + 0.5) / 1024) + 0.5)``, ``a = 0 .. 255``.
+
+The half-step offset makes the table symmetric, so the four quadrants are
+read without a special case:
+
+=========  ==============
+``q``      ``S(u)``
+=========  ==============
+0          ``T[a]``
+1          ``T[255 - a]``
+2          ``-T[a]``
+3          ``-T[255 - a]``
+=========  ==============
+
+The sine is ``S(u)`` and the cosine is ``C(u) = S((u + 256) mod 1024)``.
+Both are 12-bit signed values in -2047 .. 2047.
+
+Mixer
+~~~~~
+
+The mixer multiplies by ``exp(-j * theta)``:
+
+- ``mi[n] = x[n] * C(u[n])``
+- ``mq[n] = -(x[n] * S(u[n]))``
+
+Both are 20-bit signed values.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Three integrators run at the sample rate on 41-bit two's-complement values
+that wrap. Each integrator adds the previous stage's register value from the
+sample before, as a chain of registers does:
+
+- ``I1[n] = I1[n-1] + m[n]``
+- ``I2[n] = I2[n-1] + I1[n-1]``
+- ``I3[n] = I3[n-1] + I2[n-1]``
+
+with every register 0 before sample 0. For decimation ``R`` (16, 32, 64 or
+128) the decimated sample ``k`` is ``v[k] = I3[(k + 1) * R - 1]``. Three combs
+run at the output rate, 41 bits wide, with their delay registers at 0 before
+``k = 0``:
+
+- ``c1[k] = v[k] - v[k-1]``
+- ``c2[k] = c1[k] - c1[k-1]``
+- ``c3[k] = c2[k] - c2[k-1]``
+
+The output is ``c3[k]`` divided by ``2^s`` with ``s = 4 + 3 * log2(R)``
+(16, 19, 22 or 25), rounded half up, as 16 bits. The gain ``R^3`` and the
+20-bit products keep the result inside +-16384, so the rounding never
+overflows. Both ``I`` and ``Q`` channels are processed alike. The first two
+outputs after an enable carry the filter's start-up transient. They are
+ordinary samples.
+
+Frames
+~~~~~~
+
+The window discards its first ``OFFSET`` decimated samples (0 .. 255, set per
+window). Frame ``f`` then holds samples ``OFFSET + f*N`` to
+``OFFSET + f*N + N - 1`` for the frame size ``N`` (64, 128 or 256). The word of
+sample ``i`` of a frame is ``{I[15:0], Q[15:0]}`` and is written to word
+``slot*N + i`` of the window buffer, with ``slot = f mod (256/N)``.
+
+FFT
+~~~
+
+The input of the transform is ``X0[i] = I + jQ`` of sample ``i`` of the frame.
+The engine holds ``X0[i]`` at address ``bitrev(i)`` over ``log2(N)`` bits, and
+runs ``log2(N)`` radix-2 decimation-in-time stages in place. In stage ``s``
+(0 first) the half span is ``h = 2^s``. For every group start ``g`` (a multiple
+of ``2h``) and ``j = 0 .. h-1``, the butterfly takes ``A`` at ``g + j`` and
+``B`` at ``g + j + h`` with twiddle index ``k = j * 128 / h``, the same
+table for every frame size. The 16-bit twiddles are
+
+- ``Wr[k] = floor(32767 * cos(2 * pi * k / 256) + 0.5)``
+- ``Wi[k] = floor(-32767 * sin(2 * pi * k / 256) + 0.5)``, ``k = 0 .. 127``.
+
+The product is exact, ``tr = Br*Wr - Bi*Wi`` and ``ti = Br*Wi + Bi*Wr``, and
+the butterfly halves and rounds each component once:
+
+- ``A' = ((A << 15) + t + 2^15) >> 16``
+- ``B' = ((A << 15) - t + 2^15) >> 16``
+
+kept as 16 bits. Inputs inside +-16384 keep every stage inside 16 bits, so no
+result wraps. After the last stage address ``k`` holds bin ``k`` of the DFT
+divided by ``N``. The order of butterflies inside a stage does not change the
+result.
+
+Power, channels and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout visits the bins in FFT-shifted order. Position ``b = 0 .. N-1``
+reads bin ``(b + N/2) mod N``, so the most negative frequency comes first.
+Its power is ``P[b] = (Xr^2 + Xi^2) >> SHIFT`` (32 bits, unsigned, ``SHIFT``
+0 .. 31 per window). The channel is
+
+``c = 64 * SLOT + (b >> log2(REBIN))``, ``REBIN`` in 1, 2, 4, 8,
+
+in the window's bank ``BANK``. A window owns ``N / REBIN`` channels from
+``64 * SLOT`` on. A bin whose channel is above 255 is discarded, so a
+misconfigured window never writes outside its bank.
+
+The accumulator ``S[c]`` is 32 bits, unsigned, and saturates. A frame is the
+first of its integration if it is the first frame to complete its readout
+after the window was enabled or after the window's previous integration was
+closed. In the first frame, the first bin of each channel
+(``b mod REBIN = 0``) writes ``S[c] = P[b]``, and the other bins add. In every
+other frame every bin adds: ``S[c] = min(S[c] + P[b], 2^32 - 1)``.
+
+Integrations and spectra
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An integration is ``INTEG`` frames (1 .. 65535, 0 is taken as 1), counted by
+completed readouts, so a dropped frame does not count. When the last frame of
+an integration has completed its readout, the spectrum is closed and queued
+for output: channels ``64*SLOT`` to ``64*SLOT + N/REBIN - 1`` (at most up to
+255), in that order, in one AXI4-Stream packet with ``tdest`` set to the
+window number and ``tlast`` on the last channel. A window disabled in the
+middle of an integration sends no partial spectrum.
+
+Units
+-----
+
+====================== ======= ==========================================================
+Unit                   Copies  Function
+====================== ======= ==========================================================
+``ddc``                4       NCO, mixer, CIC, rounding; one I/Q word every ``R`` cycles
+``frame_writer``       4       window settings, frame placement in the window buffer,
+                               frame completion and deadline countdown
+``frame_scheduler``    1       earliest-deadline grants, drops, integration count,
+                               readout admission, spectrum queue, status counters
+``crossbar``           1       two copy channels, window buffer to engine SRAM
+``fft_engine``         2       copy target, in-place radix-2 DIT, readout
+``power_unit``         2       squares, shift, channel number
+``accumulator_bank``   2       arbiter and one-cycle read-modify-write loop
+``stream_output``      1       dump reads and the AXI4-Stream register slice
+``config_regs``        1       AXI4-Lite slave and registers on ``cfg_clk``
+wrappers                       ``spram_256x32``, ``tpram_256x32``, ``clock_gate``,
+                               ``reset_sync``
+====================== ======= ==========================================================
+
+Digital downconverter
+~~~~~~~~~~~~~~~~~~~~~
+
+The ADC input register feeds all windows. Each window's NCO phase register is
+cleared at the edge at which the window becomes active and then adds ``FTW``
+every cycle. The table lookup, the 8 x 12 multiply and the integrators each
+take one pipeline stage, and the phase is delayed to match the sample, so the
+arithmetic above holds exactly. The three 41-bit integrators are single-cycle
+loops. The combs work at the output rate and share one 41-bit subtractor over
+six cycles (three stages, two channels). The rounding shift is registered
+before the frame writer sees the word.
+
+The window's clock is gated off while the window is inactive.
+
+Frame writer and deadlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer owns the window buffer port whenever it has a word to write, and
+the crossbar reads in the other cycles. When the last word of a frame is
+written, the frame is complete and waits in its slot. The slot's first word
+is rewritten ``(257 - N) * R`` cycles later. The writer keeps a countdown for
+the oldest waiting frame, loaded with ``(257 - N) * R - 8`` when that frame
+completes and decremented every cycle. The 8-cycle guard covers the latency
+from grant to the first read. When the oldest frame leaves (granted or
+dropped), the countdown of the next waiting frame is the old countdown plus
+``N * R``, since completions are exactly ``N * R`` cycles apart. A window holds
+at most ``256/N - 1`` waiting frames.
+
+Frame scheduler
+~~~~~~~~~~~~~~~
+
+In each cycle the scheduler grants at most one frame. A window is eligible
+when it is active, has a waiting frame, and its buffer is not being copied.
+The eligible window with the smallest countdown wins (the lower window number
+on a tie), and goes to the free engine with the lower number. An engine is
+free from the end of its readout (or of its abandonment) until its next grant.
+A waiting frame whose countdown reaches zero is dropped and counted in the
+window's ``DROPS``. A window's frames therefore leave in order, and at most
+one copy reads a window buffer at a time.
+
+The grant carries the frame's settings: window, slot, size, rebin, shift,
+bank, slot base and the window's enable generation. The generation is a
+4-bit count of the window's enables. A frame whose generation no longer
+matches, or whose window is inactive, is cancelled: its engine stops and
+makes no further bank update. Updates already taken by a bank's arbiter
+complete, which is harmless because the window's next frame comes at least
+``N * R`` cycles later and its first frame writes instead of adding.
+
+Before an engine starts its readout it asks the scheduler for admission. The
+readout is admitted when no closed spectrum of the same bank, pending or being
+sent, covers any of the frame's channels. The admission also reads the
+window's first-frame flag, which is set at enable and when an integration is
+closed, and cleared when a readout completes. A readout not admitted within
+2048 cycles is abandoned: its frame is dropped, counted in ``DROPS``, and the
+engine is free. A readout is therefore never cut short by a dump, and no
+partial frame reaches a bank. A window's readouts are admitted in grant order,
+one at a time, so its frames enter the bank in frame order.
+
+When a readout completes, the scheduler counts it in the window's ``FRAMES``
+and in its integration. The frame that completes an integration closes it and
+queues the spectrum with its own settings (window, bank, first channel,
+channel count), so a later disable or configuration reset does not change a
+spectrum that is already closed.
+
+Crossbar
+~~~~~~~~
+
+Each engine has a copy channel. A channel reads the granted window buffer in
+natural order, one word per cycle in cycles where the writer does not use the
+port, and writes word ``i`` to engine address ``bitrev(i)``. Read data leaves
+the macro into a register at its pins, crosses to a register at the engine,
+and is written from there. The copy of ``N`` words takes ``N`` cycles plus one
+cycle for every writer access (at most 16 for ``N = 256`` at ``R = 16``) and a
+pipeline of 4 cycles.
+
+FFT engine
+~~~~~~~~~~
+
+An engine runs one butterfly every four cycles on its single-port SRAM: two
+reads and two writes. The reads of butterfly ``m`` overlap the writes of an
+earlier butterfly, so the port is busy every cycle within a stage. The
+16 x 16 complex multiply uses four pipelined products. Between stages the
+engine waits until the last write of the stage is done before the first read
+of the next one. A 256-point transform takes 8 stages of 128 butterflies, 4,096
+cycles, plus the turnarounds.
+
+The readout reads one bin per cycle into the power unit. An engine stalls its
+readout when the bank's arbiter does not take its update, and nothing is lost.
+The engine's clock is gated while it is free.
+
+Power unit
+~~~~~~~~~~
+
+Two pipelined 16 x 16 squarers, a 33-bit sum, the shift and the channel
+number. It forwards the frame's window, generation and the bin's first-write
+flag with every update.
+
+Accumulator bank
+~~~~~~~~~~~~~~~~
+
+The bank has three requesters: the two engines' updates and the dump reads of
+the stream output. An arbiter grants one per cycle (round robin between the
+engines, the dump in every other cycle when it competes). The pipeline is:
+
+========  =========================================================
+Stage     Action
+========  =========================================================
+address   granted request into registers (channel, value, flags)
+read      macro port A reads the channel
+data      read data into the register at the macro's pins
+sum       forwarding mux and saturating add into the sum register
+write     macro port B writes the sum register
+========  =========================================================
+
+The port A read of an update misses the writes of the three updates ahead of
+it; the third writes at the same edge, which the macro does not define. The
+bank therefore forwards from all three. The two older ones are compared and
+selected one cycle early into a forward register. Only the newest, the sum
+register itself, is in the one-cycle loop: channel match (registered a cycle
+early), two-input mux, 32-bit saturating add. A first-write update takes 0 as
+its base. A dump read passes through the same pipeline, takes the forwarded
+value and writes nothing.
+
+Stream output
+~~~~~~~~~~~~~
+
+Closed spectra wait in a queue of one entry per window. The lowest window
+number goes first. The dump issues one bank read per cycle while its output
+FIFO has room, so ``m_axis_tready`` low stops the reads without losing any.
+The outputs come from a two-entry register slice, so every ``m_axis_`` output
+is a register and ``m_axis_tready`` goes to a register only. The spectrum is
+counted in the window's ``SPECTRA`` when its last word is accepted.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the settings run on ``cfg_clk``. A window copies its
+settings into core registers at the edge at which it becomes active, and
+changes take effect at the next enable. Status counters run in the core
+domain and are read directly.
+
+Memories
+--------
+
+============================ ===================================== =====================
+Instance                     Macro                                 Use
+============================ ===================================== =====================
+``u_window[w].u_buffer``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``   window frame ring
+``u_engine[e].u_data``       ``RM_IHPSG13_1P_256x32_c2_bm_bist``   FFT data, in place
+``u_bank[b].u_sums``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``   256 channels; A reads,
+                                                                   B writes
+============================ ===================================== =====================
+
+BIST inputs are tied off, bit masks tied to all ones, ``A_DLY`` and ``B_DLY``
+tied to 1, and ``MEN`` is low on an idle port. Every read port feeds a register
+at the macro's pins, and address, data and enables come straight from
+registers, because the macros give read data 5.1 to 5.4 ns after the clock at
+the slow corner.
+
+Clocking and resets
+-------------------
+
+``clk`` runs at 133 MHz (7.5 ns). ``cfg_clk`` is ``clk`` divided by two by the
+chip, with rising edges aligned to every other ``clk`` rising edge. The two are
+timed as synchronous clocks, and the level signals that cross between them
+(settings and enables into the core, status counters out of it) cross
+directly. No request crosses as a pulse or toggle: a window's enable is a
+level.
+
+The chip's two clock branches may not arrive at our ports at exactly the same
+time. We allow 100 ps of arrival difference between ``clk`` and ``cfg_clk`` at
+the ports, added to the setup and hold uncertainty of every path between the
+two clocks, and the chip must hold its branches within it at both instances.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Each is asserted asynchronously and released through a two-flop synchronizer
+on its own clock. ``scan_mode`` bypasses the synchronizers. Registers whose
+outputs cross into the other domain are reset synchronously from their own
+domain's synchronized reset, so an asynchronous assertion never changes them
+between the other domain's edges.
+
+================== ==============================================================
+Reset              Effect
+================== ==============================================================
+``rst_n`` alone    Clears the datapath, the scheduler, the queues and the status
+                   counters. ``m_axis_tvalid`` is low. Settings are kept. When the
+                   reset ends, every window whose enable bit is set starts as if
+                   newly enabled, with its current settings.
+``cfg_rst_n``      Returns every setting to its reset value, so every window is
+alone              disabled and its frames in flight are cancelled. A spectrum
+                   already closed is still sent, whole.
+both               Everything is cleared.
+================== ==============================================================
+
+While either domain is in reset, the AXI4-Lite ready and valid outputs are
+low, so no register access is accepted. The first access after a reset is
+accepted normally once both domains are out of reset.
+
+Throughput
+----------
+
+A 256-point frame takes 256 copy cycles (plus at most 16 writer cycles),
+8 x 128 x 4 = 4,096 butterfly cycles, 8 stage turnarounds, 256 readout cycles
+and the pipelines of the crossbar, power unit and bank. The budget of 4,800
+cycles leaves 192 cycles for stalls, turnarounds and pipelines. Two engines
+then take 512 samples in 4,800 cycles, one sample in 9.4 cycles.
+
+The throughput figure ``transform_cycles`` is the time from a 256-point
+frame's grant to the last bank update of its readout, with nothing else
+running. The engines measure it and the ``ENGINE_CYCLES`` registers report
+the last value.
+
+The figure ``cycles_per_sample`` is measured by the workload run. It enables
+four windows at seeded random phases, 128-point frames at decimations 16, 64,
+64 and 128 (together one sample in 9.85 cycles), and counts, over an interval
+of 98,304 cycles (six frame periods of the slowest window, a whole number of
+frame periods of every window) that starts after every window has completed
+frames, the interval's cycles divided by ``N`` times the frames completed in
+it (the ``FRAMES`` registers).
+
+Envelope of 256-point mixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-point frame can wait for an engine only ``R - 8`` cycles, and holds an
+engine for about 4,700 cycles. A window at ``R = 16`` completes a frame every
+4,096 cycles, so it needs both engines in turn, and any other 256-point window
+then loses frames. Windows at ``R >= 32`` complete a frame every 8,192 cycles
+or more. Two such windows run without drops when their completions are at
+least 4,700 cycles apart or fall on different engines. Windows of equal rate
+keep their relative phase, so the ``OFFSET`` setting spreads them: two windows
+at ``R = 32`` with offsets 0 and 128 complete 4,096 cycles apart and alternate
+between the engines. Three 256-point windows at ``R = 64`` with offsets 0, 85
+and 170 run without drops. Other 256-point mixes drop frames, and the drop
+counters show it. This is a limit of the required memories: a 256-word window
+buffer holds one 256-point frame.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of aspect 1.4:1 without its northeast
+quarter, which belongs to the chip's spectrum formatter and Ethernet MAC. The
+notch is kept empty on every layer. The outline is fixed at RTL freeze from a
+utilization of 53%, counting the standard cells with scan and the eight macros
+over the L's area. The flow derives it from the synthesized netlist.
+
+Data flows from the west edge through the window rows, south into the
+engines and east along the foot to the banks and the notch's inner corner.
+
+========================= ====================== ============ ==================
+Row                       Macros                 Orientation  Logic on pin side
+========================= ====================== ============ ==================
+A, north edge of west arm windows 0 and 1        R0 (pins     DDC 0 and 1
+                                                 south)
+B, west arm               windows 2 and 3        R0           DDC 2 and 3
+F, south edge of west arm engines 0 and 1        MX (pins     FFT engines
+                                                 north)
+foot, back to back        bank 0 below, bank 1   R0 and MX    bank logic,
+                          above                               ``config_regs``,
+                                                              ``stream_output``
+========================= ====================== ============ ==================
+
+Row B sits where the bands above and below it come out equally full; the
+floorplan script derives the band heights from the synthesized areas of the
+units in each band. Strips keep 40 um between each other and 20 um to the die
+edge. Each row leaves an 80 um channel between its two strips for the copy
+buses of the rows above. The crossbar, power units and bank arbiters sit in
+the foot's west part, next to the inner corner, and soft blockages keep the
+channel mouths free of cells.
+
+Pins: ``adc_data`` on the west edge, clear of the strips; ``m_axis_`` on the
+notch's two inner edges near the inner corner; ``s_axil_``, clocks, resets
+and scan on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 straps across each SRAM's Metal4 supply pins, and
+TopMetal1 straps over the whole L as the block's supply pins, placed
+symmetrically about the bounding box's vertical centre line so that both
+mirrored copies meet the chip's TopMetal2 grid. Signals route on Metal1 to
+Metal5. The static drop limit of 3% per rail is shared with the chip, and we
+aim to keep the block's own share near 1%.
+
+Scan
+~~~~
+
+Every flop is a scan flop. Eight chains, seven on ``clk`` and one on
+``cfg_clk``, are stitched by placement. No chain ends on a synchronizer's
+first stage. Clock gates take ``scan_en`` on their test enable.
