@@ -225,7 +225,7 @@ completes and decremented every cycle. The 8-cycle guard covers the latency
 from grant to the first read. When the oldest frame leaves (granted or
 dropped), the countdown of the next waiting frame is the old countdown plus
 ``N * R``, since completions are exactly ``N * R`` cycles apart. A window holds
-at most ``256/N - 1`` waiting frames.
+at most ``256/N`` waiting frames.
 
 Frame scheduler
 ~~~~~~~~~~~~~~~
