@@ -3,7 +3,7 @@ Blumenau-SPEC specification
 
 Blumenau-SPEC is the tunable spectrometer core of a single-dish line-survey
 back end. It takes one 8-bit real ADC stream at 133 MHz, downconverts it in
-four independent windows, transforms frames of each window on two shared FFT
+three independent windows, transforms frames of each window on two shared FFT
 engines, integrates power spectra in two accumulator banks and sends finished
 spectra out on a 32-bit AXI4-Stream. Settings and status sit behind AXI4-Lite.
 The block is hardened flat on IHP SG13G2 and is placed twice on the chip,
@@ -29,8 +29,11 @@ Data flow
                                                        |
                                              stream_output -> m_axis_*
 
-``w`` runs over the windows (``NUM_WINDOWS``, default 4), ``e`` over the two
-engines and ``b`` over the two banks. Every engine can feed either bank.
+``w`` runs over the windows, ``e`` over the two engines and ``b`` over the
+two banks. The window count ``NUM_WINDOWS`` may be 3 to 5. The trial synthesis
+gave 37,375 cells at three windows, 43,945 at four and 50,877 at five, so the
+block is built with three, the count nearest the planned 32,000 cells, and has
+seven SRAM macros. Every engine can feed either bank.
 
 Arithmetic
 ----------
@@ -184,8 +187,8 @@ Units
 ====================== ======= ==========================================================
 Unit                   Copies  Function
 ====================== ======= ==========================================================
-``ddc``                4       NCO, mixer, CIC, rounding; one I/Q word every ``R`` cycles
-``frame_writer``       4       window settings, frame placement in the window buffer,
+``ddc``                3       NCO, mixer, CIC, rounding; one I/Q word every ``R`` cycles
+``frame_writer``       3       window settings, frame placement in the window buffer,
                                frame completion and deadline countdown
 ``frame_scheduler``    1       earliest-deadline grants, drops, integration count,
                                readout admission, spectrum queue, status counters
@@ -415,8 +418,8 @@ running. The engines measure it and the ``ENGINE_CYCLES`` registers report
 the last value.
 
 The figure ``cycles_per_sample`` is measured by the workload run. It enables
-four windows at seeded random phases, 128-point frames at decimations 16, 64,
-64 and 128 (together one sample in 9.85 cycles), and counts, over an interval
+three windows at seeded random phases, 128-point frames at decimations 16,
+32 and 128 (together one sample in 9.85 cycles), and counts, over an interval
 of 98,304 cycles (six frame periods of the slowest window, a whole number of
 frame periods of every window) that starts after every window has completed
 frames, the interval's cycles divided by ``N`` times the frames completed in
@@ -455,7 +458,7 @@ Row                       Macros                 Orientation  Logic on pin side
 ========================= ====================== ============ ==================
 A, north edge of west arm windows 0 and 1        R0 (pins     DDC 0 and 1
                                                  south)
-B, west arm               windows 2 and 3        R0           DDC 2 and 3
+B, west arm               window 2               R0           DDC 2
 F, south edge of west arm engines 0 and 1        MX (pins     FFT engines
                                                  north)
 foot, back to back        bank 0 below, bank 1   R0 and MX    bank logic,
@@ -466,8 +469,9 @@ foot, back to back        bank 0 below, bank 1   R0 and MX    bank logic,
 Row B sits where the bands above and below it come out equally full; the
 floorplan script derives the band heights from the synthesized areas of the
 units in each band. Strips keep 40 um between each other and 20 um to the die
-edge. Each row leaves an 80 um channel between its two strips for the copy
-buses of the rows above. The crossbar, power units and bank arbiters sit in
+edge. Rows A and F leave an 80 um channel between their two strips for the
+copy buses of the rows above. Row B holds one strip, at the west edge, so the
+buses pass it on its east side. The crossbar, power units and bank arbiters sit in
 the foot's west part, next to the inner corner, and soft blockages keep the
 channel mouths free of cells.
 

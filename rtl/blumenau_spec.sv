@@ -1,6 +1,6 @@
 // Blumenau-SPEC spectrometer core, top level.
 module blumenau_spec #(
-    parameter int NUM_WINDOWS = 4
+    parameter int NUM_WINDOWS = 3
 ) (
     // CLOCKS AND RESETS
     input  logic        clk,
