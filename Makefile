@@ -1,0 +1,158 @@
+PROJECT := $(abspath .)
+DESIGN := blumenau_spec
+RTL := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FUNC_SDC := $(PROJECT)/constraints/func.sdc
+SHIFT_SDC := $(PROJECT)/constraints/shift.sdc
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+SYNTH_DIR := $(PROJECT)/build/synth
+LAYOUT_DIR := $(PROJECT)/build/layout
+RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+EQUIVALENCE_DIR := $(realpath $(PROJECT)/build)/eqcheck
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+UNITS := $(SYNTH_DIR)/units.txt
+
+include tools/tools.mk
+
+export PDK_ROOT FLOW_HOME PLATFORM_DIR
+
+.PHONY: all synth floorplan place cts route final gds check-floorplan early eqcheck picture test clean
+
+all: place
+
+# STAGE KEYS
+# A stage runs again when the contents of its inputs change, whatever their
+# dates. Its key hashes the previous stage's key, the names and contents of
+# its own inputs and the tools' versions; the key names its stamp file.
+stage_key = $(shell (echo $(1) $(2); cat $(2); $(3)) | sha256sum | cut -c1-16)
+
+FLOW_SETTINGS := flow/config.mk tools/tools.mk
+SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_SETTINGS) $(FUNC_SDC) \
+    flow/floorplan.tcl flow/notch.tcl flow/tracks.tcl flow/fastroute.tcl \
+    flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl,)
+PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl \
+    flow/checks.tcl flow/export.tcl $(SHIFT_SDC),)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_SETTINGS) flow/post_cts.tcl,)
+ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(FLOW_SETTINGS) flow/global_route.tcl flow/antennas.tcl,)
+FINAL_KEY := $(call stage_key,$(ROUTE_KEY),$(FLOW_SETTINGS),)
+
+SYNTH_STAMP := $(SYNTH_DIR)/.done-$(SYNTH_KEY)
+FLOORPLAN_STAMP := $(LAYOUT_DIR)/.floorplan-$(FLOORPLAN_KEY)
+PLACE_STAMP := $(LAYOUT_DIR)/.place-$(PLACE_KEY)
+CTS_STAMP := $(LAYOUT_DIR)/.cts-$(CTS_KEY)
+ROUTE_STAMP := $(LAYOUT_DIR)/.route-$(ROUTE_KEY)
+FINAL_STAMP := $(LAYOUT_DIR)/.final-$(FINAL_KEY)
+
+# Later stamps go whenever a stage runs again.
+forget_from = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
+
+# SYNTHESIS
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP):
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(call synthesize,$(NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,$(UNITS)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|FLOW-042|ERROR' $(SYNTH_DIR)/synth.log || true
+	cat $(UNITS)
+	touch $@
+
+# FLOORPLAN
+# The layout starts from the synthesized netlist, in a fresh folder.
+floorplan: $(FLOORPLAN_STAMP)
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -rf $(LAYOUT_DIR)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(layout_flow) do-1_synth do-floorplan
+	touch $@
+
+# PLACEMENT
+# The placed design is written as DEF, then held to its constraints in both
+# modes and checked for legal macros and connected supplies.
+place: $(PLACE_STAMP)
+
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	$(call forget_from,place cts route final)
+	$(layout_flow) do-place
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(LAYOUT_DIR)/placed.def LAYOUT_NETLIST=$(LAYOUT_DIR)/placed.v \
+	    $(call layout_script,flow/export.tcl)
+	$(MAKE) --no-print-directory layout-checks LAYOUT_DB=$(RESULTS)/3_place.odb
+	touch $@
+
+.PHONY: layout-checks
+layout-checks:
+	mkdir -p $(LAYOUT_DIR)/checks
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_SDC=$(PROJECT)/constraints/$$mode.sdc LAYOUT_DB=$(LAYOUT_DB) \
+	    CHECK_LIBS="$(SYNTH_LIBS)" CHECK_REPORT=$(LAYOUT_DIR)/checks/$$mode.txt \
+	    $(call layout_script,flow/checks.tcl) > $(LAYOUT_DIR)/checks/$$mode.log 2>&1 \
+	    || { tail -40 $(LAYOUT_DIR)/checks/$$mode.log; exit 1; }; \
+	done
+	cat $(LAYOUT_DIR)/checks/func.txt
+
+# CLOCK TREE, ROUTING, FINISH
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call forget_from,cts route final)
+	$(layout_flow) do-cts
+	touch $@
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	$(call forget_from,route final)
+	$(layout_flow) do-route
+	touch $@
+
+final: $(FINAL_STAMP)
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	$(call forget_from,final)
+	$(layout_flow) do-finish do-gds
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(LAYOUT_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl)
+	cp $(RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	touch $@
+
+gds: final
+
+# CHECKS
+check-floorplan: $(PLACE_STAMP)
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def --config flow/config.mk \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+early: $(PLACE_STAMP)
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/$(DESIGN).early
+
+eqcheck: $(PLACE_STAMP)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v LAYOUT_REMOVE_PORTS=scan_out \
+	    $(call layout_script,flow/export.tcl) > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	echo "$$eqcheck_job" > $(EQUIVALENCE_DIR)/job.yaml
+	$(call equivalence,$(EQUIVALENCE_DIR))
+
+picture: $(PLACE_STAMP)
+	DEF_FILE=$(LAYOUT_DIR)/placed.def IMAGE_DIR=$(LAYOUT_DIR) \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+test:
+	python3 -m pytest -q tests
+
+clean:
+	rm -rf build/synth build/layout build/eqcheck build/signoff

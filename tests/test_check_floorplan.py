@@ -1,0 +1,37 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+CASES = PROJECT / "tests" / "cases"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+SRAMS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
+LEFS = [PLATFORM / "lef" / "sg13g2_stdcell.lef",
+        SRAMS / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
+        SRAMS / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+
+
+def check(def_file):
+    command = [sys.executable, str(PROJECT / "scripts" / "check_floorplan.py"), str(CASES / def_file),
+               "--config", str(CASES / "floorplan.mk"), "--lef", *map(str, LEFS)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_good_floorplan_passes():
+    result = check("floorplan_good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "floorplan check passed" in result.stdout
+
+
+def test_bad_floorplan_fails_on_each_fault():
+    result = check("floorplan_bad.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    for fault in ["notch: u_chain[0].second is placed in it",
+                  "keep-out: keepout_victim overlaps",
+                  "pins: m_axis_tvalid is not on the notch's edges",
+                  "macros: engine 1 is N, not FS",
+                  "scan: chain 5 does not run",
+                  "scan: chain 7 ends on a synchronizer's first stage",
+                  "routing: VSS has a wire on TopMetal2"]:
+        assert "FAIL " + fault in result.stdout, fault
