@@ -430,16 +430,22 @@ Envelope of 256-point mixes
 
 A 256-point frame can wait for an engine only ``R - 8`` cycles, and holds an
 engine for about 4,700 cycles. A window at ``R = 16`` completes a frame every
-4,096 cycles, so it needs both engines in turn, and any other 256-point window
-then loses frames. Windows at ``R >= 32`` complete a frame every 8,192 cycles
-or more. Two such windows run without drops when their completions are at
-least 4,700 cycles apart or fall on different engines. Windows of equal rate
-keep their relative phase, so the ``OFFSET`` setting spreads them: two windows
-at ``R = 32`` with offsets 0 and 128 complete 4,096 cycles apart and alternate
-between the engines. Three 256-point windows at ``R = 64`` with offsets 0, 85
-and 170 run without drops. Other 256-point mixes drop frames, and the drop
-counters show it. This is a limit of the required memories: a 256-word window
-buffer holds one 256-point frame.
+4,096 cycles, so it needs both engines in turn. Next to any other 256-point
+window it drops frames: depending on the enable phase, either the other
+window loses its frames or the ``R = 16`` window loses every second one.
+Windows at ``R >= 32`` complete a frame every 8,192 cycles or more, so two of
+them each keep to one engine and run without drops at any phase. Three
+windows at ``R = 64`` run without drops when they are enabled together with
+offsets 0, 85 and 170, which spread their completions 5,440 cycles apart; at
+random enable phases about a quarter of the cases drop frames. The drop
+counters show every drop. This is a limit of the required memories: a
+256-word window buffer holds one 256-point frame.
+
+The scheduling model (``model/schedule.py``) checks these statements with
+engine times of 4,700, 2,200 and 1,050 cycles for 256, 128 and 64 points.
+It also finds the workload mix (128 points at decimations 16, 32 and 128)
+free of drops at 200 random enable phases, and free of drops up to an engine
+time of about 2,500 cycles per 128-point frame.
 
 Floorplan
 ---------
