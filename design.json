@@ -25,12 +25,25 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "blumenau_spec_tb",
-    "files": ["tb/blumenau_spec_tb.sv"],
+    "files": ["tb/spectrometer_model_pkg.sv", "tb/blumenau_spec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=model",
+      "+test=workload +seed=1",
+      "+test=rebin8",
+      "+test=decim16_256",
+      "+test=mix256",
+      "+test=first_frame",
+      "+test=buffer_share",
+      "+test=backpressure",
+      "+test=reconfigure",
+      "+test=resets +seed=3",
+      "+test=corners +seed=4",
+      "+test=deadline +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spectrometer.py",
