@@ -210,13 +210,18 @@ module frame_scheduler #(
             grant_valid[0] <= grant_now & ~grant_engine;
             grant_valid[1] <= grant_now & grant_engine;
             if (grant_now) begin
-                grant_window[3*grant_engine +: 3] <= chosen_window;
-                grant_address[8*grant_engine +: 8] <= chosen_address;
-                grant_size[2*grant_engine +: 2] <= chosen_size;
-                grant_rebin[2*grant_engine +: 2] <= chosen_rebin;
-                grant_shift[5*grant_engine +: 5] <= chosen_shift;
-                grant_bank[grant_engine] <= chosen_bank;
-                grant_slot[2*grant_engine +: 2] <= chosen_slot;
+                // Constant slices per engine keep every write a plain select.
+                for (int engine = 0; engine < 2; engine++) begin
+                    if (grant_engine == 1'(engine)) begin
+                        grant_window[3*engine +: 3] <= chosen_window;
+                        grant_address[8*engine +: 8] <= chosen_address;
+                        grant_size[2*engine +: 2] <= chosen_size;
+                        grant_rebin[2*engine +: 2] <= chosen_rebin;
+                        grant_shift[5*engine +: 5] <= chosen_shift;
+                        grant_bank[engine] <= chosen_bank;
+                        grant_slot[2*engine +: 2] <= chosen_slot;
+                    end
+                end
                 elder <= held[~grant_engine] ? ~grant_engine : grant_engine;
             end
         end
