@@ -21,7 +21,8 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early eqcheck picture test clean
+.PHONY: all synth floorplan place cts route final gds check-floorplan early eqcheck picture test clean \
+    function reset-check ci
 
 all: place
 
@@ -153,6 +154,32 @@ picture: $(PLACE_STAMP)
 
 test:
 	python3 -m pytest -q tests
+
+# FUNCTION
+# The bench, its design file and the lock, judged by the sign-off command.
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
+
+# No control output may be unknown after either reset, from unknown flops.
+reset-check:
+	mkdir -p build/reset_check
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(PROJECT)/tests/reset_check_tb.sv > build/reset_check/files.f
+	$(call four_state_sim,build/reset_check/files.f,reset_check_tb) > build/reset_check/sim.log 2>&1 \
+	    || { tail -20 build/reset_check/sim.log; exit 1; }
+	grep -q "RESET CHECK PASS" build/reset_check/sim.log
+
+# CONTINUOUS INTEGRATION
+# Model and script tests, the bench under the sign-off command, the
+# four-state reset check, then the flow through global placement with its
+# checks, equivalence of the placed netlist and the early sign-off.
+ci:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf build/synth build/layout build/eqcheck build/signoff

@@ -41,8 +41,9 @@ has not run yet says so.
        frame expires.
      - serious
      - Grant by smallest deadline countdown; drop only when it runs out.
-     - ``workload`` at two seeds with zero drops; the scheduling model's
-       random-phase test.
+       The three-window workload mix (16, 32, 128) is checked the same way.
+     - ``workload`` and ``deadline`` (three more phase sets), both with
+       zero drops; the scheduling model's random-phase test.
    * - DR-4
      - "The first frame writes instead of adding" at rebin 8 keeps only each
        channel's last bin.
