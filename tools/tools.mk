@@ -63,3 +63,16 @@ comma := ,
 export eqcheck_job
 
 equivalence = cd $(1) && eqcheck --config job.yaml
+
+# SIMULATION
+# The four-state reset check runs the RTL with the kit's SRAM and cell models,
+# which need their primitives first and no specify blocks.
+SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(1): file list, $(2): top module
+four_state_sim = poppy sim -nospecify -DFUNCTIONAL -f $(1) --top $(2) --seed 1
