@@ -76,3 +76,13 @@ SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 
 # $(1): file list, $(2): top module
 four_state_sim = poppy sim -nospecify -DFUNCTIONAL -f $(1) --top $(2) --seed 1
+
+# ROUTED NETLIST CHECKS
+# The scan shift and the clock report run beside the flow, on four threads.
+CHECK_THREADS = 4
+
+# $(1): file list, $(2): top module, $(3): plusargs
+netlist_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREADS) -f $(1) --top $(2) --seed 1 $(3)
+
+# $(1): script, then its environment
+check_script = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) $(1)
