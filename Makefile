@@ -183,3 +183,59 @@ ci:
 
 clean:
 	rm -rf build/synth build/layout build/eqcheck build/signoff
+
+# SCAN SHIFT
+# The chains are traced in the routed netlist, and each must pass its scan
+# input's stream to its scan output after exactly its length. The fault run
+# cuts one chain, which both the tracer and the testbench must catch.
+.PHONY: scan-shift scan-shift-fault clock-report
+
+SCAN_DIR := $(PROJECT)/build/scan_shift
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+CUT_CHAIN := 3
+
+scan-shift: $(FINAL_STAMP)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --models $(SIM_MODELS) \
+	    --table $(SCAN_DIR)/chains.hex --report $(SCAN_DIR)/chains.txt
+	printf '%s\n' $(SIM_MODELS) $(FINAL_NETLIST) $(PROJECT)/tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call netlist_sim,$(SCAN_DIR)/files.f,scan_shift_tb,+chain_table=$(SCAN_DIR)/chains.hex) \
+	    > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	grep -E '^(chain|SCAN)' $(SCAN_DIR)/sim.log
+	grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/sim.log
+
+scan-shift-fault: scan-shift
+	rm -rf $(SCAN_DIR)/fault
+	mkdir -p $(SCAN_DIR)/fault
+	python3 scripts/cut_chain.py $(FINAL_NETLIST) --models $(SIM_MODELS) --chain $(CUT_CHAIN) \
+	    -o $(SCAN_DIR)/fault/cut.v
+	! python3 scripts/scan_chains.py $(SCAN_DIR)/fault/cut.v --models $(SIM_MODELS) \
+	    --table $(SCAN_DIR)/fault/chains.hex > $(SCAN_DIR)/fault/chains.log 2>&1
+	grep "^FAIL chain $(CUT_CHAIN) " $(SCAN_DIR)/fault/chains.log
+	printf '%s\n' $(SIM_MODELS) $(SCAN_DIR)/fault/cut.v $(PROJECT)/tests/scan_shift_tb.sv > $(SCAN_DIR)/fault/files.f
+	! $(call netlist_sim,$(SCAN_DIR)/fault/files.f,scan_shift_tb,+chain_table=$(SCAN_DIR)/chains.hex) \
+	    > $(SCAN_DIR)/fault/sim.log 2>&1
+	grep -E '^(chain|SCAN)' $(SCAN_DIR)/fault/sim.log
+	grep -q "SCAN SHIFT FAIL" $(SCAN_DIR)/fault/sim.log
+	test "$$(grep -E '^chain [0-9]+ .*FAIL$$' $(SCAN_DIR)/fault/sim.log | cut -d' ' -f2)" = "$(CUT_CHAIN)"
+
+# CLOCK REPORT
+# Each corner is read in a session of its own, with the final extraction and
+# the functional constraints. CLOCK_SKEW_LIMIT and CLOCK_CROSSING_LIMIT (ps)
+# may be given on the command line.
+CLOCK_DIR := $(PROJECT)/build/clock_report
+CLOCK_LIBS_slow = $(SYNTH_LIBS)
+CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+clock-report: $(FINAL_STAMP)
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	$(foreach corner,slow fast, \
+	    CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" LAYOUT_DB=$(RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/$(corner).txt \
+	    $(call check_script,scripts/clock_report.tcl) > $(CLOCK_DIR)/$(corner).log 2>&1 || status=1; \
+	    if [ -f $(CLOCK_DIR)/$(corner).txt ]; then cat $(CLOCK_DIR)/$(corner).txt; \
+	    else tail -20 $(CLOCK_DIR)/$(corner).log; status=1; fi;) \
+	exit $$status
