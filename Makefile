@@ -22,7 +22,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route final gds check-floorplan early eqcheck picture test clean \
-    function reset-check ci
+    function reset-check ci layout-picture
 
 all: place
 
@@ -151,6 +151,14 @@ picture: $(PLACE_STAMP)
 	DEF_FILE=$(LAYOUT_DIR)/placed.def IMAGE_DIR=$(LAYOUT_DIR) \
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# The small picture of the routed layout that the README shows, reduced to 64
+# colours to keep it light.
+layout-picture: $(FINAL_STAMP)
+	DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_DIR)/layout.png \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	convert $(LAYOUT_DIR)/layout.png -colors 64 doc/images/layout.png
 
 test:
 	python3 -m pytest -q tests

@@ -1,0 +1,2 @@
+gui::fit
+save_image -width 640 $::env(IMAGE_FILE)

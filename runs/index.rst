@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner, with
+5% derates and 225 ps of setup uncertainty; placed figures use placement
+parasitics and ideal clocks, routed figures the extracted parasitics of the
+sign-off command, and routed hold is the worst over both corners. DRC counts
+the router's markers at global placement and the kit's deck after GDS. Area
+is standard cells and macros.
+
+==== ======== =================== ========= ======= ========= ======== ========= ===============
+Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC       Area um2
+==== ======== =================== ========= ======= ========= ======== ========= ===============
+01   cead58d  synthesis, no SDC   -         -       -         -        -         1,034,483
+02   c733998  global placement    +0.601    0       -         0        -         1,186,416
+03   c733998  GDS, sign-off       +0.841    0       +0.072    0        0         1,217,985
+04   bb4282f  GDS, clock report   -         -       -         0        0 router  -
+==== ======== =================== ========= ======= ========= ======== ========= ===============
+
+Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
+``03_first_route.rst``, ``04_clock_balance.rst``.
