@@ -164,9 +164,11 @@ test:
 	python3 -m pytest -q tests
 
 # FUNCTION
-# The bench, its design file and the lock, judged by the sign-off command.
+# The lock, the design file, the bench with its coverage, and the mutants,
+# judged by the sign-off command.
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/$(DESIGN).function
 
 # No control output may be unknown after either reset, from unknown flops.
 reset-check:

@@ -252,7 +252,8 @@ complete, which is harmless because the window's next frame comes at least
 
 Before an engine starts its readout it asks the scheduler for admission. The
 readout is admitted when no closed spectrum of the same bank, pending or being
-sent, covers any of the frame's channels. The admission also reads the
+sent, covers any of the frame's channels, and when the window's own previous
+spectrum has left the queue, which holds one spectrum per window. The admission also reads the
 window's first-frame flag, which is set at enable and when an integration is
 closed, and cleared when a readout completes. A readout not admitted within
 2048 cycles is abandoned: its frame is dropped, counted in ``DROPS``, and the
