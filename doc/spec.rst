@@ -502,3 +502,27 @@ Scan
 Every flop is a scan flop. Eight chains, seven on ``clk`` and one on
 ``cfg_clk``, are stitched by placement. No chain ends on a synchronizer's
 first stage. Clock gates take ``scan_en`` on their test enable.
+
+Sign-off
+--------
+
+The installed sign-off command judges the block with
+``signoff/blumenau_spec.toml``, which includes the locked limits. The block
+is one flat level with no hardened partition, so flat timing across a
+hierarchy does not apply: the command times the whole layout flat.
+
+The project's own checks cover what the command does not:
+
+============================== ================================================
+Check                          Make target
+============================== ================================================
+Control outputs known after    ``reset-check`` (four-state simulation)
+each reset
+Scan shift through every chain ``scan-shift``; ``scan-shift-fault`` shows that
+                               a cut chain fails
+Skew, insertion delay, and     ``clock-report``
+clk against cfg_clk
+Utilization over the L, notch, ``check-floorplan``
+keep-outs, pins, macros,
+chains, layers
+============================== ================================================
