@@ -996,7 +996,10 @@ module blumenau_spec_tb;
     endtask
 
     // The second write is presented as soon as the first is taken, before its response.
-    task axil_write_pair(int first_address, int first_data, int second_address, int second_data);
+    // A delay holds back only the first address or data beat, so the other channel runs ahead
+    // and keeps its valid high into the second write.
+    task axil_write_pair(int first_address, int first_data, int second_address, int second_data,
+                         int address_delay = 0, int data_delay = 0);
       int addresses;
       int data_words;
       int responses;
@@ -1012,8 +1015,8 @@ module blumenau_spec_tb;
       request_awaddr = first_address[11:0];
       request_wdata = first_data;
       request_wstrb = 'hF;
-      request_awvalid = 1;
-      request_wvalid = 1;
+      request_awvalid = (address_delay == 0);
+      request_wvalid = (data_delay == 0);
       -> drive;
       while (responses < 2) begin
         address_next = request_awvalid && s_axil_awready;
@@ -1030,6 +1033,12 @@ module blumenau_spec_tb;
           request_wdata = second_data;
           request_wvalid = (data_words < 2);
         end
+        if (addresses == 0 && !request_awvalid && waited >= address_delay) begin
+          request_awvalid = 1;
+        end
+        if (data_words == 0 && !request_wvalid && waited >= data_delay) begin
+          request_wvalid = 1;
+        end
         -> drive;
         if (s_axil_bvalid) begin
           responses++;
@@ -1042,8 +1051,8 @@ module blumenau_spec_tb;
             shadow_write(second_address, second_data, 'hF);
           end
         end
-        if (waited > 128) begin
-          fatal("back-to-back writes not answered");
+        if (waited > 128 + address_delay + data_delay) begin
+          fatal($sformatf("back-to-back writes to %03h and %03h not answered", first_address, second_address));
         end
       end
       write_in_flight = 0;
@@ -1561,8 +1570,58 @@ module blumenau_spec_tb;
       sustained_mix(98304, 1);
     endtask
 
+    // The other two windows take both engines with 64-point frames that complete together. The
+    // target's 256-point frames complete 500 cycles later and may wait only 8 cycles, so each one
+    // is dropped until the other windows stop.
+    task forced_drops(int target);
+      int blocker [2];
+      int e;
+      int expected;
+      int drops_before;
+      int drops_after;
+      longint blockers_start;
+
+      blocker = '{(target + 1) % WINDOWS, (target + 2) % WINDOWS};
+      phase_begin(1);
+      drops_allowed = '{0, 0, 0};
+      drops_allowed[target] = 1;
+      configure_window(blocker[0], random_ftw(), config_word(DECIMATE_32, POINTS_64, REBIN_1, 0, 0, 0), 0, 1);
+      configure_window(blocker[1], random_ftw(), config_word(DECIMATE_32, POINTS_64, REBIN_1, 0, 0, 1), 0, 1);
+      configure_window(target, random_ftw(), config_word(DECIMATE_16, POINTS_256, REBIN_1, 1, 1, 0), 0, 1);
+      read_register(window_address(target, DROPS), drops_before);
+      enable_window(blocker[0]);
+      blockers_start = epoch_start[model_epoch[blocker[0]]];
+      enable_window(blocker[1]);
+      wait_until(blockers_start + 490);
+      enable_window(target);
+      e = model_epoch[target];
+
+      // STARVE THE TARGET
+      while (epoch_frames[e].size() < 2) begin
+        wait_cycles(1);
+      end
+      wait_cycles(200);
+      disable_window(blocker[0]);
+      disable_window(blocker[1]);
+      expected = epoch_frames[e].size();
+
+      // RECOVERY
+      wait_more_packets(target, 2, 20000);
+      read_register(window_address(target, DROPS), drops_after);
+      $display("forced drops: window %0d dropped %0d frames, %0d missing from its spectra, %0d completed beside the other windows",
+               target, drops_after - drops_before, epoch_missing[e], expected);
+      if (epoch_missing[e] != expected || drops_after - drops_before != expected) begin
+        fail($sformatf("window %0d: DROPS counts %0d and the spectra miss %0d frames, but %0d frames found both engines busy",
+                       target, drops_after - drops_before, epoch_missing[e], expected));
+      end
+      phase_end($sformatf("forced drops of window %0d", target));
+    endtask
+
     task test_deadline();
       repeat (3) sustained_mix(32768, 0);
+      for (int w = 0; w < WINDOWS; w++) begin
+        forced_drops(w);
+      end
     endtask
 
     // TEST: REBIN 8 ON ONE BANK
@@ -1618,13 +1677,46 @@ module blumenau_spec_tb;
     endtask
 
     // TEST: DECIMATION 16 AT 256 POINTS
+    // Frames of one window at decimation 16 alternate between the engines without meeting
+    // at a bank, so both ENGINE_CYCLES registers measure the same uncontended frame.
+    task read_engine_cycles(string label, output int engine0, output int engine1);
+      read_register(ADDRESS_ENGINE0_CYCLES, engine0);
+      read_register(ADDRESS_ENGINE1_CYCLES, engine1);
+      engine0 = transform_cycles(engine0);
+      engine1 = transform_cycles(engine1);
+      $display("%s: ENGINE0_CYCLES %0d, ENGINE1_CYCLES %0d", label, engine0, engine1);
+      if (engine0 == 0 || engine1 == 0 || engine0 > engine1 + 2 || engine1 > engine0 + 2) begin
+        fail($sformatf("%s: the engines report %0d and %0d cycles for frames of one size", label, engine0, engine1));
+      end
+    endtask
+
     task test_decim16_256();
+      int full0;
+      int full1;
+      int cut0;
+      int cut1;
+      int expected;
+
       phase_begin(1);
       drops_allowed[2] = 0;
       configure_window(2, random_ftw(), config_word(DECIMATE_16, POINTS_256, REBIN_1, 2, 1, 0), choose(0, 7), 1);
       enable_window(2);
       wait_packets(2, 7, 40000);
+      read_engine_cycles("whole frames", full0, full1);
       phase_end("decimation 16, 256 points");
+
+      // The bins above channel 255 make no bank update, so the last update comes 192 bins early.
+      phase_begin(1);
+      drops_allowed[1] = 0;
+      configure_window(1, random_ftw(), config_word(DECIMATE_16, POINTS_256, REBIN_1, 0, 0, 3), choose(0, 7), 1);
+      enable_window(1);
+      wait_packets(1, 4, 40000);
+      read_engine_cycles("cut frames", cut0, cut1);
+      expected = full0 - 192;
+      if (cut0 < expected - 2 || cut0 > expected + 2 || cut1 < expected - 2 || cut1 > expected + 2) begin
+        fail($sformatf("frames cut at channel 255 take %0d and %0d cycles, expected %0d", cut0, cut1, expected));
+      end
+      phase_end("decimation 16, 256 points in slot 3");
 
       phase_begin(1);
       drops_allowed[0] = 0;
@@ -1770,6 +1862,39 @@ module blumenau_spec_tb;
     endtask
 
     // TEST: BACKPRESSURE
+    // The stream stops right after packet number sent of the window, before the first word of the
+    // next spectrum. The frame after that spectrum asks for its readout on the same channels while
+    // only the first few words have left the bank, and has to wait for the stream; a readout that
+    // went ahead would change the stopped spectrum. A 128-point frame at decimation 16 holds an
+    // engine a little longer than a frame period, so the frames alternate between the engines and
+    // stopping after the first or the second packet holds a readout on each engine.
+    task held_readout(int w, int sent, int bank, int slot);
+      int e;
+      int held;
+      phase_begin(1);
+      drops_allowed = '{0, 0, 0};
+      configure_window(w, random_ftw(), config_word(DECIMATE_16, POINTS_128, REBIN_1, 1, bank, slot), choose(0, 7), 1);
+      enable_window(w);
+      e = model_epoch[w];
+      stall_words = 0;
+      stall_packets = packets_received[w] + sent + 1;
+      stall_window = w;
+      while (!stall_hold) begin
+        wait_cycles(1);
+      end
+
+      // Its readout request comes about 2000 cycles after the frame, and abandonment 2048 cycles later.
+      held = sent + 2;
+      while (epoch_frames[e].size() <= held) begin
+        wait_cycles(1);
+      end
+      wait_until(frame_done[epoch_frames[e][held]] + 3000);
+      stall_hold = 0;
+      $display("held readout: window %0d stream stopped for %0d cycles after packet %0d", w, cycle - stall_began, sent);
+      wait_packets(w, held + 2, 8000);
+      phase_end($sformatf("window %0d held behind stopped spectrum %0d", w, sent + 1));
+    endtask
+
     task test_backpressure();
       int stalled;
       int e;
@@ -1831,6 +1956,13 @@ module blumenau_spec_tb;
         fail("window 0 was not held back by the stalled spectrum on its channels");
       end
       phase_end("disable while stalled");
+
+      // READOUT HELD BY A STOPPED SPECTRUM
+      for (int w = 0; w < WINDOWS; w++) begin
+        for (int sent = 0; sent < 2; sent++) begin
+          held_readout(w, sent, w & 1, (w + 1) & 1);
+        end
+      end
     endtask
 
     // TEST: RECONFIGURE
@@ -2040,6 +2172,49 @@ module blumenau_spec_tb;
       enable_window(1);
     endtask
 
+    // A core reset starts both windows at one edge. With equal frame settings their frames
+    // complete in the same cycle, so the lower window wins the tie and takes engine 0. The higher
+    // window's frames are cut at channel 255, which ends their readout 64 bins earlier and shows
+    // in the ENGINE_CYCLES registers which engine took which frame.
+    task tie_after_core_reset(int lower, int higher);
+      int engine0;
+      int engine1;
+      longint release_cycle;
+      longint seen_cycle;
+
+      drops_allowed = '{0, 0, 0};
+      configure_window(lower, random_ftw(), config_word(DECIMATE_16, POINTS_128, REBIN_1, 0, 0, 0), 0, 1);
+      configure_window(higher, random_ftw(), config_word(DECIMATE_16, POINTS_128, REBIN_1, 0, 1, 3), 0, 1);
+      enable_window(lower);
+      enable_window(higher);
+      request_rst_n = 0;
+      -> drive;
+      core_reset_begin();
+      wait_cycles(6);
+      request_rst_n = 1;
+      -> drive;
+      release_cycle = cycle;
+      phase_begin(0);
+      void'(epoch_open(lower, shadow_freq[lower], shadow_config[lower], shadow_offset[lower], shadow_integ[lower], release_cycle + 2));
+      void'(epoch_open(higher, shadow_freq[higher], shadow_config[higher], shadow_offset[higher], shadow_integ[higher], release_cycle + 2));
+
+      poll_frames(lower, 1, 6000, seen_cycle);
+      poll_frames(higher, 1, 1000, seen_cycle);
+      read_register(ADDRESS_ENGINE0_CYCLES, engine0);
+      read_register(ADDRESS_ENGINE1_CYCLES, engine1);
+      engine0 = transform_cycles(engine0);
+      engine1 = transform_cycles(engine1);
+      $display("resets: windows %0d and %0d started together, ENGINE0_CYCLES %0d, ENGINE1_CYCLES %0d",
+               lower, higher, engine0, engine1);
+      if (engine1 == 0 || engine0 < engine1 + 62 || engine0 > engine1 + 66) begin
+        fail($sformatf("windows %0d and %0d completed frames together, but ENGINE0_CYCLES %0d and ENGINE1_CYCLES %0d do not put the lower window on engine 0",
+                       lower, higher, engine0, engine1));
+      end
+      wait_packets(lower, 1, 4000);
+      wait_packets(higher, 1, 4000);
+      phase_end($sformatf("windows %0d and %0d started by one core reset", lower, higher));
+    endtask
+
     task test_resets();
       phase_begin(1);
       drops_allowed = '{0, 0, 0};
@@ -2085,6 +2260,11 @@ module blumenau_spec_tb;
       wait_cycles(5000);
       if (cycle - stream_activity < 5000) begin
         fail("stream active after both resets");
+      end
+
+      // WINDOWS STARTED BY ONE CORE RESET
+      for (int lower = 0; lower < WINDOWS - 1; lower++) begin
+        tie_after_core_reset(lower, lower + 1);
       end
     endtask
 
@@ -2143,6 +2323,18 @@ module blumenau_spec_tb;
         if (old_value != shadow_offset[w] || new_value != shadow_offset[(w + 1) % WINDOWS]) begin
           fail($sformatf("back-to-back accesses of OFFSET %0d and %0d read %02h and %02h, expected %02h and %02h",
                          w, (w + 1) % WINDOWS, old_value, new_value, shadow_offset[w], shadow_offset[(w + 1) % WINDOWS]));
+        end
+      end
+
+      // ONE CHANNEL AHEAD INTO THE SECOND WRITE
+      for (int delay = 1; delay <= 3; delay++) begin
+        axil_write_pair(window_address(0, FREQ), choose(0, 'hFFFFFF), window_address(1, FREQ), choose(0, 'hFFFFFF), delay, 0);
+        axil_write_pair(window_address(2, FREQ), choose(0, 'hFFFFFF), window_address(0, FREQ), choose(0, 'hFFFFFF), 0, delay);
+        axil_write_pair(window_address(1, INTEG), choose(0, 'hFFFF), window_address(1, INTEG), choose(0, 'hFFFF), delay, 0);
+        axil_write_pair(window_address(2, INTEG), choose(0, 'hFFFF), window_address(2, INTEG), choose(0, 'hFFFF), 0, delay);
+        for (int w = 0; w < WINDOWS; w++) begin
+          expect_register(window_address(w, FREQ), shadow_freq[w], $sformatf("writes with one channel %0d beats ahead", delay));
+          expect_register(window_address(w, INTEG), shadow_integ[w], $sformatf("writes with one channel %0d beats ahead", delay));
         end
       end
 
@@ -2227,7 +2419,7 @@ module blumenau_spec_tb;
           test_workload();
         end
         "deadline": begin
-          watchdog(300000);
+          watchdog(400000);
           reset_all();
           test_deadline();
         end
@@ -2237,7 +2429,7 @@ module blumenau_spec_tb;
           test_rebin8();
         end
         "decim16_256": begin
-          watchdog(150000);
+          watchdog(200000);
           reset_all();
           test_decim16_256();
         end
