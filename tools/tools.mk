@@ -86,3 +86,7 @@ netlist_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREADS) -f $(
 
 # $(1): script, then its environment
 check_script = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) $(1)
+
+# HAND-OFF VIEWS
+# $(1): script, then its environment
+view_script = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) $(1)
