@@ -192,7 +192,7 @@ ci:
 	$(MAKE) --no-print-directory early
 
 clean:
-	rm -rf build/synth build/layout build/eqcheck build/signoff
+	rm -rf build/synth build/layout build/eqcheck build/signoff build/views build/scan_shift build/clock_report build/reset_check
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan
@@ -249,3 +249,47 @@ clock-report: $(FINAL_STAMP)
 	    if [ -f $(CLOCK_DIR)/$(corner).txt ]; then cat $(CLOCK_DIR)/$(corner).txt; \
 	    else tail -20 $(CLOCK_DIR)/$(corner).log; status=1; fi;) \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own, so that each timing model
+# sees its own corner only.
+VIEWS_DIR := $(PROJECT)/build/views
+VIEW_LIBS_slow = $(CLOCK_LIBS_slow)
+VIEW_LIBS_fast = $(CLOCK_LIBS_fast)
+
+# $(1): view, $(2): file, $(3): corner, $(4): constraints
+write_view = VIEW=$(1) VIEW_FILE=$(VIEWS_DIR)/$(2) VIEW_LIBS="$(VIEW_LIBS_$(3))" VIEW_SDC=$(4) \
+    VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+    $(call view_script,flow/views.tcl) > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
+    || { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: views ir-sources signoff
+views: $(FINAL_STAMP)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	$(call write_view,lef,$(DESIGN).lef)
+	$(call write_view,verilog,$(DESIGN).v)
+	$(call write_view,sdc,$(DESIGN)_func.sdc,slow,$(FUNC_SDC))
+	$(call write_view,sdc,$(DESIGN)_shift.sdc,slow,$(SHIFT_SDC))
+	$(call write_view,liberty,$(DESIGN)_slow.lib,slow,$(FUNC_SDC))
+	$(call write_view,liberty,$(DESIGN)_fast.lib,fast,$(FUNC_SDC))
+	ls -l $(VIEWS_DIR)
+
+# IR-DROP FEED POINTS
+# Where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
+# written into the [power] table of the sign-off configuration.
+ir-sources: $(FINAL_STAMP)
+	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/$(DESIGN).toml
+
+# SIGN-OFF
+# The whole flow through the views, the sign-off command on the routed block
+# and the project's own checks. The checks run even when the command fails,
+# and the command's exit status comes last.
+signoff:
+	$(MAKE) --no-print-directory synth floorplan place cts route final views
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(MAKE) --no-print-directory -k reset-check check-floorplan scan-shift scan-shift-fault clock-report
+	exit $$(cat build/signoff/full.status)
