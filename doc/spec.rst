@@ -453,9 +453,25 @@ Floorplan
 
 The outline is an L: a bounding box of aspect 1.4:1 without its northeast
 quarter, which belongs to the chip's spectrum formatter and Ethernet MAC. The
-notch is kept empty on every layer. The outline is fixed at RTL freeze from a
-utilization of 53%, counting the standard cells with scan and the eight macros
-over the L's area. The flow derives it from the synthesized netlist.
+notch is kept empty on every layer. The outline was fixed at RTL freeze from a
+utilization of 53%, counting the standard cells with scan and the seven
+macros over the L's area.
+
+The frozen netlist holds 714,634 um2 of standard cells, counted at the size of
+their scan twins, and 439,976 um2 of macros, 1,154,610 um2 in all. At 53%
+that asks for an L of 2,178,510 um2. The L of a box of height ``H`` and width
+``1.4 H`` is ``1.05 H^2``, so ``H`` is 1,440.4 um. The box is snapped to whole
+double rows (7.56 um) and pairs of sites (0.96 um):
+
+=============================== ====================
+Figure                          Value
+=============================== ====================
+Bounding box                    2,021.76 x 1,443.96 um
+Die area (bounding box)         2,919,341 um2
+Notch                           1,010.88 x 721.98 um
+Area of the L                   2,189,505 um2
+Utilization over the L          52.7% from the netlist
+=============================== ====================
 
 Data flows from the west edge through the window rows, south into the
 engines and east along the foot to the banks and the notch's inner corner.
@@ -502,6 +518,14 @@ Scan
 Every flop is a scan flop. Eight chains, seven on ``clk`` and one on
 ``cfg_clk``, are stitched by placement. No chain ends on a synchronizer's
 first stage. Clock gates take ``scan_en`` on their test enable.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``73fecf8``, after the first full pass to GDS
+and sign-off of the layout checks (runs 03 and 04). The outline above follows
+from that netlist and is fixed in the floorplan settings. A change to the RTL
+after the freeze comes as an ECO, with its own review.
 
 Sign-off
 --------

@@ -42,9 +42,9 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Height of the L's bounding box in um. Left empty, it follows from the
-# utilization. It is fixed at RTL freeze to the height that the floorplan log
-# gives for 53%.
-export BOX_HEIGHT =
+# utilization. It was fixed at RTL freeze (RTL of commit 73fecf8), where 53%
+# gave 1,440.4 um, snapped to 191 double rows of 7.56 um.
+export BOX_HEIGHT = 1443.96
 export BOX_UTILIZATION = 53
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
