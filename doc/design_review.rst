@@ -112,14 +112,15 @@ has not run yet says so.
      - minor
      - Feed at the chip's TopMetal2 crossings; the block's share is aimed
        near 1% and stated in the integration notes.
-     - Sign-off ``ir`` figure (not run yet).
+     - Sign-off ``ir`` figure, fed at the crossings of an assumed chip grid
+       (integration notes).
    * - DR-14
      - SRAM input hold needs delay cells at about 336 pins; the 2P macros
        have two clock pins each.
      - minor
-     - Bit masks tied; hold cells in the cell budget; ten SRAM clock pins in
-       the clock tree.
-     - First placement and clock tree reports (clock tree not run yet).
+     - Bit masks tied; hold cells in the cell budget; the SRAM clock pins in
+       the clock tree (nine with three windows).
+     - Sign-off hold slack at the fast corner; clock report (runs 03, 04).
    * - R2-1
      - An abandoned first readout of an integration writes part of a frame
        with its first-frame flag, and the next frame adds onto the old

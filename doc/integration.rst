@@ -7,10 +7,27 @@ instances, one per polarization, mirrored about a vertical axis.
 Views
 -----
 
-The Makefile builds the hand-off views from the routed block: GDS, LEF, the
-scan netlist, SPEF, the SDC of each mode, and Liberty models at the slow and
-fast corners. Each Liberty view is written in a session with only its own
-corner loaded.
+``make views`` writes the hand-off views of the routed block into
+``build/views/``:
+
+=============================== ==================================================
+File                            Content
+=============================== ==================================================
+``blumenau_spec.gds``           the layout
+``blumenau_spec.lef``           abstract: bounding box with ``SYMMETRY X Y``, the
+                                L as OVERLAP shapes, obstructions on Metal1 to
+                                Metal5 over the L only, supply pins on TopMetal1
+``blumenau_spec_slow.lib``,     timing models, each written with only its own
+``blumenau_spec_fast.lib``      corner loaded and without the port driving cell
+``blumenau_spec.v``             scan netlist, fill cells left out
+``blumenau_spec.spef``          extracted parasitics
+``blumenau_spec_func.sdc``,     constraints of each mode as the router read them
+``blumenau_spec_shift.sdc``     after the clock tree, with fixed reference pins
+=============================== ==================================================
+
+The notch carries no obstruction in the LEF, so the formatter's cells may be
+placed there. The timing models do not contain the block's internal paths
+between ``clk`` and ``cfg_clk``.
 
 Clocks
 ------
@@ -44,10 +61,18 @@ Power
 
 The supply pins are TopMetal1 straps, symmetric about the vertical centre
 line of the bounding box, so both mirrored copies meet the chip's TopMetal2
-grid at the same positions. TopMetal2 is not used inside the block. The
-static IR-drop limit of 3% per rail is shared with the chip; the block's own
-share is measured with the supply fed where the chip's TopMetal2 straps cross
-ours, and is given here once the routed block has been signed off.
+grid at the same positions. Mirroring swaps the VDD and VSS straps, so the
+chip's vias land on different straps in the two copies. TopMetal2 is not
+used inside the block.
+
+The static IR-drop limit of 3% per rail is shared with the chip. We measure
+the block's own share with the supply fed where an assumed chip grid crosses
+our straps: horizontal TopMetal2 straps at a pitch of 75.6 um, one VDD and one
+VSS in each pitch, VDD from y = 18.9 um and VSS from y = 56.7 um above the
+block's south edge. ``scripts/ir_sources.py`` computes the feed points. With
+the workload run's activity (63.7 mW), the block's own drop is 0.121% on VDD
+and 0.140% on VSS, so the chip may spend up to 2.86% of the limit. The figure
+hardly depends on the pitch: feeding every TopMetal1 pin shape gave 0.137%.
 
 Floorplan
 ---------
