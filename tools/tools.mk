@@ -1,6 +1,7 @@
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 THREADS = 8
 TOOL_VERSIONS = gatesyn --version; laypnr --version
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 
 # SYNTHESIS
 # Standard cells first, since the first Liberty sets the units.
@@ -38,7 +39,7 @@ layout_script = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1)
 reference = gatesyn ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
     --remove-port scan_out --threads $(THREADS) -o $(1) $(RTL)
 
-define eqcheck_job
+define equivalence_job
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
@@ -60,7 +61,7 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
-export eqcheck_job
+export equivalence_job
 
 equivalence = cd $(1) && eqcheck --config job.yaml
 
