@@ -13,7 +13,7 @@ SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SYNTH_DIR := $(PROJECT)/build/synth
 LAYOUT_DIR := $(PROJECT)/build/layout
 RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/base
-EQUIVALENCE_DIR := $(realpath $(PROJECT)/build)/eqcheck
+EQUIVALENCE_DIR := $(realpath $(PROJECT)/build)/equivalence
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 UNITS := $(SYNTH_DIR)/units.txt
 
@@ -21,8 +21,8 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early eqcheck picture test clean \
-    function reset-check ci layout-picture
+.PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean \
+    function reset-check ci layout-picture check-tools
 
 all: place
 
@@ -136,7 +136,7 @@ check-floorplan: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/$(DESIGN).early
 
-eqcheck: $(PLACE_STAMP)
+equivalence: $(PLACE_STAMP)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call reference,$(EQUIVALENCE_DIR)/in/reference.v) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
@@ -144,7 +144,7 @@ eqcheck: $(PLACE_STAMP)
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v LAYOUT_REMOVE_PORTS=scan_out \
 	    $(call layout_script,flow/export.tcl) > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	echo "$$eqcheck_job" > $(EQUIVALENCE_DIR)/job.yaml
+	echo "$$equivalence_job" > $(EQUIVALENCE_DIR)/job.yaml
 	$(call equivalence,$(EQUIVALENCE_DIR))
 
 picture: $(PLACE_STAMP)
@@ -178,21 +178,28 @@ reset-check:
 	    || { tail -20 build/reset_check/sim.log; exit 1; }
 	grep -q "RESET CHECK PASS" build/reset_check/sim.log
 
+# TOOLS
+# A missing tool stops the run here rather than halfway.
+check-tools:
+	for tool in $(TOOL_COMMANDS) signoff openroad verilator klayout python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Model and script tests, the bench under the sign-off command, the
 # four-state reset check, then the flow through global placement with its
 # checks, equivalence of the placed netlist and the early sign-off.
-ci:
+ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 
 clean:
-	rm -rf build/synth build/layout build/eqcheck build/signoff build/views build/scan_shift build/clock_report build/reset_check
+	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan
