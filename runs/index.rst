@@ -17,5 +17,8 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 04   bb4282f  GDS, clock report   -         -       -         0        0 router  -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
+``signoff.csv`` holds the main figures of the last whole sign-off run, written
+by the sign-off command's ``--record``; later runs are held to it within 2%.
+
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``.
