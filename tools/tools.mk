@@ -75,8 +75,8 @@ SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-# $(1): file list, $(2): top module
-four_state_sim = poppy sim -nospecify -DFUNCTIONAL -f $(1) --top $(2) --seed 1
+# $(1): file list, $(2): top module, $(3): plusargs
+four_state_sim = poppy sim -nospecify -DFUNCTIONAL -f $(1) --top $(2) --seed 1 $(3)
 
 # ROUTED NETLIST CHECKS
 # The scan shift and the clock report run beside the flow, on four threads.
