@@ -22,7 +22,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean \
-    function reset-check ci layout-picture check-tools
+    function reset-check reset-check-fault ci layout-picture check-tools
 
 all: place
 
@@ -178,6 +178,11 @@ reset-check:
 	    || { tail -20 build/reset_check/sim.log; exit 1; }
 	grep -q "RESET CHECK PASS" build/reset_check/sim.log
 
+# The same check with the resets never asserted must fail.
+reset-check-fault: reset-check
+	! $(call four_state_sim,build/reset_check/files.f,reset_check_tb,+skip_reset) > build/reset_check/fault.log 2>&1
+	grep -q "RESET CHECK FAIL" build/reset_check/fault.log
+
 # TOOLS
 # A missing tool stops the run here rather than halfway.
 check-tools:
@@ -192,7 +197,7 @@ check-tools:
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory reset-check-fault
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
@@ -298,5 +303,5 @@ signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final views
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k reset-check check-floorplan scan-shift scan-shift-fault clock-report
+	$(MAKE) --no-print-directory -k reset-check-fault check-floorplan scan-shift-fault clock-report
 	exit $$(cat build/signoff/full.status)

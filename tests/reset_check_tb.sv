@@ -74,11 +74,15 @@ module reset_check_tb;
         end
     endtask
 
-    // Inputs are known throughout; the flops start unknown.
+    // Inputs are known throughout; the flops start unknown. With +skip_reset
+    // the resets stay high from the start, which the check must catch.
+    logic reset_level;
+
     initial begin
         failures = 0;
-        rst_n = 1'b0;
-        cfg_rst_n = 1'b0;
+        reset_level = $test$plusargs("skip_reset") ? 1'b1 : 1'b0;
+        rst_n = reset_level;
+        cfg_rst_n = reset_level;
         adc_data = 8'h5a;
         m_axis_tready = 1'b1;
         s_axil_awaddr = '0;
