@@ -35,3 +35,10 @@ upper band 171,138 um2 of cells in 466 um of height and the lower band
 showed no overflow. Metal2 was 56% used, Metal3 48%, Metal4 15% and Metal5
 10%, with the hottest spots at the west ends of the banks and east of row B's
 single strip, where the copy buses pass.
+
+The checks that follow placement in CI were each seen to fail once on a
+planted fault in the placed database: an output without its output delay
+(37 unconstrained endpoints), a port query that matches nothing, two
+overlapping macros, and a VDD pin left unconnected. The clean database passed
+all four. The floorplan check failed on all seven faults planted in
+``tests/cases/floorplan_bad.def``, which its test keeps.

@@ -11,55 +11,47 @@ macros in an L-shaped outline, and is placed twice on the chip, mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of commit `bb4282f`: rows of window
-buffers and FFT data memories in the west arm, the two accumulator banks back
-to back in the foot, and the northeast quarter left to the chip's formatter.
+The picture shows the routed layout: rows of window buffers and FFT data
+memories in the west arm, the two accumulator banks back to back in the foot,
+and the northeast quarter left to the chip's formatter.
 
 ## Targets and results
 
-The design is **not signed off yet**: no single sign-off run has covered every
-check on one layout. The figures below come from the runs named, on the
-commits named.
+**Signed off.** `make signoff` in a clean checkout of commit `4bfe99c`
+rebuilt the block from RTL to GDS and gave SIGNOFF PASS (30 checks passed),
+and the project's own checks passed (run 06). The RTL is frozen at `73fecf8`
+and the outline at `13af912`. Later commits change documents, the reset
+check and the simulator command; the flow's settings and scripts are those of
+`4bfe99c`. Figures come from the runs named, which are
+recorded in `runs/` (`runs/index.rst` holds the table).
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.841 ns | run 03 | `c733998` |
-| Hold, both modes, fast corner | slack >= 0 | +0.072 ns | run 03 | `c733998` |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +26.8 ns | run 03 | `c733998` |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | bench, workload run | `73fecf8` |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | bench, workload run | `73fecf8` |
-| Standard cells | 64,000 planned, 96,000 at most | 39,461 | run 03 | `c733998` |
-| Utilization over the L | 53% fixes the outline | 54.2% placed | run 02 | `c733998` |
-| Static IR drop per rail | 3% (aim near 1%) | 0.14%, fed over every pin shape | run 03 | `c733998` |
-| DRC (kit deck with extra rules), LVS | no marker, match | clean, match | run 03 | `c733998` |
-| Skew within a clock | 300 ps (own limit) | 139 ps clk, 60 ps cfg_clk | run 04 | `bb4282f` |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -123 ps slow, -33 ps fast | run 04 | `bb4282f` |
-| Scan shift through all eight chains | every chain | pass | run 04 | `bb4282f` |
-| Control outputs known after each reset | no unknown | pass | reset check | `bb4282f` |
-| Line and branch coverage | 90% each | 99.9% lines, 99.7% branches | sign-off coverage | `73fecf8` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% (six survivors) | sign-off mutants | `73fecf8` |
-
-Runs are recorded in `runs/` (`runs/index.rst` holds the table).
-
-### Closed
-
-- The whole RTL at full size passes its twelve bench runs under the sign-off
-  command, with both figures printed.
-- The routed layout of run 03 passed all 22 logic, timing, layout and deck
-  checks of the sign-off command.
-- The project's own checks pass: four-state reset check, scan shift through
-  every chain, clock report, floorplan check.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.795 ns | 05 |
+| Hold, both modes, fast corner | slack >= 0 | +0.061 ns | 05 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +26.5 ns | 05 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 05, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 05, bench workload run |
+| Standard cells | 64,000 planned, 96,000 at most | 39,461 | 05 |
+| Outline | 53% at RTL freeze | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed | 05 |
+| Static IR drop per rail | 3% with the chip, aim near 1% | 0.121% VDD, 0.140% VSS | 05 |
+| DRC with the extra rules, LVS | no marker, match | clean, match | 05 |
+| Line and branch coverage | 90% each | 99.9%, 99.7% | 05 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 05 |
+| Skew within a clock | 300 ps (own limit) | 139 ps clk, 60 ps cfg_clk | 06 |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -123 ps slow, -33 ps fast | 06 |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 06 |
+| Control outputs known after each reset | no unknown | pass | 06 |
+| Power, workload run | none | 63.7 mW | 05 |
 
 ### Open
 
-- A whole sign-off run, function checks and gate-level simulation included,
-  on one layout, and its `runs/signoff.csv`.
-- IR drop fed where the chip's TopMetal2 straps cross ours (run 03 fed every
-  TopMetal1 pin shape).
-- Hand-off views (LEF, Liberty at slow and fast, SPEF, SDC) and the full
-  `make signoff` rebuild.
-- Six surviving mutants get sharper bench runs.
-- RTL freeze, and with it the outline's area as a locked goal.
+- The outline's area becomes a locked goal on `die_area_um2`
+  (2,919,341 um2) once the specification's limits are updated.
+- The IR figure rests on an assumed chip grid (TopMetal2 straps at a 75.6 um
+  pitch, see `doc/integration.rst`); the chip must confirm it.
+- The SRAM timing uses the kit's Liberty views at the slow and fast corners;
+  no silicon or characterization of our own stands behind them.
 
 ## Using the repository
 
@@ -77,8 +69,11 @@ the four-state reset check, synthesis and the flow through global placement
 with its constraint, macro and supply checks, the floorplan check,
 equivalence of the placed netlist with the RTL, and the early sign-off.
 
-Other targets: `make final` (layout to GDS), `make scan-shift`,
-`make clock-report`, `make layout-picture`, `make test`.
+`make signoff` rebuilds every stage from the committed files, writes the
+hand-off views (`make views`: GDS, LEF, Liberty at slow and fast, scan
+netlist, SPEF, SDC of each mode), runs the whole sign-off command and the
+project's own checks. Other targets: `make final` (layout to GDS),
+`make scan-shift`, `make clock-report`, `make layout-picture`, `make test`.
 
 ## Contents
 
