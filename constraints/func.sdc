@@ -73,5 +73,13 @@ set_output_delay {*}$config -min 0.0 [get_ports scan_out[7]]
 # rst_n and cfg_rst_n are asynchronous. In functional mode each reaches only the
 # flops of its synchronizers, so the release is bounded, not timed to a clock,
 # and removal is not checked.
-set_max_delay 3.75 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# Synthesis gets the release timed to each reset's own clock instead, because it
+# gates no enable behind a delay limit. Both forms bound the same synchronizer
+# flops.
+if {[info exists ::env(RESETS_TIMED)]} {
+    set_input_delay 0.0 -clock clk [get_ports rst_n]
+    set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
+} else {
+    set_max_delay 3.75 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+}
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
