@@ -25,6 +25,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # CLOCK GATES
 # Instantiated gates stay, even one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # SYNTHESIS
 synthesize -stages $::env(SYNTH_STAGES)
@@ -33,6 +34,7 @@ report_results > $::env(SYNTH_REPORTS)/results.txt
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.txt
 report_checks -path_count 20 > $::env(SYNTH_REPORTS)/paths.txt
 write_netlist $::env(SYNTH_NETLIST)
+write_register_record $::env(SYNTH_REPORTS)/registers.tsv
 
 # UNITS
 # The netlist is flat, so each cell counts for the unit of the first register

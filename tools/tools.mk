@@ -18,7 +18,7 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_
 # $(1): netlist, $(2): stages folder, $(3): reports folder, $(4): unit table
 synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     NUM_CORES=$(THREADS) DESIGN_NAME=$(DESIGN) VERILOG_FILES="$(RTL)" SDC_FILE=$(FUNC_SDC) \
-    SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_UNITS=$(4) \
+    SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_UNITS=$(4) RESETS_TIMED=1 \
     gatesyn $(TOOLS_DIR)/synth.tcl
 
 # LAYOUT
