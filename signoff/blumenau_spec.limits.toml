@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,10 @@ max = 4800
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 10.0
+
+# OUTLINE
+# Bounding box of the L fixed at RTL freeze: 2,021.76 x 1,443.96 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 2919341
