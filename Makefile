@@ -22,7 +22,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean \
-    function reset-check reset-check-fault ci layout-picture check-tools
+    function reset-check reset-check-fault ci layout-picture congestion-map check-tools
 
 all: place
 
@@ -159,6 +159,32 @@ layout-picture: $(FINAL_STAMP)
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
 	convert $(LAYOUT_DIR)/layout.png -colors 64 doc/images/layout.png
+
+# ROUTING CONGESTION
+# The global route stage is passed as DEF and routed again for the heat map.
+# The summary holds the router's own tables from the flow's log, then the
+# tables of the rerun that the map shows.
+PICTURE_DIR := $(PROJECT)/build/pictures
+ROUTER_LOG := $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log
+route_tables = sed -n '/Routing resources analysis/,/^$$/p; /^\[.*[Oo]verflow/p; /Final congestion report/,/^Total/p; /Total wirelength/p' $(1)
+
+congestion-map: $(ROUTE_STAMP)
+	rm -rf $(PICTURE_DIR)/congestion*
+	mkdir -p $(PICTURE_DIR)
+	LAYOUT_DB=$(RESULTS)/5_1_grt.odb LAYOUT_DEF=$(PICTURE_DIR)/congestion.def \
+	    $(call check_script,flow/export.tcl) > $(PICTURE_DIR)/congestion_def.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/congestion_def.log; exit 1; }
+	DEF_FILE=$(PICTURE_DIR)/congestion.def IMAGE_FILE=$(PICTURE_DIR)/congestion.png \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/congestion_map.tcl > $(PICTURE_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/congestion.log; exit 1; }
+	grep -q 'Final congestion report' $(ROUTER_LOG)
+	grep -q 'Final congestion report' $(PICTURE_DIR)/congestion.log
+	{ echo "Global route of the flow, $(ROUTER_LOG)"; $(call route_tables,$(ROUTER_LOG)); echo; \
+	  echo "Global route again for the map, $(PICTURE_DIR)/congestion.log"; $(call route_tables,$(PICTURE_DIR)/congestion.log); } \
+	    > $(PICTURE_DIR)/congestion.txt
+	test -s $(PICTURE_DIR)/congestion.png
+	cat $(PICTURE_DIR)/congestion.txt
 
 test:
 	python3 -m pytest -q tests
