@@ -95,6 +95,35 @@ foreach net {VDD VSS} {
     }
 }
 
+# CLOCK GATE TEST ENABLES
+# Every clock gate opens on scan_en, so that the chains shift through every
+# gated branch.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gate_count
+    set net [[$inst findITerm SCE] getNet]
+    set inverted 0
+    while {$net ne "NULL" && $net ne $scan_enable} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_name [[[$driver getInst] getMaster] getName]
+        if {[string match "sg13g2_inv_*" $driver_name]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match "sg13g2_buf_*" $driver_name]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne $scan_enable || $inverted} {
+        lappend failures "clock gate [$inst getName] has its test enable off scan_en"
+    }
+}
+if {$gate_count == 0} {
+    lappend failures "no clock gate found"
+}
+
 # TIMING AFTER PLACEMENT
 # The slow corner, with placement parasitics, in the mode of the constraints.
 source $::env(PLATFORM_DIR)/setRC.tcl

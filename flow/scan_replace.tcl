@@ -37,3 +37,35 @@ foreach flop $flops {
 # limit like any other net.
 
 puts "Scan: [llength $flops] flops replaced by their scan twins"
+
+# CLOCK GATE TEST ENABLES
+# Gates that synthesis infers come with the test enable tied low. Each one
+# takes scan_en instead, so that every gate is open while the chains shift, and
+# a tie cell left without a load goes.
+set gates [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set inst
+}]
+
+set moved 0
+set tie_nets {}
+foreach gate $gates {
+    set test_enable [$gate findITerm SCE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+    if {$tie_net ne "NULL" && $tie_net ni $tie_nets} {
+        lappend tie_nets $tie_net
+    }
+}
+
+foreach tie_net $tie_nets {
+    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+puts "Scan: test enables of $moved clock gates moved to scan_en"
