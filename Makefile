@@ -204,7 +204,8 @@ ci: check-tools
 	$(MAKE) --no-print-directory early
 
 clean:
-	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check
+	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
+	    build/views_fault
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan
@@ -288,6 +289,42 @@ views: $(FINAL_STAMP)
 	$(call write_view,liberty,$(DESIGN)_slow.lib,slow,$(FUNC_SDC))
 	$(call write_view,liberty,$(DESIGN)_fast.lib,fast,$(FUNC_SDC))
 	ls -l $(VIEWS_DIR)
+	$(MAKE) --no-print-directory check-views
+
+# VIEWS CHECK
+# The views are read as the chip team reads them: the ports of every view,
+# the pins' tracks and edges, the L, the port budgets at both corners, and two
+# copies, one mirrored, in a test top.
+# $(1): folder of the views
+check_views = python3 scripts/check_views.py $(1) \
+    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach corner,slow fast,--cell-lib $(corner)=$(firstword $(VIEW_LIBS_$(corner))))
+
+.PHONY: check-views views-fault
+check-views:
+	$(call check_views,$(VIEWS_DIR)) > $(VIEWS_DIR)/logs/check.txt; status=$$?; \
+	cat $(VIEWS_DIR)/logs/check.txt; exit $$status
+
+# The check must fail on a copy of the views with a stream pin in the notch, a
+# sample pin off its track and the write data bus one bit narrower in the slow
+# model, and name each fault, none of which it reports on the views themselves.
+VIEWS_FAULT_DIR := $(PROJECT)/build/views_fault
+
+views-fault:
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)/views
+	cp $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_FAULT_DIR)/views
+	for view in $(DESIGN).lef $(DESIGN)_slow.lib; do \
+	    sed -f tests/cases/views_fault.sed $(VIEWS_DIR)/$$view > $(VIEWS_FAULT_DIR)/views/$$view || exit 1; \
+	done
+	$(call check_views,$(VIEWS_DIR)) > $(VIEWS_FAULT_DIR)/views.txt || true
+	! $(call check_views,$(VIEWS_FAULT_DIR)/views) > $(VIEWS_FAULT_DIR)/fault.txt
+	grep -v '^FAIL timing' $(VIEWS_FAULT_DIR)/fault.txt
+	test "$$(tail -1 $(VIEWS_FAULT_DIR)/fault.txt)" = "VIEWS FAIL"
+	while read -r fault; do \
+	    grep -qF "FAIL $$fault" $(VIEWS_FAULT_DIR)/fault.txt || { echo "not reported: $$fault"; exit 1; }; \
+	    ! grep -qF "FAIL $$fault" $(VIEWS_FAULT_DIR)/views.txt || { echo "reported without the fault: $$fault"; exit 1; }; \
+	done < tests/cases/views_fault.txt
 
 # IR-DROP FEED POINTS
 # Where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
@@ -296,12 +333,15 @@ ir-sources: $(FINAL_STAMP)
 	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/$(DESIGN).toml
 
 # SIGN-OFF
-# The whole flow through the views, the sign-off command on the routed block
-# and the project's own checks. The checks run even when the command fails,
-# and the command's exit status comes last.
+# The whole flow, the views with their check, the sign-off command on the
+# routed block and the project's own checks. The command and the checks run
+# even when the views fail, and the command's exit status comes last, then
+# that of the views.
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts route final views
+	$(MAKE) --no-print-directory synth floorplan place cts route final
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k reset-check-fault check-floorplan scan-shift-fault clock-report
-	exit $$(cat build/signoff/full.status)
+	$(MAKE) --no-print-directory -k reset-check-fault check-floorplan scan-shift-fault clock-report views-fault
+	status=$$(cat build/signoff/full.status); [ $$status -ne 0 ] || status=$$(cat build/signoff/views.status); \
+	exit $$status
