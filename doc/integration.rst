@@ -29,6 +29,67 @@ The notch carries no obstruction in the LEF, so the formatter's cells may be
 placed there. The timing models do not contain the block's internal paths
 between ``clk`` and ``cfg_clk``.
 
+Views check
+~~~~~~~~~~~
+
+``make views`` ends by reading the views as the chip will (``make
+check-views``, ``scripts/check_views.py``): the kit's technology LEF, our LEF,
+both Liberty files and the scan netlist. It prints a line for each failure, a
+summary line for each item and then ``VIEWS PASS`` or ``VIEWS FAIL``. A view
+that is missing or cannot be read fails.
+
+=========== ==================================================================
+Item        Passes when
+=========== ==================================================================
+pins        every port has the same direction and bus range in the LEF, both
+            Liberty files and the netlist's top module, and the LEF's supply
+            pins are the Liberty files' supply pins
+grid        the centre line of every signal pin lies on a track of its layer
+            as the flow defines them, the pin lies within one track pitch of
+            its edge of the L (see Floorplan in the specification), a stream
+            pin lies in the half of the notch's edge next to the inner
+            corner, and no pin reaches into the notch
+outline     the size is the specification's bounding box, the OVERLAP shapes
+            cover the L exactly, and no obstruction reaches into the notch
+timing      at each corner, the setup constraint plus the input budget and
+            the clock-to-output delay plus the output budget fit in the
+            clock's period less the setup uncertainty, no hold constraint
+            exceeds the minimum budget (0) less the hold uncertainty, and the
+            clocks' minimum period and pulse width fit
+libraries   both Liberty files have the same pins, clock pins and arcs
+placement   in a test top, copy A at R0 and copy B at MY, their notches
+            facing, lie inside the die without overlap, on the site grid and
+            the manufacturing grid, keep their pins on the tracks and on the
+            mirrored edges with the stream pins facing the formatter's area,
+            every TopMetal1 strap meets an assumed TopMetal2 strap of its own
+            supply, and each supply's straps mirror onto the other's
+=========== ==================================================================
+
+The budgets, periods and uncertainties are those of the locked limits. The
+tables are read at the slew that the budget's driving cell gives into the
+pin's capacitance, from a zero input slew, and at the budget's load. Inputs
+that the sign-off configuration allows to stay unread, outputs allowed to be
+constant, and ports held by ``set_case_analysis`` need no arc.
+``make views-fault`` plants a stream pin in the notch, a sample pin off its
+track and a narrower bus into copies of the views, and passes only if the
+check names each fault.
+
+On the views written from the routed layout of run 05 (the ``final.def`` of
+run 06 is the same), the check passes pins, grid, outline and libraries and
+fails two items, which stay open:
+
+- Every hold constraint of the inputs is positive, up to 1.197 ns at slow
+  and 0.522 ns at fast, where -0.05 ns is the limit. The models count from
+  the clock ports, so their constraints carry the clock tree's insertion
+  delay (the models' clock tree paths at fast are 0.35 to 0.68 ns on
+  ``clk`` and about 0.7 ns on ``cfg_clk``), while our budgets count from
+  the mean clock arrival at the registers. Setup holds at both corners, with
+  at least 0.559 ns of margin (``scan_out[6]``, slow).
+- The short TopMetal1 straps near the west and east edges (VDD at
+  x = 12.86 and 2005.58 um, VSS at x = 17.42 and 2010.14 um, 2.5 and 1.64 um
+  wide) do not mirror onto straps of the other supply. The 5 um straps at
+  the 60 um pitch all do.
+
 Clocks
 ------
 

@@ -549,4 +549,6 @@ clk against cfg_clk
 Utilization over the L, notch, ``check-floorplan``
 keep-outs, pins, macros,
 chains, layers
+Hand-off views as the chip     ``check-views``, at the end of ``views``;
+reads them                     ``views-fault`` shows that planted faults fail
 ============================== ================================================

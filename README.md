@@ -52,6 +52,11 @@ recorded in `runs/` (`runs/index.rst` holds the table).
   pitch, see `doc/integration.rst`); the chip must confirm it.
 - The SRAM timing uses the kit's Liberty views at the slow and fast corners;
   no silicon or characterization of our own stands behind them.
+- The views check fails on the views of the run 05 layout, so `make views`
+  and `make signoff` now fail: the models' input hold constraints at the
+  clock ports are positive (up to 1.197 ns at slow), and the short TopMetal1
+  straps at the west and east edges do not mirror onto the other supply (see
+  Views check in the integration notes).
 
 ## Using the repository
 
@@ -71,9 +76,10 @@ equivalence of the placed netlist with the RTL, and the early sign-off.
 
 `make signoff` rebuilds every stage from the committed files, writes the
 hand-off views (`make views`: GDS, LEF, Liberty at slow and fast, scan
-netlist, SPEF, SDC of each mode), runs the whole sign-off command and the
-project's own checks. Other targets: `make final` (layout to GDS),
-`make scan-shift`, `make clock-report`, `make layout-picture`, `make test`.
+netlist, SPEF, SDC of each mode) and checks them as the chip reads them
+(`make check-views`), runs the whole sign-off command and the project's own
+checks. Other targets: `make final` (layout to GDS), `make scan-shift`,
+`make clock-report`, `make views-fault`, `make layout-picture`, `make test`.
 
 ## Contents
 
