@@ -262,6 +262,29 @@ clock-report: $(FINAL_STAMP)
 	    else tail -20 $(CLOCK_DIR)/$(corner).log; status=1; fi;) \
 	exit $$status
 
+# WORST PATHS
+# The worst path of each class at the slow corner and the ten worst hold
+# endpoints at the fast corner, from the routed DEF with the last sign-off
+# run's extraction of that corner, each corner in a session of its own.
+.PHONY: worst-paths
+
+PATHS_DIR := $(PROJECT)/build/paths
+SIGNOFF_DIR := $(PROJECT)/build/signoff/full
+PATHS_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+
+worst-paths:
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	status=0; \
+	$(foreach corner,slow fast, \
+	    PATHS_CORNER=$(corner) PATHS_LIBS="$(CLOCK_LIBS_$(corner))" PATHS_LEFS="$(SYNTH_LEFS)" \
+	    PATHS_DEF=$(LAYOUT_DIR)/final.def PATHS_SPEF=$(PATHS_SPEF_$(corner)) PATHS_SDC=$(FUNC_SDC) \
+	    PATHS_REPORT=$(PATHS_DIR)/$(corner).txt \
+	    $(call check_script,scripts/worst_paths.tcl) > $(PATHS_DIR)/$(corner).log 2>&1 || status=1; \
+	    tail -20 $(PATHS_DIR)/$(corner).log;) \
+	exit $$status
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, so that each timing model
 # sees its own corner only.
