@@ -36,7 +36,7 @@ FLOW_SETTINGS := flow/config.mk tools/tools.mk
 SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_SETTINGS) $(FUNC_SDC) \
     flow/floorplan.tcl flow/notch.tcl flow/tracks.tcl flow/fastroute.tcl \
-    flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl,)
+    flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl,)
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl \
     flow/checks.tcl flow/export.tcl $(SHIFT_SDC),)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_SETTINGS) flow/post_cts.tcl,)

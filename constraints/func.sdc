@@ -41,19 +41,27 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
+# The layout flow sets PORT_HOLD_MARGIN and repairs hold at the inputs with
+# that much to spare, since the chip's tree balances our clock pin to the mean
+# register arrival and the timing views measure hold from the pin.
+set input_hold 0.0
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+    set input_hold [expr {-$::env(PORT_HOLD_MARGIN)}]
+}
+
 # SAMPLES
 set_input_delay {*}$core -max 3.0 [get_ports adc_data*]
-set_input_delay {*}$core -min 0.0 [get_ports adc_data*]
+set_input_delay {*}$core -min $input_hold [get_ports adc_data*]
 
 # SPECTRA, AXI4-STREAM
 set_input_delay {*}$core -max 3.4 [get_ports m_axis_tready]
-set_input_delay {*}$core -min 0.0 [get_ports m_axis_tready]
+set_input_delay {*}$core -min $input_hold [get_ports m_axis_tready]
 set_output_delay {*}$core -max 3.4 [get_ports m_axis_* -filter "direction == output"]
 set_output_delay {*}$core -min 0.0 [get_ports m_axis_* -filter "direction == output"]
 
 # REGISTERS, AXI4-LITE
 set_input_delay {*}$config -max 7.5 [get_ports s_axil_* -filter "direction == input"]
-set_input_delay {*}$config -min 0.0 [get_ports s_axil_* -filter "direction == input"]
+set_input_delay {*}$config -min $input_hold [get_ports s_axil_* -filter "direction == input"]
 set_output_delay {*}$config -max 7.5 [get_ports s_axil_* -filter "direction == output"]
 set_output_delay {*}$config -min 0.0 [get_ports s_axil_* -filter "direction == output"]
 
@@ -61,11 +69,11 @@ set_output_delay {*}$config -min 0.0 [get_ports s_axil_* -filter "direction == o
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 3.75 $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_input_delay {*}$core -min $input_hold $core_scan_inputs
 set_output_delay {*}$core -max 3.75 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$config -max 3.75 [get_ports scan_in[7]]
-set_input_delay {*}$config -min 0.0 [get_ports scan_in[7]]
+set_input_delay {*}$config -min $input_hold [get_ports scan_in[7]]
 set_output_delay {*}$config -max 3.75 [get_ports scan_out[7]]
 set_output_delay {*}$config -min 0.0 [get_ports scan_out[7]]
 

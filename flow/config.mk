@@ -53,6 +53,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # The macros are placed by script with keep-outs of their own, so the stock
@@ -80,6 +81,8 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Extra hold margin at the input ports, read by the functional constraints.
+export PORT_HOLD_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -543,6 +543,26 @@ class Check:
                     if math.isnan(pin["capacitance"]):
                         raise ViewError("%s: %s has no capacitance" % (corner, name))
                     slews[name] = driver_slew(cells, self.budget(name, "input_ns")["driver"], pin["capacitance"])
+            # The port budgets count from the mean clock arrival at the
+            # registers, which the chip's tree balances, while the arcs count
+            # from the clock port. The clock pin's tree path, midway between
+            # its least and greatest delay, links the two.
+            insertion = {}
+            for name, pin in library.pins.items():
+                if not pin["clock"]:
+                    continue
+                delays = {}
+                for arc in pin["timing"]:
+                    kind = arc.attrs.get("timing_type")
+                    if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                        tables = [group for group in arc.groups if group.kind == "cell_rise"]
+                        if not tables:
+                            raise ViewError("%s: the %s arc of %s has no rising table" % (corner, kind, name))
+                        point = {"input_net_transition": slews[name], "related_pin_transition": slews[name]}
+                        delays[kind] = lookup(tables[0], library.templates, point)
+                if len(delays) != 2:
+                    raise ViewError("%s: clock %s lacks its clock tree paths" % (corner, name))
+                insertion[name] = (delays["min_clock_tree_path"] + delays["max_clock_tree_path"]) / 2
             failed = {}
             for name, pin in sorted(library.pins.items()):
                 kinds = set()
@@ -581,13 +601,17 @@ class Check:
                         label, limit, text = "minimum pulse width", period / 2, "%.3f ns" % value
                     elif kind == "hold_rising":
                         external = self.budget(name, "input_ns")["input_ns"][0]
-                        label, limit, text = "hold", external - hold_uncertainty, "%.3f ns" % value
+                        label, limit = "hold", external - hold_uncertainty
+                        text = "%.3f - %.3f ns" % (value, insertion[clock_pin])
+                        value -= insertion[clock_pin]
                     else:
                         key = "input_ns" if kind == "setup_rising" else "output_ns"
                         external = self.budget(name, key)[key][1]
                         label = "setup" if kind == "setup_rising" else "clock to output"
-                        limit, text = period - setup_uncertainty, "%.3f + %.3f ns" % (value, external)
-                        value += external
+                        shift = insertion[clock_pin] if kind == "setup_rising" else -insertion[clock_pin]
+                        limit = period - setup_uncertainty
+                        text = "%.3f %+.3f + %.3f ns" % (value, shift, external)
+                        value += shift + external
                     margin = limit - value
                     check = label if label in ("hold", "minimum period", "minimum pulse width") else "setup"
                     if margin < worst.get((corner, check), (math.inf,))[0]:
