@@ -333,12 +333,15 @@ module fft_engine (
     end
 
     // READ REGISTER
+    // The macro output holds between reads, so the register loads only after the transform's
+    // two reads and for the readout bins.
     logic [31:0] read_data;
+    logic        readout_output;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 32'd0;
-        end else begin
+        end else if ((state == TRANSFORM && (phase == 2'd2 || phase == 2'd3)) || readout_output) begin
             read_data <= sram_read_data;
         end
     end
@@ -372,14 +375,20 @@ module fft_engine (
             twiddle_product <= 32'sd0;
         end else begin
             imaginary_pass <= phase == 2'd3;
-            hold_imag <= $signed(read_data[15:0]);
-            hold_negative_real <= -17'($signed(read_data[31:16]));
-            cosine_low <= cosine_operand * $signed({1'b0, twiddle_cosine[7:0]});
-            cosine_high <= cosine_operand * $signed(twiddle_cosine[15:8]);
-            sine_low <= sine_operand * $signed({1'b0, twiddle_sine[7:0]});
-            sine_high <= sine_operand * $signed({1'b0, twiddle_sine[14:8]});
-            twiddle_product <= (32'(cosine_high) <<< 8) + 32'(cosine_low)
-                               + (32'(sine_high) <<< 8) + 32'(sine_low);
+            if (state == TRANSFORM && phase == 2'd3) begin
+                hold_imag <= $signed(read_data[15:0]);
+                hold_negative_real <= -17'($signed(read_data[31:16]));
+            end
+            if (state == TRANSFORM && (phase == 2'd3 || phase == 2'd0)) begin
+                cosine_low <= cosine_operand * $signed({1'b0, twiddle_cosine[7:0]});
+                cosine_high <= cosine_operand * $signed(twiddle_cosine[15:8]);
+                sine_low <= sine_operand * $signed({1'b0, twiddle_sine[7:0]});
+                sine_high <= sine_operand * $signed({1'b0, twiddle_sine[14:8]});
+            end
+            if (state == TRANSFORM && (phase == 2'd0 || phase == 2'd1)) begin
+                twiddle_product <= (32'(cosine_high) <<< 8) + 32'(cosine_low)
+                                   + (32'(sine_high) <<< 8) + 32'(sine_low);
+            end
         end
     end
 
@@ -405,15 +414,18 @@ module fft_engine (
             real_difference <= 16'd0;
             b_result <= 32'd0;
         end else begin
-            real_sum <= butterfly_sum;
-            real_difference <= butterfly_difference;
-            b_result <= {real_difference, butterfly_difference};
+            if (state == TRANSFORM && phase == 2'd1) begin
+                real_sum <= butterfly_sum;
+                real_difference <= butterfly_difference;
+            end
+            if (state == TRANSFORM && phase == 2'd2) begin
+                b_result <= {real_difference, butterfly_difference};
+            end
         end
     end
 
     // READOUT
     logic readout_read;
-    logic readout_output;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -431,7 +443,9 @@ module fft_engine (
                 readout_position <= 8'd0;
                 readout_credits <= READOUT_CREDITS;
             end else begin
-                readout_position <= readout_position + 8'(readout_issue);
+                if (readout_issue) begin
+                    readout_position <= readout_position + 8'd1;
+                end
                 readout_credits <= readout_credits - 3'(readout_issue) + 3'(bin_credit);
             end
         end
@@ -454,7 +468,9 @@ module fft_engine (
                 COPY: begin
                     sram_enable <= copy_valid;
                     sram_write <= 1'b1;
-                    sram_address <= copy_address;
+                    if (copy_valid) begin
+                        sram_address <= copy_address;
+                    end
                     sram_write_data <= copy_data;
                 end
 
@@ -485,7 +501,9 @@ module fft_engine (
 
                 default: begin
                     sram_enable <= readout_issue;
-                    sram_address <= readout_position ^ half_size;
+                    if (readout_issue) begin
+                        sram_address <= readout_position ^ half_size;
+                    end
                 end
             endcase
 
