@@ -39,8 +39,10 @@ module power_unit (
             input_imag <= 16'sd0;
         end else begin
             input_valid <= bin_valid && !cancel;
-            input_real <= $signed(bin_data[31:16]);
-            input_imag <= $signed(bin_data[15:0]);
+            if (bin_valid) begin
+                input_real <= $signed(bin_data[31:16]);
+                input_imag <= $signed(bin_data[15:0]);
+            end
         end
     end
 
@@ -74,12 +76,14 @@ module power_unit (
             imag_low_square <= 16'd0;
         end else begin
             partial_valid <= input_valid && !cancel;
-            real_high_square <= 15'(real_high) * 15'(real_high);
-            real_cross <= 16'(real_high) * 16'($signed({1'b0, real_low}));
-            real_low_square <= 16'(real_low) * 16'(real_low);
-            imag_high_square <= 15'(imag_high) * 15'(imag_high);
-            imag_cross <= 16'(imag_high) * 16'($signed({1'b0, imag_low}));
-            imag_low_square <= 16'(imag_low) * 16'(imag_low);
+            if (input_valid) begin
+                real_high_square <= 15'(real_high) * 15'(real_high);
+                real_cross <= 16'(real_high) * 16'($signed({1'b0, real_low}));
+                real_low_square <= 16'(real_low) * 16'(real_low);
+                imag_high_square <= 15'(imag_high) * 15'(imag_high);
+                imag_cross <= 16'(imag_high) * 16'($signed({1'b0, imag_low}));
+                imag_low_square <= 16'(imag_low) * 16'(imag_low);
+            end
         end
     end
 
@@ -137,7 +141,8 @@ module power_unit (
 
     // HEAD CHANNEL
     // The tags of the head are computed for both outcomes of this cycle's pop, so that the take
-    // from the bank arbiter only selects between them.
+    // from the bank arbiter only selects between them. They are refreshed only while the queue
+    // holds a bin or takes one, because nothing reads them while it is empty.
     logic [7:0] head_position;
     logic [7:0] advanced_position;
     logic [7:0] last_position;
@@ -184,7 +189,7 @@ module power_unit (
             head_discard <= advanced_channel[8];
             head_first <= advanced_first;
             head_last <= advanced_position == last_position;
-        end else begin
+        end else if (head_valid || partial_valid) begin
             head_channel <= held_channel[7:0];
             head_discard <= held_channel[8];
             head_first <= held_first;
