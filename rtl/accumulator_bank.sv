@@ -76,7 +76,7 @@ module accumulator_bank (
                 address_channel <= dump_read_channel;
                 address_value <= 32'd0;
                 address_first <= 1'b0;
-            end else begin
+            end else if (update_take != 2'b00) begin
                 address_channel <= update_channel[take_engine];
                 address_value <= update_value[take_engine];
                 address_first <= update_first[take_engine];
@@ -104,15 +104,19 @@ module accumulator_bank (
         end else begin
             read_valid <= address_valid;
             read_write <= address_valid && address_write;
-            read_channel <= address_channel;
-            read_value <= address_value;
-            read_first <= address_first;
+            if (address_valid) begin
+                read_channel <= address_channel;
+                read_value <= address_value;
+                read_first <= address_first;
+            end
         end
     end
 
     // DATA STAGE
     // The macro read missed the writes of the three updates ahead, and the third writes at the
     // read's own edge. The two older ones are picked here, the newest is matched for the loop.
+    // Channels and sums of the stages hold over empty slots, so every match includes the write
+    // bit of the stage it compares with, and a stale channel never forwards.
     logic        data_valid;
     logic        data_write;
     logic [7:0]  data_channel;
@@ -149,13 +153,15 @@ module accumulator_bank (
         end else begin
             data_valid <= read_valid;
             data_write <= read_write;
-            data_channel <= read_channel;
-            data_value <= read_value;
-            data_first <= read_first;
-            data_sum <= sums_read_data;
             newest_match <= data_write && data_channel == read_channel;
             forward_match <= sum_match || previous_match;
-            forward_sum <= sum_match ? sum : previous_sum;
+            if (read_valid) begin
+                data_channel <= read_channel;
+                data_value <= read_value;
+                data_first <= read_first;
+                data_sum <= sums_read_data;
+                forward_sum <= sum_match ? sum : previous_sum;
+            end
         end
     end
 
@@ -185,9 +191,11 @@ module accumulator_bank (
             dump_data_valid <= 1'b0;
         end else begin
             sum_write <= data_write;
-            sum_channel <= data_channel;
-            sum <= total[32] ? 32'hFFFF_FFFF : total[31:0];
             dump_data_valid <= data_valid && !data_write;
+            if (data_valid) begin
+                sum_channel <= data_channel;
+                sum <= total[32] ? 32'hFFFF_FFFF : total[31:0];
+            end
         end
     end
 
@@ -204,8 +212,10 @@ module accumulator_bank (
             previous_sum <= 32'd0;
         end else begin
             previous_write <= sum_write;
-            previous_channel <= sum_channel;
-            previous_sum <= sum;
+            if (sum_write) begin
+                previous_channel <= sum_channel;
+                previous_sum <= sum;
+            end
         end
     end
 
