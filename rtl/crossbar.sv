@@ -25,20 +25,7 @@ module crossbar #(
     output logic [1:0]                copy_last
 );
 
-    // READ DATA AT THE MACROS
-    logic [31:0] captured [NUM_WINDOWS];
-
-    for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_capture
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                captured[w] <= '0;
-            end else begin
-                captured[w] <= buffer_read_data[32*w +: 32];
-            end
-        end
-    end
-
-    // CHANNELS
+    // CHANNEL STATE
     logic       reading [2];
     logic [2:0] window [2];
     logic [7:0] address [2];
@@ -51,6 +38,33 @@ module crossbar #(
     logic [1:0] macro_stage;               // read data at the macro outputs
     logic [1:0] capture_stage;             // read data in the capture register
 
+    // READ DATA AT THE MACROS
+    // A buffer's output holds between reads, so its capture register loads only while a
+    // channel has that buffer's read data at the macro outputs.
+    logic [31:0] captured [NUM_WINDOWS];
+
+    for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_capture
+        logic capture;
+
+        always_comb begin
+            capture = 1'b0;
+            for (int e = 0; e < 2; e++) begin
+                if (macro_stage[e] && window[e] == 3'(w)) begin
+                    capture = 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                captured[w] <= '0;
+            end else if (capture) begin
+                captured[w] <= buffer_read_data[32*w +: 32];
+            end
+        end
+    end
+
+    // CHANNELS
     for (genvar e = 0; e < 2; e++) begin : g_channel
         logic        busy;
         logic [31:0] word;
