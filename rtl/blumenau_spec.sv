@@ -72,17 +72,6 @@ module blumenau_spec #(
         .synced_reset_n (core_rst_cfg_n)
     );
 
-    // ADC INPUT REGISTER
-    logic [7:0] adc_sample;
-
-    always_ff @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            adc_sample <= '0;
-        end else begin
-            adc_sample <= adc_data;
-        end
-    end
-
     // CONFIGURATION REGISTERS
     logic [NUM_WINDOWS-1:0]    window_enable;
     logic [NUM_WINDOWS*24-1:0] window_ftw;
@@ -128,6 +117,30 @@ module blumenau_spec #(
         .engine0_cycles (engine_cycles[0]),
         .engine1_cycles (engine_cycles[1])
     );
+
+    // ADC INPUT REGISTER
+    // Only enabled windows use the samples, so the register holds while every window is off.
+    // Its enable comes from cfg_clk, which synthesis does not gate, so the gate is placed here.
+    logic [7:0] adc_sample;
+    logic       adc_enable;
+    logic       adc_clk;
+
+    assign adc_enable = |window_enable;
+
+    clock_gate u_adc_clock_gate (
+        .clk         (clk),
+        .enable      (adc_enable),
+        .test_enable (scan_en),
+        .gated_clk   (adc_clk)
+    );
+
+    always_ff @(posedge adc_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            adc_sample <= '0;
+        end else if (adc_enable) begin
+            adc_sample <= adc_data;
+        end
+    end
 
     // WINDOWS
     logic [NUM_WINDOWS-1:0]    window_active;
