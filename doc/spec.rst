@@ -404,6 +404,45 @@ While either domain is in reset, the AXI4-Lite ready and valid outputs are
 low, so no register access is accepted. The first access after a reset is
 accepted normally once both domains are out of reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of eight bits or more that holds its value on some
+cycles is clocked through an integrated clock gate (``sg13g2_slgcp_1``), and
+every gate takes ``scan_en`` on its test enable, so the chains shift through
+every gated branch. Smaller groups keep their hold multiplexer. Two kinds of
+gate are used:
+
+- Synthesis infers a gate for each enable shared by at least eight register
+  bits. The hold multiplexers of those registers go. A synchronous clear is
+  part of the enable, so the clear is always clocked in.
+- Where synthesis leaves an enable as a multiplexer (enables that come from
+  the other clock, from input ports, or into a window's or engine's gated
+  clock), the RTL instantiates the ``clock_gate`` wrapper. Its enable is the
+  union of every condition under which the group may change, synchronous
+  resets included, and the register body keeps its own conditions, so the
+  function does not depend on the gate.
+
+Pipeline registers whose value is read only on some cycles load only then.
+The FFT engine's twiddle-product and butterfly registers load in the phases
+of the four-cycle butterfly that produce their operands, the power unit and
+accumulator bank stages load on their valid bits, the crossbar captures a
+buffer word only while a copy reads that buffer, and the ADC input register
+loads only while some window is enabled. Every value that a later stage, a
+compare or a forwarding path reads is the same as before on the cycles where
+it is read.
+
+The CIC integrators, the NCO phase, the mixer pipeline, the decimation count
+and an engine's frame cycle count take a new value on every edge of their
+window's or engine's clock. They sit behind that unit's gate alone and are
+listed in ``rtl/free_running.txt``. ``scripts/clock_gating.py`` checks the
+register record of synthesis against this rule.
+
+A gate behind a window's or engine's gate gives a cascade of two or three
+gates. Each gate's enable is timed to the rising edge at the gate, which comes
+earlier than at the registers below it by the depth of the tree behind the
+gate.
+
 Throughput
 ----------
 
@@ -526,6 +565,15 @@ The RTL was frozen at commit ``73fecf8``, after the first full pass to GDS
 and sign-off of the layout checks (runs 03 and 04). The outline above follows
 from that netlist and is fixed in the floorplan settings. A change to the RTL
 after the freeze comes as an ECO, with its own review.
+
+One such change followed: clock gating throughout (see Clock gating), because
+the frozen RTL gated only whole windows and engines, which the requirements'
+clock gating does not meet. It was reviewed before it was made (review rows
+R3-1 to R3-9). It changes the clock structure and many registers, so it is not
+a metal-only ECO on the routed layout: the block is synthesized and laid out
+again on the same fixed outline, and the whole sign-off runs again. A
+lockstep simulation holds the changed RTL to the frozen one at every port on
+every cycle (``make lockstep``).
 
 Sign-off
 --------
