@@ -65,6 +65,25 @@ $(SYNTH_STAMP):
 	cat $(UNITS)
 	touch $@
 
+# CLOCK GATING
+# Every register group of eight bits or more is behind a gate of its own, or
+# listed as free-running. The fault run strips the gate of one group from a
+# copy of the register record, and the check must name that group.
+CLOCK_GATING_FAULT_GROUP = u_engine[0].u_power.input_real
+
+.PHONY: clock-gating clock-gating-fault
+clock-gating: $(SYNTH_STAMP)
+	python3 scripts/clock_gating.py $(SYNTH_DIR)/reports/registers.tsv rtl/free_running.txt \
+	    > $(SYNTH_DIR)/reports/clock_gating.txt; status=$$?; cat $(SYNTH_DIR)/reports/clock_gating.txt; exit $$status
+
+clock-gating-fault: clock-gating
+	awk -F'\t' -v OFS='\t' -v group='$(CLOCK_GATING_FAULT_GROUP)' \
+	    '{ name = $$1; sub(/\[[0-9]+\]$$/, "", name); if (name == group) $$6 = "-"; print }' \
+	    $(SYNTH_DIR)/reports/registers.tsv > $(SYNTH_DIR)/reports/registers_fault.tsv
+	! python3 scripts/clock_gating.py $(SYNTH_DIR)/reports/registers_fault.tsv rtl/free_running.txt \
+	    > $(SYNTH_DIR)/reports/clock_gating_fault.txt
+	grep -F 'FAIL $(CLOCK_GATING_FAULT_GROUP):' $(SYNTH_DIR)/reports/clock_gating_fault.txt
+
 # FLOORPLAN
 # The layout starts from the synthesized netlist, in a fresh folder.
 floorplan: $(FLOORPLAN_STAMP)
@@ -100,6 +119,18 @@ layout-checks:
 	    || { tail -40 $(LAYOUT_DIR)/checks/$$mode.log; exit 1; }; \
 	done
 	cat $(LAYOUT_DIR)/checks/func.txt
+
+# The placement checks must fail on a copy of the placed layout in which one
+# clock gate's test enable is tied low, and name that gate.
+.PHONY: layout-checks-fault
+layout-checks-fault: $(PLACE_STAMP)
+	mkdir -p $(LAYOUT_DIR)/checks_fault
+	LAYOUT_DB=$(RESULTS)/3_place.odb FAULT_DB=$(LAYOUT_DIR)/checks_fault/3_place.odb \
+	    $(call layout_script,tests/cases/gate_test_enable_fault.tcl) > $(LAYOUT_DIR)/checks_fault/fault.log 2>&1
+	! CHECK_MODE=func CHECK_SDC=$(PROJECT)/constraints/func.sdc LAYOUT_DB=$(LAYOUT_DIR)/checks_fault/3_place.odb \
+	    CHECK_LIBS="$(SYNTH_LIBS)" CHECK_REPORT=$(LAYOUT_DIR)/checks_fault/func.txt \
+	    $(call layout_script,flow/checks.tcl) > $(LAYOUT_DIR)/checks_fault/func.log 2>&1
+	grep 'has its test enable off scan_en' $(LAYOUT_DIR)/checks_fault/func.log
 
 # CLOCK TREE, ROUTING, FINISH
 cts: $(CTS_STAMP)
@@ -225,6 +256,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory reset-check-fault
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory clock-gating-fault
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
@@ -391,6 +423,7 @@ signoff:
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k reset-check-fault check-floorplan scan-shift-fault clock-report views-fault
+	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault check-floorplan scan-shift-fault clock-report \
+	    views-fault worst-paths
 	status=$$(cat build/signoff/full.status); [ $$status -ne 0 ] || status=$$(cat build/signoff/views.status); \
 	exit $$status

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements alone before design work,
 in three readings: ordinary operation; limits, errors and mode changes; and
-budgets. A second reading of the plan added cases R2-1 to R2-4. Each row names
+budgets. A second reading of the plan added cases R2-1 to R2-4, and a reading
+of the planned clock gating change, before it was made, added R3-1 to R3-9.
+Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
 has not run yet says so.
@@ -157,3 +159,82 @@ has not run yet says so.
        enable bit is set starts as if newly enabled, with its current
        settings.
      - ``resets``.
+   * - R3-1
+     - A load condition tied to the cycle where a value is used comes a
+       cycle late: an ADC register gated by "window active" keeps a stale
+       sample at the first edge after an enable from all-idle, and x[0] of
+       the first frame is wrong (about 272 LSB at R = 16). A bank sum
+       gated by update-valid loses dump words.
+     - serious
+     - Each pipeline register loads when the value at its input is valid,
+       that is on the producing stage's valid or phase. The ADC register
+       loads while any enable is set, which covers the edge before a
+       window's first read. The bank's sum loads on the data stage's valid,
+       which dumps share.
+     - Bench runs ``first_frame``, ``resets``, ``rebin8`` and
+       ``workload`` bit for bit against the model; ``make lockstep``.
+   * - R3-2
+     - A synchronous clear below a cascade of gates is never clocked in if
+       the outer gate is closed through the reset.
+     - major
+     - Each engine's gate is open while the core reset is asserted, and the
+       gates that synthesis infers carry the synchronous clear in their
+       enable. The configuration registers' gates include the
+       configuration reset.
+     - Bench run ``resets``; equivalence of the layout netlist with the RTL;
+       ``make lockstep``.
+   * - R3-3
+     - Cascaded gates add latency to one clock branch, so the eight fixed
+       balancing buffers could leave more than 150 ps between ``clk`` and
+       ``cfg_clk`` at the crossing registers.
+     - major
+     - The difference is measured after every layout by the clock report,
+       at both corners, against the 150 ps limit. The crossings are timed in
+       both directions with 100 ps of port skew added.
+     - ``make clock-report``; sign-off timing.
+   * - R3-4
+     - Power taken from RTL activity cannot describe gates that exist only
+       in the netlist.
+     - minor
+     - None needed. The sign-off's power check simulates the routed netlist
+       on the workload run, so every gated clock net carries its own
+       activity.
+     - Sign-off power, before and after (run 07).
+   * - R3-5
+     - A group that seldom holds (an engine's SRAM address, held only at
+       stage turnarounds) costs more in its gate than it saves.
+     - minor
+     - None. The requirements ask for gating throughout, and the rule gates
+       every group of eight bits or more that holds on some cycles. The cost
+       shows in the power figure.
+     - Sign-off power (run 07).
+   * - R3-6
+     - The change is made on frozen RTL without an ECO patch.
+     - major
+     - The change touches the clock structure of most registers, so it is
+       not a metal-only ECO. The block is synthesized and laid out again on
+       the fixed outline, the specification records the change, and the
+       whole sign-off runs again.
+     - Run 07 (``make signoff`` from a clean checkout).
+   * - R3-7
+     - The four-state reset check runs the RTL, which has no inferred gates,
+       so an X held in a gate's latch after reset would not show.
+     - minor
+     - Not fixed. The gates that synthesis infers take enables from reset
+       registers, and the sign-off's gate-level simulation runs the bench on
+       the netlist, but no four-state run of the netlist after each reset
+       looks at the gated clocks.
+     - Open.
+   * - R3-8
+     - Nothing shows that the new load conditions keep the ports
+       unchanged, since equivalence compares the netlist with the new RTL.
+     - major
+     - A lockstep simulation runs the frozen RTL and the changed RTL on the
+       same inputs and compares every output on every cycle.
+     - ``make lockstep``.
+   * - R3-9
+     - A gate whose test enable stays tied low shows only in the scan shift
+       check, which CI does not run.
+     - minor
+     - The placement checks trace every gate's test enable to ``scan_en``.
+     - ``make place`` (in CI).
