@@ -257,6 +257,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory reset-check-fault
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory clock-gating-fault
+	$(MAKE) --no-print-directory layout-checks-fault
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
