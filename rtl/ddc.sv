@@ -23,10 +23,18 @@ module ddc (
     );
 
     // SETTINGS
+    logic        settings_clk;
     logic [23:0] ftw;
     logic [1:0]  decim;
 
-    always_ff @(posedge window_clk or negedge rst_n) begin
+    clock_gate u_settings_gate (
+        .clk         (window_clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             ftw <= '0;
             decim <= '0;
@@ -299,14 +307,37 @@ module ddc (
     logic [40:0]      comb_pending;    // Q value waiting for the I stages
     logic [5:0][40:0] comb_delay;      // current stage's delay at 0
     logic [40:0]      comb_result;
+    logic             comb_clk;
+    logic             pending_clk;
 
     assign comb_result = comb_value - comb_delay[0];
 
-    always_ff @(posedge window_clk or negedge rst_n) begin
+    clock_gate u_comb_gate (
+        .clk         (window_clk),
+        .enable      (start | capture | (comb_step != 3'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (comb_clk)
+    );
+
+    clock_gate u_pending_gate (
+        .clk         (window_clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            comb_pending <= '0;
+        end else if (!start && capture) begin
+            comb_pending <= integrator_q[2];
+        end
+    end
+
+    always_ff @(posedge comb_clk or negedge rst_n) begin
         if (!rst_n) begin
             comb_step <= '0;
             comb_value <= '0;
-            comb_pending <= '0;
             comb_delay <= '0;
         end else if (start) begin
             comb_step <= '0;
@@ -314,7 +345,6 @@ module ddc (
         end else if (capture) begin
             comb_step <= 3'd1;
             comb_value <= integrator_i[2];
-            comb_pending <= integrator_q[2];
         end else if (comb_step != 3'd0) begin
             comb_step <= comb_step + 3'd1;
             if (comb_step != 3'd7) begin
@@ -362,7 +392,16 @@ module ddc (
     end
 
     // OUTPUT
-    always_ff @(posedge window_clk or negedge rst_n) begin
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (window_clk),
+        .enable      ((comb_step == 3'd7) | sample_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
             sample <= '0;
