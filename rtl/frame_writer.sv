@@ -2,6 +2,7 @@
 module frame_writer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // settings
     input  logic        window_enable,
@@ -57,13 +58,21 @@ module frame_writer (
     end
 
     // SETTINGS
+    logic       settings_clk;
     logic [1:0] decim;
     logic       unused_config;
 
     assign unused_config = ^{set_config[31:30], set_config[27:25], set_config[23:21],
                              set_config[15:10], set_config[7:6], set_config[3:2]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             decim <= '0;
             size <= '0;
@@ -111,6 +120,7 @@ module frame_writer (
     logic       placing;
     logic       write_now;
     logic       completing;         // the last word of a frame is in the port registers
+    logic       placement_clk;
 
     assign placing = (skip_count == '0);
     assign write_now = active & sample_valid & placing;
@@ -118,15 +128,29 @@ module frame_writer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skip_count <= '0;
-            write_address <= '0;
             completing <= 1'b0;
         end else if (start) begin
-            skip_count <= set_offset;
-            write_address <= '0;
             completing <= 1'b0;
         end else begin
             completing <= write_now & ((write_address & frame_mask) == frame_mask);
+        end
+    end
+
+    clock_gate u_placement_gate (
+        .clk         (clk),
+        .enable      (start | (active & sample_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (placement_clk)
+    );
+
+    always_ff @(posedge placement_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_count <= '0;
+            write_address <= '0;
+        end else if (start) begin
+            skip_count <= set_offset;
+            write_address <= '0;
+        end else begin
             if (active & sample_valid & ~placing) begin
                 skip_count <= skip_count - 8'd1;
             end
@@ -137,6 +161,7 @@ module frame_writer (
     end
 
     // BUFFER PORT
+    // Address and data load only for an access, since the buffer ignores them while idle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_enable <= 1'b0;
@@ -146,10 +171,10 @@ module frame_writer (
         end else begin
             buffer_enable <= write_now | read_request;
             buffer_write <= write_now;
-            buffer_write_data <= sample;
             if (write_now) begin
                 buffer_address <= write_address;
-            end else begin
+                buffer_write_data <= sample;
+            end else if (read_request) begin
                 buffer_address <= read_address;
             end
         end
@@ -168,33 +193,64 @@ module frame_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting_count <= '0;
-            frame_countdown <= '0;
-            frame_address <= '0;
             frame_settled <= 1'b0;
             frame_dropped <= 1'b0;
         end else if (start) begin
             waiting_count <= '0;
-            frame_countdown <= '0;
-            frame_address <= '0;
             frame_settled <= 1'b0;
             frame_dropped <= 1'b0;
         end else if (active) begin
             waiting_count <= waiting_next;
             frame_settled <= (waiting_next != '0) & (waiting_count != '0) & ~leave;
             frame_dropped <= drop;
+        end else begin
+            frame_settled <= 1'b0;
+            frame_dropped <= 1'b0;
+        end
+    end
 
-            // The next frame completed exactly N * R cycles after the one leaving.
+    // OLDEST FRAME
+    logic address_clk;
+    logic countdown_clk;
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (start | (active & leave)),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    clock_gate u_countdown_gate (
+        .clk         (clk),
+        .enable      (start | (active & (leave | completing | (waiting_count != '0)))),
+        .test_enable (scan_en),
+        .gated_clk   (countdown_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_address <= '0;
+        end else if (start) begin
+            frame_address <= '0;
+        end else if (active & leave) begin
+            frame_address <= frame_address + frame_words[7:0];
+        end
+    end
+
+    // The next frame completed exactly N * R cycles after the one leaving.
+    always_ff @(posedge countdown_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_countdown <= '0;
+        end else if (start) begin
+            frame_countdown <= '0;
+        end else if (active) begin
             if (leave) begin
-                frame_address <= frame_address + frame_words[7:0];
                 frame_countdown <= frame_countdown + frame_lead;
             end else if (completing & (waiting_count == '0)) begin
                 frame_countdown <= first_countdown;
             end else if (waiting_count != '0) begin
                 frame_countdown <= frame_countdown - 15'd1;
             end
-        end else begin
-            frame_settled <= 1'b0;
-            frame_dropped <= 1'b0;
         end
     end
 
