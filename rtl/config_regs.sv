@@ -5,6 +5,7 @@ module config_regs #(
     input  logic                        cfg_clk,
     input  logic                        cfg_rst_n,          // synchronized configuration reset
     input  logic                        core_rst_n,         // core reset, synchronized to cfg_clk
+    input  logic                        scan_en,
 
     // AXI4-LITE SLAVE
     input  logic [11:0]                 s_axil_awaddr,
@@ -54,22 +55,53 @@ module config_regs #(
     // WRITE CHANNEL
     logic        write_address_held;
     logic [11:0] write_address;
+    logic        write_address_clk;
     logic        write_data_held;
     logic [31:0] write_data;
     logic [3:0]  write_strobe;
+    logic        write_data_clk;
     logic        write_now;
     logic        awready_next;
     logic        wready_next;
 
     assign write_now = write_address_held & write_data_held & ~s_axil_bvalid & bus_ready;
 
+    clock_gate u_write_address_gate (
+        .clk         (cfg_clk),
+        .enable      (s_axil_awvalid & s_axil_awready),
+        .test_enable (scan_en),
+        .gated_clk   (write_address_clk)
+    );
+
+    always_ff @(posedge write_address_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            write_address <= '0;
+        end else if (core_rst_n && s_axil_awvalid && s_axil_awready) begin
+            write_address <= s_axil_awaddr;
+        end
+    end
+
+    clock_gate u_write_data_gate (
+        .clk         (cfg_clk),
+        .enable      (s_axil_wvalid & s_axil_wready),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            write_data <= '0;
+            write_strobe <= '0;
+        end else if (core_rst_n && s_axil_wvalid && s_axil_wready) begin
+            write_data <= s_axil_wdata;
+            write_strobe <= s_axil_wstrb;
+        end
+    end
+
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             write_address_held <= 1'b0;
-            write_address <= '0;
             write_data_held <= 1'b0;
-            write_data <= '0;
-            write_strobe <= '0;
             s_axil_bvalid <= 1'b0;
         end else if (!core_rst_n) begin
             write_address_held <= 1'b0;
@@ -78,15 +110,12 @@ module config_regs #(
         end else begin
             if (s_axil_awvalid && s_axil_awready) begin
                 write_address_held <= 1'b1;
-                write_address <= s_axil_awaddr;
             end else if (write_now) begin
                 write_address_held <= 1'b0;
             end
 
             if (s_axil_wvalid && s_axil_wready) begin
                 write_data_held <= 1'b1;
-                write_data <= s_axil_wdata;
-                write_strobe <= s_axil_wstrb;
             end else if (write_now) begin
                 write_data_held <= 1'b0;
             end
@@ -126,7 +155,8 @@ module config_regs #(
 
     // SETTINGS
     // These registers cross into the core, so their reset is synchronous:
-    // an asynchronous assertion could change them between core edges.
+    // an asynchronous assertion could change them between core edges. Their
+    // gate opens in reset too, or the clear would never be clocked in.
     logic [31:0] strobe_mask;
 
     always_comb begin
@@ -142,6 +172,7 @@ module config_regs #(
         logic [31:0] offset_merged;
         logic [31:0] integ_merged;
         logic [31:0] ctrl_merged;
+        logic        settings_clk;
 
         assign selected = write_now & write_window_space & (write_window == 3'(window));
         assign ctrl_merged = ({31'd0, window_enable[window]} & ~strobe_mask) | (write_data & strobe_mask);
@@ -150,7 +181,14 @@ module config_regs #(
         assign offset_merged = ({24'd0, window_offset[window*8 +: 8]} & ~strobe_mask) | (write_data & strobe_mask);
         assign integ_merged = ({16'd0, window_integ[window*16 +: 16]} & ~strobe_mask) | (write_data & strobe_mask);
 
-        always_ff @(posedge cfg_clk) begin
+        clock_gate u_settings_gate (
+            .clk         (cfg_clk),
+            .enable      (~cfg_rst_n | selected),
+            .test_enable (scan_en),
+            .gated_clk   (settings_clk)
+        );
+
+        always_ff @(posedge settings_clk) begin
             if (!cfg_rst_n) begin
                 window_enable[window] <= 1'b0;
                 window_ftw[window*24 +: 24] <= '0;
@@ -174,14 +212,44 @@ module config_regs #(
     logic        read_address_held;
     logic [11:0] read_address;
     logic [31:0] read_value;
+    logic        read_address_clk;
+    logic        read_data_clk;
+
+    clock_gate u_read_address_gate (
+        .clk         (cfg_clk),
+        .enable      (s_axil_arvalid & s_axil_arready),
+        .test_enable (scan_en),
+        .gated_clk   (read_address_clk)
+    );
+
+    clock_gate u_read_data_gate (
+        .clk         (cfg_clk),
+        .enable      (read_address_held),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_address_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            read_address <= '0;
+        end else if (core_rst_n && s_axil_arvalid && s_axil_arready) begin
+            read_address <= s_axil_araddr;
+        end
+    end
+
+    always_ff @(posedge read_data_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            s_axil_rdata <= '0;
+        end else if (core_rst_n && !(s_axil_arvalid && s_axil_arready) && read_address_held) begin
+            s_axil_rdata <= read_value;
+        end
+    end
 
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             read_address_held <= 1'b0;
-            read_address <= '0;
             s_axil_arready <= 1'b0;
             s_axil_rvalid <= 1'b0;
-            s_axil_rdata <= '0;
         end else if (!core_rst_n) begin
             read_address_held <= 1'b0;
             s_axil_arready <= 1'b0;
@@ -189,12 +257,10 @@ module config_regs #(
         end else begin
             if (s_axil_arvalid && s_axil_arready) begin
                 read_address_held <= 1'b1;
-                read_address <= s_axil_araddr;
                 s_axil_arready <= 1'b0;
             end else if (read_address_held) begin
                 read_address_held <= 1'b0;
                 s_axil_rvalid <= 1'b1;
-                s_axil_rdata <= read_value;
             end else if (s_axil_rvalid) begin
                 if (s_axil_rready) begin
                     s_axil_rvalid <= 1'b0;
