@@ -4,6 +4,7 @@ module frame_scheduler #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      scan_en,
 
     // windows
     input  logic [NUM_WINDOWS-1:0]    window_active,
@@ -310,7 +311,7 @@ module frame_scheduler #(
 
                 if (requesting[e] & ~admit_now[e]) begin
                     wait_count[e] <= wait_count[e] + 11'd1;
-                end else begin
+                end else if (wait_count[e] != '0) begin
                     wait_count[e] <= '0;
                 end
 
@@ -444,12 +445,16 @@ module frame_scheduler #(
     // STATUS COUNTERS
     // Reset synchronously because they are read in the configuration domain. The
     // increments are registered first to keep the 32-bit adders off the paths from
-    // the other units.
+    // the other units. Each counter's gate opens in reset too, or the clear would
+    // never be clocked in.
     for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_status
         logic [1:0] abandoned;
         logic       frame_event;
         logic [1:0] drop_events;
         logic       spectrum_event;
+        logic       frames_clk;
+        logic       drops_clk;
+        logic       spectra_clk;
 
         assign abandoned = 2'(abandon_now[0] & holding[0][w]) + 2'(abandon_now[1] & holding[1][w]);
 
@@ -458,16 +463,55 @@ module frame_scheduler #(
                 frame_event <= 1'b0;
                 drop_events <= '0;
                 spectrum_event <= 1'b0;
-                status_frames[32*w +: 32] <= '0;
-                status_drops[32*w +: 32] <= '0;
-                status_spectra[32*w +: 32] <= '0;
             end else begin
                 frame_event <= done_window[w];
                 drop_events <= 2'(frame_dropped[w]) + abandoned;
                 spectrum_event <= spectrum_sent & (spectrum_window == 3'(w));
-                status_frames[32*w +: 32] <= status_frames[32*w +: 32] + 32'(frame_event);
+            end
+        end
+
+        clock_gate u_frames_gate (
+            .clk         (clk),
+            .enable      (~rst_n | frame_event),
+            .test_enable (scan_en),
+            .gated_clk   (frames_clk)
+        );
+
+        clock_gate u_drops_gate (
+            .clk         (clk),
+            .enable      (~rst_n | (drop_events != '0)),
+            .test_enable (scan_en),
+            .gated_clk   (drops_clk)
+        );
+
+        clock_gate u_spectra_gate (
+            .clk         (clk),
+            .enable      (~rst_n | spectrum_event),
+            .test_enable (scan_en),
+            .gated_clk   (spectra_clk)
+        );
+
+        always_ff @(posedge frames_clk) begin
+            if (!rst_n) begin
+                status_frames[32*w +: 32] <= '0;
+            end else if (frame_event) begin
+                status_frames[32*w +: 32] <= status_frames[32*w +: 32] + 32'd1;
+            end
+        end
+
+        always_ff @(posedge drops_clk) begin
+            if (!rst_n) begin
+                status_drops[32*w +: 32] <= '0;
+            end else if (drop_events != '0) begin
                 status_drops[32*w +: 32] <= status_drops[32*w +: 32] + 32'(drop_events);
-                status_spectra[32*w +: 32] <= status_spectra[32*w +: 32] + 32'(spectrum_event);
+            end
+        end
+
+        always_ff @(posedge spectra_clk) begin
+            if (!rst_n) begin
+                status_spectra[32*w +: 32] <= '0;
+            end else if (spectrum_event) begin
+                status_spectra[32*w +: 32] <= status_spectra[32*w +: 32] + 32'd1;
             end
         end
     end

@@ -2,6 +2,7 @@
 module stream_output (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // SCHEDULER
     input  logic             dump_start,
@@ -47,6 +48,7 @@ module stream_output (
     logic       reading_next;
     logic [8:0] reads_left_next;
     logic [2:0] reserved_next;
+    logic       read_clk;
 
     assign take = dump_read_take != 2'b00;
     assign reserved_next = reserved + 3'(take) - 3'(fifo_pop);
@@ -61,24 +63,22 @@ module stream_output (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The read count and channel move only on a new dump or a taken read.
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (dump_start | take),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
-            reading <= 1'b0;
             read_bank <= 1'b0;
             read_window <= 3'd0;
             reads_left <= 9'd0;
-            reserved <= 3'd0;
-            dump_read_valid <= 2'b00;
             dump_read_channel <= 8'd0;
-            dump_idle <= 1'b1;
-            dump_reads_done <= 1'b0;
         end else begin
-            reading <= reading_next;
             reads_left <= reads_left_next;
-            reserved <= reserved_next;
-            dump_idle <= !reading_next;
-            dump_reads_done <= take && reads_left == 9'd1;
-
             if (dump_start) begin
                 read_bank <= dump_bank;
                 read_window <= dump_window;
@@ -86,6 +86,21 @@ module stream_output (
             end else if (take) begin
                 dump_read_channel <= dump_read_channel + 8'd1;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reading <= 1'b0;
+            reserved <= 3'd0;
+            dump_read_valid <= 2'b00;
+            dump_idle <= 1'b1;
+            dump_reads_done <= 1'b0;
+        end else begin
+            reading <= reading_next;
+            reserved <= reserved_next;
+            dump_idle <= !reading_next;
+            dump_reads_done <= take && reads_left == 9'd1;
 
             if (reading_next && reads_left_next != 9'd0 && reserved_next < 3'(FIFO_DEPTH)) begin
                 dump_read_valid <= dump_start ? {dump_bank, !dump_bank} : {read_bank, !read_bank};
