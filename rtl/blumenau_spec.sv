@@ -100,6 +100,7 @@ module blumenau_spec #(
         .cfg_clk        (cfg_clk),
         .cfg_rst_n      (cfg_rst_sync_n),
         .core_rst_n     (core_rst_cfg_n),
+        .scan_en        (scan_en),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),
         .s_axil_awready (s_axil_awready),
@@ -173,6 +174,7 @@ module blumenau_spec #(
         frame_writer u_writer (
             .clk               (clk),
             .rst_n             (core_rst_n),
+            .scan_en           (scan_en),
             .window_enable     (window_enable[window]),
             .set_config        (window_config[window*32 +: 32]),
             .set_offset        (window_offset[window*8 +: 8]),
@@ -243,6 +245,7 @@ module blumenau_spec #(
     ) u_scheduler (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .window_active      (window_active),
         .window_generation  (window_generation),
         .window_size        (window_size),
@@ -468,6 +471,7 @@ module blumenau_spec #(
     stream_output u_stream (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .dump_start         (dump_start),
         .dump_window        (dump_window),
         .dump_bank          (dump_bank),
