@@ -102,6 +102,19 @@ at every corner, at both instances, and check it in its own sign-off: the
 Liberty views do not contain the block's internal paths between the clocks,
 so a larger difference does not show at the top level.
 
+The port budgets of the interface count from the mean clock arrival at the
+block's registers. The Liberty views count their arcs from the clock pins
+and give each clock pin's insertion delay as its clock tree path, so the
+chip's tree must balance our clock pins by that delay, as it would a sink
+deep inside the block. The layout repairs hold at the inputs with 0.2 ns to
+spare for this, and the views check holds every arc against the budgets
+from the mean of the clock tree path (see Views check).
+
+The block gates its own clocks: about 480 clock gates sit behind the two
+clock pins (see Clock gating in the specification). Every gate opens on
+``scan_en``, so the chip's test controller must hold ``scan_en`` high while
+the chains shift.
+
 Resets
 ------
 
@@ -134,6 +147,39 @@ block's south edge. ``scripts/ir_sources.py`` computes the feed points. With
 the workload run's activity (63.7 mW), the block's own drop is 0.121% on VDD
 and 0.140% on VSS, so the chip may spend up to 2.86% of the limit. The figure
 hardly depends on the pitch: feeding every TopMetal1 pin shape gave 0.137%.
+
+Test access and decoupling
+--------------------------
+
+=============================== ==================================================
+Item                            What the chip must know
+=============================== ==================================================
+SRAM test                       The SRAMs' BIST pins are tied inside the block, so
+                                the memories have no test access from the ports.
+                                Scan covers the logic only.
+Decoupling                      The block has no decoupling cells, because the
+                                kit's decap cells break rule M1.b. The chip must
+                                provide decoupling near the block.
+IR drop                         The block's share (see Power) rests on the
+                                assumed TopMetal2 grid. The chip must confirm its
+                                grid, or feed the block as densely.
+=============================== ==================================================
+
+Constraints for each view
+-------------------------
+
+=============================== ==================================================
+View                            Constraints
+=============================== ==================================================
+Liberty, slow and fast          written with ``blumenau_spec_func.sdc``; they
+                                leave out every path between ``clk`` and
+                                ``cfg_clk`` inside the block, so the chip must
+                                hold the port skew of the Clocks section
+Netlist with SPEF               ``blumenau_spec_func.sdc`` for function and
+                                ``blumenau_spec_shift.sdc`` for scan shift, for
+                                flat timing of the block inside the chip
+LEF and GDS                     none
+=============================== ==================================================
 
 Floorplan
 ---------
