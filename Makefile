@@ -209,6 +209,47 @@ reset-check-fault: reset-check
 	! $(call four_state_sim,build/reset_check/files.f,reset_check_tb,+skip_reset) > build/reset_check/fault.log 2>&1
 	grep -q "RESET CHECK FAIL" build/reset_check/fault.log
 
+# LOCKSTEP
+# The RTL of the freeze, its modules renamed, runs beside the working RTL on
+# the same inputs, and every output port is compared on every cycle, for
+# each seed. The fault run applies a deliberate bug to a copy of the working
+# RTL, and must stop on a mismatch.
+.PHONY: lockstep lockstep-fault lockstep-frozen
+
+FROZEN_RTL_COMMIT = 73fecf8
+LOCKSTEP_DIR := $(PROJECT)/build/lockstep
+LOCKSTEP_SEEDS = 1 2 3 4 5 6
+LOCKSTEP_CYCLES = 150000
+LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_fault.patch
+LOCKSTEP_FAULT_RTL := $(patsubst $(PROJECT)/%,$(LOCKSTEP_DIR)/fault/%,$(RTL))
+
+# $(1): working RTL
+lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $$(cat $(LOCKSTEP_DIR)/frozen/files.f) $(PROJECT)/tests/lockstep_tb.sv
+
+lockstep-frozen:
+	rm -rf $(LOCKSTEP_DIR)/frozen
+	python3 scripts/frozen_rtl.py $(FROZEN_RTL_COMMIT) $(LOCKSTEP_DIR)/frozen
+
+lockstep: lockstep-frozen
+	$(call lockstep_files,$(RTL)) > $(LOCKSTEP_DIR)/files.f
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(LOCKSTEP_DIR)/seed$$seed.log; \
+	    $(call four_state_sim,$(LOCKSTEP_DIR)/files.f,lockstep_tb,+seed=$$seed +cycles=$(LOCKSTEP_CYCLES)) > $$log 2>&1 \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    grep -q "^LOCKSTEP PASS seed $$seed$$" $$log || { tail -20 $$log; exit 1; }; \
+	    grep '^LOCKSTEP seed .* compared' $$log; \
+	done
+
+lockstep-fault: lockstep-frozen
+	rm -rf $(LOCKSTEP_DIR)/fault
+	mkdir -p $(sort $(dir $(LOCKSTEP_FAULT_RTL)))
+	for file in $(RTL); do cp $$file $(LOCKSTEP_DIR)/fault/$${file#$(PROJECT)/}; done
+	patch --batch --forward -p1 -d $(LOCKSTEP_DIR)/fault -i $(LOCKSTEP_FAULT)
+	$(call lockstep_files,$(LOCKSTEP_FAULT_RTL)) > $(LOCKSTEP_DIR)/fault/files.f
+	! $(call four_state_sim,$(LOCKSTEP_DIR)/fault/files.f,lockstep_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(LOCKSTEP_DIR)/fault/sim.log 2>&1
+	grep 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)/fault/sim.log
+
 # TOOLS
 # A missing tool stops the run here rather than halfway.
 check-tools:
@@ -218,12 +259,15 @@ check-tools:
 
 # CONTINUOUS INTEGRATION
 # Model and script tests, the bench under the sign-off command, the
-# four-state reset check, then the flow through global placement with its
-# checks, equivalence of the placed netlist and the early sign-off.
+# four-state reset check, the lockstep run with its fault, then the flow
+# through global placement with its checks, equivalence of the placed netlist
+# and the early sign-off.
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory reset-check-fault
+	$(MAKE) --no-print-directory lockstep
+	$(MAKE) --no-print-directory lockstep-fault
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
@@ -231,7 +275,7 @@ ci: check-tools
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
-	    build/views_fault
+	    build/views_fault build/lockstep
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan

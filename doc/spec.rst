@@ -542,6 +542,9 @@ Check                          Make target
 ============================== ================================================
 Control outputs known after    ``reset-check`` (four-state simulation)
 each reset
+Every port of the working RTL  ``lockstep``, against the RTL of the freeze;
+equal to the frozen RTL on     ``lockstep-fault`` shows that a planted
+every cycle                    difference fails
 Scan shift through every chain ``scan-shift``; ``scan-shift-fault`` shows that
                                a cut chain fails
 Skew, insertion delay, and     ``clock-report``

@@ -70,7 +70,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model and script tests, the bench under the sign-off command,
-the four-state reset check, synthesis and the flow through global placement
+the four-state reset check, the lockstep comparison of the working RTL with
+the RTL of the freeze (`make lockstep`, with `make lockstep-fault` showing
+that a planted difference fails), synthesis and the flow through global placement
 with its constraint, macro and supply checks, the floorplan check,
 equivalence of the placed netlist with the RTL, and the early sign-off.
 
@@ -88,7 +90,7 @@ checks. Other targets: `make final` (layout to GDS), `make scan-shift`,
 | `rtl/` | SystemVerilog, one module per file; top `blumenau_spec` |
 | `tb/` | self-checking top-level testbench and its port of the model |
 | `model/` | bit-exact reference model and the frame-scheduling model |
-| `tests/` | model and script tests, reset and scan benches, `cases/` |
+| `tests/` | model and script tests, reset, scan and lockstep benches, `cases/` |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, clock, routing) |
 | `scripts/` | floorplan check, scan chain tracer, clock report |
