@@ -229,6 +229,19 @@ module blumenau_spec_tb;
   int saturated_channels = 0;
   int last_saturated = 0;
 
+  // BANK TRAFFIC
+  // Counted over the whole run by the probes bound at the end of this file.
+  int probed_engines = 0;
+  int probed_banks = 0;
+  longint bins_sent = 0;              // bins leaving the engines' readouts
+  longint updates_taken = 0;
+  longint updates_written = 0;        // sums written by the banks
+  longint both_waiting = 0;           // cycles in which both engines held an update for one bank
+  longint both_waiting_taken = 0;
+  longint both_waiting_dumps = 0;     // of those, cycles given to a dump read
+  bit fault_drop_update = 0;
+  bit fault_throttle_bank = 0;
+
   // INPUT REQUESTS
   // Class methods post input values here and the driver process below applies them, because the simulator
   // does not wake logic behind a port that a class method writes directly.
@@ -1674,6 +1687,49 @@ module blumenau_spec_tb;
       check_overlap(alone, skew, 1);
       wait_packets(2, 1, 4000);
       phase_end("rebin 8");
+      bank_figures();
+    endtask
+
+    // The windows stop between frames, so every bin read out must have reached the bank.
+    task bank_figures();
+      int frames;
+      int total;
+      longint lost;
+      real rate;
+
+      if (probed_engines == 0 && probed_banks == 0) begin
+        $display("rebin 8: the design has no engine or bank module of its own (a flat netlist), so the bank traffic is not counted");
+        return;
+      end
+      if (probed_engines != 2 || probed_banks != 2) begin
+        fatal($sformatf("bank traffic probes found %0d engines and %0d banks", probed_engines, probed_banks));
+      end
+      total = 0;
+      for (int w = 1; w <= 2; w++) begin
+        read_register(window_address(w, FRAMES), frames);
+        total += frames - base_frames[w];
+      end
+      lost = bins_sent - updates_written;
+
+      // The rate is rounded down so that a shortfall never prints as 1.00.
+      rate = both_waiting == 0 ? 0.0 : real'(both_waiting_taken) / real'(both_waiting);
+      $display("rebin 8: %0d frames read out, %0d bins sent, %0d updates taken, %0d written", total, bins_sent, updates_taken,
+               updates_written);
+      $display("rebin 8: both engines waited at a bank in %0d cycles, %0d of them took an update, %0d went to dump reads",
+               both_waiting + both_waiting_dumps, both_waiting_taken, both_waiting_dumps);
+      $display("FIGURE rebin8_updates_per_cycle %0.2f", $floor(100.0 * rate) / 100.0);
+      $display("FIGURE rebin8_updates_lost %0d", lost);
+      if (both_waiting == 0) begin
+        fail("the engines never waited at one bank together");
+      end else if (both_waiting_taken < both_waiting) begin
+        fail($sformatf("the bank took %0d updates in %0d cycles in which both engines waited", both_waiting_taken, both_waiting));
+      end
+      if (lost != 0) begin
+        fail($sformatf("%0d bins sent, %0d updates written", bins_sent, updates_written));
+      end
+      if (bins_sent != 256 * total) begin
+        fail($sformatf("%0d bins sent for %0d frames of 256 points", bins_sent, total));
+      end
     endtask
 
     // TEST: DECIMATION 16 AT 256 POINTS
@@ -2530,6 +2586,10 @@ module blumenau_spec_tb;
     if ($value$plusargs("period_ns=%s", text)) begin
       period_ns = text.atoreal();
     end
+    if ($value$plusargs("bank_fault=%s", text)) begin
+      fault_drop_update = text == "drop";
+      fault_throttle_bank = text == "throttle";
+    end
     build_tables();
     choice_state = bench.xorshift(choice_state ^ (seed * 'h01000193));
     noise_state = bench.xorshift(noise_state ^ (seed * 'h9E3779B1));
@@ -2557,3 +2617,65 @@ module blumenau_spec_tb;
   end
 
 endmodule
+
+// Bank traffic probe at the readout of one FFT engine.
+module engine_traffic (
+  input logic clk,
+  input logic cancel,
+  input logic bin_valid
+);
+
+  initial blumenau_spec_tb.probed_engines++;
+
+  always @(negedge clk) begin
+    if (bin_valid && !cancel) begin
+      blumenau_spec_tb.bins_sent++;
+    end
+  end
+
+endmodule
+
+// Bank traffic probe at the update port and the sum write of one accumulator bank.
+module bank_traffic (
+  input logic clk,
+  input logic [1:0] update_valid,
+  input logic [1:0] update_take,
+  input logic dump_read_take,
+  input logic sums_write_enable
+);
+
+  bit dropped = 0;
+
+  initial blumenau_spec_tb.probed_banks++;
+
+  // FAULTS
+  // +bank_fault=drop loses the first update written and +bank_fault=throttle every other one
+  // taken while both engines wait. Either must fail the rebin 8 run.
+  always @(negedge clk) begin
+    if (update_take != 2'b00) begin
+      blumenau_spec_tb.updates_taken++;
+    end
+    if (sums_write_enable) begin
+      if (blumenau_spec_tb.fault_drop_update && !dropped) begin
+        dropped = 1;
+      end else begin
+        blumenau_spec_tb.updates_written++;
+      end
+    end
+    if (update_valid == 2'b11) begin
+      if (dump_read_take) begin
+        blumenau_spec_tb.both_waiting_dumps++;
+      end else begin
+        blumenau_spec_tb.both_waiting++;
+        if (update_take != 2'b00 && !(blumenau_spec_tb.fault_throttle_bank && blumenau_spec_tb.both_waiting[0])) begin
+          blumenau_spec_tb.both_waiting_taken++;
+        end
+      end
+    end
+  end
+
+endmodule
+
+// A flat netlist has neither module, so these bind nothing there.
+bind fft_engine engine_traffic engine_traffic (.clk, .cancel, .bin_valid);
+bind accumulator_bank bank_traffic bank_traffic (.clk, .update_valid, .update_take, .dump_read_take, .sums_write_enable);
