@@ -1,7 +1,5 @@
 name,figure,value
 blumenau_spec,bench_cycles_per_sample,9.85
-blumenau_spec,bench_rebin8_updates_lost,0
-blumenau_spec,bench_rebin8_updates_per_cycle,1
 blumenau_spec,bench_transform_cycles,4672
 blumenau_spec,cell_area_um2,774533
 blumenau_spec,core_area_um2,2.85997e+06

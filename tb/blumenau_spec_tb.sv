@@ -230,7 +230,7 @@ module blumenau_spec_tb;
   int last_saturated = 0;
 
   // BANK TRAFFIC
-  // Counted over the whole run by the probes bound at the end of this file.
+  // Counted over the whole run by the probes of tb/bank_probes.sv, which only the simulator run binds.
   int probed_engines = 0;
   int probed_banks = 0;
   longint bins_sent = 0;              // bins leaving the engines' readouts
@@ -1698,7 +1698,7 @@ module blumenau_spec_tb;
       real rate;
 
       if (probed_engines == 0 && probed_banks == 0) begin
-        $display("rebin 8: the design has no engine or bank module of its own (a flat netlist), so the bank traffic is not counted");
+        $display("rebin 8: no bank probes are bound in this build, so the bank traffic is not counted");
         return;
       end
       if (probed_engines != 2 || probed_banks != 2) begin
@@ -2617,65 +2617,3 @@ module blumenau_spec_tb;
   end
 
 endmodule
-
-// Bank traffic probe at the readout of one FFT engine.
-module engine_traffic (
-  input logic clk,
-  input logic cancel,
-  input logic bin_valid
-);
-
-  initial blumenau_spec_tb.probed_engines++;
-
-  always @(negedge clk) begin
-    if (bin_valid && !cancel) begin
-      blumenau_spec_tb.bins_sent++;
-    end
-  end
-
-endmodule
-
-// Bank traffic probe at the update port and the sum write of one accumulator bank.
-module bank_traffic (
-  input logic clk,
-  input logic [1:0] update_valid,
-  input logic [1:0] update_take,
-  input logic dump_read_take,
-  input logic sums_write_enable
-);
-
-  bit dropped = 0;
-
-  initial blumenau_spec_tb.probed_banks++;
-
-  // FAULTS
-  // +bank_fault=drop loses the first update written and +bank_fault=throttle every other one
-  // taken while both engines wait. Either must fail the rebin 8 run.
-  always @(negedge clk) begin
-    if (update_take != 2'b00) begin
-      blumenau_spec_tb.updates_taken++;
-    end
-    if (sums_write_enable) begin
-      if (blumenau_spec_tb.fault_drop_update && !dropped) begin
-        dropped = 1;
-      end else begin
-        blumenau_spec_tb.updates_written++;
-      end
-    end
-    if (update_valid == 2'b11) begin
-      if (dump_read_take) begin
-        blumenau_spec_tb.both_waiting_dumps++;
-      end else begin
-        blumenau_spec_tb.both_waiting++;
-        if (update_take != 2'b00 && !(blumenau_spec_tb.fault_throttle_bank && blumenau_spec_tb.both_waiting[0])) begin
-          blumenau_spec_tb.both_waiting_taken++;
-        end
-      end
-    end
-  end
-
-endmodule
-
-// A flat netlist has neither module, so these bind nothing there.
-bind fft_engine engine_traffic engine_traffic (.clk, .cancel, .bin_valid);
-bind accumulator_bank bank_traffic bank_traffic (.clk, .update_valid, .update_take, .dump_read_take, .sums_write_enable);
