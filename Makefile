@@ -22,7 +22,7 @@ include tools/tools.mk
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean \
-    function bench-run reset-check reset-check-fault ci layout-picture check-tools
+    function bench-run bank-figures reset-check reset-check-fault ci layout-picture check-tools
 
 all: place
 
@@ -170,19 +170,26 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 \
 	    --out build/signoff/$(DESIGN).function
 
-# One run of the bench in the simulator, such as make bench-run PLUSARGS=+test=rebin8.
+# One run of the bench in the simulator, such as make bench-run PLUSARGS=+test=rebin8, with
+# probes bound at the FFT engines and accumulator banks.
 BENCH_FILES := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 BENCH_RUN_DIR := $(PROJECT)/build/bench_run
 PLUSARGS = +test=model
 
 bench-run:
 	mkdir -p $(BENCH_RUN_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(PROJECT)/tb/bank_probes.sv > $(BENCH_RUN_DIR)/files.f
 	$(call four_state_sim,$(BENCH_RUN_DIR)/files.f,$(DESIGN)_tb,$(PLUSARGS)) > $(BENCH_RUN_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(BENCH_RUN_DIR)/sim.log; exit 1; }
 	grep -E '^(FIGURE|BENCH)' $(BENCH_RUN_DIR)/sim.log
 	! grep -q '^BENCH FAIL' $(BENCH_RUN_DIR)/sim.log
 	test "$$(grep '^BENCH' $(BENCH_RUN_DIR)/sim.log | tail -1)" = "BENCH PASS"
+
+# The rebin 8 run must state both bank figures.
+bank-figures:
+	$(MAKE) --no-print-directory bench-run PLUSARGS=+test=rebin8
+	grep -q '^FIGURE rebin8_updates_per_cycle ' $(BENCH_RUN_DIR)/sim.log
+	grep -q '^FIGURE rebin8_updates_lost ' $(BENCH_RUN_DIR)/sim.log
 
 # No control output may be unknown after either reset, from unknown flops.
 reset-check:
