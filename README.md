@@ -21,8 +21,8 @@ and the northeast quarter left to the chip's formatter.
 rebuilt the block from RTL to GDS and gave SIGNOFF PASS (30 checks passed),
 and the project's own checks passed (run 06). The RTL is frozen at `73fecf8`
 and the outline at `13af912`. Later commits change documents, the reset
-check and the simulator command; the flow's settings and scripts are those of
-`4bfe99c`. Figures come from the runs named, which are
+check, the simulator command and the testbench; the flow's settings and
+scripts are those of `4bfe99c`. Figures come from the runs named, which are
 recorded in `runs/` (`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
@@ -43,6 +43,7 @@ recorded in `runs/` (`runs/index.rst` holds the table).
 | Scan shift through all eight chains | every chain | pass; a cut chain fails | 06 |
 | Control outputs known after each reset | no unknown | pass | 06 |
 | Power, workload run | none | 63.7 mW | 05 |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 07, `make bank-figures` |
 
 ### Open
 
@@ -73,7 +74,9 @@ equivalence of the placed netlist with the RTL, and the early sign-off.
 hand-off views (`make views`: GDS, LEF, Liberty at slow and fast, scan
 netlist, SPEF, SDC of each mode), runs the whole sign-off command and the
 project's own checks. Other targets: `make final` (layout to GDS),
-`make scan-shift`, `make clock-report`, `make layout-picture`, `make test`.
+`make scan-shift`, `make clock-report`, `make layout-picture`, `make test`,
+`make bench-run PLUSARGS=+test=NAME` (one bench run in the simulator) and
+`make bank-figures`.
 
 ## Contents
 
