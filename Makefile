@@ -320,6 +320,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory reset-check-fault
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-fault
+	$(MAKE) --no-print-directory bank-figures
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory clock-gating-fault
 	$(MAKE) --no-print-directory layout-checks-fault
@@ -482,14 +483,18 @@ ir-sources: $(FINAL_STAMP)
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks. The command and the checks run
-# even when the views fail, and the command's exit status comes last, then
-# that of the views.
+# even when the views fail. The exit status is the command's, then that of
+# the views, then that of the own checks. SIGNOFF_ARGS passes further options
+# to the command, such as --release.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault check-floorplan scan-shift-fault clock-report \
-	    views-fault worst-paths
-	status=$$(cat build/signoff/full.status); [ $$status -ne 0 ] || status=$$(cat build/signoff/views.status); \
-	exit $$status
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault lockstep lockstep-fault bank-figures \
+	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
+	for part in full views checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
