@@ -14,6 +14,10 @@ library (blumenau_spec) {
     index_1("0,0.5");
     index_2("0.001,0.1");
   }
+  lu_table_template(tree) {
+    variable_1 : input_net_transition;
+    index_1("0,0.5");
+  }
   type ("adc_data") {
     base_type : array;
     data_type : bit;
@@ -40,6 +44,18 @@ library (blumenau_spec) {
           values("6.5");
         }
       }
+      timing() {
+        timing_type : min_clock_tree_path;
+        cell_rise(tree) {
+          values("0,0");
+        }
+      }
+      timing() {
+        timing_type : max_clock_tree_path;
+        cell_rise(tree) {
+          values("0,0");
+        }
+      }
     }
     pin("cfg_clk") {
       direction : input;
@@ -50,6 +66,18 @@ library (blumenau_spec) {
         timing_type : minimum_period;
         rise_constraint(scalar) {
           values("6.2");
+        }
+      }
+      timing() {
+        timing_type : min_clock_tree_path;
+        cell_rise(tree) {
+          values("0,0");
+        }
+      }
+      timing() {
+        timing_type : max_clock_tree_path;
+        cell_rise(tree) {
+          values("0,0");
         }
       }
     }
