@@ -258,6 +258,17 @@ if {$side eq "max"} {
     if {[dict size $hold_ends] < $hold_count} {
         lappend failures [list hold "[dict size $hold_ends] endpoints found, $hold_count wanted"]
     }
+
+    # GATE ENABLE HOLD
+    # A gate is clocked earlier than its registers, so its enables are the
+    # hold paths that gating adds.
+    if {[catch {
+        set gates [matching cells * -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
+        set enables [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+        lappend paths [worst "clock gate enable" min [list -to $enables]]
+    } message]} {
+        lappend failures [list "clock gate enable" $message]
+    }
 }
 
 # REPORT
