@@ -256,6 +256,19 @@ reset-check:
 	    || { tail -20 build/reset_check/sim.log; exit 1; }
 	grep -q "RESET CHECK PASS" build/reset_check/sim.log
 
+# The same check on the routed netlist, whose clock gates the RTL does not
+# all have: an unknown held in a gate's latch after a reset shows here. It
+# must fail with the resets never asserted.
+.PHONY: reset-check-netlist
+reset-check-netlist: $(FINAL_STAMP)
+	mkdir -p build/reset_check_netlist
+	printf '%s\n' $(SIM_MODELS) $(LAYOUT_DIR)/final.v $(PROJECT)/tests/reset_check_tb.sv > build/reset_check_netlist/files.f
+	$(call four_state_sim,build/reset_check_netlist/files.f,reset_check_tb) > build/reset_check_netlist/sim.log 2>&1 \
+	    || { tail -20 build/reset_check_netlist/sim.log; exit 1; }
+	grep -q "RESET CHECK PASS" build/reset_check_netlist/sim.log
+	! $(call four_state_sim,build/reset_check_netlist/files.f,reset_check_tb,+skip_reset) > build/reset_check_netlist/fault.log 2>&1
+	grep -q "RESET CHECK FAIL" build/reset_check_netlist/fault.log
+
 # The same check with the resets never asserted must fail.
 reset-check-fault: reset-check
 	! $(call four_state_sim,build/reset_check/files.f,reset_check_tb,+skip_reset) > build/reset_check/fault.log 2>&1
@@ -493,7 +506,7 @@ signoff:
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault lockstep lockstep-fault bank-figures \
+	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist lockstep lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	for part in full views checks; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \

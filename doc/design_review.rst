@@ -220,11 +220,12 @@ has not run yet says so.
      - The four-state reset check runs the RTL, which has no inferred gates,
        so an X held in a gate's latch after reset would not show.
      - minor
-     - Not fixed. The gates that synthesis infers take enables from reset
-       registers, and the sign-off's gate-level simulation runs the bench on
-       the netlist, but no four-state run of the netlist after each reset
-       looks at the gated clocks.
-     - Open.
+     - The four-state reset check also runs on the routed netlist, with
+       every gate and the kit's cell models, so an unknown that a gate's
+       latch holds after a reset and that reaches a control output fails it.
+       It does not start every window and engine after each reset, and does
+       not look at the gated clock pins themselves.
+     - ``make reset-check-netlist`` (with its fault run).
    * - R3-8
      - Nothing shows that the new load conditions keep the ports
        unchanged, since equivalence compares the netlist with the new RTL.
