@@ -588,8 +588,16 @@ The project's own checks cover what the command does not:
 ============================== ================================================
 Check                          Make target
 ============================== ================================================
-Control outputs known after    ``reset-check`` (four-state simulation)
-each reset
+Control outputs known after    ``reset-check`` (four-state simulation of the
+each reset                     RTL), ``reset-check-netlist`` (of the routed
+                               netlist, with every clock gate)
+Clock gating of every group of ``clock-gating``; ``clock-gating-fault`` shows
+eight bits or more             that a group without its gate fails
+Every gate's test enable on    placement checks; ``layout-checks-fault``
+``scan_en``                    shows that a gate tied low fails
+One bank update per cycle at   ``bank-figures``
+rebin 8, none lost
+Worst path of each class       ``worst-paths`` (a report, no limit)
 Every port of the working RTL  ``lockstep``, against the RTL of the freeze;
 equal to the frozen RTL on     ``lockstep-fault`` shows that a planted
 every cycle                    difference fails

@@ -5,59 +5,62 @@ line-survey back end. One 8-bit ADC stream at 133 MHz is downconverted in
 three windows (NCO, mixer, CIC decimator), frames of each window are
 transformed on two shared radix-2 FFT engines, and their power spectra are
 rebinned and integrated in two accumulator banks. Finished spectra leave on a
-32-bit AXI4-Stream; settings and status sit behind AXI4-Lite. The block is
-hardened flat on IHP SG13G2, with about 40,000 standard cells and seven SRAM
-macros in an L-shaped outline, and is placed twice on the chip, mirrored.
+32-bit AXI4-Stream, and settings and status sit behind AXI4-Lite. The block is
+hardened flat on IHP SG13G2, with about 38,000 standard cells, 488 clock gates
+and seven SRAM macros in an L-shaped outline, and is placed twice on the chip,
+mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout: rows of window buffers and FFT data
-memories in the west arm, the two accumulator banks back to back in the foot,
-and the northeast quarter left to the chip's formatter.
+The routed layout of release 1.0: window buffers in rows A and B and the FFT
+data memories in row F of the west arm, the two accumulator banks back to
+back in the foot, and the northeast quarter left to the chip's formatter.
+Standard cells and wires are drawn faint.
 
 ## Targets and results
 
-**Signed off.** `make signoff` in a clean checkout of commit `4bfe99c`
-rebuilt the block from RTL to GDS and gave SIGNOFF PASS (30 checks passed),
-and the project's own checks passed (run 06). The RTL is frozen at `73fecf8`
-and the outline at `13af912`. Later commits change documents, the reset
-check, the simulator command and the testbench; the flow's settings and
-scripts are those of `4bfe99c`. Figures come from the runs named, which are
-recorded in `runs/` (`runs/index.rst` holds the table).
+**Release 1.0, RELEASE_STATUS.** RELEASE_SENTENCE Figures
+are those of run 09 at that commit unless a row names another run. The
+records are in `runs/` (`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.795 ns | 05 |
-| Hold, both modes, fast corner | slack >= 0 | +0.061 ns | 05 |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +26.5 ns | 05 |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 05, bench workload run |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 05, bench workload run |
-| Standard cells | 64,000 planned, 96,000 at most | 39,461 | 05 |
-| Outline | 53% at RTL freeze | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed | 05 |
-| Static IR drop per rail | 3% with the chip, aim near 1% | 0.121% VDD, 0.140% VSS | 05 |
-| DRC with the extra rules, LVS | no marker, match | clean, match | 05 |
-| Line and branch coverage | 90% each | 99.9%, 99.7% | 05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 05 |
-| Skew within a clock | 300 ps (own limit) | 139 ps clk, 60 ps cfg_clk | 06 |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -123 ps slow, -33 ps fast | 06 |
-| Scan shift through all eight chains | every chain | pass; a cut chain fails | 06 |
-| Control outputs known after each reset | no unknown | pass | 06 |
-| Power, workload run | none | 63.7 mW | 05 |
-| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 07, `make bank-figures` |
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 09 |
+| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 09 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 09 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 09, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 09, bench workload run |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 09, `make bank-figures` |
+| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 09 |
+| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 09 |
+| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 09, `make clock-gating` |
+| Static IR drop per rail | 3% with the chip, aim near 1% | IR_VDD VDD, IR_VSS VSS | 09 |
+| DRC with the extra rules, LVS | no marker, match | DRC_RESULT | 09 |
+| Line and branch coverage | 90% each | 99.9%, 97.3% | 09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
+| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 09, `make clock-report` |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 09, `make clock-report` |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 09 |
+| Control outputs known after each reset | no unknown | pass | 09 |
+| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 09, `make lockstep` |
+| Hand-off views as the chip reads them | every item | pass | 09, `make check-views` |
+| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 09 |
+
+### Closed in this release
+
+- Clock gating throughout (run 08): gates inferred by synthesis for every
+  shared enable of eight bits or more and instantiated in the RTL where
+  synthesis left a multiplexer, every test enable on `scan_en`. The design
+  review of the change is rows R3-1 to R3-9 of `doc/design_review.rst`.
+- The outline of the freeze is a locked goal on `die_area_um2`, and the
+  planned size is 32,000 cells.
+- The views check (`make check-views`), the rebin 8 bank figures, the worst
+  path of each class (`make worst-paths`) and the congestion map
+  (`make congestion-map`).
 
 ### Open
 
-- The outline's area becomes a locked goal on `die_area_um2`
-  (2,919,341 um2) once the specification's limits are updated.
-- The IR figure rests on an assumed chip grid (TopMetal2 straps at a 75.6 um
-  pitch, see `doc/integration.rst`); the chip must confirm it.
-- The SRAM timing uses the kit's Liberty views at the slow and fast corners;
-  no silicon or characterization of our own stands behind them.
-- The views check fails on the views of the run 05 layout, so `make views`
-  and `make signoff` now fail: the models' input hold constraints at the
-  clock ports are positive (up to 1.197 ns at slow), and the short TopMetal1
-  straps at the west and east edges do not mirror onto the other supply (see
-  Views check in the integration notes).
+OPEN_LIST
 
 ## Using the repository
 
@@ -73,18 +76,22 @@ The test command, which CI runs, is:
 It runs the model and script tests, the bench under the sign-off command,
 the four-state reset check, the lockstep comparison of the working RTL with
 the RTL of the freeze (`make lockstep`, with `make lockstep-fault` showing
-that a planted difference fails), synthesis and the flow through global placement
-with its constraint, macro and supply checks, the floorplan check,
-equivalence of the placed netlist with the RTL, and the early sign-off.
+that a planted difference fails), the rebin 8 bank figures, synthesis with
+the clock gating check and its fault run, the flow through global placement
+with its constraint, macro, supply and gate test enable checks (and a fault
+run of the last), the floorplan check, equivalence of the placed netlist with
+the RTL, and the early sign-off.
 
 `make signoff` rebuilds every stage from the committed files, writes the
 hand-off views (`make views`: GDS, LEF, Liberty at slow and fast, scan
 netlist, SPEF, SDC of each mode) and checks them as the chip reads them
 (`make check-views`), runs the whole sign-off command and the project's own
-checks. Other targets: `make final` (layout to GDS), `make scan-shift`,
-`make clock-report`, `make views-fault`, `make layout-picture`, `make test`,
-`make bench-run PLUSARGS=+test=NAME` (one bench run in the simulator) and
-`make bank-figures`.
+checks, and fails if any of the three fails. `make signoff
+SIGNOFF_ARGS=--release` applies the release bars. Other targets: `make final`
+(layout to GDS), `make scan-shift`, `make clock-report`, `make worst-paths`,
+`make congestion-map`, `make views-fault`, `make layout-picture`,
+`make test`, `make bench-run PLUSARGS=+test=NAME` (one bench run in the
+simulator) and `make bank-figures`.
 
 ## Contents
 
@@ -96,7 +103,7 @@ checks. Other targets: `make final` (layout to GDS), `make scan-shift`,
 | `tests/` | model and script tests, reset, scan and lockstep benches, `cases/` |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, clock, routing) |
-| `scripts/` | floorplan check, scan chain tracer, clock report |
+| `scripts/` | floorplan, views and clock gating checks, scan chain tracer, clock report, worst paths |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
