@@ -215,6 +215,7 @@ congestion-map: $(ROUTE_STAMP)
 	  echo "Global route again for the map, $(PICTURE_DIR)/congestion.log"; $(call route_tables,$(PICTURE_DIR)/congestion.log); } \
 	    > $(PICTURE_DIR)/congestion.txt
 	test -s $(PICTURE_DIR)/congestion.png
+	convert $(PICTURE_DIR)/congestion.png -resize 900x -colors 64 $(PICTURE_DIR)/congestion_small.png
 	cat $(PICTURE_DIR)/congestion.txt
 
 test:
