@@ -39,7 +39,8 @@ the layout built at commit ``5834509``, whose RTL, constraints, synthesis
 script and flow settings are those of the release. Its sign-off ran every
 check but DRC and LVS with ``--record`` (26 passed, IR failed on feed points
 of the removed edge straps), and then power and IR again with the feed points
-regenerated. Run 09 repeats all of it from a clean checkout.
+regenerated, and DRC with the kit's extra rules and LVS on their own (both
+passed, 34 minutes). Run 09 repeats all of it from a clean checkout.
 
 ======================================== ================== ==================
 Figure                                   Before (run 06)    After
@@ -61,6 +62,8 @@ clk minus cfg_clk at crossing registers  -123 / -33 ps      -79 / -29 ps
 Setup, functional, slow                  +0.795 ns          +0.843 ns
 Hold, both modes, fast                   +0.061 ns          +0.070 ns
 Setup, scan shift, slow                  +26.5 ns           +25.95 ns
+Static IR drop, VDD / VSS                0.121% / 0.140%    0.11% / 0.11%
+DRC with the extra rules, LVS            clean, match       clean, match
 Worst setup into a gate enable, slow     +3.610 ns          +1.292 ns
 Worst hold into a gate enable, fast      not recorded       +0.238 ns
 Utilization over the L                   54.2%              54.2%

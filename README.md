@@ -12,39 +12,42 @@ mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 1.0: window buffers in rows A and B and the FFT
+The routed layout: window buffers in rows A and B and the FFT
 data memories in row F of the west arm, the two accumulator banks back to
 back in the foot, and the northeast quarter left to the chip's formatter.
 Standard cells and wires are drawn faint.
 
 ## Targets and results
 
-**Release 1.0, RELEASE_STATUS.** RELEASE_SENTENCE Figures
-are those of run 09 at that commit unless a row names another run. The
-records are in `runs/` (`runs/index.rst` holds the table).
+**Release 1.0 candidate.** This commit carries the clock gating change and
+the hand-off checks. Run 08 measured its layout with every sign-off check but
+DRC and LVS, and all passed, and the DRC and LVS of that layout passed on
+their own. The whole `make signoff` from a clean checkout (run 09) follows.
+Figures are those of run 08 unless a row names another run. The records are
+in `runs/` (`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 09 |
-| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 09 |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 09 |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 09, bench workload run |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 09, bench workload run |
-| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 09, `make bank-figures` |
-| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 09 |
-| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 09 |
-| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 09, `make clock-gating` |
-| Static IR drop per rail | 3% with the chip, aim near 1% | IR_VDD VDD, IR_VSS VSS | 09 |
-| DRC with the extra rules, LVS | no marker, match | DRC_RESULT | 09 |
-| Line and branch coverage | 90% each | 99.9%, 97.3% | 09 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
-| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 09, `make clock-report` |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 09, `make clock-report` |
-| Scan shift through all eight chains | every chain | pass; a cut chain fails | 09 |
-| Control outputs known after each reset | no unknown | pass | 09 |
-| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 09, `make lockstep` |
-| Hand-off views as the chip reads them | every item | pass | 09, `make check-views` |
-| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 09 |
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 08 |
+| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 08 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 08 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 08, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 08, bench workload run |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 08, `make bank-figures` |
+| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 08 |
+| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 08 |
+| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 08, `make clock-gating` |
+| Static IR drop per rail | 3% with the chip, aim near 1% | 0.11% VDD, 0.11% VSS | 08 |
+| DRC with the extra rules, LVS | no marker, match | clean, match | 08 |
+| Line and branch coverage | 90% each | 99.9%, 97.3% | 08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 08 |
+| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 08, `make clock-report` |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 08, `make clock-report` |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 08 |
+| Control outputs known after each reset | no unknown | pass | 08 |
+| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 08, `make lockstep` |
+| Hand-off views as the chip reads them | every item | pass | 08, `make check-views` |
+| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 08 |
 
 ### Closed in this release
 
@@ -60,7 +63,27 @@ records are in `runs/` (`runs/index.rst` holds the table).
 
 ### Open
 
-OPEN_LIST
+- The IR figure rests on an assumed chip grid (TopMetal2 straps at a 75.6 um
+  pitch, see `doc/integration.rst`). The chip must confirm it.
+- The SRAM timing uses the kit's Liberty views at the slow and fast corners.
+  No characterization of our own stands behind them.
+- Three windows means seven SRAM macros, not the eight of the requirements'
+  scope. The window count is the one nearest the planned 32,000 cells
+  (run 01).
+- `+test=mix256` fails in the four-state simulator (`make bench-run`): the
+  run expects window 1 to lose a frame in the 16/32/128 mix, which depends on
+  the random enable offsets, and the simulator draws other offsets than
+  Verilator. It passes in the sign-off command's bench. The test stays as it
+  is and this miss is listed until the expectation is tied to the offsets.
+- The rebin 8 bank figures come from the project's own check
+  (`make bank-figures`), not from the sign-off report, because the bench
+  that the command runs may not reach inside the design.
+- Two mutants survive without an effect at the ports (a power unit's head-tag
+  load condition, a bank SRAM's port B enable), and the hold branch of the
+  ADC input register cannot be covered, since its clock runs only while it
+  loads (run 08).
+- The thinnest margin of the views check is the hold of `scan_in[6]`, 4 ps
+  beyond the 50 ps uncertainty at the fast corner (run 08).
 
 ## Using the repository
 
