@@ -279,10 +279,14 @@ reset-check-fault: reset-check
 # The RTL of the freeze, its modules renamed, runs beside the working RTL on
 # the same inputs, and every output port is compared on every cycle, for
 # each seed. The fault run applies a deliberate bug to a copy of the working
-# RTL, and must stop on a mismatch.
-.PHONY: lockstep lockstep-fault lockstep-frozen
+# RTL, and must stop on a mismatch. The frozen RTL, with its modules renamed,
+# is committed in tests/frozen, so the run needs no history of the
+# repository. make frozen-rtl writes it again from git, and frozen-rtl-check
+# shows that the committed copy is what git gives.
+.PHONY: lockstep lockstep-fault frozen-rtl frozen-rtl-check
 
 FROZEN_RTL_COMMIT = 73fecf8
+FROZEN_RTL_DIR := $(PROJECT)/tests/frozen
 LOCKSTEP_DIR := $(PROJECT)/build/lockstep
 LOCKSTEP_SEEDS = 1 2 3 4 5 6
 LOCKSTEP_CYCLES = 150000
@@ -290,13 +294,20 @@ LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_fault.patch
 LOCKSTEP_FAULT_RTL := $(patsubst $(PROJECT)/%,$(LOCKSTEP_DIR)/fault/%,$(RTL))
 
 # $(1): working RTL
-lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $$(cat $(LOCKSTEP_DIR)/frozen/files.f) $(PROJECT)/tests/lockstep_tb.sv
+lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(wildcard $(FROZEN_RTL_DIR)/*.sv) $(PROJECT)/tests/lockstep_tb.sv
 
-lockstep-frozen:
+frozen-rtl:
+	python3 scripts/frozen_rtl.py $(FROZEN_RTL_COMMIT) $(FROZEN_RTL_DIR)
+	rm -f $(FROZEN_RTL_DIR)/files.f
+
+frozen-rtl-check:
 	rm -rf $(LOCKSTEP_DIR)/frozen
 	python3 scripts/frozen_rtl.py $(FROZEN_RTL_COMMIT) $(LOCKSTEP_DIR)/frozen
+	rm -f $(LOCKSTEP_DIR)/frozen/files.f
+	diff -r $(LOCKSTEP_DIR)/frozen $(FROZEN_RTL_DIR)
 
-lockstep: lockstep-frozen
+lockstep:
+	mkdir -p $(LOCKSTEP_DIR)
 	$(call lockstep_files,$(RTL)) > $(LOCKSTEP_DIR)/files.f
 	for seed in $(LOCKSTEP_SEEDS); do \
 	    log=$(LOCKSTEP_DIR)/seed$$seed.log; \
@@ -306,7 +317,7 @@ lockstep: lockstep-frozen
 	    grep '^LOCKSTEP seed .* compared' $$log; \
 	done
 
-lockstep-fault: lockstep-frozen
+lockstep-fault:
 	rm -rf $(LOCKSTEP_DIR)/fault
 	mkdir -p $(sort $(dir $(LOCKSTEP_FAULT_RTL)))
 	for file in $(RTL); do cp $$file $(LOCKSTEP_DIR)/fault/$${file#$(PROJECT)/}; done
@@ -507,7 +518,8 @@ signoff:
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist lockstep lockstep-fault bank-figures \
+	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
+	    lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	for part in full views checks; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
