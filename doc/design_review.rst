@@ -199,7 +199,7 @@ has not run yet says so.
      - None needed. The sign-off's power check simulates the routed netlist
        on the workload run, so every gated clock net carries its own
        activity.
-     - Sign-off power, before and after (run 07).
+     - Sign-off power, before and after (run 08).
    * - R3-5
      - A group that seldom holds (an engine's SRAM address, held only at
        stage turnarounds) costs more in its gate than it saves.
@@ -207,7 +207,7 @@ has not run yet says so.
      - None. The requirements ask for gating throughout, and the rule gates
        every group of eight bits or more that holds on some cycles. The cost
        shows in the power figure.
-     - Sign-off power (run 07).
+     - Sign-off power (run 08).
    * - R3-6
      - The change is made on frozen RTL without an ECO patch.
      - major
@@ -215,7 +215,7 @@ has not run yet says so.
        not a metal-only ECO. The block is synthesized and laid out again on
        the fixed outline, the specification records the change, and the
        whole sign-off runs again.
-     - Run 07 (``make signoff`` from a clean checkout).
+     - Run 09 (``make signoff`` from a clean checkout).
    * - R3-7
      - The four-state reset check runs the RTL, which has no inferred gates,
        so an X held in a gate's latch after reset would not show.

@@ -123,7 +123,7 @@ simulator) and `make bank-figures`.
 | `rtl/` | SystemVerilog, one module per file; top `blumenau_spec` |
 | `tb/` | self-checking top-level testbench and its port of the model |
 | `model/` | bit-exact reference model and the frame-scheduling model |
-| `tests/` | model and script tests, reset, scan and lockstep benches, `cases/` |
+| `tests/` | model and script tests, reset, scan and lockstep benches, the frozen RTL for the lockstep, `cases/` |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, clock, routing) |
 | `scripts/` | floorplan, views and clock gating checks, scan chain tracer, clock report, worst paths |
