@@ -80,7 +80,7 @@ constraint carries the clock tree's insertion delay (up to 1.2 ns at slow).
 The check moves each arc to the mean of its clock pin's tree path, which the
 same file gives, so that it counts from where the budgets count.
 
-On the views of run 08 every item passes. The thinnest margins are the hold
+On the views of runs 08 and 09 (the same layout) every item passes. The thinnest margins are the hold
 of ``scan_in[6]``, 4 ps at fast and 65 ps at slow beyond the 50 ps of
 uncertainty, and the setup of ``scan_en``, 1.53 ns at slow. The views of
 run 05 failed two items, which the layout of the clock gating change

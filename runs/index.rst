@@ -19,6 +19,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 06   4bfe99c  make signoff, clean +0.795    0       +0.061    0        0         1,214,509
 07   ade2f32  rebin 8 bench run   -         -       -         -        -         -
 08   5834509  clock gating        +0.843    0       +0.070    0        0         1,214,228
+09   817e4ee  release 1.0, clean  +0.843    0       +0.070    0        0         1,214,228
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written
@@ -26,4 +27,4 @@ by the sign-off command's ``--record``; later runs are held to it within 2%.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
-``07_bank_figures.rst``, ``08_clock_gating.rst``.
+``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``.

@@ -12,46 +12,48 @@ mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout: window buffers in rows A and B and the FFT
-data memories in row F of the west arm, the two accumulator banks back to
-back in the foot, and the northeast quarter left to the chip's formatter.
-Standard cells and wires are drawn faint.
+The routed layout of release 1.0 (run 09): window buffers in rows A and B
+and the FFT data memories in row F of the west arm, the two accumulator banks
+back to back in the foot, and the northeast quarter left to the chip's
+formatter. Standard cells and wires are drawn faint.
 
 ## Targets and results
 
-**Release 1.0 candidate.** This commit carries the clock gating change and
-the hand-off checks. Run 08 measured its layout with every sign-off check but
-DRC and LVS, and all passed, and the DRC and LVS of that layout passed on
-their own. The whole `make signoff` from a clean checkout (run 09) follows.
-Figures are those of run 08 unless a row names another run. The records are
-in `runs/` (`runs/index.rst` holds the table).
+**Release 1.0, signed off.** Release 1.0 is commit `817e4ee`, tagged `v1.0`.
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of it rebuilt the
+block from RTL to GDS, gave SIGNOFF PASS under the release bars (30 checks
+passed; frozen, rebuilt, levels and faults not applicable), and every project
+check passed (run 09). Later commits change only documents and run records.
+Figures are those of run 09 unless a row names another run; run 08 holds the
+before-and-after table of the clock gating change. The records are in `runs/`
+(`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 08 |
-| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 08 |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 08 |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 08, bench workload run |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 08, bench workload run |
-| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 08, `make bank-figures` |
-| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 08 |
-| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 08 |
-| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 08, `make clock-gating` |
-| Static IR drop per rail | 3% with the chip, aim near 1% | 0.11% VDD, 0.11% VSS | 08 |
-| DRC with the extra rules, LVS | no marker, match | clean, match | 08 |
-| Line and branch coverage | 90% each | 99.9%, 97.3% | 08 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 08 |
-| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 08, `make clock-report` |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 08, `make clock-report` |
-| Scan shift through all eight chains | every chain | pass; a cut chain fails | 08 |
-| Control outputs known after each reset | no unknown | pass | 08 |
-| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 08, `make lockstep` |
-| Hand-off views as the chip reads them | every item | pass | 08, `make check-views` |
-| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 08 |
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 09 |
+| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 09 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 09 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 09, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 09, bench workload run |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 09, `make bank-figures` |
+| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 09 |
+| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 09 |
+| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 09, `make clock-gating` |
+| Static IR drop per rail | 3% with the chip, aim near 1% | 0.11% VDD, 0.11% VSS | 09 |
+| DRC with the extra rules, LVS | no marker, match | clean, match | 09 |
+| Line and branch coverage | 90% each | 99.9%, 97.3% | 09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
+| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 09, `make clock-report` |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 09, `make clock-report` |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 09 |
+| Control outputs known after each reset | no unknown | pass | 09 |
+| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 09, `make lockstep` |
+| Hand-off views as the chip reads them | every item | pass | 09, `make check-views` |
+| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 09 |
 
 ### Closed in this release
 
-- Clock gating throughout (run 08): gates inferred by synthesis for every
+- Clock gating throughout (runs 08 and 09): gates inferred by synthesis for every
   shared enable of eight bits or more and instantiated in the RTL where
   synthesis left a multiplexer, every test enable on `scan_en`. The design
   review of the change is rows R3-1 to R3-9 of `doc/design_review.rst`.
@@ -81,9 +83,9 @@ in `runs/` (`runs/index.rst` holds the table).
 - Two mutants survive without an effect at the ports (a power unit's head-tag
   load condition, a bank SRAM's port B enable), and the hold branch of the
   ADC input register cannot be covered, since its clock runs only while it
-  loads (run 08).
+  loads (run 09).
 - The thinnest margin of the views check is the hold of `scan_in[6]`, 4 ps
-  beyond the 50 ps uncertainty at the fast corner (run 08).
+  beyond the 50 ps uncertainty at the fast corner (run 09).
 
 ## Using the repository
 
