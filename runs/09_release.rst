@@ -45,6 +45,14 @@ run 08 wrote, and the routed ``final.def`` is the same, byte for byte, as run
 08's. The whole run took 22 minutes on this machine, 15 of them in the
 sign-off command.
 
+The plain ``signoff run signoff/blumenau_spec.toml --release`` was then run
+once more on the same build, on its own, and gave the same verdict with the
+same figures in 23 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS blumenau_spec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Project's own checks
 --------------------
 
@@ -195,6 +203,14 @@ edges):
    Metal5          498918         70478           14.13%             0 /  0 /  0
    ---------------------------------------------------------------------------------------
    Total          1321097        270796           20.50%             0 /  0 /  0
+
+CI
+--
+
+``.ci/run`` in a shallow clone of ``93a74ba`` (the release commit with this
+record), with an empty ``HOME``, passed in 9 minutes. Its ``make
+equivalence`` proved the placed netlist equivalent to the RTL with
+``scan_en`` held low.
 
 Not checked
 -----------
