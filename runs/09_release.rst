@@ -207,7 +207,7 @@ edges):
 CI
 --
 
-``.ci/run`` in a shallow clone of ``93a74ba`` (the release commit with this
+``.ci/run`` in a shallow clone of ``93a74ba`` (the commit that added this
 record), with an empty ``HOME``, passed in 9 minutes. Its ``make
 equivalence`` proved the placed netlist equivalent to the RTL with
 ``scan_en`` held low.

@@ -23,7 +23,9 @@ formatter. Standard cells and wires are drawn faint.
 `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it rebuilt the
 block from RTL to GDS, gave SIGNOFF PASS under the release bars (30 checks
 passed; frozen, rebuilt, levels and faults not applicable), and every project
-check passed (run 09). Later commits change only documents and run records.
+check passed (run 09). A plain `signoff run signoff/blumenau_spec.toml
+--release` on the same build gave the same verdict. Later commits change only
+documents and run records.
 Figures are those of run 09 unless a row names another run; run 08 holds the
 before-and-after table of the clock gating change. The records are in `runs/`
 (`runs/index.rst` holds the table).
