@@ -56,6 +56,15 @@ def test_mixed_256_drops_frames():
         assert sum(drops) > 0
 
 
+def test_mix256_bench_case_loses_window_1_frames():
+    # The bench enables the windows 256 cycles apart, plus the few cycles of
+    # each register write, and expects window 1 to lose frames.
+    for gap in range(128, 513, 32):
+        streams = [schedule.Stream(256, 16), schedule.Stream(256, 32, 0, gap), schedule.Stream(256, 128, 0, 2 * gap)]
+        result = schedule.simulate(streams, 48000)
+        assert result.dropped(1) >= 1, gap
+
+
 # THROUGHPUT
 
 def test_workload_drops_nothing_at_random_phases():
