@@ -40,7 +40,7 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_SETTINGS) $(FUNC_SDC) \
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),$(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl \
     flow/checks.tcl flow/export.tcl $(SHIFT_SDC),)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),$(FLOW_SETTINGS) flow/post_cts.tcl,)
-ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(FLOW_SETTINGS) flow/global_route.tcl flow/antennas.tcl,)
+ROUTE_KEY := $(call stage_key,$(CTS_KEY),$(FLOW_SETTINGS) flow/global_route.tcl flow/antennas.tcl flow/decap.tcl,)
 FINAL_KEY := $(call stage_key,$(ROUTE_KEY),$(FLOW_SETTINGS),)
 
 SYNTH_STAMP := $(SYNTH_DIR)/.done-$(SYNTH_KEY)
@@ -151,6 +151,8 @@ final: $(FINAL_STAMP)
 
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(call forget_from,final)
+	cat $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_decap.txt
+	! grep -q 'DECAP SHORT' $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_decap.txt
 	$(layout_flow) do-finish do-gds
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(LAYOUT_DIR)/final.v \
 	    $(call layout_script,flow/export.tcl)
@@ -498,6 +500,13 @@ views-fault:
 	    grep -qF "FAIL $$fault" $(VIEWS_FAULT_DIR)/fault.txt || { echo "not reported: $$fault"; exit 1; }; \
 	    ! grep -qF "FAIL $$fault" $(VIEWS_FAULT_DIR)/views.txt || { echo "reported without the fault: $$fault"; exit 1; }; \
 	done < tests/cases/views_fault.txt
+
+# DECAP CELLS
+# Capacitance and leakage of the kit's decap cells at each corner, from the
+# circuit simulator. The flow settings take the slow corner's capacitance.
+.PHONY: decap-capacitance
+decap-capacitance:
+	python3 scripts/decap_capacitance.py build/decap_capacitance
 
 # IR-DROP FEED POINTS
 # Where the chip's TopMetal2 straps cross the block's TopMetal1 straps,

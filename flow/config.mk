@@ -90,6 +90,17 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
+# DECOUPLING
+# Decap cells placed after detailed routing broke rule M1.b, so they go in
+# before it. The target holds the droop of the workload's switched charge to
+# 10%, and each cell's capacitance is the circuit simulator's at
+# the slow corner (make decap-capacitance), in fF.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TARGET_PF = 1677
+export DECAP_CELLS = sg13g2_decap_8 33.77 sg13g2_decap_4 17.07
+export DECAP_REACH = 10
+export DECAP_SRAM_REACH = 40
+export DECAP_DENSE_FLOPS = 8
+
 # FILL
-# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -84,11 +84,13 @@ switch $::env(VIEW) {
 
     verilog {
         # NETLIST
-        # Fill cells have no function, so they are left out.
+        # Fill cells hold no devices, so they are left out. Decap cells share
+        # their LEF class but hold MOS capacitors, so they stay for the chip's
+        # LVS.
         set fillers {}
         foreach lib [[ord::get_db] getLibs] {
             foreach master [$lib getMasters] {
-                if {[$master getType] eq "CORE_SPACER"} {
+                if {[$master getType] eq "CORE_SPACER" && ![string match *decap* [$master getName]]} {
                     lappend fillers [$master getName]
                 }
             }
