@@ -81,8 +81,15 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Extra hold margin at the input ports, read by the functional constraints.
-export PORT_HOLD_MARGIN = 0.2
+# Repair keeps 0.5 ns of setup in hand, since a slack that is merely positive
+# left an 800 um net on a flop's output unbuffered (0.33 ns after routing).
+export SETUP_SLACK_MARGIN = 0.5
+# Every input keeps VIEWS_HOLD_MARGIN of hold in the timing views, beyond the
+# uncertainty. The views count from the midpoint of the clock tree path,
+# which at the fast corner lies 0.12 ns before the mean register arrival that
+# the functional constraints count from, so repair works to PORT_HOLD_MARGIN.
+export PORT_HOLD_MARGIN = 0.35
+export VIEWS_HOLD_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -52,11 +52,13 @@ set_io_pin_constraint -pin_names [port_names adc_data*] \
     -region left:[expr {$gap_bottom + $gap_quarter}]-[expr {$gap_top - $gap_quarter}]
 
 # SOUTH EDGE
-# Clocks and resets just west of the inner corner's x, the register bus under
-# the foot, where the configuration registers sit, and scan further west.
+# Clocks and resets just west of the inner corner's x, scan just east of it,
+# and the register bus further east under the foot, where the configuration
+# registers sit. The engines' strips fill the west arm's south edge, so a pin
+# there would reach the logic only round them.
 set_io_pin_constraint -pin_names [port_names {clk cfg_clk rst_n cfg_rst_n}] \
     -region bottom:[expr {$corner_x - 60}]-$corner_x
-set_io_pin_constraint -pin_names [port_names s_axil_*] \
-    -region bottom:[expr {$corner_x + 20}]-[expr {$width - 20}]
 set_io_pin_constraint -pin_names [port_names scan_*] \
-    -region bottom:[expr {$corner_x - 400}]-[expr {$corner_x - 80}]
+    -region bottom:[expr {$corner_x + 20}]-[expr {$corner_x + 380}]
+set_io_pin_constraint -pin_names [port_names s_axil_*] \
+    -region bottom:[expr {$corner_x + 400}]-[expr {$width - 20}]

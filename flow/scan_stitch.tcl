@@ -19,17 +19,28 @@ proc scan_flops_of {clock scan_masters} {
 # SNAKE ORDER
 # Flops are taken in bands 50 um high, left to right in even bands and right
 # to left in odd ones, so that neighbours in a chain are neighbours on the die.
-proc snake_order {flops} {
+# Bands run upward, or downward.
+proc snake_order {flops {downward 0}} {
     set band_height [ord::microns_to_dbu 50]
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
         set band [expr {$y / $band_height}]
         set along [expr {$band % 2 ? -$x : $x}]
+        if {$downward} {
+            set band [expr {-$band}]
+        }
         lappend keyed [list $band $along [$inst getName] $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
         lindex $entry 3
+    }
+}
+
+proc west_to_east {flops} {
+    set keyed [lmap inst $flops { list [lindex [$inst getLocation] 0] [$inst getName] $inst }]
+    lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        lindex $entry 2
     }
 }
 
@@ -55,13 +66,22 @@ proc port_net {block name} {
 }
 
 # CHAINS
-set core_flops [snake_order [scan_flops_of clk $scan_masters]]
+# Each clk chain takes a strip of the die that holds its share of the flops.
+# It runs up the strip's west half and down its east half, so that both of
+# its ends lie at the bottom of the die, near the scan ports. A chain that
+# started far from its port had a long input wire, whose delay the estimate
+# before routing put 0.3 ns too high, and hold repair left it short.
+set core_flops [west_to_east [scan_flops_of clk $scan_masters]]
 set config_flops [snake_order [scan_flops_of cfg_clk $scan_masters]]
 set core_chains [expr {$chain_count - 1}]
 set chain_length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
 set chains {}
 for {set index 0} {$index < $core_chains} {incr index} {
-    lappend chains [lrange $core_flops [expr {$index * $chain_length}] [expr {($index + 1) * $chain_length - 1}]]
+    set strip [lrange $core_flops [expr {$index * $chain_length}] [expr {($index + 1) * $chain_length - 1}]]
+    set half [expr {([llength $strip] + 1) / 2}]
+    set upward [snake_order [lrange $strip 0 [expr {$half - 1}]]]
+    set downward [snake_order [lrange $strip $half end] 1]
+    lappend chains [concat $upward $downward]
 }
 lappend chains $config_flops
 

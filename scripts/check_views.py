@@ -385,6 +385,7 @@ class Check:
     def __init__(self, args):
         self.failures = {}
         self.summary = {}
+        self.margins = []
         views = Path(args.views)
         design = args.design
         self.abstract = Abstract(views / (design + ".lef"), design)
@@ -410,7 +411,9 @@ class Check:
         dbu = lambda text: round(float(text.replace(",", "")) * units)
         self.width, self.height = dbu(box.group(1)), dbu(box.group(2))
         self.notch_size = (dbu(notch.group(1)), dbu(notch.group(2)))
-        self.box_height = dbu(read_settings(args.config)["BOX_HEIGHT"])
+        settings = read_settings(args.config)
+        self.box_height = dbu(settings["BOX_HEIGHT"])
+        self.hold_floor = float(settings["VIEWS_HOLD_MARGIN"])
         self.notch = (self.width - self.notch_size[0], self.height - self.notch_size[1], self.width, self.height)
         self.edges = l_edges(self.width, self.height, *self.notch[:2])
 
@@ -613,6 +616,10 @@ class Check:
                         text = "%.3f %+.3f + %.3f ns" % (value, shift, external)
                         value += shift + external
                     margin = limit - value
+                    self.margins.append((margin, corner, label, name, clock_pin))
+                    if label == "hold" and 0 <= margin < self.hold_floor:
+                        self.fail("timing", "%s: %s hold on %s leaves %.3f ns, less than the %.3f ns that every "
+                                  "input keeps" % (corner, name, clock_pin, margin, self.hold_floor))
                     check = label if label in ("hold", "minimum period", "minimum pulse width") else "setup"
                     if margin < worst.get((corner, check), (math.inf,))[0]:
                         worst[(corner, check)] = (margin, name)
@@ -758,6 +765,7 @@ def main():
     parser.add_argument("--limits", default=PROJECT / "signoff" / "blumenau_spec.limits.toml")
     parser.add_argument("--signoff", default=PROJECT / "signoff" / "blumenau_spec.toml")
     parser.add_argument("--sdc", default=PROJECT / "constraints" / "func.sdc")
+    parser.add_argument("--thinnest", type=int, default=10, help="margins to list, thinnest first")
     args = parser.parse_args()
 
     try:
@@ -779,6 +787,8 @@ def main():
         failures = check.failures.get(item, [])
         status = "FAIL %d" % len(failures) if failures else "PASS"
         print("%-10s %-8s %s" % (item, status, check.summary.get(item, "")))
+    for margin, corner, label, name, clock_pin in sorted(check.margins)[:args.thinnest]:
+        print("thinnest   %-6s %-16s %-20s on %-8s %+.3f ns" % (corner, label, name, clock_pin, margin))
     print("VIEWS FAIL" if check.failures else "VIEWS PASS")
     return 1 if check.failures else 0
 

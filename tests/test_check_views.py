@@ -71,6 +71,9 @@ FAULTS = {
     "hold above zero": (
         [("blumenau_spec_fast.lib", 'values("-0.4,-0.5", "-0.3,-0.4");', 'values("0.1,0.0", "0.2,0.1");')],
         "timing: fast: s_axil_awvalid hold on cfg_clk exceeds -0.050 ns"),
+    "input hold under the views margin": (
+        [("blumenau_spec_fast.lib", 'values("-0.3,-0.4", "-0.2,-0.3");', 'values("-0.2,-0.3", "-0.1,-0.2");')],
+        "timing: fast: m_axis_tready hold on clk leaves 0.156 ns, less than the 0.200 ns that every input keeps"),
     "output too late": (
         [("blumenau_spec_slow.lib", 'values("2.5,2.9", "2.7,3.1");', 'values("4.5,4.9", "4.7,5.1");')],
         "timing: slow: m_axis_tvalid clock to output on clk exceeds 7.275 ns"),

@@ -95,7 +95,7 @@ library (blumenau_spec) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(constraint) {
-          values("-0.2,-0.3", "-0.1,-0.2");
+          values("-0.3,-0.4", "-0.2,-0.3");
         }
       }
     }
@@ -148,7 +148,7 @@ library (blumenau_spec) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(constraint) {
-          values("-0.2,-0.3", "-0.1,-0.2");
+          values("-0.3,-0.4", "-0.2,-0.3");
         }
       }
     }
@@ -166,7 +166,7 @@ library (blumenau_spec) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(constraint) {
-          values("-0.2,-0.3", "-0.1,-0.2");
+          values("-0.3,-0.4", "-0.2,-0.3");
         }
       }
     }
