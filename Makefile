@@ -21,7 +21,7 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean \
+.PHONY: all synth floorplan place cts route final gds check-floorplan early equivalence picture test clean decap-picture \
     function bench-run bank-figures reset-check reset-check-fault ci layout-picture congestion-map check-tools
 
 all: place
@@ -192,6 +192,17 @@ layout-picture: $(FINAL_STAMP)
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
 	convert $(LAYOUT_DIR)/layout.png -colors 64 doc/images/layout.png
+
+# DECAP MAP
+# The routed layout with its decap cells shaded.
+decap-picture: $(FINAL_STAMP)
+	mkdir -p $(PICTURE_DIR)
+	DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(PICTURE_DIR)/decap.png \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/decap_picture.tcl > $(PICTURE_DIR)/decap.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/decap.log; exit 1; }
+	grep 'Picture: .* decap cells' $(PICTURE_DIR)/decap.log
+	convert $(PICTURE_DIR)/decap.png -resize 900x -colors 64 $(PICTURE_DIR)/decap_small.png
 
 # ROUTING CONGESTION
 # The global route stage is passed as DEF and routed again for the heat map.
