@@ -1,16 +1,16 @@
 name,figure,value
 blumenau_spec,bench_cycles_per_sample,9.85
 blumenau_spec,bench_transform_cycles,4672
-blumenau_spec,cell_area_um2,774252
+blumenau_spec,cell_area_um2,781311
 blumenau_spec,core_area_um2,2.85997e+06
 blumenau_spec,die_area_um2,2.91934e+06
 blumenau_spec,excepted_endpoints,18
 blumenau_spec,exceptions,7
-blumenau_spec,hold_slack_ns,0.07002
+blumenau_spec,hold_slack_ns,0.074539
 blumenau_spec,max_delays_ns,3.75
 blumenau_spec,period_ns,7.5
-blumenau_spec,power_mw,35.7627
-blumenau_spec,setup_slack_ns,0.843102
+blumenau_spec,power_mw,35.7028
+blumenau_spec,setup_slack_ns,0.84443
 blumenau_spec,synth_cells,38345
 blumenau_spec,timed_endpoints,33171
-blumenau_spec,wire_length_um,1.97076e+06
+blumenau_spec,wire_length_um,2.08591e+06
