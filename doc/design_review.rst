@@ -5,6 +5,8 @@ The plan was reviewed against the requirements alone before design work,
 in three readings: ordinary operation; limits, errors and mode changes; and
 budgets. A second reading of the plan added cases R2-1 to R2-4, and a reading
 of the planned clock gating change, before it was made, added R3-1 to R3-9.
+A reading of the decoupling and port hold changes of release 1.1, made after
+their first layout, added R4-1 to R4-9.
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -239,3 +241,73 @@ has not run yet says so.
      - minor
      - The placement checks trace every gate's test enable to ``scan_en``.
      - ``make place`` (in CI).
+   * - R4-1
+     - A 10% droop at the slow corner takes the cells to 0.97 V, below the
+       1.08 V at which setup is signed off. A droop that the signed-off
+       voltage covers needs 4.5 to 6 nF, more than the free row space
+       holds (about 2.0 nF).
+     - major
+     - None inside the block. The specification states the limit, and
+       dynamic drop is left to the chip's dynamic analysis, with the package
+       and the chip's own decoupling. Listed as open in the README.
+     - Not covered: no dynamic analysis was run.
+   * - R4-2
+     - The integration notes gave 63.7 mW for the workload, the specification
+       35.8 mW. Sized from 63.7 mW the target would be 2,987 pF, which does
+       not fit.
+     - major
+     - 63.7 mW was run 05's, before clock gating. The integration notes now
+       give the release 1.1 figure and name its run. The sizing uses release
+       1.0's 35.76 mW, and the run record gives the droop estimate with the
+       1.1 figure.
+     - Runs 10 and 11 (power).
+   * - R4-3
+     - The sizing takes the average cycle. A cycle in which both banks read
+       and write draws about 119 pJ more, which raises the droop to about 14%.
+     - major
+     - None. The specification states the limit, and the chip's dynamic
+       analysis must include the block's busiest cycles.
+     - Not covered.
+   * - R4-4
+     - An engine SRAM access switches about 21 to 28 pF, so it needs about
+       190 pF near it, while its keep-out holds none and the 30 um band round
+       it holds well under 100 pF.
+     - major
+     - Slots within 40 um of an SRAM now come second, after the clock cells,
+       so they are always filled. The SRAMs' internal capacitance is not
+       stated by the kit and is not counted.
+     - Run 10 (decap report, SRAM class).
+   * - R4-5
+     - The views netlist left out every ``CORE SPACER`` cell, which would
+       drop the decap cells and their devices from the chip's LVS.
+     - major
+     - The views netlist keeps the decap cells and leaves out fill only.
+     - Run 10 (views netlist).
+   * - R4-6
+     - The settings rounded the cells' capacitance up (33.8 and 17.1 fF) and
+       the specification's reach differed from the flow's.
+     - minor
+     - The settings take the simulated values (33.77 and 17.07 fF), and the
+       specification gives the flow's ranking window.
+     - ``make decap-capacitance``.
+   * - R4-7
+     - The port hold margin of 0.35 ns leaves 30 ps over a reference offset
+       of 0.12 ns measured on one tree and corner.
+     - major
+     - The views check fails any input with less than 0.2 ns of hold, on
+       every run of ``make views``, so a drift of the offset fails the
+       release.
+     - ``make check-views`` (run 10), with its test case.
+   * - R4-8
+     - The scan strips were not in the plan. Equal-width strips would give
+       the west arm longer chains, and the ``cfg_clk`` flops sit in the foot.
+     - minor
+     - The specification states the strips. They are cut at equal flop
+       counts, not widths, and the ``cfg_clk`` chain stays on its own.
+     - Run 10 (``scan-shift``, ``check-floorplan``).
+   * - R4-9
+     - OpenROAD's fill removal for an ECO takes every ``CORE SPACER`` cell and
+       would delete the decap cells silently.
+     - minor
+     - No ECO stage exists in this release. The integration notes warn of it.
+     - Not covered.

@@ -19,7 +19,8 @@ File                            Content
                                 Metal5 over the L only, supply pins on TopMetal1
 ``blumenau_spec_slow.lib``,     timing models, each written with only its own
 ``blumenau_spec_fast.lib``      corner loaded and without the port driving cell
-``blumenau_spec.v``             scan netlist, fill cells left out
+``blumenau_spec.v``             scan netlist with the decap cells, fill cells
+                                left out
 ``blumenau_spec.spef``          extracted parasitics
 ``blumenau_spec_func.sdc``,     constraints of each mode as the router read them
 ``blumenau_spec_shift.sdc``     after the clock tree, with fixed reference pins
@@ -54,9 +55,10 @@ outline     the size is the specification's bounding box, the OVERLAP shapes
 timing      at each corner, counted from the mean of the clock pin's tree
             path as the budgets are: the setup constraint plus the input
             budget and the clock-to-output delay plus the output budget fit
-            in the clock's period less the setup uncertainty, no hold
-            constraint exceeds the minimum budget (0) less the hold
-            uncertainty, and the clocks' minimum period and pulse width fit
+            in the clock's period less the setup uncertainty, every hold
+            constraint stays at least 0.2 ns (``VIEWS_HOLD_MARGIN``) below
+            the minimum budget (0) less the hold uncertainty, and the clocks'
+            minimum period and pulse width fit
 libraries   both Liberty files have the same pins, clock pins and arcs
 placement   in a test top, copy A at R0 and copy B at MY, their notches
             facing, lie inside the die without overlap, on the site grid and
@@ -73,20 +75,24 @@ that the sign-off configuration allows to stay unread, outputs allowed to be
 constant, and ports held by ``set_case_analysis`` need no arc.
 ``make views-fault`` plants a stream pin in the notch, a sample pin off its
 track and a narrower bus into copies of the views, and passes only if the
-check names each fault.
+check names each fault. The check ends with the ten thinnest margins of any
+kind, thinnest first.
 
 The arcs of the Liberty views count from the clock pins, so an input's hold
 constraint carries the clock tree's insertion delay (up to 1.2 ns at slow).
 The check moves each arc to the mean of its clock pin's tree path, which the
 same file gives, so that it counts from where the budgets count.
 
-On the views of runs 08 and 09 (the same layout) every item passes. The thinnest margins are the hold
-of ``scan_in[6]``, 4 ps at fast and 65 ps at slow beyond the 50 ps of
-uncertainty, and the setup of ``scan_en``, 1.53 ns at slow. The views of
-run 05 failed two items, which the layout of the clock gating change
-fixed: the input hold (0.2 ns more hold margin at the inputs in the layout)
-and four short edge straps that did not mirror (row pieces at the strip
-ends are now cut, so the grid adds no such straps).
+On the views of run 10 every item passes. The thinnest margins are the hold
+of ``scan_in[1]`` and ``scan_in[0]``, 0.246 and 0.247 ns at fast beyond the
+50 ps of uncertainty, then ``scan_in[2]`` and ``m_axis_tready`` at about
+0.30 ns. Release 1.0's views held ``scan_in[6]`` to 4 ps, because its chain
+began 1,070 um from its pin and hold repair trusted an estimate of that wire
+that was 0.31 ns too slow. The chains now begin and end near the scan ports
+(see Scan in the specification). The views of run 05 failed two items, which
+the layout of the clock gating change fixed: the input hold and four short
+edge straps that did not mirror (row pieces at the strip ends are now cut,
+so the grid adds no such straps).
 
 Clocks
 ------
@@ -104,9 +110,11 @@ The port budgets of the interface count from the mean clock arrival at the
 block's registers. The Liberty views count their arcs from the clock pins
 and give each clock pin's insertion delay as its clock tree path, so the
 chip's tree must balance our clock pins by that delay, as it would a sink
-deep inside the block. The layout repairs hold at the inputs with 0.2 ns to
-spare for this, and the views check holds every arc against the budgets
-from the mean of the clock tree path (see Views check).
+deep inside the block. The views check holds every arc against the budgets
+from the mean of the clock tree path (see Views check) and requires 0.2 ns of
+hold beyond the uncertainty at every input. The layout repairs input hold with
+0.35 ns to spare from the mean register arrival, because the midpoint of the
+tree path lies about 0.12 ns earlier at the fast corner.
 
 The block gates its own clocks: about 480 clock gates sit behind the two
 clock pins (see Clock gating in the specification). Every gate opens on
@@ -142,9 +150,11 @@ the block's own share with the supply fed where an assumed chip grid crosses
 our straps: horizontal TopMetal2 straps at a pitch of 75.6 um, one VDD and one
 VSS in each pitch, VDD from y = 18.9 um and VSS from y = 56.7 um above the
 block's south edge. ``scripts/ir_sources.py`` computes the feed points. With
-the workload run's activity (63.7 mW), the block's own drop is 0.121% on VDD
-and 0.140% on VSS, so the chip may spend up to 2.86% of the limit. The figure
-hardly depends on the pitch: feeding every TopMetal1 pin shape gave 0.137%.
+the workload run's activity (35.70 mW at the typical corner, run 10), the
+block's own drop is 0.115% on VDD and 0.109% on VSS, so the chip may spend up
+to 2.88% of the limit. The figure hardly depends on the pitch: in run 05,
+feeding every TopMetal1 pin shape gave 0.137%, against 0.121% and 0.140% with
+the feed points.
 
 Test access and decoupling
 --------------------------
@@ -155,9 +165,17 @@ Item                            What the chip must know
 SRAM test                       The SRAMs' BIST pins are tied inside the block, so
                                 the memories have no test access from the ports.
                                 Scan covers the logic only.
-Decoupling                      The block has no decoupling cells, because the
-                                kit's decap cells break rule M1.b. The chip must
-                                provide decoupling near the block.
+Decoupling                      The block holds 1,677 pF of decap cells (52,999
+                                cells, run 10),
+                                placed before detailed routing (see Decoupling in
+                                the specification). They hold the droop of an
+                                average workload cycle to 10% by charge sharing.
+                                Dynamic drop is not analysed inside the block: the
+                                chip's dynamic analysis must confirm it, with the
+                                block's busiest cycles, the package and the
+                                chip's own decoupling. The decap cells share the
+                                fill cells' LEF class (``CORE SPACER``), so an ECO
+                                that removes fill by class removes them too.
 IR drop                         The block's share (see Power) rests on the
                                 assumed TopMetal2 grid. The chip must confirm its
                                 grid, or feed the block as densely.
@@ -185,4 +203,6 @@ Floorplan
 The block's outline is an L. The northeast quarter of its bounding box
 belongs to the spectrum formatter and the Ethernet MAC, and the block keeps
 it empty on every layer. The AXI4-Stream pins are on the notch's two inner
-edges, near the inner corner, facing the formatter.
+edges, near the inner corner, facing the formatter. The scan ports are on the
+south edge just east of the clock pins, and the AXI4-Lite ports further east
+under the foot.

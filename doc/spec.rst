@@ -538,8 +538,10 @@ the foot's west part, next to the inner corner, and soft blockages keep the
 channel mouths free of cells.
 
 Pins: ``adc_data`` on the west edge, clear of the strips; ``m_axis_`` on the
-notch's two inner edges near the inner corner; ``s_axil_``, clocks, resets
-and scan on the south edge.
+notch's two inner edges near the inner corner; clocks and resets on the south
+edge just west of the inner corner, scan just east of it, and ``s_axil_``
+further east under the foot. The engines' strips fill the west arm's south
+edge, so no pin sits there.
 
 Power grid
 ~~~~~~~~~~
@@ -551,12 +553,78 @@ mirrored copies meet the chip's TopMetal2 grid. Signals route on Metal1 to
 Metal5. The static drop limit of 3% per rail is shared with the chip, and we
 aim to keep the block's own share near 1%.
 
+Decoupling
+~~~~~~~~~~
+
+The chip cannot place cells inside our outline, so the charge that the
+block draws at each ``clk`` edge must come from capacitance inside it. We size
+the decoupling from the workload run (all three windows, both engines and
+both banks busy), whose power at the sign-off command's power corner (typical,
+1.20 V) was 35.76 mW in release 1.0. At 133.3 MHz that is a switched
+capacitance of
+
+``C_sw = P / (V^2 f) = 35.76 mW / (1.44 V^2 x 133.3 MHz) = 186.3 pF``
+
+per cycle, or 224 pC of charge. We allow the supply inside the block to droop
+by at most 10% while that charge is drawn. With no charge from the chip during
+the cycle, the switched capacitance shares its charge with the decoupling
+capacitance ``C_d``, so the droop is ``C_sw / (C_sw + C_d)`` and
+
+``C_d >= 9 C_sw = 1,677 pF``.
+
+The estimate gives no credit for the capacitance of the cells that do not
+switch in the cycle, nor for the chip's grid and decoupling, so both are
+margin. It also has limits that we do not cover:
+
+- It takes the average cycle of the workload. A cycle in which both banks
+  read and write and both engines access their SRAMs draws more charge, and
+  droops further.
+- A 10% droop at the slow corner takes the cells to 0.97 V, below the 1.08 V
+  at which setup is signed off. A droop that the signed-off voltage covers
+  would need several times the capacitance that the free row space holds.
+  Dynamic drop is not analysed here, and the chip's dynamic analysis must
+  confirm it with the package and the chip's own decoupling.
+- The SRAMs' keep-outs hold no decap, so an SRAM draws its charge from the
+  rows around it and from its own internal capacitance, which the kit does
+  not state.
+
+The kit's decap cells are MOS capacitors between the rails. Their capacitance
+and leakage come from the circuit simulator with the kit's cell netlist and
+device models, at 1 MHz and at the supply voltage of each corner (``make
+decap-capacitance``):
+
+================ ============ =========== ============ ============ =============
+Cell             Width        Slow, fF    Typical, fF  Fast, fF     Leakage, slow
+================ ============ =========== ============ ============ =============
+``decap_8``      3.36 um      33.77       35.47        36.87        0.19 nA
+``decap_4``      1.92 um      17.07       17.92        18.62        0.09 nA
+================ ============ =========== ============ ============ =============
+
+We count the slow corner's values, the lowest. The target of 1,677 pF is
+therefore about 50,000 ``decap_8`` cells, some 0.63 mm2, about three quarters of
+the free row space after the clock tree and repair.
+
+Decap cells placed after detailed routing broke rule M1.b of the kit's deck,
+so ``flow/decap.tcl`` places them after global routing, before detailed
+routing, and plain fill cells take the rest of the rows after routing. Each
+gap in a row is cut into the widest decap cells that fit. A slot is ranked by
+what switches in the 30 um square around it (3 x 3 bins of 10 um): first
+slots next to a clock gate or clock buffer, then slots within 40 um of an
+SRAM, whose supply pins run across it, then slots in dense flop groups (8
+flops or more), then the rest by the number of flops near them. Slots are filled in that order until the target is
+placed. No decap goes under an SRAM, into an SRAM's keep-out or into the
+notch. The decap cells stay in the hand-off netlist, since they hold devices.
+
 Scan
 ~~~~
 
 Every flop is a scan flop. Eight chains, seven on ``clk`` and one on
-``cfg_clk``, are stitched by placement. No chain ends on a synchronizer's
-first stage. Clock gates take ``scan_en`` on their test enable.
+``cfg_clk``, are stitched by placement. Each ``clk`` chain takes a vertical
+strip of the die that holds a seventh of the ``clk`` flops, runs up the
+strip's west half and down its east half in bands 50 um high, and so begins
+and ends at the bottom of the die, near the scan ports. The ``cfg_clk`` chain
+runs through the configuration registers in the foot. No chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 
 RTL freeze
 ----------
@@ -609,5 +677,8 @@ Utilization over the L, notch, ``check-floorplan``
 keep-outs, pins, macros,
 chains, layers
 Hand-off views as the chip     ``check-views``, at the end of ``views``;
-reads them                     ``views-fault`` shows that planted faults fail
+reads them, and 0.2 ns of      ``views-fault`` shows that planted faults fail
+hold at every input
+Decap capacitance placed       the decap report of ``final``, which fails
+                               when the rows hold less than the target
 ============================== ================================================

@@ -51,7 +51,7 @@ Flops behind a gate of their own enable  0                  5,095 of 6,413
                                                             (79.4%)
 Flops behind any gate                    3,208 (50.0%)      6,233 (97.2%)
 Synthesized cells (at most 48,000)       39,461             38,345
-Power, workload run, slow corner         63.7 mW            35.8 mW
+Power, workload run, typical corner      63.7 mW            35.8 mW
 Power of clock nets and gates            14.3 mW            8.1 mW
 Power of sequential cells                35.8 mW            14.7 mW
 Standard cell area                       774,533 um2        774,252 um2

@@ -1,8 +1,9 @@
 Run 09: release 1.0
 ===================
 
-Release 1.0 is commit ``817e4ee``, tagged ``v1.0``. In a fresh clone of
-that commit, with an empty build folder, ``make signoff SIGNOFF_ARGS=--release``
+Release 1.0 is commit ``817e4ee``. A clone of the repository carries no
+tag, so the commit alone names the release. In a fresh clone of that
+commit, with an empty build folder, ``make signoff SIGNOFF_ARGS=--release``
 rebuilt every stage from the committed files (synthesis, floorplan,
 placement, clock tree, routing, GDS, the hand-off views and their check), ran
 the whole sign-off command with the release bars, under which an open item

@@ -6,67 +6,94 @@ three windows (NCO, mixer, CIC decimator), frames of each window are
 transformed on two shared radix-2 FFT engines, and their power spectra are
 rebinned and integrated in two accumulator banks. Finished spectra leave on a
 32-bit AXI4-Stream, and settings and status sit behind AXI4-Lite. The block is
-hardened flat on IHP SG13G2, with about 38,000 standard cells, 488 clock gates
-and seven SRAM macros in an L-shaped outline, and is placed twice on the chip,
-mirrored.
+hardened flat on IHP SG13G2, with about 38,000 standard cells, 488 clock
+gates, 1,677 pF of decap cells and seven SRAM macros in an L-shaped outline,
+and is placed twice on the chip, mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 1.0 (run 09): window buffers in rows A and B
+The routed layout of release 1.1 (run 10): window buffers in rows A and B
 and the FFT data memories in row F of the west arm, the two accumulator banks
 back to back in the foot, and the northeast quarter left to the chip's
-formatter. Standard cells and wires are drawn faint.
+formatter. Standard cells, decap cells and wires are drawn faint; the decap
+map is in `runs/10_decoupling.rst`.
+
+## Releases
+
+Each release is signed off from a clean checkout of its commit with `make
+signoff SIGNOFF_ARGS=--release`, and builds again from that commit.
+
+| Release | Commit | Sign-off run | What it brought |
+|---|---|---|---|
+| 1.0 | `817e4ee` | 09 | clock gating throughout, the views check |
+| 1.1 | in preparation | - | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
 
 ## Targets and results
 
-**Release 1.0, signed off.** Release 1.0 is commit `817e4ee`, tagged `v1.0`.
-`make signoff SIGNOFF_ARGS=--release` in a clean checkout of it rebuilt the
-block from RTL to GDS, gave SIGNOFF PASS under the release bars (30 checks
-passed; frozen, rebuilt, levels and faults not applicable), and every project
-check passed (run 09). A plain `signoff run signoff/blumenau_spec.toml
---release` on the same build gave the same verdict. Later commits change only
-documents and run records.
-Figures are those of run 09 unless a row names another run; run 08 holds the
-before-and-after table of the clock gating change. The records are in `runs/`
-(`runs/index.rst` holds the table).
+**Release 1.1, in preparation.** The layout of this flow was signed off in
+run 10 without the release bars: SIGNOFF PASS with 28 checks passed (the lock
+check was not applicable there), and every project check passed. The release
+run from a clean checkout follows.
+Figures are those of run 10 unless a row names another run. The
+records are in `runs/` (`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.843 ns | 09 |
-| Hold, both modes, fast corner | slack >= 0 | +0.070 ns | 09 |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.95 ns | 09 |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 09, bench workload run |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 09, bench workload run |
-| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 09, `make bank-figures` |
-| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 09 |
-| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.2% placed over the L | 09 |
-| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate, 79.4% behind a gate of their own enable | 09, `make clock-gating` |
-| Static IR drop per rail | 3% with the chip, aim near 1% | 0.11% VDD, 0.11% VSS | 09 |
-| DRC with the extra rules, LVS | no marker, match | clean, match | 09 |
-| Line and branch coverage | 90% each | 99.9%, 97.3% | 09 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
-| Skew within a clock | 300 ps (own limit) | 193 ps clk, 61 ps cfg_clk (slow) | 09, `make clock-report` |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -79 ps slow, -29 ps fast | 09, `make clock-report` |
-| Scan shift through all eight chains | every chain | pass; a cut chain fails | 09 |
-| Control outputs known after each reset | no unknown | pass | 09 |
-| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 09, `make lockstep` |
-| Hand-off views as the chip reads them | every item | pass | 09, `make check-views` |
-| Power, workload run | none | 35.8 mW (63.7 mW before clock gating) | 09 |
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.844 ns | 10 |
+| Hold, both modes, fast corner | slack >= 0 | +0.075 ns | 10 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.71 ns | 10 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 10, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 10, bench workload run |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 10, `make bank-figures` |
+| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 10 |
+| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.3% placed over the L | 10 |
+| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate | 10, `make clock-gating` |
+| Decoupling | droop of the average workload cycle at most 10% (own target, charge sharing) | 1,677 pF in 52,999 decap cells; 9.98% | 10, decap report |
+| Static IR drop per rail | 3% with the chip, aim near 1% | 0.115% VDD, 0.109% VSS | 10 |
+| DRC, LVS | no marker, match | clean, match | 10 |
+| DRC with the kit's extra rules | no marker | clean (862 rules, M1.b among them) | 10 |
+| Line and branch coverage | 90% each | 99.9%, 97.3% | 10 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 10 |
+| Skew within a clock | 300 ps (own limit) | 155 ps clk, 75 ps cfg_clk (slow) | 10, `make clock-report` |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -95 ps slow, -26 ps fast | 10, `make clock-report` |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 10 |
+| Control outputs known after each reset | no unknown | pass | 10 |
+| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 10, `make lockstep` |
+| Hand-off views as the chip reads them | every item | pass | 10, `make check-views` |
+| Input hold in the views, beyond the uncertainty | 0.2 ns (own limit) | 0.246 ns at least (`scan_in[1]`, fast) | 10, `make check-views` |
+| Power, workload run, typical corner | none | 35.70 mW, of it 50 uW leakage | 10 |
+
+A `--release` run of a block over 10,000 cells leaves the kit's extra DRC
+rules out, so they ran in run 10, on the same layout, without the release
+bars.
 
 ### Closed in this release
 
-- Clock gating throughout (runs 08 and 09): gates inferred by synthesis for every
-  shared enable of eight bits or more and instantiated in the RTL where
-  synthesis left a multiplexer, every test enable on `scan_en`. The design
-  review of the change is rows R3-1 to R3-9 of `doc/design_review.rst`.
-- The outline of the freeze is a locked goal on `die_area_um2`, and the
-  planned size is 32,000 cells.
-- The views check (`make check-views`), the rebin 8 bank figures, the worst
-  path of each class (`make worst-paths`) and the congestion map
-  (`make congestion-map`).
+- Decap cells inside the block (run 10): placed before detailed routing,
+  next to clock gates and clock buffers, beside the SRAMs and in dense flop
+  groups first, up to the 1,677 pF that the specification derives from the
+  workload's switched charge and a 10% droop. Rule M1.b stays clean. The
+  capacitance of each cell comes from the circuit simulator (`make
+  decap-capacitance`).
+- Input hold in the views: `scan_in[6]` had 4 ps because its chain began
+  1,070 um from its pin and repair trusted a wire estimate 0.31 ns too slow.
+  The chains now start and end near the scan ports, repair keeps 0.35 ns from
+  the mean arrival, and the views check fails any input under 0.2 ns.
+- `+test=mix256` passes in the four-state simulator: tuning words now come
+  from a generator of their own, so every simulator draws the same case, and
+  the enable gaps are set where the scheduling model has window 1 lose its
+  frames. All twelve bench runs pass in both simulators.
+- The integration notes give this release's power and IR figures and name
+  their run, and each release is named by its commit in the table above.
 
 ### Open
 
+- Dynamic drop is not analysed. The decap amount rests on a charge-sharing
+  estimate over the workload's average cycle. A 10% droop at the slow corner
+  lies below the voltage at which setup is signed off, busier cycles (both
+  banks reading and writing) droop further, and the SRAMs' keep-outs hold no
+  decap (design review rows R4-1, R4-3 and R4-4). The chip's dynamic analysis
+  must confirm the drop.
 - The IR figure rests on an assumed chip grid (TopMetal2 straps at a 75.6 um
   pitch, see `doc/integration.rst`). The chip must confirm it.
 - The SRAM timing uses the kit's Liberty views at the slow and fast corners.
@@ -74,20 +101,15 @@ before-and-after table of the clock gating change. The records are in `runs/`
 - Three windows means seven SRAM macros, not the eight of the requirements'
   scope. The window count is the one nearest the planned 32,000 cells
   (run 01).
-- `+test=mix256` fails in the four-state simulator (`make bench-run`): the
-  run expects window 1 to lose a frame in the 16/32/128 mix, which depends on
-  the random enable offsets, and the simulator draws other offsets than
-  Verilator. It passes in the sign-off command's bench. The test stays as it
-  is and this miss is listed until the expectation is tied to the offsets.
 - The rebin 8 bank figures come from the project's own check
   (`make bank-figures`), not from the sign-off report, because the bench
   that the command runs may not reach inside the design.
 - Two mutants survive without an effect at the ports (a power unit's head-tag
   load condition, a bank SRAM's port B enable), and the hold branch of the
   ADC input register cannot be covered, since its clock runs only while it
-  loads (run 09).
-- The thinnest margin of the views check is the hold of `scan_in[6]`, 4 ps
-  beyond the 50 ps uncertainty at the fast corner (run 09).
+  loads.
+- The decap cells share the fill cells' LEF class, so an ECO that removes
+  fill by class would remove them too (design review row R4-9).
 
 ## Using the repository
 
@@ -117,8 +139,10 @@ checks, and fails if any of the three fails. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars. Other targets: `make final`
 (layout to GDS), `make scan-shift`, `make clock-report`, `make worst-paths`,
 `make congestion-map`, `make views-fault`, `make layout-picture`,
-`make test`, `make bench-run PLUSARGS=+test=NAME` (one bench run in the
-simulator) and `make bank-figures`.
+`make decap-picture`, `make decap-capacitance` (the decap cells'
+capacitance and leakage in the circuit simulator), `make test`, `make
+bench-run PLUSARGS=+test=NAME` (one bench run in the simulator) and `make
+bank-figures`.
 
 ## Contents
 
@@ -129,8 +153,8 @@ simulator) and `make bank-figures`.
 | `model/` | bit-exact reference model and the frame-scheduling model |
 | `tests/` | model and script tests, reset, scan and lockstep benches, the frozen RTL for the lockstep, `cases/` |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, clock, routing) |
-| `scripts/` | floorplan, views and clock gating checks, scan chain tracer, clock report, worst paths |
+| `flow/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, clock, decap, routing) |
+| `scripts/` | floorplan, views and clock gating checks, scan chain tracer, clock report, worst paths, decap cell simulation |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
