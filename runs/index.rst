@@ -21,6 +21,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 08   5834509  clock gating        +0.843    0       +0.070    0        0         1,214,228
 09   817e4ee  release 1.0, clean  +0.843    0       +0.070    0        0         1,214,228
 10   3f9d100  decap, input hold   +0.844    0       +0.075    2        0         1,221,287
+11   544e16d  release 1.1, clean  +0.844    0       +0.075    2        0         1,221,287
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written
@@ -29,7 +30,7 @@ by the sign-off command's ``--record``; later runs are held to it within 2%.
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
-``10_decoupling.rst``.
+``10_decoupling.rst``, ``11_release.rst``.
 
 Releases
 --------
@@ -40,5 +41,5 @@ Each release is signed off from a clean checkout of its commit.
 Release Commit   Sign-off run Verdict
 ======= ======== ============ ==============================================
 1.0     817e4ee  09           SIGNOFF PASS under the release bars
-1.1     -        -            in preparation, run 10 without the release bars
+1.1     544e16d  11           SIGNOFF PASS under the release bars
 ======= ======== ============ ==============================================

@@ -12,7 +12,7 @@ and is placed twice on the chip, mirrored.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 1.1 (run 10): window buffers in rows A and B
+The routed layout of release 1.1 (runs 10 and 11, the same layout): window buffers in rows A and B
 and the FFT data memories in row F of the west arm, the two accumulator banks
 back to back in the foot, and the northeast quarter left to the chip's
 formatter. Standard cells, decap cells and wires are drawn faint; the decap
@@ -26,42 +26,43 @@ signoff SIGNOFF_ARGS=--release`, and builds again from that commit.
 | Release | Commit | Sign-off run | What it brought |
 |---|---|---|---|
 | 1.0 | `817e4ee` | 09 | clock gating throughout, the views check |
-| 1.1 | in preparation | - | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
+| 1.1 | `544e16d` | 11 | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
 
 ## Targets and results
 
-**Release 1.1, in preparation.** The layout of this flow was signed off in
-run 10 without the release bars: SIGNOFF PASS with 28 checks passed (the lock
-check was not applicable there), and every project check passed. The release
-run from a clean checkout follows.
-Figures are those of run 10 unless a row names another run. The
+**Release 1.1, signed off.** Release 1.1 is commit `544e16d`. `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it rebuilt the block from RTL
+to GDS and gave SIGNOFF PASS under the release bars (30 checks passed; frozen,
+rebuilt, levels and faults not applicable), and every project check passed
+(run 11). Later commits change only documents and run records.
+Figures are those of run 11 unless a row names another run. The
 records are in `runs/` (`runs/index.rst` holds the table).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.844 ns | 10 |
-| Hold, both modes, fast corner | slack >= 0 | +0.075 ns | 10 |
-| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.71 ns | 10 |
-| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 10, bench workload run |
-| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 10, bench workload run |
-| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 10, `make bank-figures` |
-| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 10 |
-| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.3% placed over the L | 10 |
-| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate | 10, `make clock-gating` |
-| Decoupling | droop of the average workload cycle at most 10% (own target, charge sharing) | 1,677 pF in 52,999 decap cells; 9.98% | 10, decap report |
-| Static IR drop per rail | 3% with the chip, aim near 1% | 0.115% VDD, 0.109% VSS | 10 |
-| DRC, LVS | no marker, match | clean, match | 10 |
+| Setup, functional, slow corner | slack >= 0 at 7.5 ns | +0.844 ns | 11 |
+| Hold, both modes, fast corner | slack >= 0 | +0.075 ns | 11 |
+| Setup, scan shift, slow corner | slack >= 0 at 50 ns | +25.71 ns | 11 |
+| Transform time, 256 points | at most 4,800 cycles | 4,672 cycles | 11, bench workload run |
+| Throughput, workload mix | at most 10 cycles per sample | 9.85 | 11, bench workload run |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 lost | 11, `make bank-figures` |
+| Standard cells | 32,000 planned, 48,000 at most | 38,345 | 11 |
+| Outline | 2,919,341 um2 at most (frozen box) | 2,021.76 x 1,443.96 um box, 2,919,341 um2; 54.3% placed over the L | 11 |
+| Clock gating | every register group of 8 bits or more that holds | 488 gates; 97.2% of 6,413 flops behind a gate | 11, `make clock-gating` |
+| Decoupling | droop of the average workload cycle at most 10% (own target, charge sharing) | 1,677 pF in 52,999 decap cells; 9.98% | 11, decap report |
+| Static IR drop per rail | 3% with the chip, aim near 1% | 0.115% VDD, 0.109% VSS | 11 |
+| DRC, LVS | no marker, match | clean, match | 11 |
 | DRC with the kit's extra rules | no marker | clean (862 rules, M1.b among them) | 10 |
-| Line and branch coverage | 90% each | 99.9%, 97.3% | 10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 10 |
-| Skew within a clock | 300 ps (own limit) | 155 ps clk, 75 ps cfg_clk (slow) | 10, `make clock-report` |
-| clk against cfg_clk at crossing registers | 150 ps (own limit) | -95 ps slow, -26 ps fast | 10, `make clock-report` |
-| Scan shift through all eight chains | every chain | pass; a cut chain fails | 10 |
-| Control outputs known after each reset | no unknown | pass | 10 |
-| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 10, `make lockstep` |
-| Hand-off views as the chip reads them | every item | pass | 10, `make check-views` |
-| Input hold in the views, beyond the uncertainty | 0.2 ns (own limit) | 0.246 ns at least (`scan_in[1]`, fast) | 10, `make check-views` |
-| Power, workload run, typical corner | none | 35.70 mW, of it 50 uW leakage | 10 |
+| Line and branch coverage | 90% each | 99.9%, 97.3% | 11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 11 |
+| Skew within a clock | 300 ps (own limit) | 155 ps clk, 75 ps cfg_clk (slow) | 11, `make clock-report` |
+| clk against cfg_clk at crossing registers | 150 ps (own limit) | -95 ps slow, -26 ps fast | 11, `make clock-report` |
+| Scan shift through all eight chains | every chain | pass; a cut chain fails | 11 |
+| Control outputs known after each reset | no unknown | pass | 11 |
+| Ports of the changed RTL against the frozen RTL | equal on every cycle | equal over 900,000 cycles | 11, `make lockstep` |
+| Hand-off views as the chip reads them | every item | pass | 11, `make check-views` |
+| Input hold in the views, beyond the uncertainty | 0.2 ns (own limit) | 0.246 ns at least (`scan_in[1]`, fast) | 11, `make check-views` |
+| Power, workload run, typical corner | none | 35.70 mW, of it 50 uW leakage | 11 |
 
 A `--release` run of a block over 10,000 cells leaves the kit's extra DRC
 rules out, so they ran in run 10, on the same layout, without the release
