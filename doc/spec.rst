@@ -611,9 +611,10 @@ gap in a row is cut into the widest decap cells that fit. A slot is ranked by
 what switches in the 30 um square around it (3 x 3 bins of 10 um): first
 slots next to a clock gate or clock buffer, then slots within 40 um of an
 SRAM, whose supply pins run across it, then slots in dense flop groups (8
-flops or more), then the rest by the number of flops near them. Slots are filled in that order until the target is
-placed. No decap goes under an SRAM, into an SRAM's keep-out or into the
-notch. The decap cells stay in the hand-off netlist, since they hold devices.
+flops or more), then the rest by the number of flops near them. Slots are
+filled in that order until the target is placed. No decap goes under an SRAM,
+into an SRAM's keep-out or into the notch. The decap cells stay in the
+hand-off netlist, since they hold devices. Run 10 records where they went.
 
 Scan
 ~~~~
