@@ -560,7 +560,7 @@ The chip cannot place cells inside our outline, so the charge that the
 block draws at each ``clk`` edge must come from capacitance inside it. We size
 the decoupling from the workload run (all three windows, both engines and
 both banks busy), whose power at the sign-off command's power corner (typical,
-1.20 V) was 35.76 mW in release 1.0. At 133.3 MHz that is a switched
+1.20 V) was 35.76 mW in release 1.0 (run 09). At 133.3 MHz that is a switched
 capacitance of
 
 ``C_sw = P / (V^2 f) = 35.76 mW / (1.44 V^2 x 133.3 MHz) = 186.3 pF``
