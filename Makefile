@@ -523,7 +523,7 @@ decap-capacitance:
 # Where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
 # written into the [power] table of the sign-off configuration.
 ir-sources: $(FINAL_STAMP)
-	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/$(DESIGN).toml
+	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/common.toml
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
