@@ -18,6 +18,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 UNITS := $(SYNTH_DIR)/units.txt
 
 include tools/tools.mk
+include tools/eco.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
@@ -245,11 +246,12 @@ function:
 # probes bound at the FFT engines and accumulator banks.
 BENCH_FILES := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 BENCH_RUN_DIR := $(PROJECT)/build/bench_run
+BANK_PROBES := $(PROJECT)/tb/bank_probes.sv
 PLUSARGS = +test=model
 
 bench-run:
 	mkdir -p $(BENCH_RUN_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(PROJECT)/tb/bank_probes.sv > $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) > $(BENCH_RUN_DIR)/files.f
 	$(call four_state_sim,$(BENCH_RUN_DIR)/files.f,$(DESIGN)_tb,$(PLUSARGS)) > $(BENCH_RUN_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(BENCH_RUN_DIR)/sim.log; exit 1; }
 	grep -E '^(FIGURE|BENCH)' $(BENCH_RUN_DIR)/sim.log
@@ -263,30 +265,33 @@ bank-figures:
 	grep -q '^FIGURE rebin8_updates_lost ' $(BENCH_RUN_DIR)/sim.log
 
 # No control output may be unknown after either reset, from unknown flops.
+RESET_DIR = build/reset_check
+RESET_NETLIST_DIR = build/reset_check_netlist
+
 reset-check:
-	mkdir -p build/reset_check
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(PROJECT)/tests/reset_check_tb.sv > build/reset_check/files.f
-	$(call four_state_sim,build/reset_check/files.f,reset_check_tb) > build/reset_check/sim.log 2>&1 \
-	    || { tail -20 build/reset_check/sim.log; exit 1; }
-	grep -q "RESET CHECK PASS" build/reset_check/sim.log
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(PROJECT)/tests/reset_check_tb.sv > $(RESET_DIR)/files.f
+	$(call four_state_sim,$(RESET_DIR)/files.f,reset_check_tb) > $(RESET_DIR)/sim.log 2>&1 \
+	    || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
+	grep -q "RESET CHECK PASS" $(RESET_DIR)/sim.log
 
 # The same check on the routed netlist, whose clock gates the RTL does not
 # all have: an unknown held in a gate's latch after a reset shows here. It
 # must fail with the resets never asserted.
 .PHONY: reset-check-netlist
 reset-check-netlist: $(FINAL_STAMP)
-	mkdir -p build/reset_check_netlist
-	printf '%s\n' $(SIM_MODELS) $(LAYOUT_DIR)/final.v $(PROJECT)/tests/reset_check_tb.sv > build/reset_check_netlist/files.f
-	$(call four_state_sim,build/reset_check_netlist/files.f,reset_check_tb) > build/reset_check_netlist/sim.log 2>&1 \
-	    || { tail -20 build/reset_check_netlist/sim.log; exit 1; }
-	grep -q "RESET CHECK PASS" build/reset_check_netlist/sim.log
-	! $(call four_state_sim,build/reset_check_netlist/files.f,reset_check_tb,+skip_reset) > build/reset_check_netlist/fault.log 2>&1
-	grep -q "RESET CHECK FAIL" build/reset_check_netlist/fault.log
+	mkdir -p $(RESET_NETLIST_DIR)
+	printf '%s\n' $(SIM_MODELS) $(LAYOUT_DIR)/final.v $(PROJECT)/tests/reset_check_tb.sv > $(RESET_NETLIST_DIR)/files.f
+	$(call four_state_sim,$(RESET_NETLIST_DIR)/files.f,reset_check_tb) > $(RESET_NETLIST_DIR)/sim.log 2>&1 \
+	    || { tail -20 $(RESET_NETLIST_DIR)/sim.log; exit 1; }
+	grep -q "RESET CHECK PASS" $(RESET_NETLIST_DIR)/sim.log
+	! $(call four_state_sim,$(RESET_NETLIST_DIR)/files.f,reset_check_tb,+skip_reset) > $(RESET_NETLIST_DIR)/fault.log 2>&1
+	grep -q "RESET CHECK FAIL" $(RESET_NETLIST_DIR)/fault.log
 
 # The same check with the resets never asserted must fail.
 reset-check-fault: reset-check
-	! $(call four_state_sim,build/reset_check/files.f,reset_check_tb,+skip_reset) > build/reset_check/fault.log 2>&1
-	grep -q "RESET CHECK FAIL" build/reset_check/fault.log
+	! $(call four_state_sim,$(RESET_DIR)/files.f,reset_check_tb,+skip_reset) > $(RESET_DIR)/fault.log 2>&1
+	grep -q "RESET CHECK FAIL" $(RESET_DIR)/fault.log
 
 # LOCKSTEP
 # The RTL of the freeze, its modules renamed, runs beside the working RTL on
@@ -351,7 +356,10 @@ check-tools:
 # Model and script tests, the bench under the sign-off command, the
 # four-state reset check, the lockstep run with its fault, then the flow
 # through global placement with its checks, equivalence of the placed netlist
-# and the early sign-off.
+# and the early sign-off. Then the ECO's patched sources: their bench under
+# the sign-off command, the early sign-off and proof of their synthesis, the
+# model tests, the lockstep run against the release RTL and the bank-level
+# bench, each with its fault.
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
@@ -365,10 +373,16 @@ ci: check-tools
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco-early
+	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory eco-test
+	$(MAKE) --no-print-directory eco-lockstep-fault
+	$(MAKE) --no-print-directory eco-saturation
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
-	    build/views_fault build/lockstep build/bench_run
+	    build/views_fault build/lockstep build/bench_run build/eco
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan
@@ -525,6 +539,193 @@ decap-capacitance:
 ir-sources: $(FINAL_STAMP)
 	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/common.toml
 
+# ECO 1: SATURATION FLAGS
+# The routed release 1.1 database takes the patched RTL's new and changed
+# registers with their input cones. The patches apply to a copy of the
+# sources, which is synthesized with the project's script. The stage key
+# follows the release database and the ECO's own inputs.
+ECO_NAME := eco1
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_DIR := $(PROJECT)/build/eco
+ECO_SOURCE := build/eco/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
+# The patches add no source file, so the patched RTL has the release's files.
+ECO_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(ECO_SOURCE)/%,$(RTL))
+ECO_INPUTS := $(ECO_PATCHES) scripts/eco_source.py scripts/changed_registers.py tools/eco.mk \
+    flow/eco.tcl flow/eco_common.tcl flow/eco_cones.tcl flow/eco_registers.tcl
+# The repair after routing keeps 0.2 ns of setup slack on extracted wires.
+ECO_SETUP_MARGIN = 0.2
+ECO_KEY := $(call stage_key,$(FINAL_KEY),$(ECO_INPUTS),echo $(ECO_SETUP_MARGIN))
+ECO_STAMP := $(ECO_DIR)/.done-$(ECO_KEY)
+
+.PHONY: eco-source eco eco-views eco-signoff eco-checks eco-lockstep eco-lockstep-fault eco-function
+
+eco-source:
+	python3 scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
+
+eco: $(ECO_STAMP)
+
+# The patched copy and its synthesis stand alone, for CI.
+ECO_SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(ECO_PATCHES) \
+    scripts/eco_source.py tools/eco.mk,$(TOOL_VERSIONS))
+ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/.done-$(ECO_SYNTH_KEY)
+
+.PHONY: eco-synth eco-early eco-equivalence
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP):
+	rm -rf $(ECO_SYNTH_DIR)
+	python3 scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
+	mkdir -p $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	$(call eco_synthesize,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_SYNTH_DIR)/reports,$(ECO_SYNTH_DIR)/units.txt,$(ECO_RTL)) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|FLOW-042|ERROR' $(ECO_SYNTH_DIR)/synth.log || true
+	touch $@
+
+eco-early: $(ECO_SYNTH_STAMP)
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --early $(ECO_NETLIST) --out build/signoff/$(DESIGN)_$(ECO_NAME).early
+
+ECO_EQUIVALENCE_DIR := $(realpath $(PROJECT)/build)/eco_equivalence
+
+eco-equivalence: $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_EQUIVALENCE_DIR)
+	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
+	$(call eco_reference,$(ECO_EQUIVALENCE_DIR)/in/reference.v,$(ECO_RTL)) > $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1)
+	cp $(ECO_NETLIST) $(ECO_EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
+	echo "$$equivalence_job" > $(ECO_EQUIVALENCE_DIR)/job.yaml
+	$(call equivalence,$(ECO_EQUIVALENCE_DIR))
+
+$(ECO_STAMP): | $(FINAL_STAMP) $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_DIR)/changed $(ECO_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
+	mkdir -p $(ECO_DIR)/changed/in $(ECO_RESULTS)
+	cp $(NETLIST) $(ECO_DIR)/changed/in/start.v
+	cp $(ECO_NETLIST) $(ECO_DIR)/changed/in/patched.v
+	$(call eco_changed,$(realpath $(ECO_DIR))/changed)
+	python3 scripts/changed_registers.py $(ECO_DIR)/changed/report.json $(ECO_DIR)/changed.txt
+	ECO_START_DB=$(RESULTS)/6_final.odb ECO_START_REGISTERS=$(ECO_DIR)/start_registers.txt \
+	    $(call layout_script,flow/eco_registers.tcl) > $(ECO_DIR)/registers.log 2>&1 || (tail -20 $(ECO_DIR)/registers.log; exit 1)
+	ECO_LEFS="$(SYNTH_LEFS)" ECO_LIBS="$(SYNTH_LIBS)" ECO_NETLIST=$(ECO_NETLIST) ECO_DESIGN=$(DESIGN) \
+	    ECO_FLOW_DIR=$(PROJECT)/flow ECO_START_REGISTERS=$(ECO_DIR)/start_registers.txt \
+	    ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_CONES=$(ECO_DIR)/cones.tcl \
+	    $(call layout_script,flow/eco_cones.tcl) > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
+	grep '^ECO cones' $(ECO_DIR)/cones.log
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/0_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
+	ECO_FLOW_DIR=$(PROJECT)/flow ECO_PREFIX=$(ECO_NAME)_ ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_REPORT=$(ECO_DIR)/eco.txt ECO_REMOVED=$(ECO_DIR)/removed.txt \
+	    $(call eco_flow_script,$(PROJECT)/flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+	cat $(ECO_DIR)/eco.txt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_NETLIST=$(ECO_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(ECO_DIR)/export.log 2>&1 || (tail -20 $(ECO_DIR)/export.log; exit 1)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	touch $@
+
+# The cells that the ECO removes are written into the frozen exceptions of
+# its sign-off configuration, and the file is committed.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_STAMP)
+	python3 scripts/eco_frozen.py $(ECO_DIR)/removed.txt signoff/$(DESIGN)_$(ECO_NAME).toml
+
+# The release's own checks, run again on the ECO's netlist, layout and views.
+ECO_OVERRIDES = LAYOUT_DIR=$(ECO_DIR) RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_STAMP) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    SYNTH_STAMP=$(ECO_STAMP) VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault \
+    SCAN_DIR=$(ECO_DIR)/scan_shift CLOCK_DIR=$(ECO_DIR)/clock_report RESET_NETLIST_DIR=build/eco/reset_check_netlist \
+    PATHS_DIR=$(ECO_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(ECO_NAME) \
+    RTL="$(ECO_RTL)" BENCH_RUN_DIR=$(ECO_DIR)/bench_run RESET_DIR=build/eco/reset_check \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(ECO_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(ECO_SOURCE)/tb/bank_probes.sv
+
+eco-views: $(ECO_STAMP)
+	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
+
+eco-checks: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault reset-check-netlist \
+	    bank-figures scan-shift-fault clock-report views-fault worst-paths
+	$(MAKE) --no-print-directory -k eco-lockstep eco-lockstep-fault eco-saturation
+
+# LOCKSTEP OF THE ECO
+# The patched RTL runs beside the release 1.1 RTL, renamed from this tree.
+ECO_LOCKSTEP_DIR := $(ECO_DIR)/lockstep
+ECO_LOCKSTEP_FAULT_RTL = $(patsubst $(PROJECT)/$(ECO_SOURCE)/%,$(ECO_LOCKSTEP_DIR)/fault/%,$(ECO_RTL))
+
+eco_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(ECO_LOCKSTEP_DIR)/release/*.sv \
+    $(PROJECT)/$(ECO_SOURCE)/tests/lockstep_tb.sv
+
+eco-lockstep:
+	rm -rf $(ECO_LOCKSTEP_DIR)
+	mkdir -p $(ECO_LOCKSTEP_DIR)
+	python3 scripts/frozen_rtl.py --tree $(ECO_LOCKSTEP_DIR)/release
+	rm -f $(ECO_LOCKSTEP_DIR)/release/files.f
+	$(call eco_lockstep_files,$(ECO_RTL)) > $(ECO_LOCKSTEP_DIR)/files.f
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(ECO_LOCKSTEP_DIR)/seed$$seed.log; \
+	    $(call four_state_sim,$(ECO_LOCKSTEP_DIR)/files.f,lockstep_tb,+seed=$$seed +cycles=$(LOCKSTEP_CYCLES)) > $$log 2>&1 \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    grep -q "^LOCKSTEP PASS seed $$seed$$" $$log || { tail -20 $$log; exit 1; }; \
+	    grep '^LOCKSTEP seed .* compared' $$log; \
+	done
+
+eco-lockstep-fault: eco-lockstep
+	rm -rf $(ECO_LOCKSTEP_DIR)/fault
+	mkdir -p $(sort $(dir $(ECO_LOCKSTEP_FAULT_RTL)))
+	for file in $(ECO_RTL); do cp $$file $(ECO_LOCKSTEP_DIR)/fault/$${file#$(PROJECT)/$(ECO_SOURCE)/}; done
+	patch --batch --forward -p1 -d $(ECO_LOCKSTEP_DIR)/fault -i $(LOCKSTEP_FAULT)
+	$(call eco_lockstep_files,$(ECO_LOCKSTEP_FAULT_RTL)) > $(ECO_LOCKSTEP_DIR)/fault/files.f
+	! $(call four_state_sim,$(ECO_LOCKSTEP_DIR)/fault/files.f,lockstep_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(ECO_LOCKSTEP_DIR)/fault/sim.log 2>&1
+	grep 'LOCKSTEP MISMATCH' $(ECO_LOCKSTEP_DIR)/fault/sim.log
+
+# SATURATION FLAGS, CYCLE BY CYCLE
+# The bank alone, with the clear driven as the configuration side sends it.
+# The fault run makes the clear act in two cycles, which loses a clip.
+ECO_SATURATION_DIR := $(ECO_DIR)/saturation
+eco_saturation_files = printf '%s\n' $(SIM_MODELS) $(1)/rtl/clock_gate.sv $(1)/rtl/tpram_256x32.sv \
+    $(1)/rtl/accumulator_bank.sv $(PROJECT)/$(ECO_SOURCE)/tests/saturation_tb.sv
+
+.PHONY: eco-saturation
+eco-saturation:
+	rm -rf $(ECO_SATURATION_DIR)
+	mkdir -p $(ECO_SATURATION_DIR)/fault
+	$(call eco_saturation_files,$(PROJECT)/$(ECO_SOURCE)) > $(ECO_SATURATION_DIR)/files.f
+	$(call four_state_sim,$(ECO_SATURATION_DIR)/files.f,saturation_tb) > $(ECO_SATURATION_DIR)/sim.log 2>&1 \
+	    || { tail -20 $(ECO_SATURATION_DIR)/sim.log; exit 1; }
+	grep -q 'SATURATION PASS' $(ECO_SATURATION_DIR)/sim.log
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SATURATION_DIR)/fault/rtl
+	patch --batch --forward -p1 -d $(ECO_SATURATION_DIR)/fault -i $(PROJECT)/$(ECO_SOURCE)/tests/cases/saturation_fault.patch
+	$(call eco_saturation_files,$(ECO_SATURATION_DIR)/fault) > $(ECO_SATURATION_DIR)/fault/files.f
+	! $(call four_state_sim,$(ECO_SATURATION_DIR)/fault/files.f,saturation_tb) > $(ECO_SATURATION_DIR)/fault/sim.log 2>&1
+	grep 'SATURATION FAIL' $(ECO_SATURATION_DIR)/fault/sim.log
+
+# The model tests of the patched copy.
+.PHONY: eco-test
+eco-test: eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# The lock, the design file, the bench with its coverage, and the mutants of
+# the patched RTL.
+eco-function: eco-source
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/$(DESIGN)_$(ECO_NAME).function
+
+# The ECO's sign-off, after the release's. The exit status is the command's,
+# then that of the views, then that of the own checks.
+eco-signoff: $(ECO_STAMP)
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco-views; echo $$? > build/signoff/$(ECO_NAME)_views.status
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(ECO_NAME); \
+	    echo $$? > build/signoff/$(ECO_NAME).status
+	$(MAKE) --no-print-directory eco-checks; echo $$? > build/signoff/$(ECO_NAME)_checks.status
+	for part in $(ECO_NAME) $(ECO_NAME)_views $(ECO_NAME)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks. The command and the checks run
@@ -541,6 +742,7 @@ signoff:
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
 	    lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
-	for part in full views checks; do \
+	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
+	for part in full views checks eco; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
