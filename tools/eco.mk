@@ -35,3 +35,8 @@ eco_changed = cd $(1) && echo "$$eco_changed_job" > job.yaml && { eqcheck --conf
 # flow variant.
 # $(1): script, then its environment
 eco_flow_script = $(layout_flow) FLOW_VARIANT=$(ECO_NAME) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) run
+
+# The reference of the patched RTL for the proof of its synthesis, which has
+# no scan yet, so the scan outputs stay on both sides.
+# $(1): reference netlist, $(2): RTL files
+eco_reference = gatesyn ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) -o $(1) $(2)
