@@ -627,6 +627,24 @@ $(ECO_STAMP): | $(FINAL_STAMP) $(ECO_SYNTH_STAMP)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 	touch $@
 
+# ECO MAP
+# The ECO's layout with its added cells shaded, and the decap cells that
+# gave way for them, found by comparing the two DEFs.
+decap_places = awk '$$1 == "-" && $$3 ~ /decap/ { print $$2, $$7, $$8 }' $(1) | sort
+
+.PHONY: eco-picture
+eco-picture: $(ECO_STAMP)
+	mkdir -p $(PICTURE_DIR)
+	$(call decap_places,$(LAYOUT_DIR)/final.def) > $(PICTURE_DIR)/decaps_release.txt
+	$(call decap_places,$(ECO_DIR)/final.def) > $(PICTURE_DIR)/decaps_eco.txt
+	DEF_FILE=$(ECO_DIR)/final.def IMAGE_FILE=$(PICTURE_DIR)/eco.png ECO_PATTERN="$(ECO_NAME)_*" \
+	    MOVED_DECAPS="$$(comm -13 $(PICTURE_DIR)/decaps_release.txt $(PICTURE_DIR)/decaps_eco.txt | cut -d' ' -f1 | tr '\n' ' ')" \
+	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/eco_picture.tcl > $(PICTURE_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/eco.log; exit 1; }
+	grep 'Picture: .* cells of the ECO' $(PICTURE_DIR)/eco.log
+	convert $(PICTURE_DIR)/eco.png -resize 900x -colors 64 $(PICTURE_DIR)/eco_small.png
+
 # The cells that the ECO removes are written into the frozen exceptions of
 # its sign-off configuration, and the file is committed.
 .PHONY: eco-frozen
