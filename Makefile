@@ -51,6 +51,11 @@ CTS_STAMP := $(LAYOUT_DIR)/.cts-$(CTS_KEY)
 ROUTE_STAMP := $(LAYOUT_DIR)/.route-$(ROUTE_KEY)
 FINAL_STAMP := $(LAYOUT_DIR)/.final-$(FINAL_KEY)
 
+# The checks of a finished layout wait for these. The ECO's checks point
+# them at its own stamps.
+SYNTH_READY = $(SYNTH_STAMP)
+LAYOUT_READY = $(FINAL_STAMP)
+
 # Later stamps go whenever a stage runs again.
 forget_from = rm -f $(foreach stage,$(1),$(LAYOUT_DIR)/.$(stage)-*)
 
@@ -73,7 +78,7 @@ $(SYNTH_STAMP):
 CLOCK_GATING_FAULT_GROUP = u_engine[0].u_power.input_real
 
 .PHONY: clock-gating clock-gating-fault
-clock-gating: $(SYNTH_STAMP)
+clock-gating: $(SYNTH_READY)
 	python3 scripts/clock_gating.py $(SYNTH_DIR)/reports/registers.tsv rtl/free_running.txt \
 	    > $(SYNTH_DIR)/reports/clock_gating.txt; status=$$?; cat $(SYNTH_DIR)/reports/clock_gating.txt; exit $$status
 
@@ -279,7 +284,7 @@ reset-check:
 # all have: an unknown held in a gate's latch after a reset shows here. It
 # must fail with the resets never asserted.
 .PHONY: reset-check-netlist
-reset-check-netlist: $(FINAL_STAMP)
+reset-check-netlist: $(LAYOUT_READY)
 	mkdir -p $(RESET_NETLIST_DIR)
 	printf '%s\n' $(SIM_MODELS) $(LAYOUT_DIR)/final.v $(PROJECT)/tests/reset_check_tb.sv > $(RESET_NETLIST_DIR)/files.f
 	$(call four_state_sim,$(RESET_NETLIST_DIR)/files.f,reset_check_tb) > $(RESET_NETLIST_DIR)/sim.log 2>&1 \
@@ -394,7 +399,7 @@ SCAN_DIR := $(PROJECT)/build/scan_shift
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 CUT_CHAIN := 3
 
-scan-shift: $(FINAL_STAMP)
+scan-shift: $(LAYOUT_READY)
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(FINAL_NETLIST) --models $(SIM_MODELS) \
 	    --table $(SCAN_DIR)/chains.hex --report $(SCAN_DIR)/chains.txt
@@ -428,7 +433,7 @@ CLOCK_LIBS_slow = $(SYNTH_LIBS)
 CLOCK_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
-clock-report: $(FINAL_STAMP)
+clock-report: $(LAYOUT_READY)
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
@@ -477,7 +482,7 @@ write_view = VIEW=$(1) VIEW_FILE=$(VIEWS_DIR)/$(2) VIEW_LIBS="$(VIEW_LIBS_$(3))"
     || { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 
 .PHONY: views ir-sources signoff
-views: $(FINAL_STAMP)
+views: $(LAYOUT_READY)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
@@ -652,8 +657,10 @@ eco-frozen: $(ECO_STAMP)
 	python3 scripts/eco_frozen.py $(ECO_DIR)/removed.txt signoff/$(DESIGN)_$(ECO_NAME).toml
 
 # The release's own checks, run again on the ECO's netlist, layout and views.
-ECO_OVERRIDES = LAYOUT_DIR=$(ECO_DIR) RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_STAMP) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    SYNTH_STAMP=$(ECO_STAMP) VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault \
+# Only targets that wait for the READY stamps are run this way: the stage
+# rules would rebuild into the ECO's folder.
+ECO_OVERRIDES = LAYOUT_DIR=$(ECO_DIR) RESULTS=$(ECO_RESULTS) LAYOUT_READY=$(ECO_STAMP) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    SYNTH_READY=$(ECO_SYNTH_STAMP) VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault \
     SCAN_DIR=$(ECO_DIR)/scan_shift CLOCK_DIR=$(ECO_DIR)/clock_report RESET_NETLIST_DIR=build/eco/reset_check_netlist \
     PATHS_DIR=$(ECO_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(ECO_NAME) \
     RTL="$(ECO_RTL)" BENCH_RUN_DIR=$(ECO_DIR)/bench_run RESET_DIR=build/eco/reset_check \
@@ -662,6 +669,24 @@ ECO_OVERRIDES = LAYOUT_DIR=$(ECO_DIR) RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_S
 
 eco-views: $(ECO_STAMP)
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
+	$(MAKE) --no-print-directory eco-lef-compare
+
+# The ECO's LEF must give the chip the release's pins and outline (antenna
+# figures aside, since the wires behind the pins may change). The
+# release's views are written if they are missing, and a copy with planted
+# faults must fail the comparison.
+lef_frame = awk '/^ *ANTENNA/ { next } /^  PIN /,/^  END /{ print; next } /^ *(SIZE|ORIGIN|SYMMETRY|CLASS) /{ print }' $(1)
+
+.PHONY: eco-lef-compare
+eco-lef-compare:
+	test -f $(VIEWS_DIR)/$(DESIGN).lef || $(MAKE) --no-print-directory views
+	$(call lef_frame,$(VIEWS_DIR)/$(DESIGN).lef) > $(ECO_DIR)/lef_release.txt
+	$(call lef_frame,$(ECO_DIR)/views/$(DESIGN).lef) > $(ECO_DIR)/lef_eco.txt
+	test -s $(ECO_DIR)/lef_release.txt
+	diff $(ECO_DIR)/lef_release.txt $(ECO_DIR)/lef_eco.txt
+	sed -f tests/cases/views_fault.sed $(ECO_DIR)/views/$(DESIGN).lef | $(call lef_frame,-) > $(ECO_DIR)/lef_fault.txt
+	! diff -q $(ECO_DIR)/lef_release.txt $(ECO_DIR)/lef_fault.txt
+	echo "LEF pins and outline of the ECO equal the release's"
 
 eco-checks: $(ECO_STAMP)
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault reset-check-netlist \

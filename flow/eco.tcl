@@ -749,64 +749,98 @@ proc clock_tree_nets {port} {
     return $nets
 }
 
-proc is_leaf {net} {
+proc is_gate {inst} {
+    expr {[$inst findITerm GCLK] ne "NULL"}
+}
+
+# A net of the tree whose sinks include a register of the same kind, a flop
+# or a clock gate, is where the tree already puts such a sink.
+proc feeds_kind {net gate} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_register $inst] && [is_gate $inst] == $gate} {
             return 1
         }
     }
     return 0
 }
 
-set leaf_buffers 0
-proc hang {flop port place} {
-    set best ""
-    foreach net [clock_tree_nets $port] {
-        if {[llength [$net getBTerms]] > 0 || ![is_leaf $net] || [sink_count $net] >= $::max_fanout} continue
-        set gap [distance [location [[net_driver $net] getInst]] $place]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $net]
+# Buffer levels between a clock gate and its flops, along its first buffers.
+proc levels_behind {gate} {
+    set levels 0
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [buffer_kind [$iterm getInst]] == 1} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+                break
+            }
         }
+        if {$next eq ""} {
+            return $levels
+        }
+        incr levels
+        set net $next
     }
-    set reach [expr {[$::block getDbUnitsPerMicron] * 60}]
-    if {$best ne "" && [lindex $best 0] <= $reach} {
-        connect [clock_iterm $flop] [lindex $best 1]
-        return
+}
+
+set leaf_buffers 0
+proc hang {register port place} {
+    set gate [is_gate $register]
+
+    # A flop takes the nearest net; a gate takes a net that feeds gates with
+    # as many buffer levels behind them as its own one, so that its flops
+    # arrive with the others of the domain.
+    set siblings {}
+    foreach net [clock_tree_nets $port] {
+        if {[llength [$net getBTerms]] > 0 || ![feeds_kind $net $gate] || [net_driver $net] eq "NULL"} continue
+        set gap [distance [location [[net_driver $net] getInst]] $place]
+        set mismatch 0
+        if {$gate} {
+            set mismatch 99
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [is_register $inst] && [is_gate $inst]} {
+                    set mismatch [expr {min($mismatch, abs([levels_behind $inst] - 1))}]
+                }
+            }
+        }
+        lappend siblings [list $mismatch $gap $net]
+    }
+    set siblings [lsort -integer -index 0 [lsort -integer -index 1 $siblings]]
+    set reach [expr {[$::block getDbUnitsPerMicron] * 100}]
+    foreach entry $siblings {
+        lassign $entry mismatch gap net
+        if {!$gate && $gap > $reach} break
+        if {[sink_count $net] < $::max_fanout} {
+            connect [clock_iterm $register] $net
+            return
+        }
     }
 
     # NEW LEAF
-    set parent ""
-    foreach net [clock_tree_nets $port] {
-        if {[is_leaf $net] || [sink_count $net] >= $::max_fanout || [net_driver $net] eq "NULL"} continue
-        set gap [distance [location [[net_driver $net] getInst]] $place]
-        if {$parent eq "" || $gap < [lindex $parent 0]} {
-            set parent [list $gap $net]
-        }
+    # A buffer like the one that drives the nearest such net, on the same
+    # parent, so that the new sink arrives with its neighbours.
+    foreach entry $siblings {
+        set driver [[net_driver [lindex $entry 2]] getInst]
+        if {[buffer_kind $driver] != 1} continue
+        set parent_net [[input_iterm $driver] getNet]
+        if {[sink_count $parent_net] >= $::max_fanout} continue
+        set name "${::prefix}clock_leaf_$::leaf_buffers"
+        incr ::leaf_buffers
+        set buffer [new_inst [[$driver getMaster] getName] $name]
+        dict set ::new_insts $name $buffer
+        dict set ::target $name $place
+        connect [input_iterm $buffer] $parent_net
+        set net [new_net ${name}_net]
+        [$buffer findITerm X] connect $net
+        $net setSigType CLOCK
+        connect [clock_iterm $register] $net
+        note "new clock leaf $name on [$parent_net getName], beside [$driver getName], for [$register getName]"
+        return
     }
-    if {$parent eq ""} {
-        error "ECO: the tree of $port has no net with room for a new leaf"
-    }
-    set parent_net [lindex $parent 1]
-    set master ""
-    foreach iterm [$parent_net getITerms] {
-        if {[$iterm isInputSignal] && [buffer_kind [$iterm getInst]] == 1} {
-            set master [[[$iterm getInst] getMaster] getName]
-        }
-    }
-    if {$master eq ""} {
-        error "ECO: [$parent_net getName] drives no clock buffer to copy"
-    }
-    set name "${::prefix}clock_leaf_$::leaf_buffers"
-    incr ::leaf_buffers
-    set buffer [new_inst $master $name]
-    dict set ::new_insts $name $buffer
-    dict set ::target $name $place
-    connect [input_iterm $buffer] $parent_net
-    set net [new_net ${name}_net]
-    [$buffer findITerm X] connect $net
-    $net setSigType CLOCK
-    connect [clock_iterm $flop] $net
-    note "new clock leaf $name on [$parent_net getName] for [$flop getName]"
+    error "ECO: the tree of $port has no parent with room for a new leaf near [$register getName]"
 }
 
 # A new clock gate drives its flops through a buffer of its own, as the
@@ -999,7 +1033,7 @@ foreach net [$block getNets] {
 # release that is gone is made again in the nearest free site.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::env(FILL_CELLS) || ([dict exists $decap_capacitance $master] && ![dict exists $start_insts [$inst getName]])} {
+    if {$master in $::env(FILL_CELLS) || ([dict exists $decap_capacitance $master] && ![dict exists $decap_records [$inst getName]])} {
         odb::dbInst_destroy $inst
     }
 }

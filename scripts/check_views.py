@@ -28,6 +28,20 @@ SPACING_SITES = 100
 SPACING_ROWS = 10
 
 
+
+def read_config(path):
+    """A sign-off configuration with the lists of the files it includes added in."""
+    config = tomllib.loads(path.read_text())
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    for name in included:
+        part = read_config(PROJECT / name)
+        for key, value in part.items():
+            if isinstance(value, list) and isinstance(config.get(key, []), list):
+                config[key] = config.get(key, []) + value
+    return config
+
 class ViewError(Exception):
     pass
 
@@ -394,7 +408,7 @@ class Check:
         self.libraries = {corner: Library(views / ("%s_%s.lib" % (design, corner)), design) for corner in CORNERS}
         self.netlist = read_netlist_ports(views / (design + ".v"), design)
         self.limits = tomllib.loads(Path(args.limits).read_text())
-        self.signoff = tomllib.loads(Path(args.signoff).read_text())
+        self.signoff = read_config(Path(args.signoff))
         held = re.findall(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]}]+)\}?\]", Path(args.sdc).read_text())
         self.constants = {name for names in held for name in names.split()}
         cell_libraries = dict(item.split("=", 1) for item in args.cell_lib)

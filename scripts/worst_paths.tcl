@@ -202,6 +202,16 @@ if {$side eq "max"} {
         }
     }
 
+    # An ECO's layout adds the paths through its cells and into the
+    # saturation event registers.
+    if {[llength [get_cells -quiet eco1_*]]} {
+        lappend classes "through ECO cells" {
+            -through {matching cells eco1_*}
+        } "saturation event" {
+            -to {matching cells u_bank*.u_accumulator.clip_event*}
+        }
+    }
+
     # Data, address and write enable pins of every macro, found by master,
     # whatever the instance names.
     proc sram_write_pins {} {
