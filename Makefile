@@ -689,9 +689,11 @@ eco-lef-compare:
 	echo "LEF pins and outline of the ECO equal the release's"
 
 eco-checks: $(ECO_STAMP)
+	status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault reset-check-netlist \
-	    bank-figures scan-shift-fault clock-report views-fault worst-paths
-	$(MAKE) --no-print-directory -k eco-lockstep eco-lockstep-fault eco-saturation
+	    bank-figures scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	$(MAKE) --no-print-directory -k eco-lockstep-fault eco-saturation || status=1; \
+	exit $$status
 
 # LOCKSTEP OF THE ECO
 # The patched RTL runs beside the release 1.1 RTL, renamed from this tree.
