@@ -6,7 +6,10 @@ in three readings: ordinary operation; limits, errors and mode changes; and
 budgets. A second reading of the plan added cases R2-1 to R2-4, and a reading
 of the planned clock gating change, before it was made, added R3-1 to R3-9.
 A reading of the decoupling and port hold changes of release 1.1, made after
-their first layout, added R4-1 to R4-9.
+their first layout, added R4-1 to R4-9. The saturation flags of release 1.2,
+an ECO on the routed release 1.1 database, were read twice: ECO-1 to ECO-5
+come from a reading of the plan before its RTL was written, the R5 rows from
+a second reading of the plan, made while the ECO was being built.
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -309,5 +312,121 @@ has not run yet says so.
      - OpenROAD's fill removal for an ECO takes every ``CORE SPACER`` cell and
        would delete the decap cells silently.
      - minor
-     - No ECO stage exists in this release. The integration notes warn of it.
-     - Not covered.
+     - The ECO stage of release 1.2 takes out plain fill by master, never by
+       class. The repair after routing takes decap cells for fill where it
+       needs a site; the stage makes each one again in the nearest free site
+       and fails if the capacitance falls below its target.
+     - Run 12 (``make eco``: its report gives the decap capacitance before
+       and after).
+   * - ECO-1
+     - A clear sent as a level is seen at both ``clk`` edges of its
+       ``cfg_clk`` cycle. A clip whose flag is set at the first edge wins
+       there and is cleared at the second, so it is lost. With no clip, a
+       read at the ``bvalid`` edge returns 0, not the old value.
+     - serious
+     - The clear crosses as a toggle with its mask held and acts in exactly
+       one ``clk`` cycle, in which a clip wins.
+     - ``make eco-saturation``: clips registered at each edge around the
+       clear, with a fault case where the clear acts in two cycles; the
+       patched bench (``+test=corners``) reads at the ``bvalid`` edge.
+   * - ECO-2
+     - The lockstep bench reads 0x004 and may read or write 0x008, whose
+       contents change, and the main bench expects ``PARAMS`` 0x0223 and
+       0x008 unmapped.
+     - serious
+     - The patch takes 0x004 and 0x008 out of the lockstep's reads and
+       stray writes and changes the main bench's expectations.
+     - ``make eco-lockstep`` (six seeds, 900,000 cycles); the patched bench
+       (``+test=model``, ``+test=corners``).
+   * - ECO-3
+     - Copying the event register's cone duplicates the 33-bit adder and
+       the base mux, and the base selects gain about 32 loads each, on the
+       loop with the least setup slack.
+     - serious
+     - The event registers read the existing clip net, found by query,
+       through one buffer; one round of repair on the new nets follows; the
+       sign-off's equivalence check proves the edit.
+     - Run 12: the loop's worst path before and after, ``equiv``,
+       ``electrical`` and ``slack`` of the ECO's sign-off.
+   * - ECO-4
+     - An 8-bit flag register either needs a clock gate, whose test enable
+       an ECO would leave low, or breaks the gating rule. A ninth sink on a
+       full leaf breaks the fanout limit, and a flag on the ``cfg_clk``
+       chain mixes clocks.
+     - serious
+     - Four flags and a four-bit event register in each bank. New flops hang
+       on a leaf with room or a new leaf buffer and join a chain of their
+       own clock. The mask register's new gate takes ``scan_en``.
+     - Run 12: ``clock-gating``, ``scan-shift`` and ``electrical`` on the
+       ECO's netlist.
+   * - ECO-5
+     - "One bin's power is below 2^31" is false: at I = Q = -32768 and
+       ``SHIFT`` 0 it is exactly 2^31.
+     - minor
+     - The specification gives the right reason: a first write adds to 0
+       and a dump read adds 0.
+     - Specification text; ``make eco-saturation`` (first writes onto full
+       sums, dump reads).
+   * - R5-1
+     - An event register that holds between updates keeps a 1 after the last
+       clip, so a clear of an idle bank loses to it and the flag stays set;
+       one loaded from the carry on every edge sets flags from held operands.
+     - serious
+     - The event register takes the carry, the sum stage's update bit and
+       the slot decode on every edge, so it is 0 in every cycle without an
+       update.
+     - ``make eco-saturation`` compares the flags at every edge, idle cycles
+       after clips included; every patched bench run clears all flags with
+       the banks idle and expects 0.
+   * - R5-2
+     - The release's detailed route may run Metal1 wires over the sites left
+       to fill. A cell placed there by the ECO, or a decap cell put back,
+       shorts to them, and untouched nets keep their wires.
+     - serious
+     - The router checks the whole layout after the new cells are placed and
+       again after the decap cells are made again; it moves the wires in the
+       way, and any marker it leaves stops the ECO.
+     - Run 12: ``make eco`` (router markers), DRC and LVS of the ECO's
+       sign-off.
+   * - R5-3
+     - No single net drives all 32 sum bits: the clip net is a tree of
+       leaves with up to eight loads, and a ninth load on a leaf breaks the
+       fanout limit in the loop.
+     - minor
+     - The ECO takes the net of the clip tree with the clip's value and
+       fewer than eight loads nearest to the event logic, and reports it.
+     - Run 12: the ECO's report, the loop's worst path before and after,
+       ``electrical``.
+   * - R5-4
+     - A configuration reset that returns the toggle to 0 while the banks'
+       copy is 1 would clear flags, which that reset alone must keep.
+     - minor
+     - The configuration reset clears the mask with the toggle, so the change
+       clears nothing; the banks' copy has no reset term and follows the
+       toggle, so a core reset sends no clear.
+     - Patched bench ``+test=resets``: a configuration reset with the toggle
+       high and a full mask, flags kept; an access in the first cycle after
+       each reset.
+   * - R5-5
+     - A write to 0x008 with ``wstrb[0]`` low and ones in the data would
+       clear all flags if the mask came from the data alone.
+     - minor
+     - The mask is the data's byte 0 with ``wstrb[0]`` set, else 0; the
+       interface says so.
+     - Patched bench ``+test=corners``.
+   * - R5-6
+     - If CI only runs the release's configuration, a landing that breaks the
+       patch or the patched bench passes CI and fails at the next sign-off.
+     - minor
+     - CI applies the patches and runs the bench, coverage and mutants of the
+       ECO's configuration, its early sign-off and a proof of its synthesis,
+       the model tests, the lockstep and the bank-level bench.
+     - ``make ci``.
+   * - R5-7
+     - An interface that still shows 0x008 unmapped and ``PARAMS`` 0x0223 is
+       not enough to verify release 1.2 from.
+     - minor
+     - The interface gives ``SATURATED``, ``REVISION``, the resets' effects,
+       the ``wstrb`` rule and the two cases where a clear meets a clip or a
+       read; the specification gives the toggle.
+     - The interface; the patched bench.

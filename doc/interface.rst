@@ -74,11 +74,27 @@ Global registers:
 Offset  Name                 Access Description
 ======= ==================== ====== ================================================
 0x000   ``ID``               RO     0x42535043
-0x004   ``PARAMS``           RO     [3:0] windows, [7:4] engines (2), [11:8] banks (2)
+0x004   ``PARAMS``           RO     [3:0] windows, [7:4] engines (2), [11:8] banks (2),
+                                    [15:12] revision (1 from release 1.2, 0 before)
+0x008   ``SATURATED``        RO,    [3:0] bank 0, [7:4] bank 1: bit ``4 * bank + slot``
+                             W1C    is set when an add into that bank clipped, for a
+                                    channel whose bits 7:6 are ``slot``. Reset 0. From
+                                    release 1.2; unmapped before.
 0x010   ``ENGINE0_CYCLES``   RO     [15:0] cycles of engine 0's last frame, grant to
                                     last bank update
 0x014   ``ENGINE1_CYCLES``   RO     [15:0] the same for engine 1
 ======= ==================== ====== ================================================
+
+``SATURATED`` flags a spectrum that may have clipped. An add clips when the
+bank's 33-bit sum of base and bin power carries out, so that the stored sum
+is 0xFFFF_FFFF. A sum that reaches 0xFFFF_FFFF exactly sets nothing. A first
+write adds to 0 and a dump read adds 0, so neither clips. The slot is the
+quarter of the bank's 256 channels, not the window's ``SLOT`` field, so a
+256-channel window can set all four flags of its bank. A flag is set two
+``clk`` cycles after the update's sum is registered at the earliest, and stays
+until it is cleared. Writing 1 to a bit with ``wstrb[0]`` set clears it;
+writing 0 leaves it, and a write with ``wstrb[0]`` low clears nothing. A core
+reset clears the flags, and a configuration reset alone leaves them.
 
 Window ``w`` (0 to ``NUM_WINDOWS - 1``) has eight registers at
 ``0x100 + 0x20 * w``:
@@ -154,6 +170,15 @@ Several spectra closed at once               Sent one after the other, lower win
 AXI4-Lite write and read of one register     The read returns the value before the write if
 complete at the same ``cfg_clk`` edge        the write's ``bvalid`` rises at that edge, and
                                              the new value from the next edge on.
+A clip and a clear of its flag in the same   The clear acts at exactly one ``clk`` edge, the
+``clk`` cycle (from release 1.2)             one in the middle of the ``cfg_clk`` cycle that
+                                             starts where the write's ``bvalid`` rises. A clip
+                                             whose flag would be set at that edge wins, so a
+                                             clip registered at the ``bvalid`` edge or one
+                                             cycle later leaves the flag set. A clip
+                                             registered earlier is cleared with the flag.
+A read of ``SATURATED`` completes at the      The read returns the flags before the clear, as
+clear's ``bvalid`` edge (from release 1.2)   for every register.
 A setting written while the window runs      Held in the configuration registers; the core
                                              takes it at the next enable.
 ``ENABLE`` cleared while frames are in       The frames in flight are cancelled and make no

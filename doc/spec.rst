@@ -369,8 +369,8 @@ Clocking and resets
 chip, with rising edges aligned to every other ``clk`` rising edge. The two are
 timed as synchronous clocks, and the level signals that cross between them
 (settings and enables into the core, status counters out of it) cross
-directly. No request crosses as a pulse or toggle: a window's enable is a
-level.
+directly. A window's enable is a level. The one request that crosses as a
+toggle is the clear of the saturation flags, from release 1.2 (see ECO 1).
 
 The chip's two clock branches may not arrive at our ports at exactly the same
 time. We allow 100 ps of arrival difference between ``clk`` and ``cfg_clk`` at
@@ -643,6 +643,122 @@ a metal-only ECO on the routed layout: the block is synthesized and laid out
 again on the same fixed outline, and the whole sign-off runs again. A
 lockstep simulation holds the changed RTL to the frozen one at every port on
 every cycle (``make lockstep``).
+
+ECO 1: saturation flags
+-----------------------
+
+Release 1.2 adds a sticky saturation flag for each bank slot, so that
+software can tell a clipped spectrum from a real one. It is made as an ECO on
+the routed database of release 1.1: ports, pins, outline and the placement of
+every cell that stays are unchanged, so the chip takes the new views without
+a change to its floorplan. The sources of release 1.1 stay as they are, and
+``make`` still builds that database exactly. The change to the RTL, the
+testbench and the model is a pair of patches in ``eco/``, which ``make``
+applies to a copy under ``build/eco/source``.
+
+Function
+~~~~~~~~
+
+``SATURATED`` (0x008) holds bit ``4 * bank + slot``, where the slot is the
+quarter of the bank's channels (channel bits 7:6). ``PARAMS`` gains
+``REVISION`` = 1 in bits 15:12. The interface gives the register and the
+cases where a clip meets a clear.
+
+- A clip is the carry out of the bank's 33-bit add on an update, which
+  already selects 0xFFFF_FFFF for the sum. A first write adds to 0 and a dump
+  read adds 0, so neither clips.
+- Each bank holds a four-bit event register, loaded on every ``clk`` edge
+  with the carry, the sum stage's update bit and the slot decode, so it is 0
+  in every cycle without an update. The four flags take the events one cycle
+  later and hold. Four bits a bank stay under the clock gating threshold.
+- The carry reaches the event register through one buffer, so the one-cycle
+  accumulate loop gains that load and nothing else.
+- A write of ones to ``SATURATED`` with ``wstrb[0]`` set flips a toggle on
+  ``cfg_clk`` and holds the bits in an 8-bit mask register behind a clock
+  gate of its own. Each bank keeps a copy of the toggle, taken on every
+  ``clk`` edge, and clears the masked flags in the one cycle in which the two
+  differ. A set wins in that cycle. The bus takes the next write no sooner
+  than two ``cfg_clk`` cycles later, so the mask is held while it is used.
+- The flags are read across as levels, like the status counters, and are
+  reset synchronously by the core reset. A configuration reset returns the
+  toggle and the mask to 0 at one edge, so the change that the banks may see
+  clears nothing. The copy in the banks has no reset term and follows the
+  toggle, so a core reset alone sends no clear.
+
+ECO flow
+~~~~~~~~
+
+``make eco`` runs these steps on the routed database of release 1.1:
+
+1. Synthesis of the patched copy with the project's synthesis script.
+2. The registers whose next state changed: an equivalence run between the two
+   syntheses, with registers paired by name, lists the points that differ
+   (``s_axil_rdata[12]``, for ``REVISION``), and every register that reads a
+   new one counts too (``s_axil_rdata[7:0]``).
+3. The cones (``flow/eco_cones.tcl``): from the inputs of the new and
+   changed registers back to register outputs, ports, ties, the reset of an
+   unchanged register, or a bank's clip net. The clip net is found by query,
+   as the net that most sum bits' input cells read, through buffers and
+   inverters, on which one value forces them all to give 1.
+4. The patch (``flow/eco.tcl``): the cones are copied into the database under
+   the prefix ``eco1_``, new registers are scan flops under their own names,
+   and the cells of the old cones that drive nothing any more are removed.
+5. Places: each new cell goes to the free stretch of a row nearest to the
+   cells it connects to, plain fill sites first. Where only decap cells leave
+   room within reach, they give way and go to the nearest free stretch, so
+   the decap capacitance stays at its target.
+6. Trees: resets and ``scan_en`` move to the leaf of their buffer tree
+   nearest to the load with fewer than eight loads. A new flop hangs on a
+   leaf of its port's clock with room, or on a new leaf buffer; the new gate
+   drives its eight flops through a buffer of its own, as every gate of the
+   tree does. New flops join the chain link of their own clock nearest to
+   them, ahead of the flop that ends it.
+7. Routing: only the touched nets lose their wires. After detailed routing,
+   one round of repair on extracted wires works on the new nets alone, with
+   every cell that was there and every other net left as it is. Decap cells
+   that the repair takes for fill are made again in the nearest free site.
+   The router checks the layout once more, then antennas and fill follow.
+8. Views, extraction and GDS come from the ECO's database, as for the release.
+
+The sign-off configuration ``signoff/blumenau_spec_eco1.toml`` includes the
+locked limits of the ECO (equal to the block's), takes the patched RTL and
+its synthesis, and holds the layout frozen against release 1.1: ports, pins,
+pin order, outline, placement and clock tree, except the cells that the ECO
+adds (all carry the prefix but the new registers) and those it removes
+(written by ``make eco-frozen``). Its own targets bound the change, from the
+plan: 28 registers and a gate, the read-data cones of nine bits at about 40
+cells each, the flag logic, ties, clock leaves and repair buffers, with a
+quarter in reserve, give at most 600 cells added; the old cones of the nine
+bits give at most 300 removed; no cell that stays may move; at most 1,500
+nets are routed again.
+
+Tests
+~~~~~
+
+The patched testbench checks the flags against the model in every run: at
+the end of each phase all clipped slots must be set, none that the model
+cannot explain, and a clear of all leaves 0. ``+test=corners`` clips chosen
+banks and slots, keeps sums between 2^31 and the limit without a flag, and
+clears with ``wstrb[0]`` low, with ones in bits 31:8 and one bit at a time,
+and reads at the clear's ``bvalid`` edge. ``+test=resets`` applies each reset
+alone in mid-traffic, with a clear in flight before the configuration reset
+and an access in the first cycle after each. A sum of exactly 0xFFFF_FFFF
+takes at least 67 million cycles from the ports, and a clip at a chosen
+``clk`` edge cannot be placed from them, so the bank-level bench
+(``make eco-saturation``) covers both, with clips registered one edge before,
+at, and one and two edges after the clear's toggle.
+
+The lockstep bench (``make eco-lockstep``) runs the patched RTL beside the
+release 1.1 RTL, renamed from this tree, with 0x004 and 0x008 out of its
+reads and stray writes. The project's own checks run again on the ECO's
+netlist, layout and views: ``make eco-views`` writes the views and checks
+them, and compares the LEF's pins and outline with the release's;
+``make eco-checks`` runs clock gating, both reset checks, the bank figures,
+scan shift, the clock report, the views fault and the worst paths, then the
+lockstep and the bank-level bench, each with its fault. The floorplan check
+does not run on the ECO: its utilization counts the placed design before
+decap cells, and the ECO keeps the release's floorplan, which the frozen
+check holds.
 
 Sign-off
 --------
