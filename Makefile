@@ -193,7 +193,7 @@ picture: $(PLACE_STAMP)
 
 # The small picture of the routed layout that the README shows, reduced to 64
 # colours to keep it light.
-layout-picture: $(FINAL_STAMP)
+layout-picture: $(LAYOUT_READY)
 	DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_DIR)/layout.png \
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
@@ -649,6 +649,11 @@ eco-picture: $(ECO_STAMP)
 	    || { tail -20 $(PICTURE_DIR)/eco.log; exit 1; }
 	grep 'Picture: .* cells of the ECO' $(PICTURE_DIR)/eco.log
 	convert $(PICTURE_DIR)/eco.png -resize 900x -colors 64 $(PICTURE_DIR)/eco_small.png
+
+# Nets that the ECO routed again, with the layers of their wires.
+.PHONY: eco-rerouted
+eco-rerouted: $(ECO_STAMP)
+	python3 scripts/rerouted_layers.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/final.def
 
 # The cells that the ECO removes are written into the frozen exceptions of
 # its sign-off configuration, and the file is committed.

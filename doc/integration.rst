@@ -30,6 +30,23 @@ The notch carries no obstruction in the LEF, so the formatter's cells may be
 placed there. The timing models do not contain the block's internal paths
 between ``clk`` and ``cfg_clk``.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the saturation flags as an ECO on the routed layout of
+release 1.1. ``make eco-views`` writes its views into ``build/eco/views/``,
+with the same files as above. The ports, pins, outline and supply straps are
+those of release 1.1: the sign-off's frozen check holds them in the layout,
+and ``make eco-views`` compares the LEF's pins and outline with the
+release's. The views check passes on them (run 12), with the thinnest input
+hold 0.248 ns beyond the uncertainty (``scan_in[1]``, fast). The chip takes
+every view of release 1.2 (GDS, netlist, SPEF,
+Liberty, SDC), and its floorplan stays. Software sees the new ``SATURATED``
+register and ``PARAMS`` revision 1 (see the interface). With the workload
+run's activity the block draws 35.96 mW at the typical corner, and its own
+static drop is 0.115% on VDD and 0.108% on VSS (run 12). The decap cells hold
+the same 1,677 pF; 482 of them moved to make room for the ECO's cells.
+
 Views check
 ~~~~~~~~~~~
 
@@ -175,7 +192,8 @@ Decoupling                      The block holds 1,677 pF of decap cells (52,999
                                 block's busiest cycles, the package and the
                                 chip's own decoupling. The decap cells share the
                                 fill cells' LEF class (``CORE SPACER``), so an ECO
-                                that removes fill by class removes them too.
+                                that removes fill by class removes them too; the
+                                project's ECO stage removes fill by master.
 IR drop                         The block's share (see Power) rests on the
                                 assumed TopMetal2 grid. The chip must confirm its
                                 grid, or feed the block as densely.

@@ -22,15 +22,19 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 09   817e4ee  release 1.0, clean  +0.843    0       +0.070    0        0         1,214,228
 10   3f9d100  decap, input hold   +0.844    0       +0.075    2        0         1,221,287
 11   544e16d  release 1.1, clean  +0.844    0       +0.075    2        0         1,221,287
+12   f13bc3f  ECO 1, sign-off     +0.524    0       +0.074    -        0         1,224,901
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
-``signoff.csv`` holds the main figures of the last whole sign-off run, written
-by the sign-off command's ``--record``; later runs are held to it within 2%.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+configuration, written by the sign-off command's ``--record`` (run 10 for the
+block, run 12 for the ECO); later runs are held to it within 2%. The ECO
+routes incrementally on the released global route, so it has no overflow
+figure of its own.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
-``10_decoupling.rst``, ``11_release.rst``.
+``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``.
 
 Releases
 --------

@@ -14,3 +14,18 @@ blumenau_spec,setup_slack_ns,0.84443
 blumenau_spec,synth_cells,38345
 blumenau_spec,timed_endpoints,33171
 blumenau_spec,wire_length_um,2.08591e+06
+blumenau_spec_eco1,bench_cycles_per_sample,9.85
+blumenau_spec_eco1,bench_transform_cycles,4672
+blumenau_spec_eco1,cell_area_um2,784926
+blumenau_spec_eco1,core_area_um2,2.85997e+06
+blumenau_spec_eco1,die_area_um2,2.91934e+06
+blumenau_spec_eco1,excepted_endpoints,24
+blumenau_spec_eco1,exceptions,7
+blumenau_spec_eco1,hold_slack_ns,0.0738
+blumenau_spec_eco1,max_delays_ns,3.75
+blumenau_spec_eco1,period_ns,7.5
+blumenau_spec_eco1,power_mw,35.9603
+blumenau_spec_eco1,setup_slack_ns,0.523549
+blumenau_spec_eco1,synth_cells,38517
+blumenau_spec_eco1,timed_endpoints,33292
+blumenau_spec_eco1,wire_length_um,2.14019e+06
