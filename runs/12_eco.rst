@@ -115,6 +115,7 @@ Static IR drop, VDD and VSS          0.115, 0.109% 0.115, 0.108%
 Decap capacitance                    1,677 pF      1,677 pF
 Cell area                            781,311 um2   784,926 um2
 Wire length                          2,085,914 um  2,140,190 um
+Slew, capacitance, fanout            no pin over   no pin over
 DRC with extra rules, LVS, routing   clean, match  clean, match
 Thinnest input hold in the views     0.246 ns      0.248 ns
 ==================================== ============= =============

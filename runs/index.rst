@@ -23,6 +23,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 10   3f9d100  decap, input hold   +0.844    0       +0.075    2        0         1,221,287
 11   544e16d  release 1.1, clean  +0.844    0       +0.075    2        0         1,221,287
 12   f13bc3f  ECO 1, sign-off     +0.524    0       +0.074    -        0         1,224,901
+13   e0de69f  release 1.2, clean  +0.524    0       +0.074    -        0         1,224,901
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -34,7 +35,7 @@ figure of its own.
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
-``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``.
+``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``.
 
 Releases
 --------
@@ -46,4 +47,6 @@ Release Commit   Sign-off run Verdict
 ======= ======== ============ ==============================================
 1.0     817e4ee  09           SIGNOFF PASS under the release bars
 1.1     544e16d  11           SIGNOFF PASS under the release bars
+1.2     e0de69f  13           SIGNOFF PASS under the release bars, for the
+                              block and for its ECO
 ======= ======== ============ ==============================================

@@ -29,21 +29,27 @@ signoff SIGNOFF_ARGS=--release`, and builds again from that commit.
 |---|---|---|---|
 | 1.0 | `817e4ee` | 09 | clock gating throughout, the views check |
 | 1.1 | `544e16d` | 11 | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
-| 1.2 | named after run 13 | 13 | the saturation flags (`SATURATED`, `PARAMS` revision 1), made as ECO 1 on the routed release 1.1 database, and the ECO stage |
+| 1.2 | `e0de69f` | 13 | the saturation flags (`SATURATED`, `PARAMS` revision 1), made as ECO 1 on the routed release 1.1 database, and the ECO stage |
 
 ## Targets and results
 
-**Release 1.2, signed off by run 12; the release run (13) follows.** Release
-1.2 is release 1.1 with ECO 1. `make signoff` rebuilds release 1.1 from RTL
-to GDS and signs it off (`signoff/blumenau_spec.toml`), then runs the ECO on
-that database and signs off the result (`signoff/blumenau_spec_eco1.toml`,
-with the same locked limits, the layout frozen against release 1.1 and the
-ECO's own targets), with the project's own checks on both. Run 12 (`make
-eco-signoff SIGNOFF_ARGS=--record` in a clean worktree of `f13bc3f`) gave
-SIGNOFF PASS for the ECO with 29 checks passed and every own check passing.
-Release 1.1's figures are run 11's; its configuration now includes the
-settings that both share. The records are in `runs/` (`runs/index.rst` holds
-the table).
+**Release 1.2, signed off.** Release 1.2 is commit `e0de69f`, release 1.1
+with ECO 1. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it,
+beside the locked limits, gave SIGNOFF PASS for the block (30 checks) and for
+the ECO (31 checks, lock and record included), and every project check
+passed on both (run 13, 69 minutes). Later commits change only documents and
+run records.
+
+`make signoff` rebuilds release 1.1 from RTL to GDS and signs it off
+(`signoff/blumenau_spec.toml`), then runs the ECO on that database and signs
+off the result (`signoff/blumenau_spec_eco1.toml`, with the same locked
+limits, the layout frozen against release 1.1 and the ECO's own targets),
+with the project's own checks on both. The figures below are those of run 11
+for release 1.1 and of run 12 for the ECO (`make eco-signoff
+SIGNOFF_ARGS=--record` in a clean worktree of `f13bc3f`, without the release
+bars, SIGNOFF PASS with 29 checks), unless a row names another run; run 13
+rebuilt both layouts byte for byte. The records are in `runs/`
+(`runs/index.rst` holds the table).
 
 | Target | Limit | Release 1.1 | Release 1.2 (ECO) | Run |
 |---|---|---|---|---|
