@@ -32,9 +32,11 @@ eco_changed = cd $(1) && echo "$$eco_changed_job" > job.yaml && { eqcheck --conf
     status=$$?; [ $$status -eq 0 ] || [ $$status -eq 1 ] || [ $$status -eq 2 ] || { tail -5 run.log; exit 1; }; }
 
 # The ECO runs on laypnr inside the stock flow's environment, under its own
-# flow variant.
+# flow variant. Its repair after routing is laypnr's own command, in a hook.
+ECO_REPAIR_TCL := $(TOOLS_DIR)/eco_repair.tcl
 # $(1): script, then its environment
-eco_flow_script = $(layout_flow) FLOW_VARIANT=$(ECO_NAME) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) run
+eco_flow_script = ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(layout_flow) FLOW_VARIANT=$(ECO_NAME) RUN_SCRIPT=$(1) \
+    RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) run
 
 # The reference of the patched RTL for the proof of its synthesis, which has
 # no scan yet, so the scan outputs stay on both sides.
