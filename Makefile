@@ -559,7 +559,7 @@ ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
 # The patches add no source file, so the patched RTL has the release's files.
 ECO_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(ECO_SOURCE)/%,$(RTL))
 ECO_INPUTS := $(ECO_PATCHES) scripts/eco_source.py scripts/changed_registers.py tools/eco.mk \
-    flow/eco.tcl flow/eco_common.tcl flow/eco_cones.tcl flow/eco_registers.tcl
+    flow/eco.tcl flow/eco_common.tcl flow/eco_cones.tcl flow/eco_registers.tcl tools/eco_repair.tcl
 # The repair after routing keeps 0.2 ns of setup slack on extracted wires.
 ECO_SETUP_MARGIN = 0.2
 ECO_KEY := $(call stage_key,$(FINAL_KEY),$(ECO_INPUTS),echo $(ECO_SETUP_MARGIN))

@@ -1019,8 +1019,7 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-repair_routed_timing -rounds 1 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_arguments
+source $::env(ECO_REPAIR_TCL)
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
