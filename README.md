@@ -37,8 +37,9 @@ signoff SIGNOFF_ARGS=--release`, and builds again from that commit.
 with ECO 1. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it,
 beside the locked limits, gave SIGNOFF PASS for the block (30 checks) and for
 the ECO (31 checks, lock and record included), and every project check
-passed on both (run 13, 69 minutes). Later commits change only documents and
-run records.
+passed on both (run 13, 69 minutes). Later commits change documents and run
+records, and move the ECO's one command that only our router has into a hook
+in `tools/`; `make eco` then gives the same `final.def` byte for byte.
 
 `make signoff` rebuilds release 1.1 from RTL to GDS and signs it off
 (`signoff/blumenau_spec.toml`), then runs the ECO on that database and signs
