@@ -25,7 +25,7 @@ synthesize = SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_US
 # The stock flow runs on laypnr, with the project's settings and hooks.
 LAYPNR := $(shell command -v laypnr)
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) SYNTH_UNITS=$(UNITS) \
+    DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) SYNTH_UNITS=$(UNITS) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # $(1): script, then its environment
