@@ -3,6 +3,12 @@ DESIGN := blumenau_spec
 RTL := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FUNC_SDC := $(PROJECT)/constraints/func.sdc
 SHIFT_SDC := $(PROJECT)/constraints/shift.sdc
+# The sign-off configuration's name, and the flow's settings: the last file
+# given is the one the flow reads, which includes the others. The speed
+# grade sets its own (see SPEED GRADE).
+LEVEL := $(DESIGN)
+FLOW_CONFIG_FILES := flow/config.mk
+FLOW_CONFIG := $(lastword $(FLOW_CONFIG_FILES))
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +25,7 @@ UNITS := $(SYNTH_DIR)/units.txt
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/timing_eco.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
@@ -33,7 +40,7 @@ all: place
 # its own inputs and the tools' versions; the key names its stamp file.
 stage_key = $(shell (echo $(1) $(2); cat $(2); $(3)) | sha256sum | cut -c1-16)
 
-FLOW_SETTINGS := flow/config.mk tools/tools.mk
+FLOW_SETTINGS := $(FLOW_CONFIG_FILES) tools/tools.mk
 SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_SETTINGS) $(FUNC_SDC) \
     flow/floorplan.tcl flow/notch.tcl flow/tracks.tcl flow/fastroute.tcl \
@@ -119,7 +126,8 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 layout-checks:
 	mkdir -p $(LAYOUT_DIR)/checks
 	for mode in func shift; do \
-	    CHECK_MODE=$$mode CHECK_SDC=$(PROJECT)/constraints/$$mode.sdc LAYOUT_DB=$(LAYOUT_DB) \
+	    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	    CHECK_MODE=$$mode CHECK_SDC=$$sdc LAYOUT_DB=$(LAYOUT_DB) \
 	    CHECK_LIBS="$(SYNTH_LIBS)" CHECK_REPORT=$(LAYOUT_DIR)/checks/$$mode.txt \
 	    $(call layout_script,flow/checks.tcl) > $(LAYOUT_DIR)/checks/$$mode.log 2>&1 \
 	    || { tail -40 $(LAYOUT_DIR)/checks/$$mode.log; exit 1; }; \
@@ -133,7 +141,7 @@ layout-checks-fault: $(PLACE_STAMP)
 	mkdir -p $(LAYOUT_DIR)/checks_fault
 	LAYOUT_DB=$(RESULTS)/3_place.odb FAULT_DB=$(LAYOUT_DIR)/checks_fault/3_place.odb \
 	    $(call layout_script,tests/cases/gate_test_enable_fault.tcl) > $(LAYOUT_DIR)/checks_fault/fault.log 2>&1
-	! CHECK_MODE=func CHECK_SDC=$(PROJECT)/constraints/func.sdc LAYOUT_DB=$(LAYOUT_DIR)/checks_fault/3_place.odb \
+	! CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) LAYOUT_DB=$(LAYOUT_DIR)/checks_fault/3_place.odb \
 	    CHECK_LIBS="$(SYNTH_LIBS)" CHECK_REPORT=$(LAYOUT_DIR)/checks_fault/func.txt \
 	    $(call layout_script,flow/checks.tcl) > $(LAYOUT_DIR)/checks_fault/func.log 2>&1
 	grep 'has its test enable off scan_en' $(LAYOUT_DIR)/checks_fault/func.log
@@ -169,11 +177,11 @@ gds: final
 
 # CHECKS
 check-floorplan: $(PLACE_STAMP)
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def $(foreach file,$(FLOW_CONFIG_FILES),--config $(file)) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 early: $(PLACE_STAMP)
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/$(DESIGN).early
+	signoff run signoff/$(LEVEL).toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/$(LEVEL).early
 
 equivalence: $(PLACE_STAMP)
 	rm -rf $(EQUIVALENCE_DIR)
@@ -193,11 +201,13 @@ picture: $(PLACE_STAMP)
 
 # The small picture of the routed layout that the README shows, reduced to 64
 # colours to keep it light.
+LAYOUT_PICTURE = doc/images/layout.png
+
 layout-picture: $(LAYOUT_READY)
 	DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_DIR)/layout.png \
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
-	convert $(LAYOUT_DIR)/layout.png -colors 64 doc/images/layout.png
+	convert $(LAYOUT_DIR)/layout.png -colors 64 $(LAYOUT_PICTURE)
 
 # DECAP MAP
 # The routed layout with its decap cells shaded.
@@ -244,8 +254,8 @@ test:
 # The lock, the design file, the bench with its coverage, and the mutants,
 # judged by the sign-off command.
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/$(LEVEL).function
 
 # One run of the bench in the simulator, such as make bench-run PLUSARGS=+test=rebin8, with
 # probes bound at the FFT engines and accumulator banks.
@@ -384,10 +394,11 @@ ci: check-tools
 	$(MAKE) --no-print-directory eco-test
 	$(MAKE) --no-print-directory eco-lockstep-fault
 	$(MAKE) --no-print-directory eco-saturation
+	$(MAKE) --no-print-directory grade-ci
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
-	    build/views_fault build/lockstep build/bench_run build/eco
+	    build/views_fault build/lockstep build/bench_run build/eco build/$(GRADE)
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan
@@ -503,7 +514,7 @@ views: $(LAYOUT_READY)
 # $(1): folder of the views
 check_views = python3 scripts/check_views.py $(1) \
     --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(foreach corner,slow fast,--cell-lib $(corner)=$(firstword $(VIEW_LIBS_$(corner))))
+    $(foreach corner,slow fast,--cell-lib $(corner)=$(firstword $(VIEW_LIBS_$(corner)))) $(VIEWS_CHECK_ARGS)
 
 .PHONY: check-views views-fault
 check-views:
@@ -776,12 +787,235 @@ eco-signoff: $(ECO_STAMP)
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# TIMING ECO
+# The last timing misses of a routed layout are mended on its database:
+# sizing and buffers on extracted wires, new cells in free sites with every
+# other cell fixed, and only the touched nets routed again. The stage writes
+# its own final DEF, netlist and GDS beside the layout's folder. The speed
+# grade runs it (make grade-timing-eco).
+TIMING_ECO_NAME := timing_eco
+TIMING_ECO_DIR := $(dir $(LAYOUT_DIR))$(TIMING_ECO_NAME)
+TIMING_ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME)
+TIMING_ECO_INPUTS := flow/timing_eco.tcl tools/timing_eco.mk tools/timing_eco_repair.tcl
+TIMING_ECO_PREFIX := teco_
+# Setup keeps the flow's margin on extracted wires; hold gets the margin
+# that the flow repairs to with estimated wires.
+TIMING_ECO_SETUP_MARGIN = 0.2
+TIMING_ECO_HOLD_MARGIN = 0.0
+TIMING_ECO_ROUNDS = 2
+TIMING_ECO_KEY := $(call stage_key,$(FINAL_KEY),$(TIMING_ECO_INPUTS),\
+    echo $(TIMING_ECO_SETUP_MARGIN) $(TIMING_ECO_HOLD_MARGIN) $(TIMING_ECO_ROUNDS))
+TIMING_ECO_STAMP := $(TIMING_ECO_DIR)/.done-$(TIMING_ECO_KEY)
+
+.PHONY: timing-eco
+timing-eco: $(TIMING_ECO_STAMP)
+
+$(TIMING_ECO_STAMP): | $(FINAL_STAMP)
+	rm -rf $(TIMING_ECO_DIR) $(TIMING_ECO_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME)
+	mkdir -p $(TIMING_ECO_DIR) $(TIMING_ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(TIMING_ECO_RESULTS)/0_start.odb
+	cp $(FUNC_SDC) $(TIMING_ECO_RESULTS)/0_start.sdc
+	for pass in setup hold; do \
+	    corner=slow; [ $$pass = setup ] || corner=fast; \
+	    TIMING_ECO_PREFIX=$(TIMING_ECO_PREFIX) TIMING_ECO_REPORT=$(TIMING_ECO_DIR)/eco.txt \
+	    TIMING_ECO_START=$(TIMING_ECO_DIR)/start.tcl TIMING_ECO_SETUP_MARGIN=$(TIMING_ECO_SETUP_MARGIN) \
+	    TIMING_ECO_HOLD_MARGIN=$(TIMING_ECO_HOLD_MARGIN) TIMING_ECO_ROUNDS=$(TIMING_ECO_ROUNDS) FUNC_SDC=$(FUNC_SDC) \
+	    $(call timing_eco_script,$(PROJECT)/flow/timing_eco.tcl,$$pass,$$corner) \
+	        > $(TIMING_ECO_DIR)/eco_$$pass.log 2>&1 || { tail -30 $(TIMING_ECO_DIR)/eco_$$pass.log; exit 1; }; \
+	    grep -h 'RCX-091[01]\|RSZ-00[0-9][0-9]' $(TIMING_ECO_DIR)/eco_$$pass.log | sed "s/^/$$pass pass: /" \
+	        >> $(TIMING_ECO_DIR)/eco.txt; \
+	done
+	cat $(TIMING_ECO_DIR)/eco.txt
+	cp $(TIMING_ECO_RESULTS)/6_1_fill.sdc $(TIMING_ECO_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(TIMING_ECO_NAME) do-6_final.sdc do-6_report do-gds > $(TIMING_ECO_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(TIMING_ECO_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(TIMING_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(TIMING_ECO_DIR)/final.def LAYOUT_NETLIST=$(TIMING_ECO_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(TIMING_ECO_DIR)/export.log 2>&1 || (tail -20 $(TIMING_ECO_DIR)/export.log; exit 1)
+	cp $(TIMING_ECO_RESULTS)/6_final.gds $(TIMING_ECO_DIR)/final.gds
+	touch $@
+
+# SPEED GRADE: 150 MHZ
+# The release 1.2 function (rtl/ with ECO 1's patches) implemented in full,
+# synthesis to GDS, at 6.666 ns, in release 1.1's outline, macro positions
+# and pins, with a build folder of its own. Each grade-X target runs target X
+# of this file with the grade's sources, constraints, flow settings and
+# folders, such as make grade-place or make grade-scan-shift-fault. Only the
+# inputs are set; the stamps follow from the grade's folders.
+GRADE := grade_150mhz
+GRADE_LEVEL := $(DESIGN)_150mhz
+GRADE_DIR := $(PROJECT)/build/$(GRADE)
+GRADE_SOURCE := build/$(GRADE)/source
+GRADE_PATCHES := $(ECO_PATCHES)
+GRADE_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(GRADE_SOURCE)/%,$(RTL))
+GRADE_SDC := constraints/$(GRADE)/func.sdc
+GRADE_CONFIG := flow/$(GRADE)/config.mk
+GRADE_FRAME := flow/$(GRADE)/frame.txt
+GRADE_CLOCKS := clk=6.666 cfg_clk=13.332
+
+GRADE_OVERRIDES = LEVEL=$(GRADE_LEVEL) RTL="$(GRADE_RTL)" FUNC_SDC=$(PROJECT)/$(GRADE_SDC) \
+    FLOW_CONFIG_FILES="flow/config.mk $(GRADE_CONFIG)" FLOW_SETTINGS="flow/config.mk $(GRADE_CONFIG) $(GRADE_FRAME) tools/tools.mk" \
+    SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/layout \
+    EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(GRADE)/equivalence PICTURE_DIR=$(GRADE_DIR)/pictures \
+    VIEWS_DIR=$(GRADE_DIR)/views VIEWS_FAULT_DIR=$(GRADE_DIR)/views_fault SCAN_DIR=$(GRADE_DIR)/scan_shift \
+    CLOCK_DIR=$(GRADE_DIR)/clock_report PATHS_DIR=$(GRADE_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(GRADE) \
+    RESET_DIR=build/$(GRADE)/reset_check RESET_NETLIST_DIR=build/$(GRADE)/reset_check_netlist \
+    BENCH_RUN_DIR=$(GRADE_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(GRADE_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(GRADE_SOURCE)/tb/bank_probes.sv \
+    VIEWS_CHECK_ARGS="--limits signoff/$(GRADE_LEVEL).limits.toml --signoff signoff/$(GRADE_LEVEL).toml --sdc $(GRADE_SDC)" \
+    LAYOUT_PICTURE=doc/images/layout_150mhz.png
+
+# The checks of the finished layout read the timing ECO's database. Only
+# targets that wait for LAYOUT_READY alone run this way, after
+# grade-timing-eco: the stage rules would build into the ECO's folder.
+GRADE_FINISHED = LAYOUT_DIR=$(GRADE_DIR)/$(TIMING_ECO_NAME) \
+    RESULTS=$(GRADE_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME) 'LAYOUT_READY=$$(TIMING_ECO_STAMP)'
+
+# The patched copy is written beside the last one and replaces it only where
+# it differs, so that grade targets may run side by side.
+.PHONY: grade-source grade-frame grade-frame-check grade-lef-compare grade-constraints-check grade-views grade-checks \
+    grade-signoff grade-ci
+
+grade-source:
+	python3 scripts/eco_source.py $(GRADE_SOURCE).new $(GRADE_PATCHES) $(foreach clock,$(GRADE_CLOCKS),--clock $(clock)) \
+	    --flow $(GRADE_CONFIG) $(GRADE_SDC) | tail -1
+	sed -i 's|$(GRADE_SOURCE).new/|$(GRADE_SOURCE)/|' $(GRADE_SOURCE).new/design.json
+	if diff -rq $(GRADE_SOURCE).new $(GRADE_SOURCE) > /dev/null 2>&1; then rm -rf $(GRADE_SOURCE).new; \
+	else rm -rf $(GRADE_SOURCE) && mv $(GRADE_SOURCE).new $(GRADE_SOURCE); fi
+
+grade-%: grade-source
+	$(MAKE) --no-print-directory $* $(GRADE_OVERRIDES)
+
+# Targets that read the finished layout, such as make grade-finished-scan-shift.
+grade-finished-%: grade-source
+	$(MAKE) --no-print-directory grade-timing-eco
+	$(MAKE) --no-print-directory $* $(GRADE_OVERRIDES) $(GRADE_FINISHED)
+
+# The frame file is written from release 1.1's routed DEF and committed.
+grade-frame: $(FINAL_STAMP)
+	python3 scripts/release_frame.py write $(LAYOUT_DIR)/final.def $(GRADE_FRAME)
+
+# The grade's placed and routed layouts against release 1.1's: outline, macro
+# placement and signal pins. A copy with one macro moved by a site and one
+# pin moved by a track must fail.
+GRADE_FRAME_DIR := $(GRADE_DIR)/frame_check
+
+grade-frame-check: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory grade-timing-eco
+	rm -rf $(GRADE_FRAME_DIR)
+	mkdir -p $(GRADE_FRAME_DIR)
+	for layout in layout/placed layout/final $(TIMING_ECO_NAME)/final; do \
+	    report=$(GRADE_FRAME_DIR)/$$(echo $$layout | tr / _).txt; \
+	    python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(GRADE_DIR)/$$layout.def \
+	        > $$report || { cat $$report; exit 1; }; \
+	    tail -2 $$report; \
+	done
+	sed -f tests/cases/frame_fault.sed $(GRADE_DIR)/$(TIMING_ECO_NAME)/final.def > $(GRADE_FRAME_DIR)/fault.def
+	! python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(GRADE_FRAME_DIR)/fault.def \
+	    > $(GRADE_FRAME_DIR)/fault.txt
+	grep '^FAIL' $(GRADE_FRAME_DIR)/fault.txt
+	test "$$(grep -c '^FAIL' $(GRADE_FRAME_DIR)/fault.txt)" = 2
+
+# The placed grade against the committed frame, which needs no routed
+# release: for CI. The same planted faults must fail it.
+.PHONY: grade-frame-placed
+grade-frame-placed: grade-place
+	mkdir -p $(GRADE_FRAME_DIR)
+	python3 scripts/release_frame.py compare $(GRADE_FRAME) $(GRADE_DIR)/layout/placed.def > $(GRADE_FRAME_DIR)/placed_frame.txt \
+	    || { cat $(GRADE_FRAME_DIR)/placed_frame.txt; exit 1; }
+	tail -2 $(GRADE_FRAME_DIR)/placed_frame.txt
+	sed -f tests/cases/frame_fault.sed $(GRADE_DIR)/layout/placed.def > $(GRADE_FRAME_DIR)/placed_fault.def
+	! python3 scripts/release_frame.py compare $(GRADE_FRAME) $(GRADE_FRAME_DIR)/placed_fault.def \
+	    > $(GRADE_FRAME_DIR)/placed_fault.txt
+	test "$$(grep -c '^FAIL' $(GRADE_FRAME_DIR)/placed_fault.txt)" = 2
+
+# The grade's LEF must give the chip release 1.1's pins and outline, as the
+# ECO's does (antenna figures aside), and a copy with planted faults must
+# fail the comparison.
+grade-lef-compare:
+	test -f $(VIEWS_DIR)/$(DESIGN).lef || $(MAKE) --no-print-directory views
+	mkdir -p $(GRADE_FRAME_DIR)
+	$(call lef_frame,$(VIEWS_DIR)/$(DESIGN).lef) > $(GRADE_FRAME_DIR)/lef_release.txt
+	$(call lef_frame,$(GRADE_DIR)/views/$(DESIGN).lef) > $(GRADE_FRAME_DIR)/lef_grade.txt
+	test -s $(GRADE_FRAME_DIR)/lef_release.txt
+	diff $(GRADE_FRAME_DIR)/lef_release.txt $(GRADE_FRAME_DIR)/lef_grade.txt
+	sed -f tests/cases/views_fault.sed $(GRADE_DIR)/views/$(DESIGN).lef | $(call lef_frame,-) > $(GRADE_FRAME_DIR)/lef_fault.txt
+	! diff -q $(GRADE_FRAME_DIR)/lef_release.txt $(GRADE_FRAME_DIR)/lef_fault.txt
+	echo "LEF pins and outline of the grade equal release 1.1's"
+
+# The grade's functional constraints are the block's but for the two clock
+# periods; a copy with one budget changed must fail.
+sdc_body = sed -n '/^\# cfg_clk is clk divided/,$$p' $(1) | grep -v '^create_clock'
+
+grade-constraints-check:
+	$(call sdc_body,$(FUNC_SDC)) > build/$(GRADE)/sdc_block.txt
+	$(call sdc_body,$(GRADE_SDC)) > build/$(GRADE)/sdc_grade.txt
+	test -s build/$(GRADE)/sdc_block.txt
+	diff build/$(GRADE)/sdc_block.txt build/$(GRADE)/sdc_grade.txt
+	grep -c 'create_clock' $(GRADE_SDC) | grep -qx 2
+	grep -qx 'create_clock -name clk -period 6.666 \[get_ports clk\]' $(GRADE_SDC)
+	grep -qx 'create_clock -name cfg_clk -period 13.332 -waveform {0.0 6.666} \[get_ports cfg_clk\]' $(GRADE_SDC)
+	sed 's/-max 3.4 /-max 3.0 /' $(GRADE_SDC) | $(call sdc_body,-) > build/$(GRADE)/sdc_fault.txt
+	! diff -q build/$(GRADE)/sdc_block.txt build/$(GRADE)/sdc_fault.txt
+	echo "The grade's constraints equal the block's but for the clock periods"
+
+grade-views: grade-source
+	$(MAKE) --no-print-directory grade-timing-eco
+	$(MAKE) --no-print-directory views $(GRADE_OVERRIDES) $(GRADE_FINISHED)
+	$(MAKE) --no-print-directory grade-lef-compare
+
+# The block's own checks, run on the grade's netlist, layout and views.
+grade-checks: grade-source
+	$(MAKE) --no-print-directory grade-timing-eco
+	status=0; \
+	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) $(GRADE_FINISHED) reset-check-netlist scan-shift-fault \
+	    clock-report views-fault worst-paths || status=1; \
+	$(MAKE) --no-print-directory -k grade-frame-check grade-constraints-check || status=1; \
+	exit $$status
+
+# The lock, the design file and the bench on the grade's configuration. The
+# bench and the RTL are the ECO's, so this is the ECO's bench run once more,
+# under the grade's clocks.
+.PHONY: grade-bench
+grade-bench: grade-source
+	signoff run signoff/$(GRADE_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(GRADE_LEVEL).bench
+
+# CI: the bench, then the flow through global placement with the placement
+# checks in both modes, the fault of those checks, the floorplan and frame
+# checks, the constraints check, equivalence of the placed netlist and the
+# early sign-off.
+grade-ci: grade-source
+	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-layout-checks-fault
+	$(MAKE) --no-print-directory grade-check-floorplan
+	$(MAKE) --no-print-directory grade-frame-placed
+	$(MAKE) --no-print-directory grade-constraints-check
+	$(MAKE) --no-print-directory grade-equivalence
+	$(MAKE) --no-print-directory grade-early
+
+# The grade's sign-off, after the release's and the ECO's. The exit status is
+# the command's, then that of the views, then that of the own checks.
+grade-signoff: grade-source
+	$(MAKE) --no-print-directory grade-timing-eco
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory grade-views; echo $$? > build/signoff/$(GRADE)_views.status
+	signoff run signoff/$(GRADE_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(GRADE); \
+	    echo $$? > build/signoff/$(GRADE).status
+	$(MAKE) --no-print-directory grade-checks; echo $$? > build/signoff/$(GRADE)_checks.status
+	for part in $(GRADE) $(GRADE)_views $(GRADE)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
-# routed block and the project's own checks. The command and the checks run
-# even when the views fail. The exit status is the command's, then that of
-# the views, then that of the own checks. SIGNOFF_ARGS passes further options
-# to the command, such as --release.
+# routed block and the project's own checks, then the same for ECO 1 and for
+# the speed grade. The command and the checks run even when the views fail.
+# The exit status is the command's, then that of the views, then that of the
+# own checks, then the ECO's and the grade's. SIGNOFF_ARGS passes further
+# options to the command, such as --release.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -793,6 +1027,7 @@ signoff:
 	    lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
-	for part in full views checks eco; do \
+	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
+	for part in full views checks eco grade; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done

@@ -75,6 +75,24 @@ set row_f_y $edge
 set room [expr {$row_a_y - $row_f_y - 2 * $narrow_height - 3 * $pin_keepout - $back_keepout}]
 set lower_band [expr {$room * $lower_area / ($upper_area + $lower_area)}]
 set row_b_y [snap [expr {$row_f_y + $narrow_height + 2 * $pin_keepout + $lower_band}] $row_height]
+
+# RELEASE FRAME
+# A speed grade keeps the release's macro positions (MACRO_FRAME, written by
+# scripts/release_frame.py): row B's height then comes from the frame rather
+# than from the band areas, and every macro is held to its frame position
+# below.
+if {[info exists ::env(MACRO_FRAME)]} {
+    set frame_macros [dict create]
+    set frame_file [open $::env(MACRO_FRAME)]
+    foreach line [split [read $frame_file] "\n"] {
+        if {[lindex $line 0] eq "macro"} {
+            dict set frame_macros [lindex $line 1] [lrange $line 2 4]
+        }
+    }
+    close $frame_file
+    set row_b_y [lindex [dict get $frame_macros $macro(window,2)] 1]
+    puts [format "Macros: row B at y %.2f um, from %s" $row_b_y $::env(MACRO_FRAME)]
+}
 set upper_band [expr {$row_a_y - $row_b_y - $narrow_height - $back_keepout - $pin_keepout}]
 puts [format "Macros: upper band %.0f um2 of cells in %.0f um, lower band %.0f um2 in %.0f um, row B at y %.2f um" \
     $upper_area $upper_band $lower_area $lower_band $row_b_y]
@@ -111,6 +129,27 @@ set bank_0_y [snap [expr {$height / 4.0 - $spacing / 2.0 - $wide_height}] $row_h
 set bank_1_y [expr {$bank_0_y + $wide_height + $spacing}]
 place_macro -macro_name $macro(bank,0) -location [list $bank_x $bank_0_y] -orientation R0
 place_macro -macro_name $macro(bank,1) -location [list $bank_x $bank_1_y] -orientation MX
+
+if {[info exists frame_macros]} {
+    set orientations {R0 N MX FS R180 S MY FN}
+    if {[dict size $frame_macros] != [array size macro]} {
+        error "Macros: [dict size $frame_macros] macros in the frame, [array size macro] in the design"
+    }
+    dict for {name place} $frame_macros {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "Macros: $name of the frame is not in the design"
+        }
+        set box [$inst getBBox]
+        set placed [list [format %.3f [ord::dbu_to_microns [$box xMin]]] [format %.3f [ord::dbu_to_microns [$box yMin]]] \
+            [dict get $orientations [$inst getOrient]]]
+        set frame_place [lmap value $place { if {[string is double $value]} { format %.3f $value } else { set value } }]
+        if {$placed ne $frame_place} {
+            error "Macros: $name at $placed, the frame has $place"
+        }
+    }
+    puts "Macros: all [dict size $frame_macros] at their frame positions"
+}
 
 # HARD KEEP-OUTS
 foreach key [array names macro] {

@@ -9,6 +9,28 @@ proc port_names {pattern} {
     lmap port [get_ports $pattern] { get_name $port }
 }
 
+# RELEASE FRAME
+# A speed grade keeps the release's pins (PIN_FRAME, written by
+# scripts/release_frame.py): each is placed on its frame shape, and the rules
+# below, which let the pin placer choose, are left out.
+if {[info exists ::env(PIN_FRAME)]} {
+    set frame_file [open $::env(PIN_FRAME)]
+    set placed 0
+    foreach line [split [read $frame_file] "\n"] {
+        if {[lindex $line 0] ne "pin"} {
+            continue
+        }
+        lassign [lrange $line 1 end] name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    close $frame_file
+    set ports [llength [get_ports *]]
+    puts "Pins: $placed placed from $::env(PIN_FRAME), of $ports ports"
+    return
+}
+
 # SPECTRA, AXI4-STREAM
 # The notch's edges lie inside the die, so these pins are placed one by one,
 # on tracks from 20 um off the inner corner outward: the first half eastward

@@ -153,7 +153,9 @@ class Check:
         area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in self.design.components.values())
         l_area = 0.75 * self.design.width * self.design.height
         utilization = 100 * area / l_area
-        target = float(self.settings["BOX_UTILIZATION"])
+        # A speed grade in a fixed outline names its own bound; the block
+        # is held to the utilization its outline was sized for.
+        target = float(self.settings.get("FLOORPLAN_UTILIZATION", self.settings["BOX_UTILIZATION"]))
         print("utilization over the L: %.1f%% (cells and macros %.0f um2, L %.0f um2, target %.0f%%)"
               % (utilization, area, l_area, target))
         if abs(self.design.width / self.design.height - 1.4) > 0.005:
@@ -319,11 +321,12 @@ class Check:
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan and scan targets.")
     parser.add_argument("def_file")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings; a later file's setting replaces an earlier one's")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
-    check = Check(Design(args.def_file, read_lef_sizes(args.lef)), read_settings(args.config))
+    check = Check(Design(args.def_file, read_lef_sizes(args.lef)), {key: value for path in args.config for key, value in read_settings(path).items()})
     check.utilization()
     check.notch()
     check.keepouts()

@@ -14,6 +14,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path, help="folder for the patched copy, below the project's root")
     parser.add_argument("patches", nargs="+", type=Path, help="patches for patch -p1, applied in order")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period of a clock in the design file, for a speed grade")
+    parser.add_argument("--flow", nargs=2, metavar=("CONFIG", "SDC"),
+                        help="flow settings and functional constraints in the design file, for a speed grade")
     arguments = parser.parse_args()
 
     root = Path.cwd()
@@ -45,6 +49,14 @@ def main():
     design["files"] = [f"{prefix}/{path}" for path in design["files"]]
     design["bench"]["files"] = [f"{prefix}/{path}" for path in design["bench"]["files"]]
     design["model"] = f"{prefix}/{design['model']}"
+    for setting in arguments.clock:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            raise SystemExit(f"--clock {setting}: no clock {port} in the design file")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if arguments.flow:
+        design["flow"] = {"config": arguments.flow[0], "sdc": [arguments.flow[1]]}
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"ECO sources: {len(arguments.patches)} patches applied in {prefix}")
 

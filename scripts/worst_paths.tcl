@@ -167,6 +167,9 @@ if {$side eq "max"} {
             -from {matching cells u_window*.u_buffer.u_sram}
             -to {matching cells u_crossbar.*}
         }
+        "bank read" {
+            -from {matching cells u_bank*.u_sums.u_sram}
+        }
         "FFT butterfly" {
             -from {matching cells $fft_registers}
             -to {matching cells [concat $fft_registers {u_engine*.u_fft.sram_write_data[*}]}
@@ -209,6 +212,13 @@ if {$side eq "max"} {
             -through {matching cells eco1_*}
         } "saturation event" {
             -to {matching cells u_bank*.u_accumulator.clip_event*}
+        }
+    }
+
+    # A timing ECO's cells
+    if {[llength [get_cells -quiet teco_*]]} {
+        lappend classes "through timing ECO cells" {
+            -through {matching cells teco_*}
         }
     }
 

@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/synth/blumenau_spec.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

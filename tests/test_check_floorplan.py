@@ -35,3 +35,13 @@ def test_bad_floorplan_fails_on_each_fault():
                   "scan: chain 7 ends on a synchronizer's first stage",
                   "routing: VSS has a wire on TopMetal2"]:
         assert "FAIL " + fault in result.stdout, fault
+
+
+def test_grade_bound_replaces_the_block_utilization(tmp_path):
+    grade = tmp_path / "grade.mk"
+    grade.write_text("export FLOORPLAN_UTILIZATION = 40\n")
+    command = [sys.executable, str(PROJECT / "scripts" / "check_floorplan.py"), str(CASES / "floorplan_good.def"),
+               "--config", str(CASES / "floorplan.mk"), "--config", str(grade), "--lef", *map(str, LEFS)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL utilization:" in result.stdout and "off 40%" in result.stdout
