@@ -479,6 +479,21 @@ worst-paths:
 	    tail -20 $(PATHS_DIR)/$(corner).log;) \
 	exit $$status
 
+# The path classes at the slow corner before routing: the synthesized netlist
+# with ideal wires and clocks, and the placed layout with wires estimated
+# from placement.
+.PHONY: worst-paths-early
+worst-paths-early: $(PLACE_STAMP)
+	mkdir -p $(PATHS_DIR)
+	PATHS_CORNER=slow PATHS_LIBS="$(CLOCK_LIBS_slow)" PATHS_LEFS="$(SYNTH_LEFS)" PATHS_WIRES=none \
+	    PATHS_NETLIST=$(NETLIST) PATHS_TOP=$(DESIGN) PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$(PATHS_DIR)/synthesis.txt \
+	    $(call check_script,scripts/worst_paths.tcl) > $(PATHS_DIR)/synthesis.log 2>&1 || { tail -20 $(PATHS_DIR)/synthesis.log; exit 1; }
+	PATHS_CORNER=slow PATHS_LIBS="$(CLOCK_LIBS_slow)" PATHS_LEFS="$(SYNTH_LEFS)" PATHS_WIRES=placement \
+	    PATHS_DEF=$(LAYOUT_DIR)/placed.def PATHS_RC=$(PLATFORM_DIR)/setRC.tcl PATHS_SDC=$(FUNC_SDC) \
+	    PATHS_REPORT=$(PATHS_DIR)/placement.txt \
+	    $(call check_script,scripts/worst_paths.tcl) > $(PATHS_DIR)/placement.log 2>&1 || { tail -20 $(PATHS_DIR)/placement.log; exit 1; }
+	for reading in synthesis placement; do sed -n '1,/^$$/p; /^class/,/^$$/p' $(PATHS_DIR)/$$reading.txt; done
+
 # HAND-OFF VIEWS
 # Each view is written in a session of its own, so that each timing model
 # sees its own corner only.

@@ -1,6 +1,18 @@
 set corner $::env(PATHS_CORNER)
 set side [dict get {slow max fast min} $corner]
-set inputs [concat $::env(PATHS_LIBS) $::env(PATHS_LEFS) $::env(PATHS_DEF) $::env(PATHS_SPEF) $::env(PATHS_SDC)]
+
+# A routed layout is read with its extraction. Before routing, PATHS_WIRES
+# names how wires count: "placement" estimates them from a placed DEF with
+# the layers' resistance and capacitance (PATHS_RC), and "none" times a
+# synthesized netlist (PATHS_NETLIST) with ideal wires and clocks.
+set wires [expr {[info exists ::env(PATHS_WIRES)] ? $::env(PATHS_WIRES) : "extracted"}]
+set layout [dict get {extracted PATHS_DEF placement PATHS_DEF none PATHS_NETLIST} $wires]
+set inputs [concat $::env(PATHS_LIBS) $::env(PATHS_LEFS) $::env($layout) $::env(PATHS_SDC)]
+if {$wires eq "extracted"} {
+    lappend inputs $::env(PATHS_SPEF)
+} elseif {$wires eq "placement"} {
+    lappend inputs $::env(PATHS_RC)
+}
 foreach file $inputs {
     if {![file isfile $file]} {
         error "missing input $file"
@@ -14,8 +26,15 @@ foreach lib $::env(PATHS_LIBS) {
 foreach lef $::env(PATHS_LEFS) {
     read_lef $lef
 }
-read_def $::env(PATHS_DEF)
-read_spef $::env(PATHS_SPEF)
+if {$wires eq "none"} {
+    read_verilog $::env(PATHS_NETLIST)
+    link_design $::env(PATHS_TOP)
+} else {
+    read_def $::env(PATHS_DEF)
+}
+if {$wires eq "extracted"} {
+    read_spef $::env(PATHS_SPEF)
+}
 
 proc captured {script} {
     sta::redirect_string_begin
@@ -28,39 +47,50 @@ proc captured {script} {
 }
 
 # EXTRACTION COVERS THE DESIGN
-# A driver may lack parasitics only where nothing loads it (unread ports and
-# macro outputs). Any other gap means that the parasitics are of another layout.
-set annotation [captured {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} \
-        $annotation -> unannotated names partial]} {
-    error "cannot read the parasitic annotation report"
-}
-if {$partial > 0} {
-    error "$partial drivers are partly missing from $::env(PATHS_SPEF)"
-}
-set listed 0
-foreach name [split [string trim $names] "\n"] {
-    set name [string trim $name]
-    incr listed
-    if {[llength [get_ports -quiet $name]]} {
-        set net [get_nets -quiet $name]
-    } else {
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+if {$wires eq "extracted"} {
+    # A driver may lack parasitics only where nothing loads it (unread ports and
+    # macro outputs). Any other gap means that the parasitics are of another layout.
+    set annotation [captured {report_parasitic_annotation -report_unannotated}]
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.} \
+            $annotation -> unannotated names partial]} {
+        error "cannot read the parasitic annotation report"
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        error "$name drives a net that $::env(PATHS_SPEF) does not hold"
+    if {$partial > 0} {
+        error "$partial drivers are partly missing from $::env(PATHS_SPEF)"
     }
-}
-if {$listed != $unannotated} {
-    error "read $listed of $unannotated unannotated drivers"
+    set listed 0
+    foreach name [split [string trim $names] "\n"] {
+        set name [string trim $name]
+        incr listed
+        if {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        }
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            error "$name drives a net that $::env(PATHS_SPEF) does not hold"
+        }
+    }
+    if {$listed != $unannotated} {
+        error "read $listed of $unannotated unannotated drivers"
+    }
 }
 
 # CONSTRAINTS
 # Read behind the built tree, as in the sign-off, so that the port budgets
-# count from the registers' mean clock arrival. The derates stay in.
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+# count from the registers' mean clock arrival. The derates stay in. Before
+# the tree, clocks are ideal.
+if {$wires eq "extracted"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(PATHS_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(PATHS_SDC)
+}
+if {$wires eq "placement"} {
+    source $::env(PATHS_RC)
+    estimate_parasitics -placement
+}
 
 proc matching {kind patterns args} {
     set found [get_$kind -quiet {*}$args $patterns]
@@ -313,9 +343,13 @@ proc table {rows} {
 
 set check [dict get {max setup min hold} $side]
 set lines {}
-lappend lines "Worst $check paths, $corner corner, functional constraints, extracted parasitics"
-lappend lines "Layout: $::env(PATHS_DEF)"
-lappend lines "Parasitics: $::env(PATHS_SPEF)"
+set wiring [dict get {extracted "extracted parasitics" placement "wires estimated from placement, ideal clocks" \
+    none "ideal wires and clocks"} $wires]
+lappend lines "Worst $check paths, $corner corner, functional constraints, $wiring"
+lappend lines "Layout: $::env($layout)"
+if {$wires eq "extracted"} {
+    lappend lines "Parasitics: $::env(PATHS_SPEF)"
+}
 lappend lines "Liberty: [join $::env(PATHS_LIBS) {, }]"
 lappend lines ""
 
