@@ -849,6 +849,22 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 	cp $(TIMING_ECO_RESULTS)/6_final.gds $(TIMING_ECO_DIR)/final.gds
 	touch $@
 
+# RELEASED LAYOUTS
+# Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
+# release 1.2 (runs 12 and 13). runs/release_defs.sha256 holds their
+# hashes, written by sha256sum from those layouts; a copy with one changed
+# byte must fail.
+RELEASE_DEFS := runs/release_defs.sha256
+
+.PHONY: release-defs
+release-defs: $(FINAL_STAMP) $(ECO_STAMP)
+	sha256sum --strict -c $(RELEASE_DEFS)
+	mkdir -p build/release_defs
+	sed '1s/^\(VERSION [0-9.]*\) ;/\1  ;/' build/layout/final.def > build/release_defs/final.def
+	sed -n 's|build/layout/final.def|build/release_defs/final.def|p' $(RELEASE_DEFS) > build/release_defs/fault.sha256
+	! sha256sum --strict -c build/release_defs/fault.sha256 > build/release_defs/fault.txt 2>&1
+	grep 'build/release_defs/final.def: FAILED' build/release_defs/fault.txt
+
 # SPEED GRADE: 150 MHZ
 # The release 1.2 function (rtl/ with ECO 1's patches) implemented in full,
 # synthesis to GDS, at 6.666 ns, in release 1.1's outline, macro positions
@@ -1042,7 +1058,8 @@ signoff:
 	    lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
+	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
-	for part in full views checks eco grade; do \
+	for part in full views checks eco release_defs grade; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
