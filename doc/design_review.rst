@@ -10,6 +10,9 @@ their first layout, added R4-1 to R4-9. The saturation flags of release 1.2,
 an ECO on the routed release 1.1 database, were read twice: ECO-1 to ECO-5
 come from a reading of the plan before its RTL was written, the R5 rows from
 a second reading of the plan, made while the ECO was being built.
+The 150 MHz speed grade of release 1.3 was read twice as well: SG-1 to SG-5
+come from an independent reading of its plan, the G rows from a reading of
+the plan and of the grade as built up to its timing ECO (runs 14 to 17).
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -430,3 +433,169 @@ has not run yet says so.
        the ``wstrb`` rule and the two cases where a clear meets a clip or a
        read; the specification gives the toggle.
      - The interface; the patched bench.
+   * - SG-1
+     - The floorplan script places row B from the synthesized band areas.
+       A synthesis for 6.666 ns that grows the DDCs by 15% and the engines
+       by 5% moves row B by about 9 um, so the grade's macros, and any pin
+       placed from the strips' spans, differ from release 1.1's and the chip
+       cannot swap the views.
+     - serious
+     - The grade's settings name a frame written from release 1.1's routed
+       DEF. The macro script takes row B from it and stops if a macro is off
+       its frame position, and the pin script places all 174 signal pins on
+       their frame shapes. Grid, clock tree and scan stitching are the
+       block's.
+     - ``make grade-frame-check`` (placed and routed DEF against release
+       1.1's: outline, seven macros, 174 pins; a copy with window 2's SRAM
+       one site east and ``adc_data[0]`` one track north must fail) and
+       ``make grade-lef-compare`` (with the planted views fault).
+   * - SG-2
+     - "The charge per cycle is unchanged" holds only for the same netlist.
+       With 5 to 15% more switched cells the workload takes 42.5 to 46.5 mW
+       rather than about 40.5 mW, and the droop at the block's decap rises
+       to 10.5 to 11.5%, more where the added cells take decap sites.
+     - minor
+     - The decap target is derived again from the grade's measured workload
+       power at 150 MHz, and the droop is shown at 10% or less. The
+       integration notes give the grade's power.
+     - The grade's power (40.60 mW at 150 MHz, run 16), its decap target of
+       1,692 pF (``DECAP_TARGET_PF``), placed in full (run 17), and the droop
+       of 10.0% in runs 16 and 17.
+   * - SG-3
+     - A grade RTL patch that adds a pipeline stage shifts the first
+       ``m_axis`` beat, and a lockstep against release 1.2 cycle by cycle
+       can then never pass.
+     - minor
+     - No patch was needed. The grade synthesizes release 1.2's sources
+       (``rtl/`` with ECO 1's patches), so no latency changes. A patch of the
+       grade's own would have to pass the locked testbench, and a lockstep on
+       the ports' transactions.
+     - No cover needed: the grade's RTL is release 1.2's, and the locked
+       testbench, unchanged, judges it.
+   * - SG-4
+     - The plan scaled the default port budget from 3.75 to 3.333 ns while
+       the others stayed in nanoseconds, so the resets and the scan ports in
+       ``func`` would have had 0.417 ns more inside the block than the chip
+       gives them.
+     - minor
+     - Every port budget stays in nanoseconds (3.0, 3.4, 7.5 and 3.75 ns).
+       The grade's functional constraints are the block's with only the two
+       clock definitions changed.
+     - ``make grade-constraints-check`` (fails on a copy with one budget
+       changed) and the sign-off's ``sdc`` check on the grade (run 18).
+   * - SG-5
+     - 5 to 15% more cell area gives 54.6 to 57.4% over the L, while the
+       block's floorplan check holds the layout to the 53% that sized the
+       outline, so the grade would pass or fail by how much synthesis adds.
+     - minor
+     - The grade's settings give the check its own bound
+       (``FLOORPLAN_UTILIZATION``), the grade's utilization measured at the
+       fixed outline, with the reason in the specification.
+     - ``make grade-check-floorplan`` (54.9% against the bound of 55%,
+       run 15), run in CI; the bound's own fault is a model test
+       (``tests/test_check_floorplan.py``).
+   * - G-1
+     - The frame file is written once from release 1.1's routed DEF and
+       committed. If release 1.1's layout changes (a new router version, a
+       changed pin script), the grade is still built to the old frame and no
+       longer matches the layout that the chip holds.
+     - minor
+     - The frame check compares the grade with release 1.1 rebuilt in the
+       same run, not with the frame file, while the grade is placed from the
+       file. A drift on either side fails the check, and the frame is written
+       again (``make grade-frame``) only once the released frame is known.
+     - ``make grade-frame-check``, in ``make grade-checks``.
+   * - G-2
+     - The IR feed points in the common sign-off settings are computed from
+       the block's routed DEF. They lie on the grade's TopMetal1 straps only
+       because the grade's grid script and outline are the block's.
+       ``make grade-ir-sources`` would write them again from the grade's DEF
+       into the file that the block reads. The grade's drop also grows with
+       its power.
+     - minor
+     - The grade keeps the block's grid script and outline, and its LEF's
+       supply pins are compared with release 1.1's, so the feed points stay
+       on the straps and are not written from the grade's DEF. The integration
+       notes give the grade's own share.
+     - ``make grade-lef-compare`` (supply pins); the sign-off ``ir`` figures
+       of the grade, 0.225% on VDD and 0.132% on VSS (run 16).
+   * - G-3
+     - The plan gives one loss of 0.834 ns for every class. Paths timed
+       over a whole ``cfg_clk`` period lose 1.668 ns: the AXI4-Lite ports,
+       whose 7.5 ns budgets now take 56% of the period, and the
+       configuration domain's own paths, which neither the plan's table nor
+       any class of the worst-path report covers. The crossings, timed over
+       half a ``cfg_clk`` period, lose 0.834 ns like any ``clk`` capture.
+     - minor
+     - The specification gives both losses and the ``clk`` to ``cfg_clk``
+       class, and the block's share of the AXI4-Lite period (5.607 ns). The
+       integration notes say the chip's side keeps 7.5 ns.
+     - ``make grade-worst-paths`` (a report: both crossings and the
+       AXI4-Lite ports); the sign-off slack check, run 16: 36 of 36 items,
+       worst setup +0.627 ns.
+   * - G-4
+     - A bank read leaves about 0.5 ns for the wire from the two-port macro
+       (5.25 to 5.39 ns clock to output at slow) to its capture register.
+       The worst-path report has a class for window buffer reads but none for
+       bank reads, so a placement that drew a capture register away would
+       show only as the worst path of the layout.
+     - minor
+     - None in the design: every SRAM output is captured by a register
+       beside the macro, and the grade uses the block's placement scripts.
+       The specification states the margin, and the worst-path report gains
+       a bank read class.
+     - ``make worst-paths-early`` and ``make worst-paths``: the bank read is
+       the grade's worst placed path (+0.323 ns, run 15); the sign-off slack
+       check holds it with every other path (run 18).
+   * - G-5
+     - Hold does not depend on the period, but the grade has its own tree
+       and hold repair. The 0.35 ns port hold margin rests on a 0.12 ns
+       offset measured on the block's tree, and the chip balances our clock
+       pins by the insertion delay in the Liberty files, which is the
+       grade's. Release 1.2's views and hold figures say nothing of the
+       grade (routed hold +0.056 ns in run 16).
+     - minor
+     - The port and views hold margins stay (0.35 and 0.2 ns). The grade's
+       views are written from its own layout and constraints and checked
+       against its own limits, and the integration notes tell the chip to
+       balance to the grade's tree.
+     - ``make grade-views`` (0.2 ns of hold at every input) and
+       ``make grade-views-fault``; hold in the sign-off slack check (run 16).
+   * - G-6
+     - The cells that the grade adds take row space from the decap. In run 16
+       the rows took the block's 1,677 pF with 7,298 slots left to plain fill,
+       which hold 125 to 246 pF more, and the timing ECO's repair takes decap
+       sites too. A grade held to the block's target would not follow its
+       own power.
+     - minor
+     - The grade's settings carry its own ``DECAP_TARGET_PF``. The decap step
+       fails the final stage when the rows hold less than the target, and
+       the timing ECO makes again every decap cell that its repair took and
+       fails below the target.
+     - The decap report of ``make grade-final``; the capacitance check of
+       ``make grade-timing-eco``.
+   * - G-7
+     - The timing ECO repairs what the router's own timing shows. With both
+       corners in one session, and with the flow's ``scan_en`` left free, it
+       found 43 hold misses, most on the flops' scan enable pins, that no
+       sign-off mode times, and a hold margin of 0.1 ns asked for 735
+       buffers where the sign-off's hold already met. Buffers there cost
+       area and decap sites and fix nothing that is judged.
+     - minor
+     - The stage loads one corner a pass (setup at slow, hold at fast) and
+       reads the functional constraints as the sign-off does, with
+       ``scan_en`` low, and asks for no hold margin. Its layout is the one
+       signed off, frozen against the flow's routed DEF.
+     - ``make grade-timing-eco`` and its record (run 17: one endpoint, five
+       buffers); the sign-off's frozen check on the grade (run 18).
+   * - G-8
+     - The shift mode is the block's (both clocks at 20 MHz), but the grade's
+       chains are stitched again by its own placement, so their order is not
+       release 1.2's, and test patterns made for release 1.2's netlist fail
+       on the grade.
+     - minor
+     - The integration notes say that patterns come from the grade's scan
+       netlist. The shift constraints stay as they are.
+     - ``make grade-scan-shift-fault`` (every chain of the grade's routed
+       netlist, with a cut chain that must fail); shift timing in the grade's
+       sign-off (run 18).

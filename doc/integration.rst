@@ -47,6 +47,48 @@ run's activity the block draws 35.96 mW at the typical corner, and its own
 static drop is 0.115% on VDD and 0.108% on VSS (run 12). The decap cells hold
 the same 1,677 pF; 482 of them moved to make room for the ECO's cells.
 
+Release 1.3: 150 MHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a speed grade with ``clk`` at 150 MHz. It carries the
+function of release 1.2 and is synthesized and laid out again in the outline
+of release 1.1 (see Speed grade in the specification). ``make grade-views``
+writes its views into ``build/grade_150mhz/views/``, with the same file names
+as above: its own Liberty files at slow and fast, LEF, netlist, SPEF, GDS and
+constraints. The ports, pins, outline, macro positions and supply straps are
+those of releases 1.1 and 1.2, and ``make grade-views`` compares the LEF's
+pins and outline with release 1.1's. Both grades therefore share pins,
+outline and macro positions, and the chip swaps one grade's views for the
+other's without touching its floorplan. It must take every view of the grade
+together (GDS, netlist, SPEF, Liberty, SDC).
+
+The grade's views hold only under these conditions:
+
+- ``clk`` runs at 6.666 ns, and ``cfg_clk`` is ``clk`` divided by two at
+  13.332 ns, with the same 100 ps of arrival difference between the clock
+  ports as in Clocks.
+- The port budgets are the block's, unchanged in nanoseconds (see the
+  interface), so the chip's side of each port keeps its time and the block's
+  side takes the shorter period.
+- The chip's tree balances our clock pins to the grade's mean register
+  arrival, which the grade's Liberty files give as each clock pin's tree
+  path. The grade's tree is not release 1.2's, so its insertion delay
+  differs.
+- The grid and the IR feed points are the block's (see Power), on the same
+  assumed TopMetal2 grid.
+
+The scan chains are stitched again by the grade's placement, so test
+patterns must come from the grade's scan netlist. Shift runs at 20 MHz as
+before. Software sees the registers of release 1.2, ``PARAMS`` included, and
+cannot tell the grades apart. With the workload run's activity the grade
+draws 40.60 mW at the typical corner, and its own static drop is 0.225% on
+VDD and 0.132% on VSS (runs 16 and 18), which leaves the chip 2.77% of the
+3% limit on VDD. The grade's decap cells hold 1,692 pF, derived from its own
+power for a droop of 10% (see the specification's Speed grade). Its thinnest
+input hold in the views is ``scan_en`` at 0.223 ns beyond the uncertainty,
+and ``clk``'s insertion delay to the registers averages 1.50 ns at the slow
+corner (run 18).
+
 Views check
 ~~~~~~~~~~~
 

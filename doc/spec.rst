@@ -707,6 +707,19 @@ ECO flow
    cells it connects to, plain fill sites first. Where only decap cells leave
    room within reach, they give way and go to the nearest free stretch, so
    the decap capacitance stays at its target.
+
+   The router's own placement commands cannot do this with every unchanged
+   cell fixed. Decap fills about 29% of the L and most of the free sites, and
+   the decap cells are themselves unchanged cells. Held fixed, they leave
+   detailed placement only the scattered gaps of plain fill, so it puts new
+   cells far from their nets or fails. Left movable, they are moved at will
+   together with other cells, and a displaced decap cell cannot be sent to a
+   free stretch elsewhere, so the frozen placement breaks and capacitance is
+   lost. The stage therefore searches the row intervals itself, and a decap
+   cell in the way goes to the nearest free stretch. In run 12 it moved 482
+   decap cells. The sign-off's frozen check leaves decap cells out of its
+   ``cells_moved`` count, which read 0.
+
 6. Trees: resets and ``scan_en`` move to the leaf of their buffer tree
    nearest to the load with fewer than eight loads. A new flop hangs on a
    leaf of its port's clock with room, or on a new leaf buffer; the new gate
@@ -760,6 +773,293 @@ does not run on the ECO: its utilization counts the placed design before
 decap cells, and the ECO keeps the release's floorplan, which the frozen
 check holds.
 
+Speed grade: 150 MHz
+--------------------
+
+Release 1.3 adds a faster option for the chip. It is the same block with
+``clk`` at 150 MHz (6.666 ns) and ``cfg_clk``, still ``clk`` divided by two,
+at 13.332 ns. The grade carries the function of release 1.2, saturation flags
+included, and has no RTL change of its own. It keeps the outline, pins and
+macro positions of release 1.1, so the chip can take the grade's views in
+place of release 1.2's without touching its floorplan. The ADC then delivers
+150 MS/s, and the cycle budgets stay as they are: at most 4,800 cycles for a
+256-point transform and 10 cycles per sample over the workload.
+
+The grade is a full implementation, synthesis to GDS, in a build folder of
+its own (``build/grade_150mhz``). ``make grade-source`` copies ``rtl/``,
+``tb/``, ``tests/`` and ``model/`` there, applies the two patches of ECO 1 and
+writes a design file with the grade's two periods. Every target ``X`` of the
+block has a twin ``grade-X`` that runs it on the grade's sources,
+constraints, flow settings and folders, such as ``make grade-place``. The
+flow settings (``flow/grade_150mhz/config.mk``) are the block's with only the
+grade's netlist, constraints and frame added. The sign-off configuration is
+``signoff/blumenau_spec_150mhz.toml``, whose locked limits are the block's
+with the two functional periods changed.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The grade's functional constraints (``constraints/grade_150mhz/func.sdc``)
+are the block's with only the two clock definitions changed. The shift mode
+is the block's, both clocks at 50 ns. Uncertainty and derating stay: 225 ps
+for setup, 50 ps for hold, 100 ps more between the clocks, and 5% on cells
+and wires.
+
+We keep every port budget in nanoseconds, the default one for the resets and
+the scan ports included. A budget stands for a neighbour's clock-to-output
+and wire delay, which does not follow our period, so the block's own share
+of the period shrinks instead:
+
+================================ ========= ========= =============== ================
+Ports                            Clock     Budget    Inside, 7.5 ns  Inside, 6.666 ns
+================================ ========= ========= =============== ================
+``adc_data``                     clk       3.0 ns    4.275 ns        3.441 ns
+``m_axis_*``                     clk       3.4 ns    3.875 ns        3.041 ns
+``s_axil_*``                     cfg_clk   7.5 ns    7.275 ns        5.607 ns
+scan ports of chains 0 to 6      clk       3.75 ns   3.525 ns        2.691 ns
+``scan_in[7]``, ``scan_out[7]``  cfg_clk   3.75 ns   11.025 ns       9.357 ns
+================================ ========= ========= =============== ================
+
+"Inside" is the capturing clock's period less the budget and the setup
+uncertainty. The release of each reset stays bounded at 3.75 ns, which does
+not depend on the period.
+
+Every path captured by ``clk`` loses 0.834 ns at the grade's period. The
+crossings between the clocks lose the same in both directions, because they
+are timed over one ``clk`` period, half a ``cfg_clk`` period. Paths timed over
+a whole ``cfg_clk`` period, the AXI4-Lite ports among them, lose 1.668 ns.
+Applied to the classes of the worst-path report of run 09, at the slow
+corner:
+
+============================ ============== ======================
+Class                        Slack, 7.5 ns  Same layout, 6.666 ns
+============================ ============== ======================
+CIC integrator (41-bit loop) +0.842 ns      +0.008 ns
+FFT butterfly                +0.866 ns      +0.032 ns
+Accumulate loop              +1.093 ns      +0.259 ns
+Window buffer read           +1.472 ns      +0.638 ns
+``m_axis_tready`` to gate    +1.292 ns      +0.458 ns
+``cfg_clk`` to ``clk``       +1.950 ns      +1.116 ns
+``clk`` to ``cfg_clk``       +4.012 ns      +3.178 ns
+``adc_data`` inputs          +2.725 ns      +1.891 ns
+``s_axil_*`` inputs          +3.454 ns      +1.786 ns
+============================ ============== ======================
+
+On release 1.1's layout the accumulate loop had +1.350 ns (run 11), which
+leaves +0.516 ns. The CIC and butterfly classes would keep almost nothing, so
+synthesis and repair aim at the grade's period (see Margins).
+
+The bank SRAMs are slower than the window buffers, with read data 5.25 to
+5.39 ns after the clock at the slow corner. With the derate, the setup
+uncertainty and a flop's setup time, a bank read leaves about 0.5 ns for the
+wire from the macro to its capture register, so that register must stay
+beside the macro's pins (see Memories). The worst-path
+report has no class for bank reads, so their slack shows in the sign-off's
+worst path only.
+
+================================== ======= ==================================
+Figure                             Run     Value
+================================== ======= ==================================
+Cells, synthesis at 6.666 ns       14      38,881, of which 6,440 registers
+Area, synthesis at 6.666 ns        14      1,067,082 um2
+Same RTL at 7.5 ns, for ECO 1      12      38,524 cells, 1,063,817 um2
+Setup, synthesis estimate          14      met with 0.13 ns to spare
+Setup, routed, slow corner         16      +0.627 ns
+Hold, routed                       16      +0.056 ns
+================================== ======= ==================================
+
+Synthesis at the grade's period adds 357 cells (0.9%), far fewer than the 5
+to 15% that the architecture allowed for. Its latest path is in window 2's
+CIC integrator (``integrator_q[83]`` to ``integrator_q[122]``). With ideal
+wires the CIC integrator and the butterfly arrive about 0.7 ns earlier than
+in release 1.1's synthesis, which is the period's loss; after placement
+they keep +0.51 and +0.45 ns (runs 14 and 15). Run 16 is the first route,
+judged by the sign-off's slack and electrical checks: all 36 slack items and
+19 electrical items pass.
+
+Margins
+~~~~~~~
+
+Synthesis reads the grade's design file, whose clock period and target are
+6.666 ns, so it builds its adders and multipliers for that period. Placement,
+the clock tree and repair read the grade's constraints. The flow's margins
+are the block's:
+
+======================= ======= ==============================================
+Setting                 Value   Use
+======================= ======= ==============================================
+``SETUP_SLACK_MARGIN``  0.5 ns  setup in hand during repair on estimated wires
+``HOLD_SLACK_MARGIN``   0.1 ns  hold in hand during repair
+``PORT_HOLD_MARGIN``    0.35 ns hold repaired at the inputs, from the mean
+                                register arrival
+``VIEWS_HOLD_MARGIN``   0.2 ns  input hold that the views check requires
+timing ECO, setup       0.2 ns  setup in hand during repair on extracted wires
+timing ECO, hold        0       hold on extracted wires, one corner a pass
+======================= ======= ==============================================
+
+The setup margin covers what the wire estimate misses before routing. That
+is a time, not a fraction of the period, so it stays 0.5 ns. In the block the
+estimate of a wire of about 1,300 um was off by 0.31 ns, and repair that
+stopped at zero slack left an 800 um net unbuffered on a weak flop, so the
+layout met by only 0.33 ns after routing (both in run 10). A margin of 0.5 ns
+covers a miss of that size with about 0.2 ns to spare. The grade's first
+route kept +0.627 ns (run 16).
+
+Hold does not depend on the period, because launch and capture are the same
+edge, so the hold margins stay. The port hold margin covers the 0.2 ns that
+the views check asks for plus the offset between the midpoint of the clock
+tree path and the mean register arrival, 0.12 ns at the fast corner on the
+block's tree. The grade's tree is its own, so the views check on the grade's
+views measures that again.
+
+The timing ECO repairs on extracted wires, so it needs no allowance for the
+estimate. Its 0.2 ns of setup, as in the repair of ECO 1 (run 12), is kept for
+the nets that it routes again after each round, whose new wires that round
+has not seen. It asks for no hold margin: it reads the functional
+constraints as the sign-off does, one corner at a time, and a margin there
+bought hundreds of buffers on paths that already met the sign-off's hold
+(run 17).
+
+Frame
+~~~~~
+
+The floorplan script places row B where the bands above and below it come
+out equally full, from the synthesized band areas. Synthesis at the grade's
+period changes those areas (at 15% more DDC area and 5% more engine area row B
+would move by about 9 um), and the macros and pins would then differ from
+release 1.1's. The grade therefore takes its frame from release 1.1's routed
+layout:
+
+- ``make grade-frame`` writes ``flow/grade_150mhz/frame.txt`` with
+  ``scripts/release_frame.py`` from release 1.1's routed DEF: the outline,
+  the seven macro placements and the shapes of the 174 signal pins. The
+  grade's settings name it as ``MACRO_FRAME`` and ``PIN_FRAME``.
+- The macro script takes row B's height from the frame and stops with an
+  error if any macro is not at its frame position.
+- The pin script places every signal pin on its frame shape instead of
+  letting the pin placer choose.
+- Grid, clock tree and scan stitching are the block's scripts, unchanged.
+
+``make grade-frame-check`` compares the grade's placed and routed DEFs with
+release 1.1's routed DEF, rebuilt in the same run: outline, macro placements
+and signal pins. A copy of the grade's DEF with window 2's SRAM one site
+(0.48 um) east and ``adc_data[0]`` one track (0.42 um) north must fail it
+with both faults named. ``make grade-lef-compare`` compares the grade's LEF
+pins, supply pins included, and outline with release 1.1's, and must fail on
+the planted views fault.
+
+Floorplan utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's floorplan check holds the placed utilization over the L to
+within 5 points of the 53% that sized the outline. The grade's outline is
+fixed, so its utilization is measured, not chosen. The grade's settings give
+the check a bound of its own, ``FLOORPLAN_UTILIZATION`` = 55%, the grade's
+placed utilization measured at the fixed outline (54.9%, run 15). The 5
+points then catch a synthesis that grows or shrinks against the grade's own.
+
+=================================== ============== ===================================
+Utilization over the L              Release 1.1    Grade
+=================================== ============== ===================================
+Placed, cells and macros            54.3% (run 10) 54.9% (run 15)
+Cells and macros at the decap step  55.8% (run 10) 56.9% (run 16)
+Decap cells                         29.1% (run 10) 29.3% (run 17)
+=================================== ============== ===================================
+
+Power, decap and droop
+~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the decap target as in Decoupling, from the grade's own workload
+power at the typical corner (1.20 V) and 150 MHz:
+
+``C_sw = P / (V^2 f) = 40.60 mW / (1.44 V^2 x 150 MHz) = 188.0 pF``
+
+``C_d >= 9 C_sw = 1,692 pF``
+
+The power is that of the grade's first route (run 16), at the block's decap
+target; the decap cells' leakage does not change it measurably.
+
+Power that grows with the clock alone leaves the charge per cycle as it is:
+release 1.2's 35.96 mW (run 12) would become about 40.5 mW at 150 MHz, the
+same 187 pF of switched capacitance. Only the cells that synthesis adds raise
+it, and those cells also take row space from the decap. The grade's settings
+carry the derived target as ``DECAP_TARGET_PF``. The decap step fails the
+final stage when the rows hold less, and the droop of the average workload
+cycle is ``C_sw / (C_sw + C_d)``, 188.0 / 1,880.0 = 10.0%. The limits stated
+in Decoupling hold for the grade as they are.
+
+======================================= ============ ============
+Decap step                              Run 16       Run 17
+======================================= ============ ============
+Target                                  1,677 pF     1,692 pF
+Capacitance placed                      1,677.0 pF   1,692.0 pF
+Cells                                   53,202       53,648
+Slots left to plain fill                7,298        6,852
+======================================= ============ ============
+
+Each slot left is a ``decap_8`` or a ``decap_4``, so the rows of run 17 still
+hold between 115 and 230 pF more. The grade's cells leave room for its own
+target with margin.
+
+Timing ECO
+~~~~~~~~~~
+
+The last timing misses of the grade's routed layout are mended by a
+scripted stage on its database, not by another full run.
+``make grade-timing-eco`` (``flow/timing_eco.tcl``) runs the router's own
+repair after routing twice, each time in a session with one corner loaded,
+since the sign-off times one corner at a time: first setup and the design
+rules at the slow corner (0.2 ns of setup asked for, hold left alone), then
+hold at the fast corner. It reads the functional constraints as the
+sign-off does, with ``scan_en`` held low; the flow leaves ``scan_en`` free so
+that its repair meets hold on the shift paths, but the port's hold budget
+would then reach every scan enable pin, which no sign-off mode times.
+
+1. Every cell that is there is set fixed (``FIRM``). Sizing keeps a cell in
+   its place, and new cells take sites of plain fill, which the repair may
+   move or take.
+2. The two repair passes. Each routes the nets it touched again and undoes a
+   round that makes things worse.
+3. Plain fill goes out by master, decap cells that the repair added go, and
+   every decap cell of the start that the repair took is made again at its
+   place and legalized into the nearest free sites.
+4. New cells take the prefix ``teco_``.
+5. Antennas, then a last detailed route of the whole layout, which must leave
+   no DRC marker.
+6. Fill, then the decap capacitance is checked against the target.
+
+The stage reports cells added, removed, resized and moved, and decap cells
+moved, and writes its own DEF, netlist and GDS under
+``build/grade_150mhz/timing_eco``. That layout is the grade's signed-off one:
+the sign-off configuration freezes its ports, pins, outline, placement and
+clock tree against the flow's routed DEF. On the grade the setup pass found
+nothing to mend (+0.648 ns by the router's extraction), and the hold pass
+found one endpoint at -0.005 ns by the router's extraction, a scan data
+input that the sign-off's extraction puts above +0.055 ns, and added five
+hold buffers; five decap cells moved aside for them (run 17).
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked: the bench, its data and the bench patch of ECO 1
+judge the grade unchanged. The grade's RTL is release 1.2's, so no latency
+changes, and no lockstep against release 1.2 is needed.
+
+Every check of the block runs on the grade. ``make grade-checks`` runs clock
+gating and its fault, both reset checks, the rebin-8 bank figures, the
+floorplan check, scan shift with its fault, the clock report, the views
+fault and the worst paths, then ``make grade-frame-check`` and
+``make grade-constraints-check``. The second of these fails on a copy of the
+grade's constraints with one budget changed. ``make grade-equivalence``
+proves the grade's netlist against its RTL. ``make grade-signoff`` writes and
+checks the grade's views, compares its LEF with release 1.1's, runs the
+sign-off command with the grade's configuration and then the checks above.
+
+The grade's whole sign-off (run 18, without the release bars, so with the
+kit's extra DRC rules) passed every check, and every own check passed on the
+grade. No test of the locked testbench fails on the grade, so ``tb/pending``
+holds no row.
+
 Sign-off
 --------
 
@@ -798,4 +1098,13 @@ reads them, and 0.2 ns of      ``views-fault`` shows that planted faults fail
 hold at every input
 Decap capacitance placed       the decap report of ``final``, which fails
                                when the rows hold less than the target
+The grade's outline, macros    ``grade-frame-check`` against release 1.1's
+and pins equal release 1.1's   routed DEF, ``grade-frame-placed`` against the
+                               frame file, ``grade-lef-compare`` on the LEF;
+                               each shows that a planted difference fails
+The grade's constraints equal  ``grade-constraints-check``, which fails on a
+the block's but for the clocks copy with one budget changed
 ============================== ================================================
+
+Each check of the block runs on the grade too, as ``grade-X`` (see Speed
+grade).

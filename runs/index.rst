@@ -24,18 +24,26 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 11   544e16d  release 1.1, clean  +0.844    0       +0.075    2        0         1,221,287
 12   f13bc3f  ECO 1, sign-off     +0.524    0       +0.074    -        0         1,224,901
 13   e0de69f  release 1.2, clean  +0.524    0       +0.074    -        0         1,224,901
+14   c830d25  grade, synthesis    -         -       -         -        -         1,067,082
+15   c830d25  grade, placement    +0.323    0       -         -        -         1,201,178
+16   c830d25  grade, route, power +0.627    0       +0.056    -        -         -
+17   c830d25  grade, timing ECO   -         -       -         -        0 router  -
+18   c830d25  grade, sign-off     +0.627    0       +0.056    -        0         1,245,863
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
-block, run 12 for the ECO); later runs are held to it within 2%. The ECO
+block, run 12 for the ECO, run 18 for the 150 MHz grade); later runs are held
+to it within 2%. Runs 14 to 18 time the grade at 6.666 ns. The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
-``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``.
+``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``,
+``14_grade_synthesis.rst``, ``15_grade_placement.rst``, ``16_grade_route.rst``,
+``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``.
 
 Releases
 --------

@@ -14,6 +14,21 @@ blumenau_spec,setup_slack_ns,0.84443
 blumenau_spec,synth_cells,38345
 blumenau_spec,timed_endpoints,33171
 blumenau_spec,wire_length_um,2.08591e+06
+blumenau_spec_150mhz,bench_cycles_per_sample,9.85
+blumenau_spec_150mhz,bench_transform_cycles,4672
+blumenau_spec_150mhz,cell_area_um2,805888
+blumenau_spec_150mhz,core_area_um2,2.85997e+06
+blumenau_spec_150mhz,die_area_um2,2.91934e+06
+blumenau_spec_150mhz,excepted_endpoints,18
+blumenau_spec_150mhz,exceptions,7
+blumenau_spec_150mhz,hold_slack_ns,0.055528
+blumenau_spec_150mhz,max_delays_ns,3.75
+blumenau_spec_150mhz,period_ns,6.666
+blumenau_spec_150mhz,power_mw,40.5992
+blumenau_spec_150mhz,setup_slack_ns,0.627463
+blumenau_spec_150mhz,synth_cells,38874
+blumenau_spec_150mhz,timed_endpoints,33281
+blumenau_spec_150mhz,wire_length_um,2.10949e+06
 blumenau_spec_eco1,bench_cycles_per_sample,9.85
 blumenau_spec_eco1,bench_transform_cycles,4672
 blumenau_spec_eco1,cell_area_um2,784926
