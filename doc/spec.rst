@@ -792,7 +792,8 @@ writes a design file with the grade's two periods. Every target ``X`` of the
 block has a twin ``grade-X`` that runs it on the grade's sources,
 constraints, flow settings and folders, such as ``make grade-place``. The
 flow settings (``flow/grade_150mhz/config.mk``) are the block's with only the
-grade's netlist, constraints and frame added. The sign-off configuration is
+grade's netlist, constraints, frame, floorplan check bound and decap target
+added. The sign-off configuration is
 ``signoff/blumenau_spec_150mhz.toml``, whose locked limits are the block's
 with the two functional periods changed.
 
@@ -853,9 +854,8 @@ The bank SRAMs are slower than the window buffers, with read data 5.25 to
 5.39 ns after the clock at the slow corner. With the derate, the setup
 uncertainty and a flop's setup time, a bank read leaves about 0.5 ns for the
 wire from the macro to its capture register, so that register must stay
-beside the macro's pins (see Memories). The worst-path
-report has no class for bank reads, so their slack shows in the sign-off's
-worst path only.
+beside the macro's pins (see Memories). The worst-path report has a class
+for bank reads: +0.323 ns placed (run 15), +0.835 ns routed (run 18).
 
 ================================== ======= ==================================
 Figure                             Run     Value
@@ -864,8 +864,8 @@ Cells, synthesis at 6.666 ns       14      38,881, of which 6,440 registers
 Area, synthesis at 6.666 ns        14      1,067,082 um2
 Same RTL at 7.5 ns, for ECO 1      12      38,524 cells, 1,063,817 um2
 Setup, synthesis estimate          14      met with 0.13 ns to spare
-Setup, routed, slow corner         16      +0.627 ns
-Hold, routed                       16      +0.056 ns
+Setup, routed, slow corner         16, 18  +0.627 ns
+Hold, routed                       16, 18  +0.056 ns
 ================================== ======= ==================================
 
 Synthesis at the grade's period adds 357 cells (0.9%), far fewer than the 5
