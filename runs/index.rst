@@ -29,12 +29,13 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 16   c830d25  grade, route, power +0.627    0       +0.056    -        -         -
 17   c830d25  grade, timing ECO   -         -       -         -        0 router  -
 18   c830d25  grade, sign-off     +0.627    0       +0.056    -        0         1,245,863
+19   cbdcce4  release 1.3, clean  +0.627    0       +0.056    -        0         1,245,863
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
 block, run 12 for the ECO, run 18 for the 150 MHz grade); later runs are held
-to it within 2%. Runs 14 to 18 time the grade at 6.666 ns. The ECO
+to it within 2%. Runs 14 to 19 time the grade at 6.666 ns. The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -43,7 +44,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
 ``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``,
 ``14_grade_synthesis.rst``, ``15_grade_placement.rst``, ``16_grade_route.rst``,
-``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``.
+``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``, ``19_release.rst``.
 
 Releases
 --------
@@ -57,4 +58,6 @@ Release Commit   Sign-off run Verdict
 1.1     544e16d  11           SIGNOFF PASS under the release bars
 1.2     e0de69f  13           SIGNOFF PASS under the release bars, for the
                               block and for its ECO
+1.3     cbdcce4  19           SIGNOFF PASS under the release bars, for the
+                              block, its ECO and the 150 MHz grade
 ======= ======== ============ ==============================================

@@ -36,12 +36,19 @@ signoff SIGNOFF_ARGS=--release`, and builds again from that commit.
 | 1.0 | `817e4ee` | 09 | clock gating throughout, the views check |
 | 1.1 | `544e16d` | 11 | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
 | 1.2 | `e0de69f` | 13 | the saturation flags (`SATURATED`, `PARAMS` revision 1), made as ECO 1 on the routed release 1.1 database, and the ECO stage |
-| 1.3 | named after run 19 | 19 | the 150 MHz speed grade of release 1.2, laid out in full in release 1.1's frame, with a timing ECO stage; releases 1.1 and 1.2 rebuilt byte for byte |
+| 1.3 | `cbdcce4` | 19 | the 150 MHz speed grade of release 1.2, laid out in full in release 1.1's frame, with a timing ECO stage; releases 1.1 and 1.2 rebuilt byte for byte |
 
 ## Targets and results
 
-**Release 1.3: the 150 MHz grade, signed off by run 18; the release run (19)
-follows.** Release 1.3 adds a speed grade: release 1.2's function at
+**Release 1.3, signed off.** Release 1.3 is commit `cbdcce4`. `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it, beside the locked limits,
+gave SIGNOFF PASS for the block (30 checks), for ECO 1 (31) and for the
+150 MHz grade (31, lock and record included), every project check passed on
+all three, and release 1.1's and ECO 1's `final.def` equal release 1.2's
+byte for byte (run 19, 89 minutes). Later commits change documents and run
+records only.
+
+Release 1.3 adds a speed grade: release 1.2's function at
 `clk` 150 MHz (6.666 ns) and `cfg_clk` 75 MHz, synthesized and laid out in
 full in release 1.1's outline, macro positions and pins, so the chip swaps
 its views without touching its floorplan. `make signoff` rebuilds release
