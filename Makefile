@@ -566,9 +566,12 @@ decap-capacitance:
 
 # IR-DROP FEED POINTS
 # Where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
-# written into the [power] table of the sign-off configuration.
+# written into the [power] table of a file of each outline: the block's,
+# which the block, ECO 1 and the speed grade include, and the derivative's.
+IR_SOURCES_FILE = signoff/power_block.toml
+
 ir-sources: $(FINAL_STAMP)
-	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def signoff/common.toml
+	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def $(IR_SOURCES_FILE)
 
 # ECO 1: SATURATION FLAGS
 # The routed release 1.1 database takes the patched RTL's new and changed
@@ -1039,6 +1042,49 @@ grade-signoff: grade-source
 	for part in $(GRADE) $(GRADE)_views $(GRADE)_checks; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
+
+# FOUR-WINDOW DERIVATIVE
+# Release 1.2's function with four windows and eight SRAMs, at 133 MHz, in
+# an outline derived again from 53% utilization. Its patches (derivative/)
+# apply after ECO 1's to a copy of the sources under build/4windows/source;
+# rtl/, tb/ and eco/ stay as they are. Each 4windows-X target runs target X
+# of this file with the derivative's sources, flow settings and folders, such
+# as make 4windows-place or make 4windows-scan-shift-fault. Only the inputs
+# are set; the stamps follow from the derivative's folders. Constraints,
+# modes and the shift mode are the block's.
+DERIV := 4windows
+DERIV_LEVEL := $(DESIGN)_$(DERIV)
+DERIV_DIR := $(PROJECT)/build/$(DERIV)
+DERIV_SOURCE := build/$(DERIV)/source
+DERIV_PATCHES := $(ECO_PATCHES) derivative/rtl.patch
+DERIV_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(DERIV_SOURCE)/%,$(RTL))
+DERIV_CONFIG := flow/$(DERIV)/config.mk
+
+DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
+    FLOW_CONFIG_FILES="flow/config.mk $(DERIV_CONFIG)" FLOW_SETTINGS="flow/config.mk $(DERIV_CONFIG) tools/tools.mk" \
+    SYNTH_DIR=$(DERIV_DIR)/synth LAYOUT_DIR=$(DERIV_DIR)/layout \
+    EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(DERIV)/equivalence PICTURE_DIR=$(DERIV_DIR)/pictures \
+    VIEWS_DIR=$(DERIV_DIR)/views VIEWS_FAULT_DIR=$(DERIV_DIR)/views_fault SCAN_DIR=$(DERIV_DIR)/scan_shift \
+    CLOCK_DIR=$(DERIV_DIR)/clock_report PATHS_DIR=$(DERIV_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(DERIV) \
+    RESET_DIR=build/$(DERIV)/reset_check RESET_NETLIST_DIR=build/$(DERIV)/reset_check_netlist \
+    BENCH_RUN_DIR=$(DERIV_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(DERIV_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(DERIV_SOURCE)/tb/bank_probes.sv \
+    VIEWS_CHECK_ARGS="--limits signoff/$(DERIV_LEVEL).limits.toml --signoff signoff/$(DERIV_LEVEL).toml" \
+    LAYOUT_PICTURE=doc/images/layout_$(DERIV).png IR_SOURCES_FILE=signoff/power_$(DERIV).toml
+
+# The patched copy is written beside the last one and replaces it only where
+# it differs, so that derivative targets may run side by side.
+.PHONY: 4windows-source
+
+4windows-source:
+	python3 scripts/eco_source.py $(DERIV_SOURCE).new $(DERIV_PATCHES) --flow $(DERIV_CONFIG) constraints/func.sdc | tail -1
+	sed -i 's|$(DERIV_SOURCE).new/|$(DERIV_SOURCE)/|' $(DERIV_SOURCE).new/design.json
+	if diff -rq $(DERIV_SOURCE).new $(DERIV_SOURCE) > /dev/null 2>&1; then rm -rf $(DERIV_SOURCE).new; \
+	else rm -rf $(DERIV_SOURCE) && mv $(DERIV_SOURCE).new $(DERIV_SOURCE); fi
+
+4windows-%: 4windows-source
+	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES)
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the

@@ -99,8 +99,12 @@ def main():
         section += f"sources.{net} = {toml_points(points)}\n"
         print(f"{net}: {len(straps[net])} straps, {len(points)} feed points")
 
-    text = open(arguments.config).read()
-    open(arguments.config, "w").write(replace_section(text, section))
+    # A new file holds the section alone.
+    try:
+        text = open(arguments.config).read()
+    except FileNotFoundError:
+        text = ""
+    open(arguments.config, "w").write(replace_section(text, section) if text else section)
 
 
 if __name__ == "__main__":

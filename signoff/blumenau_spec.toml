@@ -1,4 +1,4 @@
-include = ["signoff/blumenau_spec.limits.toml", "signoff/common.toml"]
+include = ["signoff/blumenau_spec.limits.toml", "signoff/common.toml", "signoff/power_block.toml"]
 design = "design.json"
 
 [files]

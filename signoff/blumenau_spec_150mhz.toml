@@ -1,4 +1,4 @@
-include = ["signoff/blumenau_spec_150mhz.limits.toml", "signoff/common.toml"]
+include = ["signoff/blumenau_spec_150mhz.limits.toml", "signoff/common.toml", "signoff/power_block.toml"]
 design = "build/grade_150mhz/source/design.json"
 
 # The 150 MHz speed grade: the release 1.2 function (rtl/ with ECO 1's
