@@ -1056,7 +1056,7 @@ DERIV := 4windows
 DERIV_LEVEL := $(DESIGN)_$(DERIV)
 DERIV_DIR := $(PROJECT)/build/$(DERIV)
 DERIV_SOURCE := build/$(DERIV)/source
-DERIV_PATCHES := $(ECO_PATCHES) derivative/rtl.patch
+DERIV_PATCHES := $(ECO_PATCHES) derivative/rtl.patch derivative/bench.patch
 DERIV_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(DERIV_SOURCE)/%,$(RTL))
 DERIV_CONFIG := flow/$(DERIV)/config.mk
 
