@@ -6,6 +6,7 @@ import sys
 SOUTH_PORTS = ("s_axil_", "scan_", "clk", "cfg_clk", "rst_n", "cfg_rst_n")
 STREAM_REACH = 300.0
 UTILIZATION_TOLERANCE = 5.0
+BAND_TOLERANCE = 5.0
 # Repair may put buffers or inverter pairs into a chain.
 REPEATERS = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 TOP_SIGNAL_LAYER = "Metal5"
@@ -247,6 +248,45 @@ class Check:
         if not near(bank_1[1] - bank_0[3], spacing):
             self.fail("macros: banks are not back to back %.0f um apart" % spacing)
 
+    # Cell fill of the arm's two bands: the upper one between row B's back
+    # and row A's pins, the lower one between row F's pins and row B's pins.
+    # Row B's height is set so that the two come out equally full.
+    def bands(self):
+        windows = {int(m.group(1)): c["box"] for name, c in self.design.components.items()
+                   if c["block"] and (m := re.match(r"u_window\[(\d+)\]\.", name))}
+        engines = [c["box"] for name, c in self.design.components.items()
+                   if c["block"] and name.startswith("u_engine[")]
+        if not {0, 2} <= set(windows) or not engines:
+            self.fail("bands: rows A, B and F are not all placed")
+            return
+        arm = self.design.notch[0]
+        keepout = 5.0
+        back = float(self.settings["STRIP_SPACING"]) / 2
+        row_a, row_b = windows[0][1], windows[2]
+        row_f = max(box[3] for box in engines)
+        bands = {"upper": (0.0, row_b[3] + back, arm, row_a - keepout),
+                 "lower": (0.0, row_f + keepout, arm, row_b[1] - keepout)}
+        macros = [c["box"] for c in self.design.components.values() if c["block"]]
+        fill = {}
+        for label, band in bands.items():
+            free = (band[2] - band[0]) * (band[3] - band[1])
+            for box in macros:
+                width = min(band[2], box[2]) - max(band[0], box[0])
+                height = min(band[3], box[3]) - max(band[1], box[1])
+                if width > 0 and height > 0:
+                    free -= width * height
+            cells = 0.0
+            for component in self.design.components.values():
+                x0, y0, x1, y1 = component["box"]
+                if not component["block"] and band[0] <= (x0 + x1) / 2 < band[2] and band[1] <= (y0 + y1) / 2 < band[3]:
+                    cells += (x1 - x0) * (y1 - y0)
+            fill[label] = 100 * cells / free
+            print("%s band: y %.0f to %.0f um, cells %.0f um2 in %.0f um2, %.1f%% full"
+                  % (label, band[1], band[3], cells, free, fill[label]))
+        if abs(fill["upper"] - fill["lower"]) > BAND_TOLERANCE:
+            self.fail("bands: upper band %.1f%% full, lower band %.1f%%, more than %.0f points apart"
+                      % (fill["upper"], fill["lower"], BAND_TOLERANCE))
+
     def scan_chains(self):
         nets = self.design.nets
         components = self.design.components
@@ -332,6 +372,7 @@ def main():
     check.keepouts()
     check.pin_sides()
     check.macros()
+    check.bands()
     check.scan_chains()
     check.routing_layers()
 

@@ -45,3 +45,21 @@ def test_grade_bound_replaces_the_block_utilization(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "FAIL utilization:" in result.stdout and "off 40%" in result.stdout
+
+
+def test_unequal_bands_fail(tmp_path):
+    # Six hundred flops in the lower band only, about 7% of its free area
+    flops = ["    - crowd_%d sg13g2_sdfrbpq_1 + PLACED ( %d %d ) N ;" % (i, 100000 + (i % 30) * 12000, 450000 + (i // 30) * 7560)
+             for i in range(600)]
+    text = (CASES / "floorplan_good.def").read_text()
+    text = text.replace("COMPONENTS 24 ;", "COMPONENTS %d ;" % (24 + len(flops)))
+    text = text.replace("END COMPONENTS", "\n".join(flops) + "\nEND COMPONENTS")
+    crowded = tmp_path / "crowded.def"
+    crowded.write_text(text)
+    command = [sys.executable, str(PROJECT / "scripts" / "check_floorplan.py"), str(crowded),
+               "--config", str(CASES / "floorplan.mk"), "--lef", *map(str, LEFS)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL bands: upper band 0.0% full, lower band" in result.stdout
+    assert [line for line in result.stdout.splitlines() if line.startswith("FAIL")] == \
+        [line for line in result.stdout.splitlines() if line.startswith("FAIL bands")]
