@@ -854,19 +854,26 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 
 # RELEASED LAYOUTS
 # Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
-# release 1.2 (runs 12 and 13). runs/release_defs.sha256 holds their
-# hashes, written by sha256sum from those layouts; a copy with one changed
-# byte must fail.
+# release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
+# DEFs those of release 1.3 (run 19). runs/release_defs.sha256 holds their
+# hashes, written by sha256sum from those layouts; a copy of the block's and
+# of the grade's with one changed byte must each fail.
 RELEASE_DEFS := runs/release_defs.sha256
+RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(ECO_STAMP)
+	$(MAKE) --no-print-directory grade-timing-eco
 	sha256sum --strict -c $(RELEASE_DEFS)
-	mkdir -p build/release_defs
-	sed '1s/^\(VERSION [0-9.]*\) ;/\1  ;/' build/layout/final.def > build/release_defs/final.def
-	sed -n 's|build/layout/final.def|build/release_defs/final.def|p' $(RELEASE_DEFS) > build/release_defs/fault.sha256
-	! sha256sum --strict -c build/release_defs/fault.sha256 > build/release_defs/fault.txt 2>&1
-	grep 'build/release_defs/final.def: FAILED' build/release_defs/fault.txt
+	rm -rf build/release_defs
+	for layout in $(RELEASE_FAULT_DEFS); do \
+	    copy=build/release_defs/$$layout; mkdir -p $$(dirname $$copy); \
+	    sed '1s/^\(VERSION [0-9.]*\) ;/\1  ;/' $$layout > $$copy; \
+	    grep -F "  $$layout" $(RELEASE_DEFS) | sed "s|  $$layout|  $$copy|" > $$copy.sha256; \
+	    test -s $$copy.sha256 || exit 1; \
+	    ! sha256sum --strict -c $$copy.sha256 > $$copy.txt 2>&1 || exit 1; \
+	    grep "$$copy: FAILED" $$copy.txt || exit 1; \
+	done
 
 # SPEED GRADE: 150 MHZ
 # The release 1.2 function (rtl/ with ECO 1's patches) implemented in full,
