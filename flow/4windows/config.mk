@@ -9,9 +9,11 @@ include $(DERIV_FLOW_DIR)/../config.mk
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/4windows/synth/blumenau_spec.v
 
 # FLOORPLAN
-# The outline is derived from the derivative's own netlist at 53%, as the
-# block's was: left empty, the height follows from the utilization.
-export BOX_HEIGHT =
+# Height of the L's bounding box in um, fixed from the derivative's first
+# synthesis (run 20): cells with scan twins 846,438 um2 and eight macros
+# 489,464 um2 at 53% gave 1,549.4 um, snapped to 205 double rows of 7.56 um,
+# so the box is 2,169.60 x 1,549.80 um.
+export BOX_HEIGHT = 1549.80
 
 # Window 3 stands in row B beside window 2, so its logic belongs to the
 # lower band.
