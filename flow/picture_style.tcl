@@ -22,6 +22,7 @@ proc mark_macros {highlight} {
         window,0 {1 "A: window 0"}
         window,1 {1 "A: window 1"}
         window,2 {2 "B: window 2"}
+        window,3 {2 "B: window 3"}
         engine,0 {3 "F: engine 0"}
         engine,1 {3 "F: engine 1"}
         bank,0 {0 "bank 0"}

@@ -204,6 +204,18 @@ if {$side eq "max"} {
             -from {matching cells $fft_registers}
             -to {matching cells [concat $fft_registers {u_engine*.u_fft.sram_write_data[*}]}
         }
+        "scheduler grant" {
+            -from {matching cells u_scheduler.*}
+            -to {matching cells u_scheduler.grant_*}
+        }
+        "crossbar select" {
+            -from {matching cells {u_scheduler.grant_* u_crossbar.*}}
+            -to {matching cells u_crossbar.*}
+        }
+        "window counter read" {
+            -from {matching cells {u_scheduler.status_*}}
+            -to {matching cells u_config.s_axil_rdata*}
+        }
         "clk to cfg_clk" {
             -from {matching clocks clk}
             -to {matching clocks cfg_clk}
