@@ -395,6 +395,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory eco-lockstep-fault
 	$(MAKE) --no-print-directory eco-saturation
 	$(MAKE) --no-print-directory grade-ci
+	$(MAKE) --no-print-directory 4windows-ci
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
@@ -1093,12 +1094,55 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 4windows-%: 4windows-source
 	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES)
 
+.PHONY: 4windows-bench 4windows-views 4windows-checks 4windows-ci 4windows-signoff
+
+# The lock, the design file and the bench on the derivative's configuration.
+4windows-bench: 4windows-source
+	signoff run signoff/$(DERIV_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(DERIV_LEVEL).bench
+
+4windows-views: 4windows-source
+	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
+	$(MAKE) --no-print-directory views $(DERIV_OVERRIDES)
+
+# The block's own checks, run on the derivative's netlist, layout and views.
+4windows-checks: 4windows-source
+	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	$(MAKE) --no-print-directory -k 4windows-lockstep-fault || status=1; \
+	exit $$status
+
+# CI: the bench, then the flow through global placement with the placement
+# checks in both modes, the fault of those checks, the floorplan check,
+# equivalence of the placed netlist and the early sign-off.
+4windows-ci: 4windows-source
+	$(MAKE) --no-print-directory 4windows-bench
+	$(MAKE) --no-print-directory 4windows-place
+	$(MAKE) --no-print-directory 4windows-layout-checks-fault
+	$(MAKE) --no-print-directory 4windows-check-floorplan
+	$(MAKE) --no-print-directory 4windows-equivalence
+	$(MAKE) --no-print-directory 4windows-early
+
+# The derivative's sign-off. The exit status is the command's, then that of
+# the views, then that of the own checks.
+4windows-signoff: 4windows-source
+	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory 4windows-views; echo $$? > build/signoff/$(DERIV)_views.status
+	signoff run signoff/$(DERIV_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DERIV); \
+	    echo $$? > build/signoff/$(DERIV).status
+	$(MAKE) --no-print-directory 4windows-checks; echo $$? > build/signoff/$(DERIV)_checks.status
+	for part in $(DERIV) $(DERIV)_views $(DERIV)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
-# routed block and the project's own checks, then the same for ECO 1 and for
-# the speed grade. The command and the checks run even when the views fail.
+# routed block and the project's own checks, then the same for ECO 1, the
+# speed grade and the four-window derivative. The command and the checks run even when the views fail.
 # The exit status is the command's, then that of the views, then that of the
-# own checks, then the ECO's and the grade's. SIGNOFF_ARGS passes further
+# own checks, then the ECO's, the grade's and the derivative's. SIGNOFF_ARGS passes further
 # options to the command, such as --release.
 SIGNOFF_ARGS ?=
 
@@ -1113,6 +1157,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
 	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
-	for part in full views checks eco release_defs grade; do \
+	$(MAKE) --no-print-directory 4windows-signoff; echo $$? > build/signoff/4windows_all.status
+	for part in full views checks eco release_defs grade 4windows_all; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
