@@ -25,9 +25,13 @@ def main():
     parser.add_argument("commit", nargs="?", help="commit of the RTL freeze")
     parser.add_argument("out", type=Path, help="folder for the renamed files")
     parser.add_argument("--tree", action="store_true", help="take the RTL of the working tree instead of a commit")
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the working tree, such as that of a patched copy (with --tree)")
     arguments = parser.parse_args()
     if arguments.tree == bool(arguments.commit):
         parser.error("give either a commit or --tree")
+    if arguments.design != "design.json" and not arguments.tree:
+        parser.error("--design needs --tree")
 
     if arguments.tree:
         origin = "the working tree"
@@ -35,7 +39,7 @@ def main():
     else:
         origin = f"commit {arguments.commit}"
         read = lambda path: git_show(arguments.commit, path)
-    design = json.loads(read("design.json"))
+    design = json.loads(read(arguments.design))
     sources = {path: read(path) for path in design["files"]}
 
     # MODULES OF THE DESIGN
