@@ -1086,6 +1086,64 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 4windows-%: 4windows-source
 	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES)
 
+# LOCKSTEP OF THE DERIVATIVE
+# The derivative, its window 3 never enabled, runs beside release 1.2's RTL,
+# renamed and fixed at three windows by the testbench. rdata is left out only
+# for the answers of PARAMS and window 3 reads. The fault run applies a
+# deliberate bug to a copy of the derivative's RTL and must stop on a
+# mismatch. Two copies of the testbench must fail as well: one with the
+# reference at four windows (on the PARAMS check), and one that lets a write
+# enable window 3.
+DERIV_LOCKSTEP_DIR := $(DERIV_DIR)/lockstep
+DERIV_LOCKSTEP_BENCH := $(PROJECT)/tests/lockstep_4windows_tb.sv
+DERIV_LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_4windows_fault.patch
+DERIV_LOCKSTEP_FAULT_RTL = $(patsubst $(PROJECT)/$(DERIV_SOURCE)/%,$(DERIV_LOCKSTEP_DIR)/fault/%,$(DERIV_RTL))
+
+# $(1): derivative RTL, $(2): testbench
+deriv_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(DERIV_LOCKSTEP_DIR)/release/*.sv $(2)
+
+.PHONY: 4windows-lockstep 4windows-lockstep-fault
+
+4windows-lockstep: 4windows-source eco-source
+	rm -rf $(DERIV_LOCKSTEP_DIR)
+	mkdir -p $(DERIV_LOCKSTEP_DIR)
+	python3 scripts/frozen_rtl.py --tree --design $(ECO_SOURCE)/design.json $(DERIV_LOCKSTEP_DIR)/release
+	rm -f $(DERIV_LOCKSTEP_DIR)/release/files.f
+	grep -q 'parameter int NUM_WINDOWS = 4' $(DERIV_SOURCE)/rtl/blumenau_spec.sv
+	$(call deriv_lockstep_files,$(DERIV_RTL),$(DERIV_LOCKSTEP_BENCH)) > $(DERIV_LOCKSTEP_DIR)/files.f
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(DERIV_LOCKSTEP_DIR)/seed$$seed.log; \
+	    $(call four_state_sim,$(DERIV_LOCKSTEP_DIR)/files.f,lockstep_4windows_tb,+seed=$$seed +cycles=$(LOCKSTEP_CYCLES)) \
+	        > $$log 2>&1 || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    grep -q "^LOCKSTEP PASS seed $$seed$$" $$log || { tail -20 $$log; exit 1; }; \
+	    test "$$(grep -c '^LOCKSTEP PARAMS derivative 0x.......4 reference 0x.......3$$' $$log)" = 1 \
+	        || { grep 'PARAMS' $$log; exit 1; }; \
+	    grep -E '^LOCKSTEP (PARAMS|seed .* compared|exceptions)' $$log; \
+	done
+
+4windows-lockstep-fault: 4windows-lockstep
+	rm -rf $(DERIV_LOCKSTEP_DIR)/fault
+	mkdir -p $(sort $(dir $(DERIV_LOCKSTEP_FAULT_RTL)))
+	for file in $(DERIV_RTL); do cp $$file $(DERIV_LOCKSTEP_DIR)/fault/$${file#$(PROJECT)/$(DERIV_SOURCE)/}; done
+	patch --batch --forward -p1 -d $(DERIV_LOCKSTEP_DIR)/fault -i $(DERIV_LOCKSTEP_FAULT)
+	$(call deriv_lockstep_files,$(DERIV_LOCKSTEP_FAULT_RTL),$(DERIV_LOCKSTEP_BENCH)) > $(DERIV_LOCKSTEP_DIR)/fault/files.f
+	! $(call four_state_sim,$(DERIV_LOCKSTEP_DIR)/fault/files.f,lockstep_4windows_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(DERIV_LOCKSTEP_DIR)/fault/sim.log 2>&1
+	grep 'LOCKSTEP MISMATCH' $(DERIV_LOCKSTEP_DIR)/fault/sim.log
+	sed 's/^        \.NUM_WINDOWS (3)$$/        .NUM_WINDOWS (4)/' $(DERIV_LOCKSTEP_BENCH) > $(DERIV_LOCKSTEP_DIR)/fault/params_tb.sv
+	! cmp -s $(DERIV_LOCKSTEP_BENCH) $(DERIV_LOCKSTEP_DIR)/fault/params_tb.sv
+	$(call deriv_lockstep_files,$(DERIV_RTL),$(DERIV_LOCKSTEP_DIR)/fault/params_tb.sv) > $(DERIV_LOCKSTEP_DIR)/fault/params.f
+	! $(call four_state_sim,$(DERIV_LOCKSTEP_DIR)/fault/params.f,lockstep_4windows_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(DERIV_LOCKSTEP_DIR)/fault/params.log 2>&1
+	grep 'LOCKSTEP PARAMS' $(DERIV_LOCKSTEP_DIR)/fault/params.log
+	grep -q 'LOCKSTEP PARAMS window counts 4 and 4' $(DERIV_LOCKSTEP_DIR)/fault/params.log
+	sed 's/current_data &= ~1;/current_data |= 1;/' $(DERIV_LOCKSTEP_BENCH) > $(DERIV_LOCKSTEP_DIR)/fault/enable_tb.sv
+	! cmp -s $(DERIV_LOCKSTEP_BENCH) $(DERIV_LOCKSTEP_DIR)/fault/enable_tb.sv
+	$(call deriv_lockstep_files,$(DERIV_RTL),$(DERIV_LOCKSTEP_DIR)/fault/enable_tb.sv) > $(DERIV_LOCKSTEP_DIR)/fault/enable.f
+	! $(call four_state_sim,$(DERIV_LOCKSTEP_DIR)/fault/enable.f,lockstep_4windows_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(DERIV_LOCKSTEP_DIR)/fault/enable.log 2>&1
+	grep 'LOCKSTEP WINDOW 3 ENABLED' $(DERIV_LOCKSTEP_DIR)/fault/enable.log
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1 and for
