@@ -1081,7 +1081,8 @@ module lockstep_4windows_tb;
         compare_port("s_axil_rvalid", 1, derivative_rvalid, reference_rvalid, 1);
         follow_rdata();
         if (!rdata_excepted) begin
-            compare_port("s_axil_rdata", 32, derivative_rdata, reference_rdata, 1);
+            compare_port($sformatf("s_axil_rdata (answer to 0x%03h)", current_read[11:0]), 32, derivative_rdata,
+                         reference_rdata, 1);
         end
         compare_port("scan_out", 8, derivative_scan_out, reference_scan_out, 0);
         if (outputs_known && $isunknown({derivative_tdata, derivative_tvalid, derivative_tlast, derivative_tdest,
