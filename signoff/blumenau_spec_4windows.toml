@@ -1,4 +1,4 @@
-include = ["signoff/blumenau_spec_4windows.limits.toml", "signoff/common.toml"]
+include = ["signoff/blumenau_spec_4windows.limits.toml", "signoff/common.toml", "signoff/power_4windows.toml"]
 design = "build/4windows/source/design.json"
 
 # The four-window derivative: release 1.2's function (rtl/ with ECO 1's
