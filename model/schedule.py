@@ -145,6 +145,10 @@ def mixed_256():
     return [Stream(256, 16), Stream(256, 32), Stream(256, 128)]
 
 
+def equal_rate_triple_fast():
+    return [Stream(256, 32, 0), Stream(256, 32, 64), Stream(256, 32, 160)]
+
+
 # FOUR WINDOWS
 
 def workload_four():
@@ -260,7 +264,7 @@ def describe(streams):
 def report_windows(count, seeds, periods, step):
     if count == 3:
         mix = workload()
-        envelope = [equal_rate_pair(), equal_rate_triple(), mixed_256()]
+        envelope = [equal_rate_pair(), equal_rate_triple(), equal_rate_triple_fast(), mixed_256()]
     else:
         mix = workload_four()
         envelope = [equal_rate_quad(), mixed_64_128(), mixed_32_64(), mixed_256_four()]

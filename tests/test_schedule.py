@@ -174,3 +174,10 @@ def test_three_window_envelope():
     for decimations in itertools.combinations_with_replacement((16, 32, 64, 128), 3):
         offsets = schedule.spread_offsets(decimations)
         assert (offsets is not None) == (16 not in decimations), decimations
+
+
+def test_equal_rate_triple_fast_drops_nothing():
+    drops, result = schedule.drops_per_window(schedule.equal_rate_triple_fast())
+    assert drops == [0, 0, 0]
+    assert all(result.completed(w) >= 39 for w in range(3))
+    assert schedule.drop_free(schedule.equal_rate_triple_fast(), seeds=0)
