@@ -482,10 +482,50 @@ counters show every drop. This is a limit of the required memories: a
 256-word window buffer holds one 256-point frame.
 
 The scheduling model (``model/schedule.py``) checks these statements with
-engine times of 4,700, 2,200 and 1,050 cycles for 256, 128 and 64 points.
-It also finds the workload mix (128 points at decimations 16, 32 and 128)
-free of drops at 200 random enable phases, and free of drops up to an engine
-time of about 2,500 cycles per 128-point frame.
+engine times of 4,700, 2,200 and 1,050 cycles for 256, 128 and 64 points, for
+the block's three windows and for the four-window derivative. The
+derivative's workload runs 128-point frames at decimations 16, 64, 64 and
+128, which load the engines exactly as the block's 16, 32 and 128 do. A case
+counts as free of drops only if it drops no frame in 40 frame periods of its
+slowest window and its grants repeat over the last two hyperperiods, because
+a pool loaded just past its capacity misses its first deadline only after the
+40 periods. The engine margin is the largest time per 128-point frame at
+which the workload stays free of drops with the windows started together and
+at 200 random phases. We searched it upward from 2,200 cycles in steps of 20
+and then cycle by cycle. It ends where the two engines are fully loaded
+(2 x 16,384 / 13 = 2,520.6 cycles), so deadlines do not limit it at either
+window count. Offsets for 256-point mixes were searched on a grid of 16
+samples with the windows started together. They were checked only for
+windows enabled on the same cycle, and many random phases of the same mixes
+drop frames. The figures below are printed by ``python3
+model/schedule.py --windows 3`` and ``--windows 4`` and are checked by
+``tests/test_schedule.py``.
+
+====================================== ============================== ==============================
+Result                                 Three windows                  Four windows
+====================================== ============================== ==============================
+Workload decimations, 128 points       16, 32, 128                    16, 64, 64, 128
+Engine load at 2,200 cycles            0.873                          0.873
+Drops, windows started together        0                              0
+Random phases that drop                0 of 200                       0 of 200
+``cycles_per_sample``                  9.846                          9.846
+Engine margin, 128-point frame         2,520 cycles                   2,520 cycles
+256-point mixes with drop-free offsets every mix without ``R = 16``   every mix without ``R = 16``
+                                                                      and with at most two windows
+                                                                      at ``R = 32``
+``R = 32``, offsets 0, 128             no drops, 0 of 200 phases
+                                       drop
+``R = 64``, spread offsets             0, 85, 170, no drops, 53 of    0, 64, 128, 192, no drops,
+                                       200 phases drop                114 of 200 phases drop
+64, 64, 128, 128                                                      offsets 0, 128, 32, 160, no
+                                                                      drops, 97 of 200 phases drop
+Densest mix without drops              32, 32, 32 at 0, 64, 160       32, 32, 64, 64 at 0, 64, 80,
+                                       (load 0.861), 179 of 200       208 (load 0.861), 200 of 200
+                                       phases drop                    phases drop
+Workload rates at 256 points           16, 32, 128 drops at every     16, 64, 64, 128 drops at
+                                       grid offset and at 200 of 200  every grid offset and at 200
+                                       phases                         of 200 phases
+====================================== ============================== ==============================
 
 Floorplan
 ---------
