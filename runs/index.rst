@@ -30,6 +30,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 17   c830d25  grade, timing ECO   -         -       -         -        0 router  -
 18   c830d25  grade, sign-off     +0.627    0       +0.056    -        0         1,245,863
 19   cbdcce4  release 1.3, clean  +0.627    0       +0.056    -        0         1,245,863
+24   0ca523c  grade, skew, drop   -         -       -         -        -         -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -44,7 +45,8 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_bank_figures.rst``, ``08_clock_gating.rst``, ``09_release.rst``,
 ``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``,
 ``14_grade_synthesis.rst``, ``15_grade_placement.rst``, ``16_grade_route.rst``,
-``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``, ``19_release.rst``.
+``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``, ``19_release.rst``,
+``24_grade_clock_and_drop.rst``.
 
 Releases
 --------
