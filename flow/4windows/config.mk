@@ -18,3 +18,15 @@ export BOX_HEIGHT = 1549.80
 # Window 3 stands in row B beside window 2, so its logic belongs to the
 # lower band.
 export LOWER_BAND_UNITS = u_window[2] u_window[3] u_engine[0].u_fft u_engine[1].u_fft
+
+# POWER GRID
+# The TopMetal1 strap next to the notch stands past the ends of the rows
+# above the notch's south edge, so the grid joins no rail to it. Those rails
+# are carried to it (run 24).
+export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
+
+# DECOUPLING
+# The workload at four windows draws 41.34 mW at 133 MHz (run 22), a
+# switched capacitance of 215.3 pF a cycle, so a 10% droop needs
+# 9 x 215.3 = 1,938 pF.
+export DECAP_TARGET_PF = 1938
