@@ -193,3 +193,28 @@ and bank, both enabled                       software must not do this. Other wi
                                              would overwrite a queued spectrum are held and
                                              then abandoned. Other windows keep running.
 ============================================ ===================================================
+
+Four-window derivative
+----------------------
+
+The four-window derivative has the same ports, clocks, port budgets and
+register behaviour as release 1.2, with ``NUM_WINDOWS`` = 4. Only these
+differ:
+
+======================== ================================ ================================
+Item                     Release 1.2 and 1.3              Derivative
+======================== ================================ ================================
+Windows                  0 to 2, at 0x100 to 0x15C        0 to 3, at 0x100 to 0x17C
+0x160 to 0x17C           unmapped, read 0                 window 3's eight registers
+``PARAMS``               0x00001223                       0x00001224
+``m_axis_tdest``         0 to 2                           0 to 3
+Spectra queued behind a  three, one per window            four, one per window
+stopped stream
+======================== ================================ ================================
+
+Four windows share the 512 bank channels on 64-channel boundaries as three
+do. The natural split gives each window two slots of 64 channels, two
+windows to a bank, so the workload mix (128 points at decimations 16, 64,
+64 and 128) fills both banks. Addresses from 0x180 up stay unmapped. The
+derivative's layout has its own outline, pins and macro positions (see the
+integration notes), so its views never replace the releases' in a chip.
