@@ -13,6 +13,9 @@ a second reading of the plan, made while the ECO was being built.
 The 150 MHz speed grade of release 1.3 was read twice as well: SG-1 to SG-5
 come from an independent reading of its plan, the G rows from a reading of
 the plan and of the grade as built up to its timing ECO (runs 14 to 17).
+The four-window derivative's plan had one independent reading (D-1 to D-9);
+the DV rows come from a reading of the derivative as built in its first pass
+(runs 20 to 23).
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -599,3 +602,142 @@ has not run yet says so.
      - ``make grade-scan-shift-fault`` (every chain of the grade's routed
        netlist, with a cut chain that must fail); shift timing in the grade's
        sign-off (run 18).
+   * - D-1
+     - The IR feed points sat in the settings that the block, ECO and grade
+       share, and fit only the block's outline. The derivative's box puts its
+       TopMetal1 straps 13.9 um from the block's, so no shared point lands on
+       a strap, and its arm and foot reach past the list. Writing the
+       derivative's list into the shared file instead moves the releases'
+       points off their straps.
+     - serious
+     - Feed points per outline: the block's list in
+       ``signoff/power_block.toml``, which block, ECO and grade include, and
+       the derivative's written from its own layout into
+       ``signoff/power_4windows.toml``.
+     - The block's drop after the move, 0.115% on VDD and 0.109% on VSS as
+       before, and the list written again from release 1.1's DEF equal to the
+       committed one; the derivative's drop (runs 22 and 23).
+   * - D-2
+     - "The block's limits with cells = 45,000" would keep the block's
+       outline goal of 2,919,341 um2, which the derivative's box of about
+       3.36 mm2 fails by 15%, and a locked file can be mended only by the
+       owner of the limits.
+     - serious
+     - The derivative's locked limits leave the block's outline goal out; its
+       own goal joins once its outline is fixed.
+     - ``signoff validate`` of the locked file passed. The outline is fixed at
+       2,169.60 x 1,549.80 um (3,362,446 um2, run 20); its goal is not in the
+       locked limits yet.
+   * - D-3
+     - Four windows change lines of the bench (expected ``PARAMS``, the
+       unmapped-address list that writes 0x160 and would now enable window 3,
+       a three-entry array) that ECO 1's bench patch replaces, so editing
+       ``tb/`` makes that patch fail to apply and the ECO, the grade and the
+       derivative can no longer be built. Editing the ECO's patch instead
+       changes the bench that signed off release 1.2.
+     - serious
+     - The derivative is a pair of patches of its own, applied after ECO 1's
+       to its own copy; ``rtl/``, ``tb/`` and ``eco/`` stay unchanged.
+     - ``make release-defs`` (release 1.1 and ECO 1 equal to release 1.2's
+       hashes); the derivative's bench under its own configuration (run 23).
+   * - D-4
+     - With one window-count define for both copies, the lockstep's renamed
+       reference reads the same define, so both copies have four windows (or
+       both three), and a fault in window 3's scheduling logic sits in both
+       and passes.
+     - serious
+     - The reference is release 1.2's source instantiated with three windows;
+       the run shows once that ``PARAMS`` reads 4 in the derivative and 3 in
+       the reference.
+     - ``make 4windows-lockstep`` (six seeds, ``PARAMS`` 0x1224 against
+       0x1223) and ``make 4windows-lockstep-fault`` (a scheduler fault that
+       bites only at four windows, a reference at four windows, and a write
+       that enables window 3 each fail).
+   * - D-5
+     - Raising ``cells`` from 32,000 to 45,000 moves the sign-off's ceiling
+       from 48,000 to 67,500; the estimate would pass under 32,000 with
+       2,913 cells to spare.
+     - serious, not adopted
+     - No change. The requirements' cell count is an estimate that the trial
+       synthesis corrected, ``cells`` is the derivative's own estimate, no
+       requirement is relaxed, and a 6% margin against a bar meant to absorb
+       synthesis settings would fail on settings alone.
+     - The synthesis record (45,594 cells, run 20) and the sign-off's size
+       check (run 23).
+   * - D-6
+     - The arm grows about 106 um, not 150.
+     - minor
+     - Figure corrected: the copy wire from row A to row F grows from about
+       1,160 to 1,260 um.
+     - The worst-path classes after placement (run 21): the window buffer
+       read from row A is 0.06 ns later than in release 1.1.
+   * - D-7
+     - The configuration read selects among 12 window counters (four windows
+       of three), not 16.
+     - minor
+     - Figure corrected.
+     - The window counter read class of the worst paths (+3.620 ns after
+       placement, run 21).
+   * - D-8
+     - Nothing held release 1.3's layout to its release: the hash list
+       covered the block's and the ECO's DEFs only.
+     - minor
+     - The grade's routed and timing-ECO DEFs join ``make release-defs``,
+       with a planted byte of their own.
+     - ``make release-defs``. The grade's hashes moved once since, with the
+       rails carried to the notch-side strap (run 24).
+   * - D-9
+     - The block's band lists leave ``u_window[3]`` out of the lower band, so
+       row B lands with the lower band 45% full and the upper 31%.
+     - minor
+     - Window 3 counts in the lower band; the floorplan check compares the
+       two bands' fill.
+     - ``make 4windows-check-floorplan`` (51.2% and 47.0%, run 21); the
+       check's fault is a model test with the lower band crowded
+       (``tests/test_check_floorplan.py``).
+   * - DV-1
+     - The TopMetal1 strap next to the notch stands past the ends of the rows
+       above the notch's south edge, in the block, the grade and the
+       derivative alike, so no rail reaches it and those row ends hang from
+       the next strap 52 um away. The grade's placement loads them, and the
+       derivative's worst drop sat there too (run 22).
+     - minor
+     - ``flow/notch_rails.tcl`` carries the rails on to the strap with the
+       grid's via stack, in the grade and the derivative. Release 1.1 and
+       ECO 1 keep their grid, so that they rebuild exactly.
+     - Run 24 (cause and trial); the grade's and the derivative's drop, DRC
+       and LVS after the change (run 23 and the release run).
+   * - DV-2
+     - In the resets run, windows 0 and 1 at their release 1.2 settings take
+       about 1.95 of the two engines, so window 3 cannot join them without
+       drops, and drops fail that run.
+     - minor
+     - Window 1 runs at decimation 32 in the derivative's resets run. The
+       run checks resets, not throughput; the workload run holds the whole
+       mix.
+     - ``+test=resets`` and ``+test=workload`` of the derivative's bench.
+   * - DV-3
+     - Four runs (``mix256``, ``first_frame``, ``buffer_share``,
+       ``reconfigure``) leave window 3 idle, and no run takes four windows at
+       256 points, so window 3 in those situations is checked only where the
+       deadline, backpressure and resets runs reach it.
+     - minor
+     - None yet. The scheduling model covers the 256-point envelope at four
+       windows.
+     - Not covered in the bench.
+   * - DV-4
+     - The derivative's views differ from the releases' in outline, pins,
+       macro positions and supply straps. A chip that swaps them for a
+       release's views breaks its floorplan.
+     - minor
+     - The integration notes say that nothing of the derivative is drop-in.
+       Its views check runs with its own limits and configuration.
+     - ``make 4windows-views`` with the views check (run 23).
+   * - DV-5
+     - The derivative's feed points are written from its first routed layout.
+       A later grid change moves them off the straps unless they are written
+       again.
+     - minor
+     - ``make 4windows-ir-sources`` writes them again; the rails change of
+       run 23 moved no strap.
+     - The derivative's IR check (run 23).
