@@ -1079,7 +1079,8 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
     BENCH_RUN_DIR=$(DERIV_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(DERIV_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
     BANK_PROBES=$(PROJECT)/$(DERIV_SOURCE)/tb/bank_probes.sv \
-    VIEWS_CHECK_ARGS="--limits signoff/$(DERIV_LEVEL).limits.toml --signoff signoff/$(DERIV_LEVEL).toml" \
+    VIEWS_CHECK_ARGS="--limits signoff/$(DERIV_LEVEL).limits.toml --signoff signoff/$(DERIV_LEVEL).toml \
+        --config flow/config.mk --config $(DERIV_CONFIG) --spec-section Derivative:" \
     LAYOUT_PICTURE=doc/images/layout_$(DERIV).png IR_SOURCES_FILE=signoff/power_$(DERIV).toml
 
 # The patched copy is written beside the last one and replaces it only where

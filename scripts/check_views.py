@@ -416,8 +416,13 @@ class Check:
             raise ViewError("a cell library is needed for each of %s" % ", ".join(CORNERS))
         self.cell_libraries = {corner: read_liberty(path) for corner, path in cell_libraries.items()}
 
-        # Outline in the specification
+        # Outline in the specification, in the named section if one is given
         spec = Path(args.spec).read_text()
+        if args.spec_section:
+            start = spec.find("\n" + args.spec_section)
+            if start < 0:
+                raise ViewError("%s: no section %s" % (args.spec, args.spec_section))
+            spec = spec[start:]
         box = re.search(r"Bounding box\s+([\d,.]+) x ([\d,.]+) um", spec)
         notch = re.search(r"Notch\s+([\d,.]+) x ([\d,.]+) um", spec)
         if not box or not notch:
@@ -425,7 +430,9 @@ class Check:
         dbu = lambda text: round(float(text.replace(",", "")) * units)
         self.width, self.height = dbu(box.group(1)), dbu(box.group(2))
         self.notch_size = (dbu(notch.group(1)), dbu(notch.group(2)))
-        settings = read_settings(args.config)
+        settings = {}
+        for path in args.config or [PROJECT / "flow" / "config.mk"]:
+            settings.update(read_settings(path))
         self.box_height = dbu(settings["BOX_HEIGHT"])
         self.hold_floor = float(settings["VIEWS_HOLD_MARGIN"])
         self.notch = (self.width - self.notch_size[0], self.height - self.notch_size[1], self.width, self.height)
@@ -775,7 +782,9 @@ def main():
     parser.add_argument("--cell-lib", action="append", default=[], help="CORNER=standard cell Liberty")
     parser.add_argument("--tracks", default=PROJECT / "flow" / "tracks.tcl")
     parser.add_argument("--spec", default=PROJECT / "doc" / "spec.rst")
-    parser.add_argument("--config", default=PROJECT / "flow" / "config.mk")
+    parser.add_argument("--spec-section", help="start of the heading of the specification's section that holds the outline table")
+    parser.add_argument("--config", action="append",
+                        help="flow settings, the default flow/config.mk; a later file's setting replaces an earlier one's")
     parser.add_argument("--limits", default=PROJECT / "signoff" / "blumenau_spec.limits.toml")
     parser.add_argument("--signoff", default=PROJECT / "signoff" / "blumenau_spec.toml")
     parser.add_argument("--sdc", default=PROJECT / "constraints" / "func.sdc")

@@ -123,3 +123,26 @@ def test_unreadable_liberty_fails(tmp_path):
     result = check(tmp_path)
     assert result.returncode == 1
     assert "FAIL read:" in result.stdout
+
+
+def test_outline_from_a_named_section(tmp_path):
+    # The block's views against a section whose table gives another box must fail on the outline.
+    spec = tmp_path / "spec.rst"
+    spec.write_text((PROJECT / "doc" / "spec.rst").read_text() + "\nOther outline\n-------------\n\n"
+                    "Bounding box                    2,169.60 x 1,549.80 um\n"
+                    "Notch                           1,084.80 x 774.90 um\n")
+    (tmp_path / "views").mkdir()
+    folder = views(tmp_path / "views")
+    command = [sys.executable, str(PROJECT / "scripts" / "check_views.py"), str(folder),
+               "--tech-lef", str(PLATFORM / "lef" / "sg13g2_tech.lef"), str(PLATFORM / "lef" / "sg13g2_stdcell.lef"),
+               "--spec", str(spec)]
+    for corner, path in CELL_LIBRARIES.items():
+        command += ["--cell-lib", "%s=%s" % (corner, path)]
+    plain = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    assert plain.returncode == 0, plain.stdout + plain.stderr
+    named = subprocess.run(command + ["--spec-section", "Other outline"], capture_output=True, text=True, timeout=120)
+    assert named.returncode == 1, named.stdout + named.stderr
+    assert "FAIL outline: SIZE 2021.76 x 1443.96 um, the specification's box is 2169.60 x 1549.80 um" in named.stdout
+    missing = subprocess.run(command + ["--spec-section", "No such section"], capture_output=True, text=True, timeout=120)
+    assert missing.returncode != 0
+    assert "no section No such section" in missing.stdout + missing.stderr
