@@ -591,7 +591,10 @@ TopMetal1 straps over the whole L as the block's supply pins, placed
 symmetrically about the bounding box's vertical centre line so that both
 mirrored copies meet the chip's TopMetal2 grid. Signals route on Metal1 to
 Metal5. The static drop limit of 3% per rail is shared with the chip, and we
-aim to keep the block's own share near 1%.
+aim to keep the block's own share near 1%. The TopMetal1 strap next to the notch
+stands past the ends of the rows above the notch's south edge, so the grid
+joins no rail to it; release 1.1 keeps it so, and the speed grade and the
+derivative carry those rails to it (run 24).
 
 Decoupling
 ~~~~~~~~~~
@@ -978,7 +981,10 @@ layout:
   error if any macro is not at its frame position.
 - The pin script places every signal pin on its frame shape instead of
   letting the pin placer choose.
-- Grid, clock tree and scan stitching are the block's scripts, unchanged.
+- Grid, clock tree and scan stitching are the block's scripts. Since run 24
+  the grade's grid also carries the rails above the notch's south edge to
+  the strap in the notch's margin (see the derivative's Power grid and feed
+  points), which leaves straps, pins and outline as they were.
 
 ``make grade-frame-check`` compares the grade's placed and routed DEFs with
 release 1.1's routed DEF, rebuilt in the same run: outline, macro placements
@@ -1099,6 +1105,166 @@ The grade's whole sign-off (run 18, without the release bars, so with the
 kit's extra DRC rules) passed every check, and every own check passed on the
 grade. No test of the locked testbench fails on the grade, so ``tb/pending``
 holds no row.
+
+Derivative: four windows
+------------------------
+
+The derivative carries release 1.2's function (saturation flags included)
+with four windows and eight SRAMs, for a chip that gives the block a larger
+L. It runs at 133 MHz with the block's ports, edges, clocks, modes and port
+budgets. Its outline is derived again from 53% utilization, exactly as the
+block's was, so its macros, pins and supply straps all move. Nothing of it
+is drop-in for the releases' views.
+
+=============================== ==================================================
+Item                            Name or value
+=============================== ==================================================
+Sign-off configuration          ``signoff/blumenau_spec_4windows.toml``
+Locked limits                   ``signoff/blumenau_spec_4windows.limits.toml``:
+                                the block's, with a cell estimate of 45,000 and
+                                no outline goal yet
+Sources                         ``derivative/rtl.patch`` and
+                                ``derivative/bench.patch``, applied after ECO 1's
+                                patches to ``build/4windows/source``
+Flow settings                   ``flow/4windows/config.mk``
+Make targets                    ``4windows-X`` for each block target ``X``,
+                                and ``4windows-signoff``
+=============================== ==================================================
+
+``rtl/``, ``tb/`` and ``eco/`` do not change, because a four-window edit of
+the bench would touch lines that ECO 1's bench patch replaces. Releases 1.1
+to 1.3 therefore still rebuild from this tree, and ``make release-defs``
+holds their DEFs to their hashes.
+
+Function
+~~~~~~~~
+
+The RTL patch sets ``NUM_WINDOWS`` to 4 in the top. Window 3's registers
+take 0x160 to 0x17C, ``PARAMS`` reads 0x1224, ``m_axis_tdest`` reaches 3 and
+the stream's queue holds four spectra, one a window. Nothing else in the map
+moves (see the interface, section Four-window derivative). Four windows share
+the 512 channels on 64-channel boundaries, two slots each and two windows to a
+bank in the workload. The workload runs 128-point frames at decimations 16,
+64, 64 and 128, one sample in 9.85 cycles as before, so only the contention
+for the engines grows. The scheduling results at four windows are in
+Throughput.
+
+Outline
+~~~~~~~
+
+The floorplan script sized the box from the derivative's first synthesis
+(run 20): 846,438 um2 of standard cells at the size of their scan twins and
+489,464 um2 of macros, 1,335,902 um2 in all. At 53% and with the L at
+``1.05 H^2``, ``H`` is 1,549.4 um, snapped to 205 double rows:
+
+=============================== ====================
+Figure                          Value
+=============================== ====================
+Bounding box                    2,169.60 x 1,549.80 um
+Die area (bounding box)         3,362,446 um2
+Notch                           1,084.80 x 774.90 um
+Area of the L                   2,521,835 um2
+Utilization over the L          53.0% from the netlist
+=============================== ====================
+
+The box is 7% wider and taller than the block's (2,021.76 x 1,443.96 um).
+Placed, cells and macros take 54.6% of the L (run 21), against the block's
+54.3% (run 10).
+
+The box height is fixed in the derivative's settings (``BOX_HEIGHT`` =
+1549.80), so the outline no longer follows synthesis.
+
+Row B holds windows 2 and 3 side by side with an 80 um channel between them,
+as rows A and F do, so row A's copy buses pass through row B's channel.
+Window 3 counts in the lower band, and row B lands at y = 839.16 um, where
+the two bands' synthesized areas give the same fill. The floorplan check
+measures both bands' fill in the placed layout and fails when they differ by
+more than 5 points (51.2% above row B and 47.0% below in run 21). The arm is
+1,085 um wide against two strips, a channel and the keep-outs. The macro,
+pin, grid, clock and scan scripts are the block's, and pins follow the
+block's rules on the new edges. The arm is 106 um taller than the block's,
+so the copy wire from row A to the crossbar in the foot grows by about as
+much.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 straps stay symmetric about the new box's vertical centre
+line, so they stand 13.92 um west of the block's. The IR analysis feeds them
+from a list of its own, written from the derivative's routed layout into
+``signoff/power_4windows.toml`` (``make 4windows-ir-sources``). The block's
+list moved from the settings that every release shares into
+``signoff/power_block.toml``, which the block, ECO 1 and the grade include;
+the block's drop read 0.115% on VDD and 0.109% on VSS after the move, as
+before.
+
+The strap next to the notch stands in the notch's margin, past the ends of
+the rows above the notch's south edge, so the grid joined no rail to it
+(run 24). ``flow/notch_rails.tcl`` carries those rails on to the strap's far
+edge with the grid's own via stack, and a patch on Metal3 keeps each stack
+over the layer's minimum area. The derivative and the speed grade run it
+after the grid; release 1.1 and ECO 1 keep their grid, so that they rebuild
+exactly.
+
+Budgets
+~~~~~~~
+
+The timing classes are those of the block at 7.5 ns. Four windows add
+loads: the scheduler compares four deadlines, the crossbar selects among four
+buffers, the configuration read selects among twelve window counters, and
+the arm is 106 um taller. After placement (run 21) the grant, the select and
+the counter read kept 2.6, 3.9 and 3.6 ns, and the worst class was the window
+buffer read from row A at +0.810 ns, 0.06 ns later than in release 1.1. The
+first route met setup by +0.744 ns and hold by +0.055 ns (run 22).
+
+The workload at four windows draws 41.34 mW at the typical corner (run 22),
+5.6 mW more than release 1.1, so the decap target is derived again as in
+Decoupling:
+
+``C_sw = 41.34 mW / (1.44 V^2 x 133.3 MHz) = 215.3 pF``, ``C_d >= 9 C_sw = 1,938 pF``
+
+The derivative's settings carry it as ``DECAP_TARGET_PF``; the outline's free
+rows grow with the box, and the decap step placed the whole target with
+10,379 slots left (cells and macros 55.9% of the L, decap 29.2%). The droop
+of the average workload cycle is 215.3 / 2,153.3 = 10.0%. About 7,600 flops
+sit on ``clk`` and ten SRAM clock pins, in eight scan chains as the block.
+
+Verification
+~~~~~~~~~~~~
+
+The bench patch keeps all twelve runs of release 1.2's bench and drives
+window 3: the workload at four windows, rebin 8 with windows 2 and 3 feeding
+bank 1 from both engines, each reset alone in mid-traffic with window 3
+active and an access in the first cycle after it, four spectra queued behind
+a stopped stream, and the register checks over 0x160 to 0x17C, which are no
+longer unmapped. In the resets run window 1 runs at decimation 32 rather
+than 16, since windows 0 and 1 at their old settings already take about 1.95
+of the two engines and window 3 could not join them without drops. Four runs
+(``mix256``, ``first_frame``, ``buffer_share`` and ``reconfigure``) still
+leave window 3 idle, and no run takes four windows at 256 points.
+
+A lockstep holds the derivative with window 3 never enabled to release 1.2
+at every output port on every cycle, over six seeds of 150,000 cycles
+(``make 4windows-lockstep``). The reference is release 1.2's source,
+renamed and instantiated with three windows, and each run shows once that
+``PARAMS`` reads 0x1224 in the derivative and 0x1223 in the reference. Only
+the read data of ``PARAMS`` and of window 3's registers is left out; writes
+to window 3 go through with the enable bit cleared, and a probe fails the
+run if window 3 is ever enabled. ``make 4windows-lockstep-fault`` shows that
+a scheduler bug that bites only at four windows, a reference at four windows
+and a write that enables window 3 each fail.
+
+Every own check of the block runs on the derivative (``make
+4windows-checks``): clock gating, both reset checks, the rebin-8 bank
+figures, the floorplan check with the bands, scan shift with a cut chain,
+the clock report, the views fault, the worst paths and the lockstep.
+
+The derivative's sign-off configuration runs every check of the block's
+with the derivative's limits, and ``make 4windows-signoff`` adds its views
+and own checks. The results of its first whole run are in run 23. CI runs
+the derivative's bench, its flow through global placement with the
+placement and floorplan checks, equivalence of the placed netlist and the
+early sign-off (``make 4windows-ci``).
 
 Sign-off
 --------
