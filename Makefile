@@ -371,10 +371,11 @@ check-tools:
 # Model and script tests, the bench under the sign-off command, the
 # four-state reset check, the lockstep run with its fault, then the flow
 # through global placement with its checks, equivalence of the placed netlist
-# and the early sign-off. Then the ECO's patched sources: their bench under
-# the sign-off command, the early sign-off and proof of their synthesis, the
-# model tests, the lockstep run against the release RTL and the bank-level
-# bench, each with its fault.
+# and the early sign-off. Then the ECO's patched sources: their bench and
+# coverage under the sign-off command, the early sign-off and proof of their
+# synthesis, the model tests, the lockstep run against the release RTL and
+# the bank-level bench, each with its fault. Then the speed grade's and the
+# derivative's own CI targets.
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
@@ -388,7 +389,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco-function-ci
 	$(MAKE) --no-print-directory eco-early
 	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory eco-test
@@ -789,9 +790,15 @@ eco-test: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # The lock, the design file, the bench with its coverage, and the mutants of
-# the patched RTL.
+# the patched RTL. CI leaves the mutants out to stay near 20 minutes; the
+# ECO's whole sign-off in make signoff runs them.
 eco-function: eco-source
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/$(DESIGN)_$(ECO_NAME).function
+
+.PHONY: eco-function-ci
+eco-function-ci: eco-source
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,coverage -j 8 \
 	    --out build/signoff/$(DESIGN)_$(ECO_NAME).function
 
 # The ECO's sign-off, after the release's. The exit status is the command's,
