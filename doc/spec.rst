@@ -1261,7 +1261,12 @@ the clock report, the views fault, the worst paths and the lockstep.
 
 The derivative's sign-off configuration runs every check of the block's
 with the derivative's limits, and ``make 4windows-signoff`` adds its views
-and own checks. The results of its first whole run are in run 23. CI runs
+and own checks. Its first whole run (run 23, without the release bars, so
+with the kit's extra DRC rules) passed every check: setup +0.767 ns, hold
++0.053 ns, 43,731 cells against the estimate of 45,000, static drop 0.122%
+on VDD and 0.153% on VSS, coverage 99.9% and 97.2%, mutants 93.3%. Every own
+check passed, the views check once it took the derivative's box from this
+section. The derivative's locked limits hold no outline goal yet. CI runs
 the derivative's bench, its flow through global placement with the
 placement and floorplan checks, equivalence of the placed netlist and the
 early sign-off (``make 4windows-ci``).

@@ -30,8 +30,9 @@ the same as each of the other three. The rest of the growth is in the shared
 units: the configuration registers (+666 cells, +11,278 um2, the fourth
 window's registers and counter reads), the scheduler (+845, +9,139 um2, a
 fourth deadline and its counters), the crossbar (+108) and the top (+45).
-The cell count is 1.3% over the derivative's estimate of 45,000 in its
-limits, well inside the sign-off's bound on it.
+The sign-off counts 43,731 of these cells with buffers and ties aside
+(run 23), 3% under the derivative's estimate of 45,000 in its limits and far
+inside the bound of 67,500.
 
 Outline
 -------
