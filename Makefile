@@ -862,11 +862,10 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 
 # RELEASED LAYOUTS
 # Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
-# release 1.2 (runs 12 and 13). The speed grade's routed and timing-ECO DEFs
-# are release 1.3's (run 19) with the upper rails carried to the notch-side
-# strap (run 24), which moved their hashes. runs/release_defs.sha256 holds
-# the hashes, written by sha256sum from those layouts; a copy of the block's
-# and of the grade's with one changed byte must each fail.
+# release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
+# DEFs those of release 1.3 (run 19). runs/release_defs.sha256 holds their
+# hashes, written by sha256sum from those layouts; a copy of the block's and
+# of the grade's with one changed byte must each fail.
 RELEASE_DEFS := runs/release_defs.sha256
 RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def
 

@@ -19,13 +19,6 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/grade_150mhz/func.sdc
 export MACRO_FRAME = $(GRADE_FLOW_DIR)/frame.txt
 export PIN_FRAME = $(GRADE_FLOW_DIR)/frame.txt
 
-# POWER GRID
-# The TopMetal1 strap next to the notch stands past the ends of the rows
-# above the notch's south edge, so the grid joins no rail to it, and the
-# grade's placement loads those row ends (run 24). Those rails are carried to
-# it. Release 1.1 keeps its grid, so that it rebuilds exactly.
-export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
-
 # FLOORPLAN CHECK
 # The outline is fixed, so the check holds the grade to the utilization over
 # the L that its own placement measured there (54.9% in run 15), not to the
