@@ -684,8 +684,9 @@ has not run yet says so.
      - minor
      - The grade's routed and timing-ECO DEFs join ``make release-defs``,
        with a planted byte of their own.
-     - ``make release-defs``. The grade's hashes moved once since, with the
-       rails carried to the notch-side strap (run 24).
+     - ``make release-defs`` (run 25). The grade's hashes moved for a while
+       with the rails to the notch-side strap and are release 1.3's again
+       since that change was withdrawn from the grade (run 24).
    * - D-9
      - The block's band lists leave ``u_window[3]`` out of the lower band, so
        row B lands with the lower band 45% full and the upper 31%.
@@ -703,10 +704,12 @@ has not run yet says so.
        derivative's worst drop sat there too (run 22).
      - minor
      - ``flow/notch_rails.tcl`` carries the rails on to the strap with the
-       grid's via stack, in the grade and the derivative. Release 1.1 and
-       ECO 1 keep their grid, so that they rebuild exactly.
-     - Run 24 (cause and trial); the grade's and the derivative's drop, DRC
-       and LVS after the change (run 23 and the release run).
+       grid's via stack, in the derivative. Release 1.1, ECO 1 and the grade
+       keep their grid, so that they rebuild exactly; the grade built with
+       the rails lost 36 ps of ``scan_en`` input hold in its views (0.187 ns,
+       under the own 0.2 ns), so it kept release 1.3's layout.
+     - Run 24 (cause and trial); the derivative's drop, DRC and LVS with the
+       rails (run 23); the grade with the rails (run 25).
    * - DV-2
      - In the resets run, windows 0 and 1 at their release 1.2 settings take
        about 1.95 of the two engines, so window 3 cannot join them without

@@ -89,6 +89,46 @@ input hold in the views is ``scan_en`` at 0.223 ns beyond the uncertainty,
 and ``clk``'s insertion delay to the registers averages 1.50 ns at the slow
 corner (run 18).
 
+Four-window derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four-window derivative is a block of its own for a chip that gives it a
+larger L. ``make 4windows-views`` writes its views into
+``build/4windows/views/`` under the same file names. Its ports, clocks,
+modes and port budgets are the block's, but nothing of its layout is
+drop-in: a chip built for releases 1.1 to 1.3 must change its floorplan to
+take it.
+
+=============================== ======================= =======================
+Item                            Releases 1.1 to 1.3     Derivative
+=============================== ======================= =======================
+Bounding box                    2,021.76 x 1,443.96 um  2,169.60 x 1,549.80 um
+Notch (the chip's)              1,010.88 x 721.98 um    1,084.80 x 774.90 um
+SRAM macros                     seven                   eight (window 3's buffer
+                                                        joins row B)
+TopMetal1 straps                centred on the block's  centred on the
+                                box                     derivative's box,
+                                                        13.92 um further west
+IR feed points                  ``signoff/power_block`` ``signoff/power_4windows``
+                                ``.toml``               ``.toml``
+Power, workload, typical        35.70 to 40.60 mW       41.35 mW (run 23)
+Decap cells                     1,677 or 1,692 pF       1,938 pF
+Own static drop, VDD and VSS    see Power               0.122% and 0.153%
+Thinnest input hold in the      0.223 ns or more        0.240 ns
+views                                                   (``scan_in[0]``)
+``clk`` mean insertion, slow    1.50 to 1.57 ns         1.57 ns
+=============================== ======================= =======================
+
+Pins keep the block's rules on the new edges: ``adc_data`` on the west edge
+clear of the strips, ``m_axis_`` on the notch's inner edges near its corner,
+and clocks, resets, scan and ``s_axil_`` on the south edge under the foot.
+Their coordinates follow the new outline, so the chip's routing to the block
+changes with it. The chip's TopMetal2 grid is assumed as for the block (see
+Power); the feed points move with the straps. Software sees four windows
+(``PARAMS`` 0x1224, window 3 at 0x160 to 0x17C, ``tdest`` up to 3); see the
+interface. Scan has eight chains as the block, stitched by the derivative's
+own placement, so test patterns come from its own scan netlist.
+
 Views check
 ~~~~~~~~~~~
 

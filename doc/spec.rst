@@ -593,8 +593,8 @@ mirrored copies meet the chip's TopMetal2 grid. Signals route on Metal1 to
 Metal5. The static drop limit of 3% per rail is shared with the chip, and we
 aim to keep the block's own share near 1%. The TopMetal1 strap next to the notch
 stands past the ends of the rows above the notch's south edge, so the grid
-joins no rail to it; release 1.1 keeps it so, and the speed grade and the
-derivative carry those rails to it (run 24).
+joins no rail to it (run 24). Release 1.1, ECO 1 and the speed grade keep
+that grid, and the derivative carries those rails to it.
 
 Decoupling
 ~~~~~~~~~~
@@ -981,10 +981,7 @@ layout:
   error if any macro is not at its frame position.
 - The pin script places every signal pin on its frame shape instead of
   letting the pin placer choose.
-- Grid, clock tree and scan stitching are the block's scripts. Since run 24
-  the grade's grid also carries the rails above the notch's south edge to
-  the strap in the notch's margin (see the derivative's Power grid and feed
-  points), which leaves straps, pins and outline as they were.
+- Grid, clock tree and scan stitching are the block's scripts, unchanged.
 
 ``make grade-frame-check`` compares the grade's placed and routed DEFs with
 release 1.1's routed DEF, rebuilt in the same run: outline, macro placements
@@ -1202,9 +1199,12 @@ The strap next to the notch stands in the notch's margin, past the ends of
 the rows above the notch's south edge, so the grid joined no rail to it
 (run 24). ``flow/notch_rails.tcl`` carries those rails on to the strap's far
 edge with the grid's own via stack, and a patch on Metal3 keeps each stack
-over the layer's minimum area. The derivative and the speed grade run it
-after the grid; release 1.1 and ECO 1 keep their grid, so that they rebuild
-exactly.
+over the layer's minimum area. The derivative runs it after the grid.
+Release 1.1, ECO 1 and the speed grade keep their grid, so that they rebuild
+exactly. The grade was built once with the rails (run 25): its VDD drop fell
+from 0.225% to 0.127%, but the layout that came with them left ``scan_en``
+0.187 ns of input hold in the views, under the 0.2 ns that every input
+keeps, so the grade kept release 1.3's layout.
 
 Budgets
 ~~~~~~~

@@ -213,11 +213,53 @@ grade-finished-clock-report`` and ``scripts/clock_sinks.py`` on the lists in
 (``4_1_cts.log``). The drop and power rows come from the sign-off runs above
 and ``scripts/ir_spot.py``, and the last row from the trial.
 
+The change
+----------
+
+The drop is a flow defect, so the flow mends it where no release has to
+rebuild exactly. ``flow/notch_rails.tcl`` runs after the grid
+(``POST_PDN_TCL``): each Metal1 rail that ends at the row end of the notch's
+margin is carried to the far edge of a strap that stands inside that margin,
+with the grid's own via stack (95 VDD rails in the grade, 102 in the
+derivative; no VSS strap stands there). Its first form left one
+minimum-area marker of the router on Metal3 at each stack, where the two
+vias' enclosures coincide at 0.14 um2 (the layer asks 0.144 um2); the
+grade's timing ECO stopped on them. A Metal3 patch 0.76 um wide at each
+stack cleared them. Release 1.1 and ECO 1 keep their grid, so that they still
+rebuild byte for byte, and their drop stays 0.115%.
+
+The grade was built and signed off with the rails in run 25. The rails and
+via stacks changed the grade's whole layout from the floorplan on, not only
+its grid:
+
+=============================================== ================ ================
+Figure                                          Release 1.3      Grade with the
+                                                (runs 18, 19)    rails (run 25)
+=============================================== ================ ================
+Static drop, VDD                                0.225%           0.127%
+Static drop, VSS                                0.132%           0.172%
+Setup, hold                                     +0.627, +0.056   +0.579, +0.072
+                                                ns               ns
+clk skew, slow                                  225 ps           222 ps
+Timing ECO: cells added, decap cells moved      5, 5             8, 11
+Views, thinnest input hold (``scan_en``, fast)  0.223 ns         0.187 ns
+=============================================== ================ ================
+
+The sign-off command passed the grade with the rails (31 checks under the
+release bars), but the views check failed: ``scan_en`` kept only 0.187 ns of
+input hold beyond the uncertainty, under the 0.2 ns that every input keeps.
+The drop it mended was 0.225%, far under the 3% limit and the 1% aim, so the
+change bought nothing the grade needed and cost a margin it had. The grade's
+settings no longer run the script, its layout is release 1.3's again (the
+DEF hashes of run 19, ``make release-defs``), and the rails stay in the
+derivative only. A grade with the rails needs hold repair on ``scan_en``'s
+input path to the views' margin first.
+
 Not checked
 -----------
 
-- The rail extension exists only in the trial. No layout was built with it,
-  so DRC, LVS, the grid check and the router have not seen it.
+- The trial figures above came before the change; the built layouts' figures
+  are those of runs 23 (derivative) and 25 (grade with the rails).
 - The tree rebalance trial loaded the slow corner alone, with timing set up
   by hand, so only its skew measure is quoted.
 - Why the grade's placement moved window 1's integrators east was not

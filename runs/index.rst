@@ -30,13 +30,20 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 17   c830d25  grade, timing ECO   -         -       -         -        0 router  -
 18   c830d25  grade, sign-off     +0.627    0       +0.056    -        0         1,245,863
 19   cbdcce4  release 1.3, clean  +0.627    0       +0.056    -        0         1,245,863
+20   0ca523c  4-window synthesis  -         -       -         -        -         1,225,539
+21   e46def8  4-window placement  +0.810    0       -         -        -         1,377,074
+22   e46def8  4-window route      +0.744    0       +0.055    8        0 router  -
+23   1d66308  4-window sign-off   +0.767    0       +0.053    -        0         1,409,690
 24   0ca523c  grade, skew, drop   -         -       -         -        -         -
+25   421366f  release 1.3.1       +0.767    0       +0.053    -        0         1,409,690
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
-block, run 12 for the ECO, run 18 for the 150 MHz grade); later runs are held
-to it within 2%. Runs 14 to 19 time the grade at 6.666 ns. The ECO
+block, run 12 for the ECO, run 18 for the 150 MHz grade, run 23 for the
+four-window derivative); later runs are held to it within 2%. Runs 14 to 19
+time the grade at 6.666 ns. Runs 20 to 23 are the four-window derivative in
+its own outline, and run 25's row gives the derivative's figures. The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -46,7 +53,9 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``10_decoupling.rst``, ``11_release.rst``, ``12_eco.rst``, ``13_release.rst``,
 ``14_grade_synthesis.rst``, ``15_grade_placement.rst``, ``16_grade_route.rst``,
 ``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``, ``19_release.rst``,
-``24_grade_clock_and_drop.rst``.
+``20_derivative_synthesis.rst``, ``21_derivative_placement.rst``,
+``22_derivative_route.rst``, ``23_derivative_signoff.rst``,
+``24_grade_clock_and_drop.rst``, ``25_release.rst``.
 
 Releases
 --------
@@ -62,4 +71,8 @@ Release Commit   Sign-off run Verdict
                               block and for its ECO
 1.3     cbdcce4  19           SIGNOFF PASS under the release bars, for the
                               block, its ECO and the 150 MHz grade
+1.3.1   421366f  25           SIGNOFF PASS under the release bars, for the
+                              block, its ECO and the derivative, in clean
+                              clones of 5328b72 and 9f3fd0b; the grade is
+                              release 1.3's layout to the byte
 ======= ======== ============ ==============================================
