@@ -37,8 +37,7 @@ The four-window derivative (run 23, `make 4windows-layout-picture`): windows
 
 Each release is signed off from a clean checkout of its commit with `make
 signoff SIGNOFF_ARGS=--release`, and builds again from that commit; release
-1.3.1's parts ran in clean clones of two earlier commits with the same inputs
-(run 25).
+1.3.1's parts ran in clean clones of two earlier commits (run 25).
 
 | Release | Commit | Sign-off run | What it brought |
 |---|---|---|---|
@@ -62,9 +61,9 @@ every own check passing. The grade of `5328b72` carried the rails to the
 notch-side strap and passed the sign-off command (31) but not its views
 check (`scan_en` hold 0.187 ns), so `421366f` gave the grade back release
 1.3's layout: `make release-defs` holds its DEFs to run 19's hashes, and its
-figures below are release 1.3's. No input of any configuration differs
-between those clones and `421366f`; `make signoff` was not run end to end at
-`421366f`. Later commits change documents and run records only.
+figures below are release 1.3's. Apart from the grade's rails, no input of
+any configuration differs between those clones and `421366f`; `make
+signoff` was not run end to end at `421366f`. Later commits change documents and run records only.
 
 The derivative (`signoff/blumenau_spec_4windows.toml`, `make 4windows-X`)
 is release 1.2's function with four windows and eight SRAMs at 133 MHz, in
