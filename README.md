@@ -172,8 +172,6 @@ rules out, so they ran in runs 10, 12, 18 and 23 without the release bars.
   in window 3's own path shows in the bench alone.
 - The derivative's scan chains and views are its own; nothing of its layout
   is drop-in for the releases' (see the integration notes).
-- CI was timed only beside running sign-offs in this job (28 minutes), not
-  on an idle machine, so how near it stays to 20 minutes is not measured.
 - The grade's thinnest input hold in the views is `scan_en` at 0.223 ns
   beyond the uncertainty, 23 ps above the own limit; the grade's layout with
   the rails to the notch-side strap left it at 0.187 ns (run 25), which is
@@ -247,11 +245,10 @@ early sign-off; then, for the four-window derivative (`make 4windows-ci`),
 the lock, design and bench checks on its configuration, its synthesis and
 flow through global placement with the placement checks and their fault, the
 floorplan check with the two bands' fill, equivalence of its placed netlist
-and its early sign-off. It took 28 minutes in a clean clone
-with an empty HOME at commit `9f3fd0b`, beside a whole sign-off run that
-slowed it (31.6 minutes before the ECO's mutants moved out). The ECO's
-mutants run in `make signoff` (the ECO's whole sign-off) rather than in
-CI, to keep CI near 20 minutes.
+and its early sign-off. It took 17 minutes in a clean clone with an
+empty HOME at commit `421366f`, on an idle machine. The ECO's mutants run
+in `make signoff` (the ECO's whole sign-off) rather than in CI, to keep CI
+near 20 minutes.
 
 `make signoff` rebuilds every stage from the committed files, writes the
 hand-off views (`make views`: GDS, LEF, Liberty at slow and fast, scan
