@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 # Four-window derivative: the block's limits, with the cell estimate of four
-# windows (release 1.2 plus one window of the trial synthesis). The outline
-# goal joins when the derivative's outline is fixed.
+# windows (release 1.2 plus one window of the trial synthesis) and its own
+# outline.
 cells = 45000
 
 [limits]
@@ -81,3 +81,11 @@ max = 4800
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 10.0
+
+# OUTLINE
+# Bounding box of the L derived at 53% from the derivative's synthesis and
+# fixed: 2,169.60 x 1,549.80 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 3362447
