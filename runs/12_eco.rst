@@ -13,6 +13,14 @@ with 29 checks passed (lock, rebuilt, levels and faults not applicable,
 record written). Every own check passed. The run took 66 minutes, an hour of
 it in the sign-off's DRC with the extra rules.
 
+The routed layout of release 1.2 (``make layout-picture``) has the window
+buffers in rows A and B and the FFT data memories in row F of the west arm,
+the two accumulator banks back to back in the foot, and the northeast
+quarter left to the chip's formatter. Standard cells, decap cells and wires
+are drawn faint.
+
+.. image:: ../doc/images/layout.png
+
 What the ECO changed
 --------------------
 

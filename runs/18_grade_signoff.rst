@@ -21,6 +21,11 @@ The record check wrote the grade's 15 main figures into ``runs/signoff.csv``
 (the block's and the ECO's rows are unchanged). The grade's final DEF is the
 same, byte for byte, as the one built in the project's own folder.
 
+The grade's finished layout (``make grade-finished-layout-picture``) keeps
+release 1.1's outline, macros and pins.
+
+.. image:: ../doc/images/layout_150mhz.png
+
 Figures
 -------
 

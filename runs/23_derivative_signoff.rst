@@ -56,6 +56,12 @@ so its upper rails still hang from the strap at x = 1,029.80 um, and its
 worst point stays at the row ends (0.153%). All figures are far under the
 3% limit.
 
+The derivative's routed layout (``make 4windows-layout-picture``) holds
+windows 2 and 3 side by side in row B with a channel between them, in a box
+of 2,169.60 x 1,549.80 um, 7% wider and taller than the block's.
+
+.. image:: ../doc/images/layout_4windows.png
+
 Own checks
 ----------
 
