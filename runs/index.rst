@@ -76,3 +76,328 @@ Release Commit   Sign-off run Verdict
                               clones of 5328b72 and 9f3fd0b; the grade is
                               release 1.3's layout to the byte
 ======= ======== ============ ==============================================
+
+Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
+byte and the four-window derivative's first pass. Its release run (run 25)
+was ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``5328b72``
+beside the locked limits, which passed the block (30 checks) and ECO 1 (31)
+with every own check and both ``final.def`` files equal to release 1.2's,
+and ``make 4windows-signoff SIGNOFF_ARGS=--release`` in a clean clone of
+``9f3fd0b``, which passed the derivative (30 checks, lock and record
+included) with its views and every own check. The grade of ``5328b72``
+carried the rails to the notch-side strap and passed the sign-off command
+(31 checks) but not its views check (``scan_en`` hold 0.187 ns), so
+``421366f`` gave the grade back release 1.3's layout. ``make release-defs``
+holds its DEFs to run 19's hashes, and its figures are release 1.3's. Apart
+from the grade's rails, no input of any configuration differs between those
+clones and ``421366f``. ``make signoff`` was not run end to end at
+``421366f``.
+
+The derivative is not a release of its own at 1.3.1, because its locked
+limits hold no outline goal yet.
+
+Notes to the README's targets
+-----------------------------
+
+The README's targets table takes each configuration's figures from one run
+(block 11, ECO 1 12, grade 18, derivative 23) unless a cell names another.
+What did not fit in its cells:
+
+================================ ==============================================
+Target                           Detail
+================================ ==============================================
+Accumulate loop, slow            The block's +1.350 ns is ``make worst-paths``
+                                 on the release layout that run 12 rebuilt.
+CIC integrator, FFT butterfly    Classes of ``make worst-paths``. The block's
+                                 come from run 09, and ECO 1 has no figure of
+                                 its own.
+Workload mix                     The derivative's mix is four windows at
+                                 decimations 16, 64, 64 and 128.
+Bank updates, rebin 8            Both engines on one bank. The figures come
+                                 from ``make bank-figures``.
+Standard cells                   The plan was 32,000 cells with a ceiling of
+                                 48,000, and 45,000 and 67,500 for the
+                                 derivative. The derivative's synthesis held
+                                 45,594 cells with buffers and ties (run 20).
+Outline                          The block's box (2,919,341 um2) is frozen.
+                                 The derivative's was derived at 53% from its
+                                 own synthesis (3,362,446 um2) and has no goal
+                                 yet. The placed share over the L is 54.3% for
+                                 the block, 54.9% for the grade against its own
+                                 bound of 55% +-5 (run 15) and 54.6% for the
+                                 derivative (run 21).
+Clock gating                     Every register group of 8 bits or more that
+                                 holds its value is gated: 97.2% of 6,413
+                                 flops in the block, 96.9% of 6,440 in ECO 1
+                                 (489 gates in the layout) and in the grade,
+                                 97.1% of 7,590 in the derivative (``make
+                                 clock-gating``).
+Decoupling                       Own target, by charge sharing. The block has
+                                 52,999 decap cells. ECO 1 keeps the same
+                                 cells and moved 482 of them. The grade's and
+                                 the derivative's amounts are derived from
+                                 their own power, the derivative's in 61,689
+                                 cells.
+Static IR drop                   The 3% per rail is shared with the chip, and
+                                 we aim near 1%.
+DRC with the kit's extra rules   A ``--release`` run of a block over 10,000
+                                 cells leaves these 862 rules out, so they ran
+                                 in runs 10, 12, 18 and 23, without the
+                                 release bars.
+Skew, clk against cfg_clk        Own limits of 300 and 150 ps (``make
+                                 clock-report``).
+Scan shift                       In every configuration a cut chain fails.
+Ports against the earlier RTL    The block against the RTL of the freeze over
+                                 900,000 cycles. ECO 1 against release 1.1
+                                 over 900,000 cycles, with reads of 0x004 and
+                                 0x008 left out. The grade's RTL is release
+                                 1.2's, so it needs no lockstep. The
+                                 derivative with window 3 off against release
+                                 1.2 over 900,000 cycles, with reads of
+                                 ``PARAMS`` and window 3 left out (``make
+                                 4windows-lockstep``).
+Hand-off views                   ECO 1's and the grade's LEF pins and outline
+                                 equal release 1.1's. The derivative's views
+                                 are held to its own box and passed in run 25
+                                 (run 23's check failed until it took that
+                                 box).
+Frame                            ECO 1's is held by the sign-off's frozen
+                                 check. The grade's equals release 1.1's at
+                                 placement, route and timing ECO, and a
+                                 planted move fails (``make
+                                 grade-frame-check``).
+Input hold in the views          Beyond the uncertainty at the fast corner,
+                                 own limit 0.2 ns. The thinnest input is
+                                 ``scan_in[1]`` in the block and ECO 1,
+                                 ``scan_en`` in the grade and ``scan_in[0]``
+                                 in the derivative.
+Power                            Leakage is 50 uW in the block and ECO 1,
+                                 51 uW in the grade and 58 uW in the
+                                 derivative.
+ECO cells                        The limits are ECO 1's. Decap cells that
+                                 moved are not counted (482 in ECO 1, 5 in the
+                                 grade's timing ECO, whose counts are the
+                                 grade's 5, 0 and 0).
+================================ ==============================================
+
+Closed at release 1.3.1
+-----------------------
+
+- The four-window derivative, first full pass (``make 4windows-X`` for any
+  block target X, ``signoff/blumenau_spec_4windows.toml``). It is release
+  1.2's function with ``NUM_WINDOWS`` = 4, as patches of its own
+  (``derivative/``) applied after ECO 1's, so ``rtl/``, ``tb/`` and ``eco/``
+  are unchanged. Its whole sign-off passed every check in run 23 (28 passed,
+  without the release bars), and every own check passed, the views after the
+  fix recorded in run 23. It passed again under the release bars in run 25.
+- Its outline, derived at 53% from its first synthesis and fixed in its
+  settings: box 2,169.60 x 1,549.80 um, 3,362,446 um2, L 2,521,835 um2
+  (run 20). Window 3 joins row B beside window 2, and the floorplan check
+  compares the fill of the arm's two bands (51.2% and 47.0%, run 21).
+- The bench patch keeps all twelve runs and drives window 3: the workload at
+  four windows, rebin 8 on bank 1 from both engines, each reset with window 3
+  active, four spectra queued behind a stopped stream, and the registers
+  over 0x160 to 0x17C. Coverage is 99.9% and 97.2%, mutants 93.3% (run 23).
+- The lockstep of the derivative with window 3 off against release 1.2 at
+  three windows, with ``PARAMS`` shown as 0x1224 and 0x1223 and three
+  planted faults (``make 4windows-lockstep-fault``, run 23).
+- The scheduling model at four windows. The workload mix is drop-free at 200
+  random phases and started together, at 9.846 cycles per sample, with an
+  engine margin of 2,520 cycles per 128-point frame, and the 256-point
+  envelope is mapped (see Throughput in the specification).
+- IR feed points per outline. The block's list is in
+  ``signoff/power_block.toml`` (the block's drop unchanged, 0.115% and
+  0.109%), and the derivative's is written from its own layout into
+  ``signoff/power_4windows.toml``.
+- The causes of the grade's ``clk`` skew and VDD drop (run 24). The skew
+  comes from the grade's own tree shape and routing, so the flow keeps it.
+  The drop comes from a flow defect: the strap next to the notch stands past
+  the ends of the upper rows and no rail reaches it. ``flow/notch_rails.tcl``
+  carries those rails to it in the derivative (VDD 0.156% to 0.122%, runs 22
+  and 23). The grade built with it (run 25) dropped 0.127% on VDD but left
+  ``scan_en`` 0.187 ns of hold in its views, under the own 0.2 ns, so the
+  grade keeps release 1.3's layout and its 0.225%, far under the limit.
+- ``make release-defs`` also holds the grade's routed and timing-ECO DEFs to
+  their hashes, with a planted byte of their own. Release 1.1 and ECO 1
+  still rebuild byte for byte (run 25).
+- The views check takes the outline from a named section of the
+  specification, so the derivative's views are held to its own box (run 23).
+  The worst paths gained the scheduler grant, crossbar select and window
+  counter read classes.
+- CI adds the derivative's bench, its flow through placement with its
+  checks, equivalence and early sign-off. To stay near 20 minutes, the ECO's
+  mutants moved from CI to ``make signoff``, where the ECO's whole sign-off
+  runs them.
+
+Open
+----
+
+- The derivative's outline goal (``die_area_um2`` of 3,362,446 um2) is not
+  in its locked limits yet, so no bar holds its box. Its release (1.4)
+  follows once it is.
+- The derivative's VSS drop is worst at the ends of the rows above the
+  notch's south edge (run 23), since no VSS strap stands in the notch's
+  margin. The block, ECO 1 and the grade keep the notch gap on VDD so that
+  they rebuild exactly (0.115% and 0.225%). A grade with the rails first
+  needs hold repair on ``scan_en``'s input path to the views' margin (runs
+  24 and 25).
+- Four bench runs (``mix256``, ``first_frame``, ``buffer_share``,
+  ``reconfigure``) leave window 3 idle, and no bench run takes four windows
+  at 256 points. The scheduling model covers that envelope. In the
+  derivative's resets run window 1 runs at decimation 32, since four windows
+  at the old settings would drop frames.
+- The derivative's lockstep sees only shared logic. With window 3 off, a bug
+  in window 3's own path shows in the bench alone.
+- The derivative's scan chains and views are its own, and nothing of its
+  layout is drop-in for the releases' (see the integration notes).
+- The grade's thinnest input hold in the views is ``scan_en`` at 0.223 ns
+  beyond the uncertainty, 23 ps above the own limit (run 18). The grade's
+  layout with the rails to the notch-side strap left it at 0.187 ns
+  (run 25), which is why the grade kept release 1.3's layout. Its worst hold
+  is into an engine's data SRAM at the fast corner, as in every
+  configuration.
+- The timing ECO has not been seen to close a real sign-off miss, since the
+  grade had none. Its endpoints were misses by the router's extraction only
+  (run 17).
+- The grade's scan chains are stitched by its own placement, so test
+  patterns must come from its own scan netlist.
+- The frame file is generated and committed. If release 1.1's layout ever
+  changes, ``make grade-frame-check`` fails until the frame is written again.
+- The ECO's worst path is its own event path (+0.52 ns, run 12). The stage
+  placed the event registers about 300 um from their decode gates, between
+  those and the flags, because it weighs every data net alike. It meets with
+  margin.
+- The read-data cones copy the reset synchronizers' ``scan_mode``
+  multiplexers (four cells) instead of reading the synchronized resets
+  (run 12). The equivalence check proves the result.
+- ``cfg_clk``'s skew in the ECO grew from 75 to 233 ps (own limit 300 ps),
+  because the clear mask's flops arrive 0.2 ns early (run 12).
+- Dynamic drop is not analysed. The decap amount rests on a charge-sharing
+  estimate over the workload's average cycle. A 10% droop at the slow corner
+  lies below the voltage at which setup is signed off, busier cycles (both
+  banks reading and writing) droop further, and the SRAMs' keep-outs hold no
+  decap (design review rows R4-1, R4-3 and R4-4). The chip's dynamic
+  analysis must confirm the drop, in every configuration.
+- The IR figures rest on an assumed chip grid (TopMetal2 straps at a 75.6 um
+  pitch, see Power in the integration notes). The chip must confirm it.
+- The SRAM timing uses the kit's Liberty views at the slow and fast corners.
+  No characterization of our own stands behind them.
+- The rebin 8 bank figures come from the project's own check (``make
+  bank-figures``), not from the sign-off report, because the bench that the
+  command runs may not reach inside the design.
+- Two mutants survive without an effect at the ports (a power unit's
+  head-tag load condition, a bank SRAM's port B enable), and the hold branch
+  of the ADC input register cannot be covered, since its clock runs only
+  while it loads. The sign-off's draw placed no mutant in the ECO's logic,
+  and nine made by hand were caught (run 12).
+- A sum of exactly 0xFFFF_FFFF and a clip at a chosen ``clk`` edge are
+  beyond the ports' reach in a bench run. The bank-level bench covers them
+  (run 12).
+- No ``signoff/pending`` or ``tb/pending`` row is needed, since nothing
+  fails.
+
+How the runs are made
+---------------------
+
+``make ci`` is the test command that CI runs. It runs the model and script
+tests, the bench under the sign-off command, the four-state reset check, the
+lockstep comparison of the working RTL with the RTL of the freeze (``make
+lockstep``, with ``make lockstep-fault`` showing that a planted difference
+fails), the rebin 8 bank figures, synthesis with the clock gating check and
+its fault run, the flow through global placement with its constraint,
+macro, supply and gate test enable checks (and a fault run of the last), the
+floorplan check, equivalence of the placed netlist with the RTL, and the
+early sign-off.
+
+For the ECO it then runs the patched sources' bench and coverage under the
+sign-off command, their early sign-off, a proof of their synthesis, the
+model tests, the lockstep against release 1.1 and the bank-level bench, each
+with its fault. For the 150 MHz grade (``make grade-ci``) it runs the lock,
+design and bench checks of the sign-off command on the grade's
+configuration (the ECO's bench and RTL under the grade's clocks), its flow
+through global placement with the placement checks and their fault, the
+floorplan check with the grade's own bound, the frame check against the
+committed frame with its fault, the constraints check, equivalence of the
+placed netlist and the early sign-off. For the four-window derivative
+(``make 4windows-ci``) it runs the lock, design and bench checks on its
+configuration, its synthesis and flow through global placement with the
+placement checks and their fault, the floorplan check with the two bands'
+fill, equivalence of its placed netlist and its early sign-off.
+
+CI took 17 minutes in a clean clone with an empty HOME at commit
+``421366f``, on an idle machine. The ECO's mutants run in ``make signoff``
+(the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
+
+``make signoff`` rebuilds every stage from the committed files, writes the
+hand-off views (``make views``: GDS, LEF, Liberty at slow and fast, scan
+netlist, SPEF, SDC of each mode), checks them as the chip reads them
+(``make check-views``), runs the whole sign-off command and the project's
+own checks, and fails if any of the three fails. It then does the same for
+the ECO (``make eco-signoff``: ``make eco``, ``make eco-views``, the
+sign-off of ``blumenau_spec_eco1`` and ``make eco-checks``), holds both
+layouts to release 1.2's (``make release-defs``), does the same for the
+grade (``make grade-signoff``: the grade's flow and timing ECO, ``make
+grade-views``, the sign-off of ``blumenau_spec_150mhz`` and ``make
+grade-checks``), and then for the derivative (``make 4windows-signoff``: its
+flow, ``make 4windows-views``, the sign-off of ``blumenau_spec_4windows``
+and ``make 4windows-checks``, which adds its lockstep against release 1.2).
+``make signoff SIGNOFF_ARGS=--release`` applies the release bars to all
+four.
+
+Every block target X runs on the grade as ``make grade-X`` (build folder
+``build/grade_150mhz``), and ``make grade-finished-X`` runs a check of the
+finished layout on the timing ECO's database. In the same way ``make
+4windows-X`` runs target X on the derivative (build folder
+``build/4windows``), such as ``make 4windows-final``, ``make
+4windows-scan-shift-fault`` or ``make 4windows-ir-sources``. ``make
+4windows-lockstep`` and ``make 4windows-lockstep-fault`` are its own.
+
+Other targets:
+
+- ``make final`` (layout to GDS), ``make scan-shift``, ``make
+  clock-report``, ``make worst-paths``, ``make worst-paths-early``, ``make
+  congestion-map``, ``make views-fault`` and ``make test``
+- ``make layout-picture``, ``make decap-picture`` and ``make eco-picture``
+- ``make decap-capacitance`` (the decap cells' capacitance and leakage in
+  the circuit simulator)
+- ``make eco`` (the ECO's database, views source and GDS), ``make
+  eco-rerouted``, ``make eco-frozen`` (writes the removed cells into the
+  ECO's frozen exceptions) and ``make eco-function``
+- ``make grade-timing-eco`` and ``make grade-frame`` (writes the grade's
+  frame file from release 1.1's layout)
+- ``make bench-run PLUSARGS=+test=NAME`` (one bench run in the simulator)
+  and ``make bank-figures``
+
+The repository holds:
+
+================= ============================================================
+Folder            Content
+================= ============================================================
+``rtl/``          SystemVerilog, one module per file, top ``blumenau_spec``
+                  (release 1.1)
+``eco/``          the RTL, bench and model change of ECO 1 (release 1.2) as
+                  patches, which the grade and the derivative apply too
+``derivative/``   the four-window derivative's RTL and bench patches, applied
+                  after ECO 1's
+``tb/``           self-checking top-level testbench and its port of the model
+``model/``        bit-exact reference model and the frame-scheduling model
+``tests/``        model and script tests, reset, scan and lockstep benches
+                  (the derivative's among them), the frozen RTL for the
+                  lockstep, ``cases/``
+``constraints/``  SDC of the functional and scan-shift modes, and the grade's
+                  functional mode in ``grade_150mhz/``
+``flow/``         layout settings and hook scripts (floorplan, macros, pins,
+                  grid, rails to the notch-side strap, scan, clock, decap,
+                  routing), the ECO stage and the timing ECO stage, with the
+                  grade's settings and frame in ``grade_150mhz/`` and the
+                  derivative's settings in ``4windows/``
+``scripts/``      floorplan, views, frame and clock gating checks, scan chain
+                  tracer, clock report, worst paths, decap cell simulation,
+                  IR feed points, clock-sink and drop analysis
+``signoff/``      sign-off configurations of the block, the ECO, the grade
+                  and the derivative, their shared settings, the IR feed
+                  points of each outline and the locked limits
+``doc/``          specification, interface, design review, integration notes
+``runs/``         run table and records
+``tools/``        tool commands, synthesis script, versions and log excerpts
+================= ============================================================
