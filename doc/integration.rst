@@ -93,11 +93,39 @@ Four-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The four-window derivative is a block of its own for a chip that gives it a
-larger L. ``make 4windows-views`` writes its views into
-``build/4windows/views/`` under the same file names. Its ports, clocks,
-modes and port budgets are the block's, but nothing of its layout is
-drop-in: a chip built for releases 1.1 to 1.3 must change its floorplan to
-take it.
+larger L. Its ports, clocks, modes and port budgets are the block's, but
+nothing of its layout is drop-in: a chip built for releases 1.1 to 1.3 must
+change its floorplan to take it, and must take every view of the derivative
+together. Its figures stand at the release named in the README, with the
+runs named there.
+
+``make 4windows-views`` builds the derivative's layout to GDS if needed and
+writes its views into ``build/4windows/views/``, under the block's file
+names:
+
+=============================== ==================================================
+File                            Content
+=============================== ==================================================
+``blumenau_spec.gds``           the layout
+``blumenau_spec.lef``           abstract of the derivative's box (2,169.60 x
+                                1,549.80 um) with ``SYMMETRY X Y``, the L as
+                                OVERLAP shapes, obstructions on Metal1 to Metal5
+                                over the L only, supply pins on TopMetal1
+``blumenau_spec_slow.lib``,     timing models, each written in a session of its
+``blumenau_spec_fast.lib``      own with only its corner loaded
+``blumenau_spec.v``             scan netlist of the derivative's own eight chains,
+                                with the decap cells
+``blumenau_spec.spef``          extracted parasitics
+``blumenau_spec_func.sdc``,     constraints of the functional and scan-shift
+``blumenau_spec_shift.sdc``     modes as the router read them after the clock tree
+=============================== ==================================================
+
+The views check reads the derivative's box from the derivative's section of
+the specification and its settings from ``flow/config.mk`` and
+``flow/4windows/config.mk``, so the views are held to their own outline. It
+passed with the release bars in run 25, with the thinnest input hold
+``scan_in[0]`` at 0.240 ns beyond the uncertainty. No LEF comparison with
+release 1.1 applies, since the outline differs.
 
 =============================== ======================= =======================
 Item                            Releases 1.1 to 1.3     Derivative
@@ -106,6 +134,10 @@ Bounding box                    2,021.76 x 1,443.96 um  2,169.60 x 1,549.80 um
 Notch (the chip's)              1,010.88 x 721.98 um    1,084.80 x 774.90 um
 SRAM macros                     seven                   eight (window 3's buffer
                                                         joins row B)
+``PARAMS``                      0x0223 (1.1), 0x1223    0x1224
+Window registers                0x100 to 0x15C          0x100 to 0x17C (window 3
+                                                        at 0x160 to 0x17C)
+``m_axis_tdest``                0 to 2                  0 to 3
 TopMetal1 straps                centred on the block's  centred on the
                                 box                     derivative's box,
                                                         13.92 um further west
@@ -113,21 +145,58 @@ IR feed points                  ``signoff/power_block`` ``signoff/power_4windows
                                 ``.toml``               ``.toml``
 Power, workload, typical        35.70 to 40.60 mW       41.35 mW (run 23)
 Decap cells                     1,677 or 1,692 pF       1,938 pF
-Own static drop, VDD and VSS    see Power               0.122% and 0.153%
 Thinnest input hold in the      0.223 ns or more        0.240 ns
 views                                                   (``scan_in[0]``)
 ``clk`` mean insertion, slow    1.50 to 1.57 ns         1.57 ns
 =============================== ======================= =======================
 
-Pins keep the block's rules on the new edges: ``adc_data`` on the west edge
-clear of the strips, ``m_axis_`` on the notch's inner edges near its corner,
-and clocks, resets, scan and ``s_axil_`` on the south edge under the foot.
-Their coordinates follow the new outline, so the chip's routing to the block
-changes with it. The chip's TopMetal2 grid is assumed as for the block (see
-Power); the feed points move with the straps. Software sees four windows
-(``PARAMS`` 0x1224, window 3 at 0x160 to 0x17C, ``tdest`` up to 3); see the
-interface. Scan has eight chains as the block, stitched by the derivative's
-own placement, so test patterns come from its own scan netlist.
+Pins keep the block's rules on the new edges, and their places follow the
+box, so the chip's routing to the block changes with it. The ranges below
+come from ``flow/pins.tcl`` on each box (inner corner at half the box's
+width and height). They were not read back from a derivative LEF for these
+notes, so the LEF gives the exact places.
+
+======================== =========================== ===========================
+Pins                     Releases 1.1 to 1.3         Derivative
+======================== =========================== ===========================
+``clk``, ``cfg_clk``,    south edge, x = 950.88 to   south edge, x = 1,024.80 to
+``rst_n``, ``cfg_rst_n`` 1,010.88 um                 1,084.80 um
+``scan_*``               south edge, x = 1,030.88 to south edge, x = 1,104.80 to
+                         1,390.88 um                 1,464.80 um
+``s_axil_*``             south edge, x = 1,410.88 to south edge, x = 1,484.80 to
+                         2,001.76 um                 2,149.60 um
+``m_axis_*``, first half notch's south edge (y =     notch's south edge (y =
+                         721.98 um) on Metal2,       774.90 um) on Metal2,
+                         eastward from x = 1,031.04  eastward from x = 1,104.96
+                         um every 2.88 um            um every 2.88 um
+``m_axis_*``, second     notch's west edge (x =      notch's west edge (x =
+half                     1,010.88 um) on Metal3,     1,084.80 um) on Metal3,
+                         northward from y = 742.14   northward from y = 795.06
+                         um every 2.94 um            um every 2.94 um
+``adc_data``             west edge, middle half of   the same, with window 3
+                         the gap between the row F   beside window 2 in row B
+                         and row B strips
+======================== =========================== ===========================
+
+The stream pins stop one track short of the notch, and no pin reaches into
+it. Software sees four windows (see the interface, section Four-window
+derivative). Scan has eight chains as the block, stitched by the
+derivative's own placement, so test patterns come from its own scan
+netlist. Shift runs at 20 MHz as before.
+
+The chip's TopMetal2 grid is assumed as for the block (see Power), and the
+feed points move with the straps. ``make 4windows-ir-sources`` writes them
+from the derivative's routed layout into ``signoff/power_4windows.toml``,
+which its sign-off configuration includes in place of the block's list. The
+rows above the notch's south edge end short of the TopMetal1 strap that
+stands in the notch's margin, so the derivative carries their rails to it
+(``flow/notch_rails.tcl``). The grid at the notch changes for release 1.4,
+which adds a VSS strap beside that VDD strap, and with it the feed points
+and the VSS drop. The drop figures are therefore left to the run records,
+and those that hold are the ones of the release named in the README. The
+feed points must come from the same release as the other views. With the
+workload run's activity the derivative draws 41.35 mW at the typical corner
+(run 23), and its decap cells hold 1,938 pF.
 
 Views check
 ~~~~~~~~~~~
