@@ -218,3 +218,5 @@ windows to a bank, so the workload mix (128 points at decimations 16, 64,
 64 and 128) fills both banks. Addresses from 0x180 up stay unmapped. The
 derivative's layout has its own outline, pins and macro positions (see the
 integration notes), so its views never replace the releases' in a chip.
+The derivative's figures stand at release 1.4 unless stated otherwise,
+with the runs named in the README's targets table.

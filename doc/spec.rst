@@ -1111,7 +1111,8 @@ with four windows and eight SRAMs, for a chip that gives the block a larger
 L. It runs at 133 MHz with the block's ports, edges, clocks, modes and port
 budgets. Its outline is derived again from 53% utilization, exactly as the
 block's was, so its macros, pins and supply straps all move. Nothing of it
-is drop-in for the releases' views.
+is drop-in for the releases' views. Its figures stand at release 1.4 unless
+stated otherwise, with the runs named in the README's targets table.
 
 =============================== ==================================================
 Item                            Name or value
