@@ -100,8 +100,8 @@ Notes to the README's targets
 -----------------------------
 
 The README's targets table takes each configuration's figures from one run
-(block 11, ECO 1 12, grade 18, derivative 23) unless a cell names another.
-What did not fit in its cells:
+(run 11 for the block, 12 for ECO 1, 18 for the grade and 23 for the
+derivative) unless a cell names another. What did not fit in its cells:
 
 ================================ ==============================================
 Target                           Detail

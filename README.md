@@ -58,7 +58,7 @@ Notes on each row are in `runs/index.rst`.
 | Outline, placed share of the L | 2,919,341 um2 (derivative: no goal yet) | 2,021.76 x 1,443.96 um, 54.3% | same box | same box, 54.9% (run 15) | 2,169.60 x 1,549.80 um (run 20), 54.6% (run 21) |
 | Clock gates, flops behind one | every group of 8 bits or more | 488, 97.2% | 489, 96.9% | 479, 96.9% | 516, 97.1% |
 | Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.98% | 1,677 pF | 1,692 pF, 10.0% (run 16) | 1,938 pF, 10.0% |
-| Static IR drop, VDD, VSS | 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.122%, 0.153% |
+| Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.122%, 0.153% |
 | DRC, LVS | clean, match | clean, match | clean, match | clean, match | clean, match |
 | DRC, kit's extra rules | clean | clean (run 10) | clean | clean | clean |
 | Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% |
