@@ -1119,6 +1119,7 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
 	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-lockstep-fault || status=1; \
+	$(MAKE) --no-print-directory -k 4windows-bench-fault || status=1; \
 	exit $$status
 
 # CI: the bench, then the flow through global placement with the placement
@@ -1202,6 +1203,64 @@ deriv_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(DERIV_LOCKSTEP_DIR)/re
 	! $(call four_state_sim,$(DERIV_LOCKSTEP_DIR)/fault/enable.f,lockstep_4windows_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
 	    +cycles=$(LOCKSTEP_CYCLES)) > $(DERIV_LOCKSTEP_DIR)/fault/enable.log 2>&1
 	grep 'LOCKSTEP WINDOW 3 ENABLED' $(DERIV_LOCKSTEP_DIR)/fault/enable.log
+
+# BENCH FAULTS OF THE DERIVATIVE
+# Each deliberate bug is applied to a copy of the derivative's RTL, and every
+# run named after it must print BENCH FAIL or fail. The channels fault sends a
+# frame of window 3 to window 2's bank and slot, and the reconfigure fault
+# lets a frame of window 3 in an engine outlive its disable. The same runs
+# pass on the unfaulted copy first. Neither bug reaches the reads of window
+# 3's counters right after its enable, so a copy of the bench that waits for
+# its frames before those reads must fail on them.
+DERIV_BENCH_FAULT_DIR := $(DERIV_DIR)/bench_fault
+DERIV_BENCH_FAULT_RUNS_channels := mix256 first_frame buffer_share reconfigure
+DERIV_BENCH_FAULT_RUNS_reconfigure := reconfigure
+DERIV_BENCH_FAULT_RUNS := $(sort $(DERIV_BENCH_FAULT_RUNS_channels) $(DERIV_BENCH_FAULT_RUNS_reconfigure))
+DERIV_BENCH_TB := $(PROJECT)/$(DERIV_SOURCE)/tb
+
+# $(1): folder, $(2): RTL, $(3): testbench
+deriv_bench_files = printf '%s\n' $(SIM_MODELS) $(2) $(DERIV_BENCH_TB)/spectrometer_model_pkg.sv $(3) \
+    $(DERIV_BENCH_TB)/bank_probes.sv > $(1)/files.f
+
+.PHONY: 4windows-bench-fault
+
+4windows-bench-fault: 4windows-source
+	rm -rf $(DERIV_BENCH_FAULT_DIR)
+	mkdir -p $(DERIV_BENCH_FAULT_DIR)/clean
+	$(call deriv_bench_files,$(DERIV_BENCH_FAULT_DIR)/clean,$(DERIV_RTL),$(DERIV_BENCH_TB)/blumenau_spec_tb.sv)
+	for run in $(DERIV_BENCH_FAULT_RUNS); do \
+	    log=$(DERIV_BENCH_FAULT_DIR)/clean/$$run.log; \
+	    $(call four_state_sim,$(DERIV_BENCH_FAULT_DIR)/clean/files.f,$(DESIGN)_tb,+test=$$run) > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    ! grep -q '^BENCH FAIL' $$log && test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" \
+	        || { grep '^BENCH' $$log; exit 1; }; \
+	    echo "clean $$run: BENCH PASS"; \
+	done
+	for fault in channels reconfigure; do \
+	    folder=$(DERIV_BENCH_FAULT_DIR)/$$fault; \
+	    mkdir -p $$folder/rtl; \
+	    cp $(DERIV_RTL) $$folder/rtl/ || exit 1; \
+	    patch --batch --forward --quiet -p1 -d $$folder -i $(PROJECT)/tests/cases/bench_4windows_$${fault}_fault.patch || exit 1; \
+	    $(call deriv_bench_files,$$folder,$(patsubst $(PROJECT)/$(DERIV_SOURCE)/%,$$folder/%,$(DERIV_RTL)),$(DERIV_BENCH_TB)/blumenau_spec_tb.sv); \
+	    runs="$(DERIV_BENCH_FAULT_RUNS_channels)"; [ $$fault = channels ] || runs="$(DERIV_BENCH_FAULT_RUNS_reconfigure)"; \
+	    for run in $$runs; do \
+	        log=$$folder/$$run.log; \
+	        $(call four_state_sim,$$folder/files.f,$(DESIGN)_tb,+test=$$run) > $$log 2>&1; \
+	        if ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ]; then \
+	            echo "$$fault fault: $$run passed"; exit 1; \
+	        fi; \
+	        echo "$$fault fault: $$run"; grep '^BENCH FAIL' $$log | head -3; \
+	    done; \
+	done
+	mkdir -p $(DERIV_BENCH_FAULT_DIR)/first_cycle
+	sed 's/^      first_cycle_reads(3);$$/      wait_cycles(20000);\n&/' $(DERIV_BENCH_TB)/blumenau_spec_tb.sv \
+	    > $(DERIV_BENCH_FAULT_DIR)/first_cycle/blumenau_spec_tb.sv
+	! cmp -s $(DERIV_BENCH_TB)/blumenau_spec_tb.sv $(DERIV_BENCH_FAULT_DIR)/first_cycle/blumenau_spec_tb.sv
+	$(call deriv_bench_files,$(DERIV_BENCH_FAULT_DIR)/first_cycle,$(DERIV_RTL),$(DERIV_BENCH_FAULT_DIR)/first_cycle/blumenau_spec_tb.sv)
+	$(call four_state_sim,$(DERIV_BENCH_FAULT_DIR)/first_cycle/files.f,$(DESIGN)_tb,+test=first_frame) \
+	    > $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log 2>&1 || true
+	grep -m 3 '^BENCH FAIL' $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log
+	grep -q 'window 3 before its first frame' $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
