@@ -1237,11 +1237,33 @@ window 3: the workload at four windows, rebin 8 with windows 2 and 3 feeding
 bank 1 from both engines, each reset alone in mid-traffic with window 3
 active and an access in the first cycle after it, four spectra queued behind
 a stopped stream, and the register checks over 0x160 to 0x17C, which are no
-longer unmapped. In the resets run window 1 runs at decimation 32 rather
-than 16, since windows 0 and 1 at their old settings already take about 1.95
-of the two engines and window 3 could not join them without drops. Four runs
-(``mix256``, ``first_frame``, ``buffer_share`` and ``reconfigure``) still
-leave window 3 idle, and no run takes four windows at 256 points.
+longer unmapped. The resets run keeps window 1 at decimation 32, because
+the block's settings do not fit at four windows. With window 1 at decimation
+16 beside window 3, the scheduling model loads the pool to 1.18 and drops
+frames at every phase, while at decimation 32 the load is 0.92 and none of
+200 random phases drops.
+
+Window 3 also takes part in the other four runs:
+
+* ``mix256`` ends with the model's four-window case at ``R = 64``, offsets 0,
+  64, 128 and 192, the windows enabled 6 cycles apart (drop-free in the model
+  at those phases too). Every window integrates two frames, the spectra are
+  checked bit-exact, and every ``DROPS`` register must read as at the start.
+* ``first_frame`` repeats its rebin-8 phase on windows 2 and 3, and window 3
+  is the slow window whose integration loses its first frame. Its settings
+  and counters are read from the first configuration cycle after its enable.
+* ``buffer_share`` runs a second time with window 3 as the fast window, in
+  the slow windows' bank and with two-frame integrations.
+* ``reconfigure`` runs a second time with window 3 reconfigured during its
+  readout and during its transform, beside windows 1 and 2.
+
+Two-frame integrations are needed to see a frame that lands on another
+window's channels. With one frame a spectrum, readout admission keeps such a
+frame consistent with its own dump. ``make 4windows-bench-fault`` applies two
+deliberate bugs to a copy of the derivative's RTL, a window-3 frame granted
+with window 2's bank and slot and a window-3 frame that outlives its
+window's disable, and requires the runs above to fail on them and to pass
+without them.
 
 A lockstep holds the derivative with window 3 never enabled to release 1.2
 at every output port on every cycle, over six seeds of 150,000 cycles
