@@ -22,7 +22,8 @@ export LOWER_BAND_UNITS = u_window[2] u_window[3] u_engine[0].u_fft u_engine[1].
 # POWER GRID
 # The TopMetal1 strap next to the notch stands past the ends of the rows
 # above the notch's south edge, so the grid joins no rail to it. Those rails
-# are carried to it (run 24).
+# are carried to it (run 24). Its VSS partner stands in the notch, so a VSS
+# strap is added beside it, with its mirror image over the foot (run 26).
 export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
 
 # DECOUPLING
