@@ -863,15 +863,17 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 # RELEASED LAYOUTS
 # Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
 # release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
-# DEFs those of release 1.3 (run 19). runs/release_defs.sha256 holds their
-# hashes, written by sha256sum from those layouts; a copy of the block's and
-# of the grade's with one changed byte must each fail.
+# DEFs those of release 1.3 (run 19), and the four-window derivative's
+# final DEF that of release 1.4. runs/release_defs.sha256 holds their hashes,
+# written by sha256sum from those layouts; a copy of the block's, the
+# grade's and the derivative's with one changed byte must each fail.
 RELEASE_DEFS := runs/release_defs.sha256
-RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def
+RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(ECO_STAMP)
 	$(MAKE) --no-print-directory grade-timing-eco
+	$(MAKE) --no-print-directory 4windows-final
 	sha256sum --strict -c $(RELEASE_DEFS)
 	rm -rf build/release_defs
 	for layout in $(RELEASE_FAULT_DEFS); do \
