@@ -117,7 +117,10 @@ class Design:
             name = plain(statement.split()[1])
             head = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD)", statement)[0]
             nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
-            for route in re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\S+) (\d*)\s*(.*?)(?=\bNEW\b|$)", statement, re.S):
+            # A net can hold several wires, each opened by its own status keyword.
+            for route in re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) (\S+) (\d*)\s*(.*?)"
+                                    r"(?=\bNEW\b|\+ (?:ROUTED|FIXED|COVER|SHIELD|USE|SOURCE|WEIGHT)\b|$)",
+                                    statement, re.S):
                 layer, width = route[0], float(route[1] or 0) / self.scale
                 points, last = [], None
                 for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", route[2]):

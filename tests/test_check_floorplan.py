@@ -63,3 +63,26 @@ def test_unequal_bands_fail(tmp_path):
     assert "FAIL bands: upper band 0.0% full, lower band" in result.stdout
     assert [line for line in result.stdout.splitlines() if line.startswith("FAIL")] == \
         [line for line in result.stdout.splitlines() if line.startswith("FAIL bands")]
+
+
+def test_second_wire_of_a_supply_net_stands_alone(tmp_path):
+    # A Metal3 patch west of the notch, then a strap under it, in one net
+    second_wire = ("      + ROUTED Metal3 200 + SHAPE STRIPE ( 900000 900000 ) ( 950000 900000 )\n"
+                   "      + ROUTED TopMetal1 5000 + SHAPE STRIPE ( 1400000 7560 ) ( 1400000 678000 )\n")
+    text = (CASES / "floorplan_good.def").read_text()
+    strap = "      + ROUTED TopMetal1 5000 + SHAPE STRIPE ( 500000 7560 ) ( 500000 1364440 ) ;"
+    assert strap in text
+    clear = tmp_path / "clear.def"
+    clear.write_text(text.replace(strap, strap[:-2] + "\n" + second_wire.rstrip("\n") + " ;"))
+    command = [sys.executable, str(PROJECT / "scripts" / "check_floorplan.py"), str(clear),
+               "--config", str(CASES / "floorplan.mk"), "--lef", *map(str, LEFS)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+    inside = tmp_path / "inside.def"
+    inside.write_text(text.replace(strap, strap[:-2] + "\n" + second_wire
+                                   + "      + ROUTED Metal3 200 + SHAPE STRIPE ( 1000000 1000000 ) ( 1100000 1000000 ) ;"))
+    command[2] = str(inside)
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL notch: VDD is routed in it on Metal3" in result.stdout
