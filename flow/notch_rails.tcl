@@ -90,137 +90,146 @@ foreach net_name {VDD VSS} {
     set grid_stack($net_name) $stack
 }
 
-# VSS STRAP BESIDE THE NOTCH
-# The pairs are centred on the box's vertical centre line, where the notch
-# begins, so the middle pair's VSS strap stands in the notch and stops below
-# it, and the VSS rails above the notch ended 45 um past their last strap.
-# A VSS strap is added west of the margin's VDD strap, at the pairs' own
-# spacing, over the rows that the margin cuts. It is a pin like the others.
-# Its mirror image about the centre line is a VDD strap over the foot, so
-# that the mirrored copy's straps still fall on the other supply's.
-set margin_straps {}
-foreach strap $grid_straps(VDD) {
-    lassign $strap sx0 sx1
-    if {$sx0 > $row_end_x && $sx1 <= $notch_x} {
-        lappend margin_straps $strap
-    }
-}
-if {[llength $margin_straps] > 1} {
-    error "Notch rails: [llength $margin_straps] VDD straps in the notch's margin"
-}
-set paired 1
-if {[llength $margin_straps] == 1} {
-    lassign [lindex $margin_straps 0] vdd_x0 vdd_x1 vdd_y0 vdd_y1
-    set spacing {}
-    foreach vss $grid_straps(VSS) {
-        foreach vdd $grid_straps(VDD) {
-            set gap [expr {[lindex $vss 0] - [lindex $vdd 1]}]
-            if {$gap > 0 && ($spacing eq "" || $gap < $spacing)} {
-                set spacing $gap
-            }
-        }
-    }
-    set x1 [expr {$vdd_x0 - $spacing}]
-    set x0 [expr {$x1 - ($vdd_x1 - $vdd_x0)}]
+# STRAPS AT SPLIT PAIRS
+# Where rows end between the two straps of a pair, one supply's rails reach
+# a strap a few um from their ends and the other's hang on to the next pair,
+# 50 um or more away: above the notch, whose margin holds the middle pair's
+# VDD strap while its VSS strap stands in the notch, and beside the bank
+# SRAMs, whose west edge falls between a pair. A strap of the short supply is
+# added on the rows' side of the reaching strap, at the pairs' own spacing,
+# over those rows and with the grid's via stack on each of their rails. Its
+# mirror image about the centre line carries the other supply, so that the
+# mirrored copy's straps still fall on the other supply's lines; over the
+# notch that image moves down to the foot. Each added strap is a pin.
+proc add_strap {block net layer x0 y0 x1 y1 stack rails metal3 patch_x patch_y} {
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
     set x [expr {($x0 + $x1) / 2}]
-    set paired 0
-    foreach strap $grid_straps(VSS) {
-        lassign $strap sx0 sx1
-        if {$sx1 >= $x0 && $sx0 <= $notch_x} {
-            set paired 1
-        }
-    }
-}
-if {!$paired} {
-    set cut_rails {}
-    foreach rail $grid_rails(VSS) {
+    set count 0
+    foreach rail $rails {
         lassign $rail rx0 rx1 ry0 ry1
-        if {$rx1 == $row_end_x && $rx0 <= $x0} {
-            lappend cut_rails $rail
+        if {$rx0 > $x0 || $rx1 < $x1 || $ry0 < $y0 || $ry1 > $y1} {
+            continue
         }
-    }
-    if {$cut_rails eq ""} {
-        error "Notch rails: no VSS rail ends at the notch's margin"
-    }
-    # The strap starts half its width below the lowest rail's centre, so
-    # that the via stack there stays inside it.
-    lassign [lindex [lsort -integer -index 2 $cut_rails] 0] rx0 rx1 ry0 ry1
-    set y0 [expr {($ry0 + $ry1) / 2 - ($x1 - $x0) / 2}]
-    set y1 0
-    foreach strap $grid_straps(VSS) {
-        set y1 [expr {max($y1, [lindex $strap 3])}]
-    }
-
-    set net [$block findNet VSS]
-    set strap_wire [odb::dbSWire_create $net ROUTED]
-    set topmetal1 [$tech findLayer TopMetal1]
-    odb::dbSBox_create $strap_wire $topmetal1 $x0 $y0 $x1 $y1 STRIPE
-    set pin [odb::dbBPin_create [$block findBTerm VSS]]
-    odb::dbBox_create $pin $topmetal1 $x0 $y0 $x1 $y1
-    $pin setPlacementStatus FIRM
-
-    foreach rail $cut_rails {
-        lassign $rail rx0 rx1 ry0 ry1
         set y [expr {($ry0 + $ry1) / 2}]
-        foreach via $grid_stack(VSS) {
-            odb::dbSBox_create $strap_wire $via $x $y STRIPE
+        foreach via $stack {
+            odb::dbSBox_create $wire $via $x $y STRIPE
         }
-        odb::dbSBox_create $strap_wire $metal3 [expr {$x - $patch_x}] [expr {$y - $patch_y}] \
+        odb::dbSBox_create $wire $metal3 [expr {$x - $patch_x}] [expr {$y - $patch_y}] \
             [expr {$x + $patch_x}] [expr {$y + $patch_y}] STRIPE
+        incr count
     }
-    puts "Notch rails: VSS strap at x [ord::dbu_to_microns $x] um, y [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $y1] um, on [llength $cut_rails] VSS rails"
-
-    # MIRROR IMAGE OVER THE FOOT
-    set mirror_x0 [expr {[$die xMin] + [$die xMax] - $x1}]
-    set mirror_x1 [expr {[$die xMin] + [$die xMax] - $x0}]
-    set mirror_x [expr {($mirror_x0 + $mirror_x1) / 2}]
-    set mirror_y0 {}
-    set mirror_y1 {}
-    foreach strap $grid_straps(VDD) {
-        lassign $strap sx0 sx1 sy0 sy1
-        if {$sx0 > $notch_x} {
-            if {$mirror_y0 eq "" || $sy0 < $mirror_y0} {
-                set mirror_y0 $sy0
-            }
-            if {$mirror_y1 eq "" || $sy1 > $mirror_y1} {
-                set mirror_y1 $sy1
-            }
-        }
-        if {$sx1 >= $mirror_x0 - $spacing && $sx0 <= $mirror_x1 + $spacing} {
-            error "Notch rails: a VDD strap already stands at the mirror image"
-        }
+    if {$count == 0} {
+        error "Notch rails: the $net strap at x [ord::dbu_to_microns $x] um crosses no rail"
     }
-    if {$mirror_y0 eq ""} {
-        error "Notch rails: no VDD strap over the foot"
-    }
-
-    set foot_rails {}
-    foreach rail $grid_rails(VDD) {
-        lassign $rail rx0 rx1 ry0 ry1
-        if {$rx0 <= $mirror_x0 && $rx1 >= $mirror_x1 && $ry0 >= $mirror_y0 && $ry1 <= $mirror_y1} {
-            lappend foot_rails $rail
-        }
-    }
-    if {$foot_rails eq ""} {
-        error "Notch rails: no VDD rail crosses the mirror image"
-    }
-
-    set net [$block findNet VDD]
-    set mirror_wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $mirror_wire $topmetal1 $mirror_x0 $mirror_y0 $mirror_x1 $mirror_y1 STRIPE
-    set pin [odb::dbBPin_create [$block findBTerm VDD]]
-    odb::dbBox_create $pin $topmetal1 $mirror_x0 $mirror_y0 $mirror_x1 $mirror_y1
-    $pin setPlacementStatus FIRM
-    foreach rail $foot_rails {
-        lassign $rail rx0 rx1 ry0 ry1
-        set y [expr {($ry0 + $ry1) / 2}]
-        foreach via $grid_stack(VDD) {
-            odb::dbSBox_create $mirror_wire $via $mirror_x $y STRIPE
-        }
-        odb::dbSBox_create $mirror_wire $metal3 [expr {$mirror_x - $patch_x}] [expr {$y - $patch_y}] \
-            [expr {$mirror_x + $patch_x}] [expr {$y + $patch_y}] STRIPE
-    }
-    puts "Notch rails: VDD strap at x [ord::dbu_to_microns $mirror_x] um, y [ord::dbu_to_microns $mirror_y0] to [ord::dbu_to_microns $mirror_y1] um, on [llength $foot_rails] VDD rails"
-} else {
-    puts "Notch rails: no VSS strap added"
+    puts "Notch rails: $net strap added at x [ord::dbu_to_microns $x] um, y [ord::dbu_to_microns $y0] to [ord::dbu_to_microns $y1] um, on $count rails"
 }
+
+set topmetal1 [$tech findLayer TopMetal1]
+set width [expr {[lindex $grid_straps(VDD) 0 1] - [lindex $grid_straps(VDD) 0 0]}]
+set spacing {}
+foreach vss $grid_straps(VSS) {
+    foreach vdd $grid_straps(VDD) {
+        set gap [expr {[lindex $vss 0] - [lindex $vdd 1]}]
+        if {$gap > 0 && ($spacing eq "" || $gap < $spacing)} {
+            set spacing $gap
+        }
+    }
+}
+set step [expr {$width + $spacing}]
+set mirror_sum [expr {[$die xMin] + [$die xMax]}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Each pair holds VDD west and VSS east. Rows that end east of a pair's VDD
+# strap and short of its VSS strap miss VSS there; rows that start west of a
+# pair's VSS strap and past its VDD strap miss VDD.
+set added {}
+foreach {short reaching side} {VSS VDD east VDD VSS west} {
+    foreach strap $grid_straps($reaching) {
+        lassign $strap sx0 sx1 sy0 sy1
+        if {$side eq "east"} {
+            set new_x0 [expr {$sx0 - $step}]
+            set partner_x0 [expr {$sx0 + $step}]
+        } else {
+            set new_x0 [expr {$sx0 + $step}]
+            set partner_x0 [expr {$sx0 - $step}]
+        }
+        set new_x1 [expr {$new_x0 + $width}]
+        set partner_x1 [expr {$partner_x0 + $width}]
+        set rails {}
+        foreach rail $grid_rails($short) {
+            lassign $rail rx0 rx1 ry0 ry1
+            if {$ry0 < $sy0 || $ry1 > $sy1 || $rx0 > $new_x0 || $rx1 < $new_x1} {
+                continue
+            }
+            # The margin's VDD strap reaches the cut rows through the stubs above.
+            set stubbed [expr {$rx1 == $row_end_x && $sx0 > $row_end_x && $sx1 <= $notch_x}]
+            if {$side eq "east" && ($rx1 >= $sx1 || $stubbed) && $rx1 < $partner_x0
+                || $side eq "west" && $rx0 <= $sx0 && $rx0 > $partner_x1} {
+                lappend rails $rail
+            }
+        }
+        if {$rails eq ""} {
+            continue
+        }
+        set rails [lsort -integer -index 2 $rails]
+        set half [expr {$width / 2}]
+        set y0 [expr {([lindex $rails 0 2] + [lindex $rails 0 3]) / 2 - $half}]
+        set y1 [expr {([lindex $rails end 2] + [lindex $rails end 3]) / 2 + $half}]
+        lappend added [list $short $new_x0 $y0 $new_x1 $y1 $rails]
+    }
+}
+
+foreach strap $added {
+    lassign $strap net x0 y0 x1 y1 rails
+    set other [expr {$net eq "VSS" ? "VDD" : "VSS"}]
+    foreach existing [concat $grid_straps(VDD) $grid_straps(VSS)] {
+        lassign $existing ex0 ex1 ey0 ey1
+        if {$ex1 > $x0 - $spacing && $ex0 < $x1 + $spacing && $ey1 > $y0 && $ey0 < $y1} {
+            error "Notch rails: the $net strap at x [ord::dbu_to_microns $x0] um meets a strap of the grid"
+        }
+    }
+    add_strap $block $net $topmetal1 $x0 $y0 $x1 $y1 $grid_stack($net) $rails $metal3 $patch_x $patch_y
+
+    # MIRROR IMAGE
+    set mirror_x0 [expr {$mirror_sum - $x1}]
+    set mirror_x1 [expr {$mirror_sum - $x0}]
+    set taken 0
+    foreach existing $grid_straps($other) {
+        if {[lindex $existing 0] == $mirror_x0 && [lindex $existing 1] == $mirror_x1} {
+            set taken 1
+        }
+    }
+    if {$taken} {
+        continue
+    }
+    set mirror_y0 $y0
+    set mirror_y1 $y1
+    if {$mirror_x1 > $notch_x && $mirror_y1 > $notch_y} {
+        set mirror_y0 {}
+        foreach existing $grid_straps($other) {
+            lassign $existing ex0 ex1 ey0 ey1
+            if {$ex0 > $notch_x} {
+                if {$mirror_y0 eq "" || $ey0 < $mirror_y0} {
+                    set mirror_y0 $ey0
+                    set mirror_y1 $ey1
+                }
+            }
+        }
+        if {$mirror_y0 eq ""} {
+            error "Notch rails: no $other strap over the foot"
+        }
+    }
+    foreach existing [concat $grid_straps(VDD) $grid_straps(VSS)] {
+        lassign $existing ex0 ex1 ey0 ey1
+        if {$ex1 > $mirror_x0 - $spacing && $ex0 < $mirror_x1 + $spacing && $ey1 > $mirror_y0 && $ey0 < $mirror_y1} {
+            error "Notch rails: the mirror image at x [ord::dbu_to_microns $mirror_x0] um meets a strap of the grid"
+        }
+    }
+    add_strap $block $other $topmetal1 $mirror_x0 $mirror_y0 $mirror_x1 $mirror_y1 $grid_stack($other) \
+        $grid_rails($other) $metal3 $patch_x $patch_y
+}
+puts "Notch rails: [llength $added] split pairs mended"

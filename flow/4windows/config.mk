@@ -22,8 +22,10 @@ export LOWER_BAND_UNITS = u_window[2] u_window[3] u_engine[0].u_fft u_engine[1].
 # POWER GRID
 # The TopMetal1 strap next to the notch stands past the ends of the rows
 # above the notch's south edge, so the grid joins no rail to it. Those rails
-# are carried to it (run 24). Its VSS partner stands in the notch, so a VSS
-# strap is added beside it, with its mirror image over the foot (run 26).
+# are carried to it (run 24). Where rows end between the two straps of a
+# pair (that strap's VSS partner stands in the notch, and the bank SRAMs' west
+# edge splits another pair), the missing supply gets a strap beside the
+# other's, with its mirror image (run 26).
 export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
 
 # DECOUPLING
