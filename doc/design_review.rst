@@ -626,8 +626,8 @@ has not run yet says so.
      - The derivative's locked limits leave the block's outline goal out; its
        own goal joins once its outline is fixed.
      - ``signoff validate`` of the locked file passed. The outline is fixed at
-       2,169.60 x 1,549.80 um (3,362,446 um2, run 20); its goal is not in the
-       locked limits yet.
+       2,169.60 x 1,549.80 um (3,362,446 um2, run 20), and the locked limits
+       of release 1.4 hold its goal of at most 3,362,447 um2 (run 28).
    * - D-3
      - Four windows change lines of the bench (expected ``PARAMS``, the
        unmapped-address list that writes 0x160 and would now enable window 3,
@@ -711,23 +711,31 @@ has not run yet says so.
      - Run 24 (cause and trial); the derivative's drop, DRC and LVS with the
        rails (run 23); the grade with the rails (run 25).
    * - DV-2
-     - In the resets run, windows 0 and 1 at their release 1.2 settings take
-       about 1.95 of the two engines, so window 3 cannot join them without
-       drops, and drops fail that run.
+     - In the resets run, window 1 at release 1.2's decimation of 16 beside
+       window 3 loads the engine pool to 1.18 in the scheduling model, which
+       drops frames at every one of 200 random phases, and drops fail that
+       run.
      - minor
-     - Window 1 runs at decimation 32 in the derivative's resets run. The
-       run checks resets, not throughput; the workload run holds the whole
-       mix.
-     - ``+test=resets`` and ``+test=workload`` of the derivative's bench.
+     - Window 1 runs at decimation 32 in the derivative's resets run (pool
+       load 0.92, no phase drops). The run checks resets, not throughput;
+       the workload run holds the whole mix.
+     - ``+test=resets`` and ``+test=workload`` of the derivative's bench, and
+       the model's figures (run 27).
    * - DV-3
      - Four runs (``mix256``, ``first_frame``, ``buffer_share``,
        ``reconfigure``) leave window 3 idle, and no run takes four windows at
        256 points, so window 3 in those situations is checked only where the
        deadline, backpressure and resets runs reach it.
      - minor
-     - None yet. The scheduling model covers the 256-point envelope at four
-       windows.
-     - Not covered in the bench.
+     - Each of the four runs drives window 3 in a phase of its own, and
+       ``mix256`` ends with all four windows at 256 points (``R = 64``,
+       offsets 0, 64, 128 and 192, drop-free in the model), checked bit-exact
+       with no drop. Two-frame integrations make a frame on another window's
+       channels visible.
+     - The derivative's bench (twelve runs) and ``make 4windows-bench-fault``:
+       a window-3 frame on window 2's bank and slot fails all four runs, and
+       a window-3 frame that outlives its disable fails ``reconfigure``
+       (run 27).
    * - DV-4
      - The derivative's views differ from the releases' in outline, pins,
        macro positions and supply straps. A chip that swaps them for a
@@ -742,5 +750,25 @@ has not run yet says so.
        again.
      - minor
      - ``make 4windows-ir-sources`` writes them again; the rails change of
-       run 23 moved no strap.
-     - The derivative's IR check (run 23).
+       run 23 moved no strap, and the two straps added in run 26 got feed
+       points of their own.
+     - The derivative's IR check (runs 23 and 26).
+   * - DV-6
+     - The grid's pairs are centred on the box's centre line, which is the
+       notch's west edge, so the middle pair's VSS strap stands in the notch
+       and stops below it. Above the notch the VSS rails ended 45 um past
+       their last strap, and VSS dropped more than VDD at those row ends
+       (0.153% against 0.122%, run 23). A grid whose two supplies differ at
+       one edge is a plan defect, whatever its margin. With that mended, the
+       worst VSS drop moved to the bank SRAMs' west edge, which splits
+       another pair (VSS rails 55 um past their last strap, VDD 5 um).
+     - minor
+     - ``flow/notch_rails.tcl`` finds every pair that a row end splits and
+       adds the missing supply's strap beside the reaching one, with its
+       mirror image carrying the other supply, so that the straps still
+       mirror onto each other. The derivative only; the releases keep their
+       layouts.
+     - The rail ends' distances to their last strap, the IR maps and worst
+       points before, between and after, the views check with its strap
+       symmetry (which failed on the notch's VSS strap alone), and the
+       derivative's sign-off (run 26).

@@ -153,8 +153,8 @@ views                                                   (``scan_in[0]``)
 Pins keep the block's rules on the new edges, and their places follow the
 box, so the chip's routing to the block changes with it. The ranges below
 come from ``flow/pins.tcl`` on each box (inner corner at half the box's
-width and height). They were not read back from a derivative LEF for these
-notes, so the LEF gives the exact places.
+width and height). The derivative's LEF from run 26 puts every pin inside
+its range, and the LEF gives the exact places.
 
 ======================== =========================== ===========================
 Pins                     Releases 1.1 to 1.3         Derivative
@@ -190,10 +190,13 @@ from the derivative's routed layout into ``signoff/power_4windows.toml``,
 which its sign-off configuration includes in place of the block's list. The
 rows above the notch's south edge end short of the TopMetal1 strap that
 stands in the notch's margin, so the derivative carries their rails to it
-(``flow/notch_rails.tcl``). The grid at the notch changes for release 1.4,
-which adds a VSS strap beside that VDD strap, and with it the feed points
-and the VSS drop. The drop figures are therefore left to the run records,
-and those that hold are the ones of the release named in the README. The
+(``flow/notch_rails.tcl``). Since release 1.4 the same script adds a strap
+of the missing supply wherever a row end splits a pair, with its mirror
+image: VSS straps at x = 1,069.80 um (above the notch's south edge) and
+1,429.80 um (beside the bank SRAMs), and VDD straps at x = 1,099.80 um (over
+the foot) and 739.80 um. All four are pins like the other straps, so the
+chip's TopMetal2 straps must via down to them too, and the feed points
+include them. The drop figures are in the run records and the README. The
 feed points must come from the same release as the other views. With the
 workload run's activity the derivative draws 41.35 mW at the typical corner
 (run 23), and its decap cells hold 1,938 pF.

@@ -1120,7 +1120,7 @@ Item                            Name or value
 Sign-off configuration          ``signoff/blumenau_spec_4windows.toml``
 Locked limits                   ``signoff/blumenau_spec_4windows.limits.toml``:
                                 the block's, with a cell estimate of 45,000 and
-                                no outline goal yet
+                                an outline goal of at most 3,362,447 um2
 Sources                         ``derivative/rtl.patch`` and
                                 ``derivative/bench.patch``, applied after ECO 1's
                                 patches to ``build/4windows/source``
@@ -1201,6 +1201,23 @@ the rows above the notch's south edge, so the grid joined no rail to it
 (run 24). ``flow/notch_rails.tcl`` carries those rails on to the strap's far
 edge with the grid's own via stack, and a patch on Metal3 keeps each stack
 over the layer's minimum area. The derivative runs it after the grid.
+
+Rows that end between the two straps of a pair leave one supply hanging.
+The pairs are centred on the box's centre line, which is also the notch's
+west edge, so the middle pair's VSS strap stands in the notch and stops
+below it, and above the notch the VSS rails ended 45 um past their last
+strap (0.153% of drop on VSS against 0.122% on VDD, run 23). The bank SRAMs'
+west edge splits another pair, where the VSS rails of 37 rows ended 55 um
+past theirs and the VDD rails 5 um. The same script therefore finds every
+pair that a row end splits and adds a strap of the missing supply 10 um
+beside the reaching one, at the pairs' spacing, over those rows and with the
+grid's via stack on each rail. Its mirror image about the centre line
+carries the other supply, so that each supply's straps still fall on the
+other's lines in the mirrored copy; above the notch that image moves to the
+foot. The derivative gains VSS straps at x = 1,069.80 and 1,429.80 um and
+VDD straps at 1,099.80 and 739.80 um, all of them pins, and the feed points
+include them (run 26).
+
 Release 1.1, ECO 1 and the speed grade keep their grid, so that they rebuild
 exactly. The grade was built once with the rails (run 25): its VDD drop fell
 from 0.225% to 0.127%, but the layout that came with them left ``scan_en``
@@ -1289,7 +1306,8 @@ with the kit's extra DRC rules) passed every check: setup +0.767 ns, hold
 +0.053 ns, 43,731 cells against the estimate of 45,000, static drop 0.122%
 on VDD and 0.153% on VSS, coverage 99.9% and 97.2%, mutants 93.3%. Every own
 check passed, the views check once it took the derivative's box from this
-section. The derivative's locked limits hold no outline goal yet. CI runs
+section. Since release 1.4 the derivative's locked limits hold its outline
+goal, a die area of at most 3,362,447 um2. CI runs
 the derivative's bench, its flow through global placement with the
 placement and floorplan checks, equivalence of the placed netlist and the
 early sign-off (``make 4windows-ci``).
