@@ -28,6 +28,16 @@ export LOWER_BAND_UNITS = u_window[2] u_window[3] u_engine[0].u_fft u_engine[1].
 # other's, with its mirror image (run 26).
 export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
 
+# CLOCK BALANCE
+# The cfg_clk balance (flow/post_cts.tcl) reads the gap to clk with
+# placement parasitics. In the derivative the routed gap fell short of that
+# reading by 87 ps (run 23, 9 buffers, -5 ps read at the tree) and by 107 ps
+# (run 26, 7 buffers, -50 ps read), where the tree's root stood 300 um from
+# the port and the last balance buffer drove the wire to it. Run 26's
+# -157 ps at the crossing registers broke the 150 ps bound, so the balance
+# here leaves clk 100 ps later at the tree than the block's does (run 28).
+export CLOCK_BALANCE_AIM = 0.10
+
 # DECOUPLING
 # The workload at four windows draws 41.34 mW at 133 MHz (run 22), a
 # switched capacitance of 215.3 pF a cycle, so a 10% droop needs
