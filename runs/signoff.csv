@@ -31,19 +31,19 @@ blumenau_spec_150mhz,timed_endpoints,33281
 blumenau_spec_150mhz,wire_length_um,2.10949e+06
 blumenau_spec_4windows,bench_cycles_per_sample,9.85
 blumenau_spec_4windows,bench_transform_cycles,4672
-blumenau_spec_4windows,cell_area_um2,920226
+blumenau_spec_4windows,cell_area_um2,932017
 blumenau_spec_4windows,core_area_um2,3.2987e+06
 blumenau_spec_4windows,die_area_um2,3.36245e+06
 blumenau_spec_4windows,excepted_endpoints,18
 blumenau_spec_4windows,exceptions,7
-blumenau_spec_4windows,hold_slack_ns,0.05303
+blumenau_spec_4windows,hold_slack_ns,0.060671
 blumenau_spec_4windows,max_delays_ns,3.75
 blumenau_spec_4windows,period_ns,7.5
-blumenau_spec_4windows,power_mw,41.3501
-blumenau_spec_4windows,setup_slack_ns,0.766917
+blumenau_spec_4windows,power_mw,41.6396
+blumenau_spec_4windows,setup_slack_ns,0.866032
 blumenau_spec_4windows,synth_cells,45586
 blumenau_spec_4windows,timed_endpoints,39012
-blumenau_spec_4windows,wire_length_um,2.46595e+06
+blumenau_spec_4windows,wire_length_um,2.45725e+06
 blumenau_spec_eco1,bench_cycles_per_sample,9.85
 blumenau_spec_eco1,bench_transform_cycles,4672
 blumenau_spec_eco1,cell_area_um2,784926
