@@ -627,7 +627,7 @@ has not run yet says so.
        own goal joins once its outline is fixed.
      - ``signoff validate`` of the locked file passed. The outline is fixed at
        2,169.60 x 1,549.80 um (3,362,446 um2, run 20), and the locked limits
-       of release 1.4 hold its goal of at most 3,362,447 um2 (run 28).
+       of release 1.4 hold its goal of at most 3,362,447 um2 (run 29).
    * - D-3
      - Four windows change lines of the bench (expected ``PARAMS``, the
        unmapped-address list that writes 0x160 and would now enable window 3,
@@ -752,7 +752,7 @@ has not run yet says so.
      - ``make 4windows-ir-sources`` writes them again; the rails change of
        run 23 moved no strap, and the two straps added in run 26 got feed
        points of their own.
-     - The derivative's IR check (runs 23 and 26).
+     - The derivative's IR check (runs 23, 26 and 28).
    * - DV-6
      - The grid's pairs are centred on the box's centre line, which is the
        notch's west edge, so the middle pair's VSS strap stands in the notch
@@ -771,4 +771,16 @@ has not run yet says so.
      - The rail ends' distances to their last strap, the IR maps and worst
        points before, between and after, the views check with its strap
        symmetry (which failed on the notch's VSS strap alone), and the
-       derivative's sign-off (run 26).
+       derivative's sign-offs (runs 26 and 28); ``scripts/rail_ends.py``
+       gives the rail ends.
+   * - DV-7
+     - The ``cfg_clk`` balance reads its gap to ``clk`` with placement
+       parasitics, and in the derivative the routed gap came out 87 to 116 ps
+       further towards an early ``clk``. Run 26's layout, whose ``cfg_clk``
+       root stood 300 um from the port, left ``clk`` 157 ps ahead at the
+       crossing registers, past the 150 ps bound.
+     - minor
+     - The derivative's balance aims 100 ps later at the tree
+       (``CLOCK_BALANCE_AIM``); the block's is unchanged.
+     - ``make 4windows-clock-report``: -157 ps in run 26, +21 ps in run 28;
+       the release run (run 29).

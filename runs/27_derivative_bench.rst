@@ -53,20 +53,19 @@ Faults
 derivative's RTL, where they must pass, and then on two copies with a
 deliberate bug each (``tests/cases/bench_4windows_*_fault.patch``):
 
-============================================= ============== ==================================================
-Fault                                         Run            First failure
-============================================= ============== ==================================================
-window-3 frame granted with window 2's bank   ``mix256``     window 2 sent 128 words, expected 64 channels
-and slot
-                                              ``first_frame`` window 2 spectrum 0, 7 of 8 channels differ
-                                              ``buffer_share`` window 2 spectrum 3, 64 of 64 channels differ
-                                              ``reconfigure`` window 3 spectrum 1, 64 of 64 channels differ
-window-3 frame in an engine never cancelled   ``reconfigure`` window 3 sent 64 words, expected 32 channels
-at its disable, so it completes under the
-new settings a frame early
-bench copy that reads window 3's counters     ``first_frame`` register 174 reads 00000007, expected 00000006
-20,000 cycles after its enable
-============================================= ============== ==================================================
+=============================================== ================ ==================================================
+Fault                                           Run              First failure
+=============================================== ================ ==================================================
+window-3 frame granted window 2's bank and slot ``mix256``       window 2 sent 128 words, expected 64 channels
+                                                ``first_frame``  window 2 spectrum 0, 7 of 8 channels differ
+                                                ``buffer_share`` window 2 spectrum 3, 64 of 64 channels differ
+                                                ``reconfigure``  window 3 spectrum 1, 64 of 64 channels differ
+window-3 frame never cancelled at its disable   ``reconfigure``  window 3 sent 64 words, expected 32 channels
+bench copy reading window 3's counters late     ``first_frame``  register 174 reads 00000007, expected 00000006
+=============================================== ================ ==================================================
+
+The second fault's frame completes under the new settings, a frame early.
+The bench copy reads window 3's counters 20,000 cycles after its enable.
 
 Neither RTL bug reaches the reads right after window 3's enable, so the
 third row uses a copy of the bench. Only the counter half of those reads has
@@ -78,17 +77,22 @@ Figures
 -------
 
 The derivative's sign-off run 26 ran the bench, coverage and mutants on the
-derivative's sources:
+derivative's sources. The bench's time is the sign-off command's bench check
+alone (``make 4windows-bench``), run once at each commit one after the
+other on the same machine, beside a sign-off run:
 
 ================================= ============== ==============
 Figure                            Run 23         Run 26
 ================================= ============== ==============
-Bench time, twelve runs           13.1 s         14.3 s
+Bench check, twelve runs          14 s           15 s
+                                  (``1d66308``)  (``a776e08``)
 Line coverage                     99.93%         99.93%
 Branch coverage                   97.20%         97.20%
 Mutants caught, all               93.3%          93.3%
 Mutants caught, control           100%           100%
 ================================= ============== ==============
+
+The budget is 40 s.
 
 The same two mutants survive as in every release since run 08: ``head_valid``
 held low in a power unit's head-tag load condition and a bank SRAM's port B
