@@ -39,7 +39,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/notch_rails.tcl
 export CLOCK_BALANCE_AIM = 0.10
 
 # DECOUPLING
-# The workload at four windows draws 41.34 mW at 133 MHz (run 22), a
-# switched capacitance of 215.3 pF a cycle, so a 10% droop needs
-# 9 x 215.3 = 1,938 pF.
-export DECAP_TARGET_PF = 1938
+# The workload at four windows drew 41.34 mW at 133 MHz (run 22), a
+# switched capacitance of 215.3 pF a cycle, so a 10% droop needed
+# 9 x 215.3 = 1,938 pF. After the grid and clock balance changes it draws
+# 41.64 mW (run 28), 216.9 pF a cycle, which left 1,938 pF a droop of 10.07%.
+# 9 x 216.9 = 1,952 pF, and 1% more covers the power that the layout itself
+# moves (0.7% from run 23 to run 28): 1,972 pF.
+export DECAP_TARGET_PF = 1972
