@@ -123,8 +123,9 @@ File                            Content
 The views check reads the derivative's box from the derivative's section of
 the specification and its settings from ``flow/config.mk`` and
 ``flow/4windows/config.mk``, so the views are held to their own outline. It
-passed with the release bars in run 25, with the thinnest input hold
-``scan_in[0]`` at 0.240 ns beyond the uncertainty. No LEF comparison with
+passed with the release bars in release 1.4's run (run 29), with the
+thinnest input hold ``scan_in[1]`` at 0.251 ns beyond the uncertainty (run
+28). No LEF comparison with
 release 1.1 applies, since the outline differs.
 
 =============================== ======================= =======================
@@ -143,18 +144,19 @@ TopMetal1 straps                centred on the block's  centred on the
                                                         13.92 um further west
 IR feed points                  ``signoff/power_block`` ``signoff/power_4windows``
                                 ``.toml``               ``.toml``
-Power, workload, typical        35.70 to 40.60 mW       41.35 mW (run 23)
-Decap cells                     1,677 or 1,692 pF       1,938 pF
-Thinnest input hold in the      0.223 ns or more        0.240 ns
-views                                                   (``scan_in[0]``)
-``clk`` mean insertion, slow    1.50 to 1.57 ns         1.57 ns
+Power, workload, typical        35.70 to 40.60 mW       41.64 mW (run 28)
+Decap cells                     1,677 or 1,692 pF       1,972 pF
+Thinnest input hold in the      0.223 ns or more        0.251 ns
+views                                                   (``scan_in[1]``)
+``clk`` mean insertion, slow    1.50 to 1.57 ns         1.60 ns (run 28)
 =============================== ======================= =======================
 
 Pins keep the block's rules on the new edges, and their places follow the
 box, so the chip's routing to the block changes with it. The ranges below
 come from ``flow/pins.tcl`` on each box (inner corner at half the box's
 width and height). The derivative's LEF from run 26 puts every pin inside
-its range, and the LEF gives the exact places.
+its range, release 1.4's layout (run 28) has the same pins (the pin
+sections of the two DEFs are equal), and the LEF gives the exact places.
 
 ======================== =========================== ===========================
 Pins                     Releases 1.1 to 1.3         Derivative
@@ -198,8 +200,8 @@ the foot) and 739.80 um. All four are pins like the other straps, so the
 chip's TopMetal2 straps must via down to them too, and the feed points
 include them. The drop figures are in the run records and the README. The
 feed points must come from the same release as the other views. With the
-workload run's activity the derivative draws 41.35 mW at the typical corner
-(run 23), and its decap cells hold 1,938 pF.
+workload run's activity the derivative draws 41.64 mW at the typical corner
+(run 28), and its decap cells hold 1,972 pF.
 
 Views check
 ~~~~~~~~~~~

@@ -1235,17 +1235,29 @@ the counter read kept 2.6, 3.9 and 3.6 ns, and the worst class was the window
 buffer read from row A at +0.810 ns, 0.06 ns later than in release 1.1. The
 first route met setup by +0.744 ns and hold by +0.055 ns (run 22).
 
-The workload at four windows draws 41.34 mW at the typical corner (run 22),
-5.6 mW more than release 1.1, so the decap target is derived again as in
+The workload at four windows drew 41.34 mW at the typical corner (run 22),
+5.6 mW more than release 1.1, so the decap target was derived again as in
 Decoupling:
 
 ``C_sw = 41.34 mW / (1.44 V^2 x 133.3 MHz) = 215.3 pF``, ``C_d >= 9 C_sw = 1,938 pF``
 
-The derivative's settings carry it as ``DECAP_TARGET_PF``; the outline's free
-rows grow with the box, and the decap step placed the whole target with
-10,379 slots left (cells and macros 55.9% of the L, decap 29.2%). The droop
-of the average workload cycle is 215.3 / 2,153.3 = 10.0%. About 7,600 flops
+The grid and clock balance changes of release 1.4 brought the power to
+41.64 mW (run 28), 216.9 pF a cycle, for which 1,938 pF left a droop of
+10.07%. Release 1.4's target is 9 x 216.9 pF and 1% for the power that the
+layout itself moves, 1,972 pF. The derivative's settings carry it as
+``DECAP_TARGET_PF``; the outline's free rows grow with the box, and the
+decap step placed the whole target with 8,609 slots left. The droop of the
+average workload cycle is 216.9 / 2,188.9 = 9.91%. About 7,600 flops
 sit on ``clk`` and ten SRAM clock pins, in eight scan chains as the block.
+
+The buffers ahead of the ``cfg_clk`` tree bring its mean arrival to
+``clk``'s, read with placement parasitics when the tree is built. In the
+derivative the routed gap came out 87 to 116 ps further towards an early
+``clk`` (runs 23, 26 and 28), and run 26's layout broke the 150 ps bound of
+the clock report (157 ps). The derivative's balance therefore aims 100 ps
+later at the tree, and ``clk`` reaches the crossing registers 21 ps after
+``cfg_clk`` at the slow corner and 16 ps after it at the fast one (run
+28).
 
 Verification
 ~~~~~~~~~~~~
@@ -1307,7 +1319,12 @@ with the kit's extra DRC rules) passed every check: setup +0.767 ns, hold
 on VDD and 0.153% on VSS, coverage 99.9% and 97.2%, mutants 93.3%. Every own
 check passed, the views check once it took the derivative's box from this
 section. Since release 1.4 the derivative's locked limits hold its outline
-goal, a die area of at most 3,362,447 um2. CI runs
+goal, a die area of at most 3,362,447 um2. The layout with the straps at
+split pairs and the clock balance passed every check in run 28 (without the
+release bars; setup +0.866 ns, hold +0.061 ns, static drop 0.117% on VDD and
+0.104% on VSS, 41.64 mW). Release 1.4's, which adds 34 pF of decap to it,
+passed with the release bars in run 29, beside the block, ECO 1 and the
+grade. CI runs
 the derivative's bench, its flow through global placement with the
 placement and floorplan checks, equivalence of the placed netlist and the
 early sign-off (``make 4windows-ci``).

@@ -176,5 +176,6 @@ The block, ECO 1 and the grade keep their grid and their layouts to the byte
 commit, its hash the one that ``make release-defs`` holds) finds no split
 pair there: at the notch's west edge the VDD rails end 54.92 um past their
 last via and the VSS rails 44.92 um, and at the bank SRAMs' west edge 51.08
-and 41.08 um, the two supplies a pair's spacing apart. The block's drop is
+and 41.08 um, the two supplies a pair's spacing apart. ECO 1's and the
+grade's timing-ECO DEFs give the same distances. The block's drop is
 0.115% on VDD and 0.109% on VSS (run 11). Dynamic drop was not analysed.

@@ -1,12 +1,12 @@
-Run 28: the derivative's clock balance, and its sign-off at release 1.4's layout
-================================================================================
+Run 28: the derivative's clock balance, and its whole sign-off
+==============================================================
 
 This run is ``make 4windows-signoff SIGNOFF_ARGS=--record`` in a clean
 worktree of commit ``4c5b64b`` (a build folder of its own, without the
 release bars, so with the kit's extra DRC rules). It took 32 minutes,
-beside ``make release-defs`` and short bench runs. Its layout is release
-1.4's: its routed DEF has the hash in ``runs/release_defs.sha256``
-(``b7390b80...``). ``--record`` wrote the derivative's row of
+beside ``make release-defs`` and short bench runs. Its routed DEF (hash
+``b7390b80...``) differs from release 1.4's only in its decap cells (see the
+end of this record). ``--record`` wrote the derivative's row of
 ``runs/signoff.csv``, which the release run holds its figures to.
 
 Cause
@@ -108,6 +108,22 @@ VSS's worst point lies in window 1's CIC between two straps (1.243 mV by
 ``scripts/ir_map.py``). Near the notch's row ends VDD drops at most 1.267 mV
 and VSS 1.243 mV, and at the bank SRAMs' west edge 0.996 and 1.106 mV, as
 in run 26 to within 0.03 mV.
+
+Decap after this run
+--------------------
+
+With 41.64 mW the workload switches 216.9 pF a cycle, and the 1,938 pF of
+decap derived from run 22's 41.34 mW leaves a droop of 216.9 / (216.9 +
+1,938) = 10.07%, over the own 10%. Commit ``cdf2f76`` sets the target to
+1,972 pF (9 x 216.9 pF and 1% for the power that the layout itself moves),
+for a droop of 9.91%. The flow then placed 62,529 decap cells (1,972.0 pF,
+8,609 slots left to plain fill) and changed nothing else that these checks
+read: the clock report (+21 and +16 ps), the views (thinnest input hold
+``scan_in[1]`` +0.251 ns) and ``--only slack,electrical,power,routing``
+(setup +0.866 ns, hold +0.061 ns, 41.64 mW, wire length 2,457,200 um) gave
+this run's figures again. That layout (hash ``68c2d7a7...``) is release
+1.4's, signed off whole in run 29; ``runs/signoff.csv`` keeps this run's
+figures.
 
 Not run
 -------

@@ -36,14 +36,21 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 23   1d66308  4-window sign-off   +0.767    0       +0.053    -        0         1,409,690
 24   0ca523c  grade, skew, drop   -         -       -         -        -         -
 25   421366f  release 1.3.1       +0.767    0       +0.053    -        0         1,409,690
+26   a776e08  4-window grid       +0.961    0       +0.062    -        0         1,419,226
+27   a776e08  4-window bench      -         -       -         -        -         -
+28   4c5b64b  4-window clocks     +0.866    0       +0.061    -        0         1,421,482
+29   cdf2f76  release 1.4, clean  +0.866    0       +0.061    -        0         1,421,482
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
-block, run 12 for the ECO, run 18 for the 150 MHz grade, run 23 for the
+block, run 12 for the ECO, run 18 for the 150 MHz grade, run 28 for the
 four-window derivative); later runs are held to it within 2%. Runs 14 to 19
-time the grade at 6.666 ns. Runs 20 to 23 are the four-window derivative in
-its own outline, and run 25's row gives the derivative's figures. The ECO
+time the grade at 6.666 ns. Runs 20 to 23, 26 and 28 are the four-window
+derivative in its own outline, and the rows of runs 25 and 29 give the
+derivative's figures. Run 27 changed the derivative's bench and took its
+figures from run 26. Run 29's derivative differs from run 28's only in 34
+pF more decap (see run 28's record). The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -55,7 +62,9 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``17_grade_timing_eco.rst``, ``18_grade_signoff.rst``, ``19_release.rst``,
 ``20_derivative_synthesis.rst``, ``21_derivative_placement.rst``,
 ``22_derivative_route.rst``, ``23_derivative_signoff.rst``,
-``24_grade_clock_and_drop.rst``, ``25_release.rst``.
+``24_grade_clock_and_drop.rst``, ``25_release.rst``,
+``26_derivative_grid.rst``, ``27_derivative_bench.rst``,
+``28_derivative_clock_balance.rst``, ``29_release.rst``.
 
 Releases
 --------
@@ -75,6 +84,9 @@ Release Commit   Sign-off run Verdict
                               block, its ECO and the derivative, in clean
                               clones of 5328b72 and 9f3fd0b; the grade is
                               release 1.3's layout to the byte
+1.4     cdf2f76  29           SIGNOFF PASS under the release bars, for the
+                              block, its ECO, the grade and the derivative,
+                              in one run from a clean clone
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -96,11 +108,19 @@ clones and ``421366f``. ``make signoff`` was not run end to end at
 The derivative is not a release of its own at 1.3.1, because its locked
 limits hold no outline goal yet.
 
+Release 1.4 is commit ``cdf2f76``: the four-window derivative at its locked
+outline, with releases 1.1 to 1.3 unchanged to the byte. Its release run
+(run 29) was one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+that commit beside the locked limits, end to end in 86 minutes: the block
+(30 checks), ECO 1 (31), ``make release-defs`` (five DEFs equal to their
+hashes, three planted bytes caught), the grade (31) and the derivative (30,
+lock and record included), each with its views and every own check.
+
 Notes to the README's targets
 -----------------------------
 
 The README's targets table takes each configuration's figures from one run
-(run 11 for the block, 12 for ECO 1, 18 for the grade and 23 for the
+(run 11 for the block, 12 for ECO 1, 18 for the grade and 28 for the
 derivative) unless a cell names another. What did not fit in its cells:
 
 ================================ ==============================================
@@ -121,8 +141,9 @@ Standard cells                   The plan was 32,000 cells with a ceiling of
                                  45,594 cells with buffers and ties (run 20).
 Outline                          The block's box (2,919,341 um2) is frozen.
                                  The derivative's was derived at 53% from its
-                                 own synthesis (3,362,446 um2) and has no goal
-                                 yet. The placed share over the L is 54.3% for
+                                 own synthesis (3,362,446 um2), and since
+                                 release 1.4 its locked limits hold it to at
+                                 most 3,362,447 um2. The placed share over the L is 54.3% for
                                  the block, 54.9% for the grade against its own
                                  bound of 55% +-5 (run 15) and 54.6% for the
                                  derivative (run 21).
@@ -136,14 +157,14 @@ Decoupling                       Own target, by charge sharing. The block has
                                  52,999 decap cells. ECO 1 keeps the same
                                  cells and moved 482 of them. The grade's and
                                  the derivative's amounts are derived from
-                                 their own power, the derivative's in 61,689
-                                 cells.
+                                 their own power, the derivative's 1,972 pF
+                                 (release 1.4) in 62,529 cells.
 Static IR drop                   The 3% per rail is shared with the chip, and
                                  we aim near 1%.
 DRC with the kit's extra rules   A ``--release`` run of a block over 10,000
                                  cells leaves these 862 rules out, so they ran
-                                 in runs 10, 12, 18 and 23, without the
-                                 release bars.
+                                 in runs 10, 12, 18, 23, 26 and 28, without
+                                 the release bars.
 Skew, clk against cfg_clk        Own limits of 300 and 150 ps (``make
                                  clock-report``).
 Scan shift                       In every configuration a cut chain fails.
@@ -158,9 +179,9 @@ Ports against the earlier RTL    The block against the RTL of the freeze over
                                  4windows-lockstep``).
 Hand-off views                   ECO 1's and the grade's LEF pins and outline
                                  equal release 1.1's. The derivative's views
-                                 are held to its own box and passed in run 25
-                                 (run 23's check failed until it took that
-                                 box).
+                                 are held to its own box and passed in runs
+                                 25, 28 and 29 (run 23's check failed until it
+                                 took that box).
 Frame                            ECO 1's is held by the sign-off's frozen
                                  check. The grade's equals release 1.1's at
                                  placement, route and timing ECO, and a
@@ -169,8 +190,9 @@ Frame                            ECO 1's is held by the sign-off's frozen
 Input hold in the views          Beyond the uncertainty at the fast corner,
                                  own limit 0.2 ns. The thinnest input is
                                  ``scan_in[1]`` in the block and ECO 1,
-                                 ``scan_en`` in the grade and ``scan_in[0]``
-                                 in the derivative.
+                                 ``scan_en`` in the grade and ``scan_in[1]``
+                                 in the derivative (``scan_in[0]`` until run
+                                 26).
 Power                            Leakage is 50 uW in the block and ECO 1,
                                  51 uW in the grade and 58 uW in the
                                  derivative.
@@ -179,6 +201,35 @@ ECO cells                        The limits are ECO 1's. Decap cells that
                                  grade's timing ECO, whose counts are the
                                  grade's 5, 0 and 0).
 ================================ ==============================================
+
+Closed at release 1.4
+---------------------
+
+- The four-window derivative is a release of its own: its locked limits hold
+  its outline goal (``die_area_um2`` at most 3,362,447 um2), ``signoff lock``
+  passes, and one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+  of ``cdf2f76`` signed off the block, ECO 1, the grade and the derivative
+  with every views and own check (run 29).
+- The derivative's grid has no split strap pair. Where a row end split a
+  pair, the missing supply's rails hung 45 and 55 um past their last strap;
+  ``flow/notch_rails.tcl`` adds a strap beside the reaching one with its
+  mirror image (four straps, all pins, with feed points). VSS's drop fell
+  from 0.153% to 0.104% and VDD's from 0.122% to 0.117%, and the views'
+  thinnest input hold went from 0.240 to 0.251 ns (runs 26 and 28;
+  ``scripts/rail_ends.py`` gives the rail ends).
+- The derivative's ``cfg_clk`` balance aims 100 ps later at the tree, since
+  its routed gap fell 87 to 116 ps short of the estimate; run 26's layout had
+  left ``clk`` 157 ps ahead at the crossing registers, and run 28's leaves it
+  21 ps behind (design review DV-7).
+- The derivative's decap target follows its release power (1,972 pF, droop
+  9.91%; 1,938 pF would have left 10.07%).
+- Every derivative bench run whose purpose concerns window 3 drives it
+  (``mix256``, ``first_frame``, ``buffer_share``, ``reconfigure``), ``mix256``
+  ends with all four windows at 256 points inside the model's envelope,
+  bit-exact with no drop, and ``make 4windows-bench-fault`` sees a window-3
+  frame on window 2's channels and a reconfiguration a frame early fail
+  (run 27).
+- ``make release-defs`` holds releases 1.1 to 1.4, each with a planted byte.
 
 Closed at release 1.3.1
 -----------------------
@@ -232,24 +283,24 @@ Closed at release 1.3.1
 Open
 ----
 
-- The derivative's outline goal (``die_area_um2`` of 3,362,446 um2) is not
-  in its locked limits yet, so no bar holds its box. Its release (1.4)
-  follows once it is.
-- The derivative's VSS drop is worst at the ends of the rows above the
-  notch's south edge (run 23), since no VSS strap stands in the notch's
-  margin. The block, ECO 1 and the grade keep the notch gap on VDD so that
-  they rebuild exactly (0.115% and 0.225%). A grade with the rails first
-  needs hold repair on ``scan_en``'s input path to the views' margin (runs
-  24 and 25).
-- Four bench runs (``mix256``, ``first_frame``, ``buffer_share``,
-  ``reconfigure``) leave window 3 idle, and no bench run takes four windows
-  at 256 points. The scheduling model covers that envelope. In the
-  derivative's resets run window 1 runs at decimation 32, since four windows
-  at the old settings would drop frames.
+- In the derivative's bench, ``mix256``'s first phase (the 16, 32 and 128
+  mix with drops) and its three-window phases leave window 3 idle, and the
+  settings read back right after window 3's enable have not been seen to
+  fail (only the counters, with a bench copy; run 27). The resets run keeps
+  window 1 at decimation 32, since four windows at release 1.2's settings
+  drop frames.
 - The derivative's lockstep sees only shared logic. With window 3 off, a bug
   in window 3's own path shows in the bench alone.
 - The derivative's scan chains and views are its own, and nothing of its
   layout is drop-in for the releases' (see the integration notes).
+- The block, ECO 1 and the grade keep their grids, so that they rebuild
+  exactly: their rails above the notch end 44.92 um (VSS) and 54.92 um (VDD)
+  past their last via, and beside the bank SRAMs 41.08 and 51.08 um, with no
+  pair split (``scripts/rail_ends.py`` on each routed DEF, run 26). Their drops are 0.109% to 0.225%. A grade with the
+  rails to the notch-side strap first needs hold repair on ``scan_en``'s
+  input path to the views' margin (runs 24 and 25).
+- The derivative's ``cfg_clk`` balance aim rests on three layouts of the
+  derivative; no balance on routed parasitics was tried.
 - The grade's thinnest input hold in the views is ``scan_en`` at 0.223 ns
   beyond the uncertainty, 23 ps above the own limit (run 18). The grade's
   layout with the rails to the notch-side strap left it at 0.187 ns
@@ -393,7 +444,8 @@ Folder            Content
                   derivative's settings in ``4windows/``
 ``scripts/``      floorplan, views, frame and clock gating checks, scan chain
                   tracer, clock report, worst paths, decap cell simulation,
-                  IR feed points, clock-sink and drop analysis
+                  IR feed points, clock-sink and drop analysis, IR maps,
+                  rail ends
 ``signoff/``      sign-off configurations of the block, the ECO, the grade
                   and the derivative, their shared settings, the IR feed
                   points of each outline and the locked limits

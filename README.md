@@ -10,8 +10,8 @@ behind AXI4-Lite. The core is hardened flat on IHP SG13G2 in an L-shaped
 outline with seven SRAMs, and the chip places it twice, mirrored. Four
 configurations are built here: the block at 133 MHz (release 1.1), ECO 1 on
 its layout (release 1.2), a 150 MHz grade in the same frame (release 1.3),
-and a four-window derivative with eight SRAMs in an outline of its own
-(2,169.60 x 1,549.80 um).
+and a four-window derivative with eight SRAMs in an outline of its own,
+2,169.60 x 1,549.80 um (release 1.4).
 
 ![Routed layout of the block](runs/images/eco_12.png)
 
@@ -32,70 +32,69 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 | 1.2 | `e0de69f` | 13 | the saturation flags (`SATURATED`, `PARAMS` revision 1), made as ECO 1 on the routed release 1.1 database, and the ECO stage |
 | 1.3 | `cbdcce4` | 19 | the 150 MHz speed grade of release 1.2, laid out in full in release 1.1's frame, with a timing ECO stage; releases 1.1 and 1.2 rebuilt byte for byte |
 | 1.3.1 | `421366f` | 25 | releases 1.1 to 1.3 unchanged to the byte (`make release-defs` now holds the grade too); the four-window derivative's first pass, signed off under the release bars (not a release of its own) |
+| 1.4 | `cdf2f76` | 29 | the four-window derivative at its locked outline, with no split strap pair in its grid, its clocks balanced after routing and window 3 in every bench run that concerns it; all four configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.4 |
 
 ## Targets and results
 
-The figures stand at release 1.3.1, commit `421366f`. Its release run
-(run 25) signed off the block, ECO 1 and the derivative under the release
-bars in clean clones of `5328b72` and `9f3fd0b`, whose inputs equal
-`421366f`'s except for the grade's rails, and the grade is release 1.3's
-layout to the byte (run 19). `make signoff` was not run end to end at
-`421366f`. Later commits change documents and run records only. Each column
-takes its figures from the run in its heading unless a cell names another.
-Notes on each row are in `runs/index.rst`.
+The figures stand at release 1.4, commit `cdf2f76`. Its release run (run 29)
+was one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
+commit, which signed off all four configurations and rebuilt the block's,
+ECO 1's and the grade's layouts to the byte. Later commits change documents
+and run records only. Each column takes its figures from the run in its
+heading unless a cell names another; the derivative's run 28 layout differs
+from release 1.4's only in 34 pF more decap. Notes on each row are in
+`runs/index.rst`.
 
-| Target | Limit | Block, run 11 | ECO 1, run 12 | 150 MHz, run 18 | Four windows, run 23 |
+| Target | Limit | Block, run 11 | ECO 1, run 12 | 150 MHz, run 18 | Four windows, run 28 |
 |---|---|---|---|---|---|
-| Setup, functional, slow | slack >= 0 | +0.844 ns | +0.524 ns | +0.627 ns | +0.767 ns |
-| Accumulate loop, slow | slack >= 0 | +1.350 ns (run 12) | +1.239 ns | +0.971 ns | +1.554 ns |
-| CIC integrator, FFT butterfly, slow | slack >= 0 | +0.842, +0.866 ns (run 09) | - | +0.649, +0.669 ns | +0.767, +0.779 ns |
-| Hold, both modes, fast | slack >= 0 | +0.075 ns | +0.074 ns | +0.056 ns | +0.053 ns |
-| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.63 ns | +25.82 ns | +25.62 ns |
+| Setup, functional, slow | slack >= 0 | +0.844 ns | +0.524 ns | +0.627 ns | +0.866 ns |
+| Accumulate loop, slow | slack >= 0 | +1.350 ns (run 12) | +1.239 ns | +0.971 ns | +1.557 ns |
+| CIC integrator, FFT butterfly, slow | slack >= 0 | +0.842, +0.866 ns (run 09) | - | +0.649, +0.669 ns | +0.973, +0.865 ns |
+| Hold, both modes, fast | slack >= 0 | +0.075 ns | +0.074 ns | +0.056 ns | +0.061 ns |
+| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.63 ns | +25.82 ns | +25.65 ns |
 | 256-point transform | at most 4,800 cycles | 4,672 | 4,672 | 4,672 | 4,672 |
 | Workload mix, cycles per sample | at most 10 | 9.85 | 9.85 | 9.85 | 9.85 |
 | Bank updates, rebin 8 | 1 per cycle, none lost | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 |
 | Standard cells | at most 48,000 (derivative 67,500) | 38,345 | 38,517 | 38,874 | 43,731 |
-| Outline, placed share of the L | 2,919,341 um2 (derivative: no goal yet) | 2,021.76 x 1,443.96 um, 54.3% | same box | same box, 54.9% (run 15) | 2,169.60 x 1,549.80 um (run 20), 54.6% (run 21) |
+| Outline, placed share of the L | 2,919,341 um2 (derivative 3,362,447 um2) | 2,021.76 x 1,443.96 um, 54.3% | same box | same box, 54.9% (run 15) | 2,169.60 x 1,549.80 um, 54.6% (run 21) |
 | Clock gates, flops behind one | every group of 8 bits or more | 488, 97.2% | 489, 96.9% | 479, 96.9% | 516, 97.1% |
-| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.98% | 1,677 pF | 1,692 pF, 10.0% (run 16) | 1,938 pF, 10.0% |
-| Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.122%, 0.153% |
+| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.98% | 1,677 pF | 1,692 pF, 10.0% (run 16) | 1,972 pF, 9.91% (run 29) |
+| Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.117%, 0.104% |
 | DRC, LVS | clean, match | clean, match | clean, match | clean, match | clean, match |
 | DRC, kit's extra rules | clean | clean (run 10) | clean | clean | clean |
 | Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
-| Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 179, 70 ps |
-| clk against cfg_clk, slow, fast | at most 150 ps | -95, -26 ps | -107 ps, - | -51, -7 ps | -92, -38 ps |
+| Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 213, 59 ps |
+| clk against cfg_clk, slow, fast | at most 150 ps | -95, -26 ps | -107 ps, - | -51, -7 ps | +21, +16 ps |
 | Scan shift, eight chains | every chain | pass | pass | pass | pass |
 | Control outputs known after reset | no unknown | pass | pass | pass | pass |
 | Ports equal to the earlier RTL | every cycle | the freeze's | release 1.1's | RTL is release 1.2's | release 1.2's, window 3 off |
-| Hand-off views | every item | pass | pass | pass | pass (run 25) |
+| Hand-off views | every item | pass | pass | pass | pass |
 | Frame equal to release 1.1's | equal | - | frozen | equal | own outline |
-| Input hold in the views | at least 0.2 ns | 0.246 ns | 0.248 ns | 0.223 ns | 0.240 ns |
-| Power, workload, typical | none | 35.70 mW | 35.96 mW | 40.60 mW | 41.35 mW |
+| Input hold in the views | at least 0.2 ns | 0.246 ns | 0.248 ns | 0.223 ns | 0.251 ns |
+| Power, workload, typical | none | 35.70 mW | 35.96 mW | 40.60 mW | 41.64 mW |
 | ECO cells added, removed, moved | at most 600, 300, 2,400 | - | 431, 197, 0 | 5, 0, 0 | - |
 
-## Closed at release 1.3.1
+## Closed at release 1.4
 
 The detail, with the runs that show each item, is in `runs/index.rst`.
 
-- The four-window derivative passed its first whole sign-off (run 23) and the release bars (run 25).
-- The derivative's outline is derived at 53% and fixed in its settings (run 20).
-- The derivative's bench drives window 3 in all twelve runs.
-- The derivative with window 3 off runs in lockstep with release 1.2.
-- The scheduling model runs the workload at four windows without drops.
-- Each outline has its own IR feed points.
-- The causes of the grade's `clk` skew and VDD drop are known (run 24).
-- `make release-defs` holds the grade's DEFs to their hashes as well.
-- The views check reads each configuration's box from the specification.
-- CI covers the derivative, and the ECO's mutants run in `make signoff`.
+- All four configurations signed off in one release run from a clean clone (run 29).
+- The derivative's outline goal is in its locked limits, and its box meets it.
+- The derivative's grid has no split strap pair; VSS drop 0.153% to 0.104% (runs 26, 28).
+- The derivative's clocks meet the 150 ps bound again after the grid change (run 28).
+- The derivative's decap follows its release power (droop 9.91%).
+- Window 3 runs in every derivative bench run that concerns it, with four windows at 256 points (run 27).
+- `make release-defs` holds releases 1.1 to 1.4.
 
 ## Open
 
-- The derivative's outline goal is not in its locked limits yet.
-- The derivative's VSS drop is worst at the row ends above the notch (run 23).
-- No bench run takes four windows at 256 points.
+- Some phases of the derivative's bench leave window 3 idle (run 27).
+- Settings read back right after window 3's enable are not seen to fail.
 - The derivative's lockstep sees only the logic shared with release 1.2.
 - Nothing of the derivative's layout is drop-in for the releases'.
+- The releases' rails above the notch end 45 to 55 um past their last strap.
+- The derivative's clock balance aim rests on three of its layouts.
 - The grade's `scan_en` input hold is 23 ps above the own limit (run 18).
 - The timing ECO has not yet closed a real sign-off miss.
 - The grade's test patterns must come from its own scan netlist.
