@@ -1210,14 +1210,19 @@ deriv_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(DERIV_LOCKSTEP_DIR)/re
 # Each deliberate bug is applied to a copy of the derivative's RTL, and every
 # run named after it must print BENCH FAIL or fail. The channels fault sends a
 # frame of window 3 to window 2's bank and slot, and the reconfigure fault
-# lets a frame of window 3 in an engine outlive its disable. The same runs
-# pass on the unfaulted copy first. Neither bug reaches the reads of window
-# 3's counters right after its enable, so a copy of the bench that waits for
-# its frames before those reads must fail on them.
+# lets a frame of window 3 in an engine outlive its disable. The settings
+# fault reads window 3's enable back as 0 while window 2 is off, as it is when
+# first_frame reads window 3's settings right after its enable, and that run
+# must fail on those reads. The same runs pass on the unfaulted copy first.
+# No bug reaches the reads of window 3's counters right after its enable, so
+# a copy of the bench that waits for its frames before those reads must fail
+# on them.
 DERIV_BENCH_FAULT_DIR := $(DERIV_DIR)/bench_fault
 DERIV_BENCH_FAULT_RUNS_channels := mix256 first_frame buffer_share reconfigure
 DERIV_BENCH_FAULT_RUNS_reconfigure := reconfigure
-DERIV_BENCH_FAULT_RUNS := $(sort $(DERIV_BENCH_FAULT_RUNS_channels) $(DERIV_BENCH_FAULT_RUNS_reconfigure))
+DERIV_BENCH_FAULT_RUNS_settings := first_frame
+DERIV_BENCH_FAULT_RUNS := $(sort $(DERIV_BENCH_FAULT_RUNS_channels) $(DERIV_BENCH_FAULT_RUNS_reconfigure) \
+    $(DERIV_BENCH_FAULT_RUNS_settings))
 DERIV_BENCH_TB := $(PROJECT)/$(DERIV_SOURCE)/tb
 
 # $(1): folder, $(2): RTL, $(3): testbench
@@ -1238,13 +1243,17 @@ deriv_bench_files = printf '%s\n' $(SIM_MODELS) $(2) $(DERIV_BENCH_TB)/spectrome
 	        || { grep '^BENCH' $$log; exit 1; }; \
 	    echo "clean $$run: BENCH PASS"; \
 	done
-	for fault in channels reconfigure; do \
+	for fault in channels reconfigure settings; do \
 	    folder=$(DERIV_BENCH_FAULT_DIR)/$$fault; \
 	    mkdir -p $$folder/rtl; \
 	    cp $(DERIV_RTL) $$folder/rtl/ || exit 1; \
 	    patch --batch --forward --quiet -p1 -d $$folder -i $(PROJECT)/tests/cases/bench_4windows_$${fault}_fault.patch || exit 1; \
 	    $(call deriv_bench_files,$$folder,$(patsubst $(PROJECT)/$(DERIV_SOURCE)/%,$$folder/%,$(DERIV_RTL)),$(DERIV_BENCH_TB)/blumenau_spec_tb.sv); \
-	    runs="$(DERIV_BENCH_FAULT_RUNS_channels)"; [ $$fault = channels ] || runs="$(DERIV_BENCH_FAULT_RUNS_reconfigure)"; \
+	    case $$fault in \
+	        channels) runs="$(DERIV_BENCH_FAULT_RUNS_channels)";; \
+	        reconfigure) runs="$(DERIV_BENCH_FAULT_RUNS_reconfigure)";; \
+	        *) runs="$(DERIV_BENCH_FAULT_RUNS_settings)";; \
+	    esac; \
 	    for run in $$runs; do \
 	        log=$$folder/$$run.log; \
 	        $(call four_state_sim,$$folder/files.f,$(DESIGN)_tb,+test=$$run) > $$log 2>&1; \
@@ -1254,6 +1263,8 @@ deriv_bench_files = printf '%s\n' $(SIM_MODELS) $(2) $(DERIV_BENCH_TB)/spectrome
 	        echo "$$fault fault: $$run"; grep '^BENCH FAIL' $$log | head -3; \
 	    done; \
 	done
+	grep -q "^BENCH FAIL.*window 3 right after its enable: register 160 reads 00000000, expected 00000001" \
+	    $(DERIV_BENCH_FAULT_DIR)/settings/first_frame.log
 	mkdir -p $(DERIV_BENCH_FAULT_DIR)/first_cycle
 	sed 's/^      first_cycle_reads(3);$$/      wait_cycles(20000);\n&/' $(DERIV_BENCH_TB)/blumenau_spec_tb.sv \
 	    > $(DERIV_BENCH_FAULT_DIR)/first_cycle/blumenau_spec_tb.sv
