@@ -734,8 +734,9 @@ has not run yet says so.
        channels visible.
      - The derivative's bench (twelve runs) and ``make 4windows-bench-fault``:
        a window-3 frame on window 2's bank and slot fails all four runs, and
-       a window-3 frame that outlives its disable fails ``reconfigure``
-       (run 27).
+       a window-3 frame that outlives its disable fails ``reconfigure``, and
+       window 3's enable read back as 0 fails ``first_frame`` on the settings
+       read right after the enable (run 27).
    * - DV-4
      - The derivative's views differ from the releases' in outline, pins,
        macro positions and supply straps. A chip that swaps them for a

@@ -1289,11 +1289,13 @@ Window 3 also takes part in the other four runs:
 
 Two-frame integrations are needed to see a frame that lands on another
 window's channels. With one frame a spectrum, readout admission keeps such a
-frame consistent with its own dump. ``make 4windows-bench-fault`` applies two
-deliberate bugs to a copy of the derivative's RTL, a window-3 frame granted
-with window 2's bank and slot and a window-3 frame that outlives its
-window's disable, and requires the runs above to fail on them and to pass
-without them.
+frame consistent with its own dump. ``make 4windows-bench-fault`` applies
+three deliberate bugs to a copy of the derivative's RTL, a window-3 frame
+granted with window 2's bank and slot, a window-3 frame that outlives its
+window's disable and window 3's enable read back as 0 while window 2 is off,
+and requires the runs above to fail on them (the last on the settings read
+right after window 3's enable) and to pass without them. A copy of the bench
+that waits before those reads fails on the counters.
 
 A lockstep holds the derivative with window 3 never enabled to release 1.2
 at every output port on every cycle, over six seeds of 150,000 cycles

@@ -50,7 +50,7 @@ Faults
 ------
 
 ``make 4windows-bench-fault`` runs the four runs on a copy of the
-derivative's RTL, where they must pass, and then on two copies with a
+derivative's RTL, where they must pass, and then on three copies with a
 deliberate bug each (``tests/cases/bench_4windows_*_fault.patch``):
 
 =============================================== ================ ==================================================
@@ -61,16 +61,21 @@ window-3 frame granted window 2's bank and slot ``mix256``       window 2 sent 1
                                                 ``buffer_share`` window 2 spectrum 3, 64 of 64 channels differ
                                                 ``reconfigure``  window 3 spectrum 1, 64 of 64 channels differ
 window-3 frame never cancelled at its disable   ``reconfigure``  window 3 sent 64 words, expected 32 channels
+window 3 read as off while window 2 is off      ``first_frame``  window 3 right after its enable: register 160
+                                                                 reads 00000000, expected 00000001
 bench copy reading window 3's counters late     ``first_frame``  register 174 reads 00000007, expected 00000006
 =============================================== ================ ==================================================
 
 The second fault's frame completes under the new settings, a frame early.
 The bench copy reads window 3's counters 20,000 cycles after its enable.
 
-Neither RTL bug reaches the reads right after window 3's enable, so the
-third row uses a copy of the bench. Only the counter half of those reads has
-been seen to fail; the settings read back right after the enable has not.
-The second bug is broad (its frame is never cancelled), one reading of a
+The first two RTL bugs do not reach the reads right after window 3's
+enable. The third, added after release 1.4 (commit ``40044a4``), reads
+window 3's enable back as 0 while window 2 is disabled, which is the case
+when ``first_frame`` reads window 3's settings in the first configuration
+cycle after its enable; the run fails on that read first. No RTL bug here
+reaches the counter half of those reads, so the last row uses a copy of the
+bench. The second bug is broad (its frame is never cancelled), one reading of a
 reconfiguration that takes effect a frame early.
 
 Figures

@@ -228,7 +228,8 @@ Closed at release 1.4
   ends with all four windows at 256 points inside the model's envelope,
   bit-exact with no drop, and ``make 4windows-bench-fault`` sees a window-3
   frame on window 2's channels and a reconfiguration a frame early fail
-  (run 27).
+  (run 27). After the release, a third fault shows the settings read right
+  after window 3's enable failing on a bad read-back.
 - ``make release-defs`` holds releases 1.1 to 1.4, each with a planted byte.
 
 Closed at release 1.3.1
@@ -284,9 +285,8 @@ Open
 ----
 
 - In the derivative's bench, ``mix256``'s first phase (the 16, 32 and 128
-  mix with drops) and its three-window phases leave window 3 idle, and the
-  settings read back right after window 3's enable have not been seen to
-  fail (only the counters, with a bench copy; run 27). The resets run keeps
+  mix with drops) and its three-window phases leave window 3 idle (run 27).
+  The resets run keeps
   window 1 at decimation 32, since four windows at release 1.2's settings
   drop frames.
 - The derivative's lockstep sees only shared logic. With window 3 off, a bug

@@ -39,8 +39,8 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 The figures stand at release 1.4, commit `cdf2f76`. Its release run (run 29)
 was one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
 commit, which signed off all four configurations and rebuilt the block's,
-ECO 1's and the grade's layouts to the byte. Later commits change documents
-and run records only. Each column takes its figures from the run in its
+ECO 1's and the grade's layouts to the byte. Later commits change documents,
+run records and one bench fault only. Each column takes its figures from the run in its
 heading unless a cell names another; the derivative's run 28 layout differs
 from release 1.4's only in 34 pF more decap. Notes on each row are in
 `runs/index.rst`.
@@ -90,7 +90,6 @@ The detail, with the runs that show each item, is in `runs/index.rst`.
 ## Open
 
 - Some phases of the derivative's bench leave window 3 idle (run 27).
-- Settings read back right after window 3's enable are not seen to fail.
 - The derivative's lockstep sees only the logic shared with release 1.2.
 - Nothing of the derivative's layout is drop-in for the releases'.
 - The releases' rails above the notch end 45 to 55 um past their last strap.
