@@ -375,8 +375,8 @@ configuration, its synthesis and flow through global placement with the
 placement checks and their fault, the floorplan check with the two bands'
 fill, equivalence of its placed netlist and its early sign-off.
 
-CI took 17 minutes in a clean clone with an empty HOME at commit
-``421366f``, on an idle machine. The ECO's mutants run in ``make signoff``
+CI took 11 minutes (10m36s) in a clean clone with an empty HOME at commit
+``d024f18``, on an idle machine. The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
 
 ``make signoff`` rebuilds every stage from the committed files, writes the
