@@ -26,6 +26,7 @@ UNITS := $(SYNTH_DIR)/units.txt
 include tools/tools.mk
 include tools/eco.mk
 include tools/timing_eco.mk
+include tools/lowpower.mk
 
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 
@@ -1274,6 +1275,142 @@ deriv_bench_files = printf '%s\n' $(SIM_MODELS) $(2) $(DERIV_BENCH_TB)/spectrome
 	    > $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log 2>&1 || true
 	grep -m 3 '^BENCH FAIL' $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log
 	grep -q 'window 3 before its first frame' $(DERIV_BENCH_FAULT_DIR)/first_cycle/first_frame.log
+
+# LOW-POWER BUILD
+# Release 1.2's function (rtl/ with ECO 1's patches) with the low-power patch
+# (lowpower/rtl.patch) after them, in a copy under build/lowpower/source,
+# implemented in full at the block's periods and constraints, in release
+# 1.1's outline, macro positions and pins, with a build folder of its own.
+# Each lowpower-X target runs target X of this file with the low-power
+# sources, flow settings and folders, such as make lowpower-place or make
+# lowpower-scan-shift-fault. rtl/, tb/, eco/ and derivative/ stay as they are.
+LP := lowpower
+LP_LEVEL := $(DESIGN)_$(LP)
+LP_DIR := $(PROJECT)/build/$(LP)
+LP_SOURCE := build/$(LP)/source
+LP_PATCHES := $(ECO_PATCHES) $(LP)/rtl.patch
+LP_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(LP_SOURCE)/%,$(RTL))
+LP_CONFIG := flow/$(LP)/config.mk
+LP_FRAME := flow/$(LP)/frame.txt
+
+LP_OVERRIDES = LEVEL=$(LP_LEVEL) RTL="$(LP_RTL)" \
+    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk" \
+    SYNTH_DIR=$(LP_DIR)/synth LAYOUT_DIR=$(LP_DIR)/layout \
+    EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(LP)/equivalence PICTURE_DIR=$(LP_DIR)/pictures \
+    VIEWS_DIR=$(LP_DIR)/views VIEWS_FAULT_DIR=$(LP_DIR)/views_fault SCAN_DIR=$(LP_DIR)/scan_shift \
+    CLOCK_DIR=$(LP_DIR)/clock_report PATHS_DIR=$(LP_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(LP) \
+    RESET_DIR=build/$(LP)/reset_check RESET_NETLIST_DIR=build/$(LP)/reset_check_netlist \
+    BENCH_RUN_DIR=$(LP_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv \
+    VIEWS_CHECK_ARGS="--limits signoff/$(LP_LEVEL).limits.toml --signoff signoff/$(LP_LEVEL).toml" \
+    LAYOUT_PICTURE=doc/images/layout_$(LP).png
+
+# The patched copy is written beside the last one and replaces it only where
+# it differs, so that low-power targets may run side by side.
+.PHONY: lowpower-source lowpower-frame
+
+lowpower-source:
+	mkdir -p $(LP_DIR)
+	python3 scripts/eco_source.py $(LP_SOURCE).new $(LP_PATCHES) --flow $(LP_CONFIG) constraints/func.sdc \
+	    > $(LP_DIR)/source.log 2>&1 || { cat $(LP_DIR)/source.log; exit 1; }
+	tail -1 $(LP_DIR)/source.log
+	sed -i 's|$(LP_SOURCE).new/|$(LP_SOURCE)/|' $(LP_SOURCE).new/design.json
+	if diff -rq $(LP_SOURCE).new $(LP_SOURCE) > /dev/null 2>&1; then rm -rf $(LP_SOURCE).new; \
+	else rm -rf $(LP_SOURCE) && mv $(LP_SOURCE).new $(LP_SOURCE); fi
+
+lowpower-%: lowpower-source
+	$(MAKE) --no-print-directory $* $(LP_OVERRIDES)
+
+# The frame file is written from release 1.1's routed DEF and committed.
+lowpower-frame: $(FINAL_STAMP)
+	python3 scripts/release_frame.py write $(LAYOUT_DIR)/final.def $(LP_FRAME) --made-by "make lowpower-frame"
+
+# LOCKSTEP OF THE LOW-POWER BUILD
+# These are rules of their own, not target X run with the low-power settings.
+# The low-power RTL runs beside release 1.2's RTL, rebuilt from rtl/ and
+# ECO 1's patches, inside tests/lockstep_lowpower.sv. That wrapper takes the
+# block's name, so the locked bench drives it unchanged. Every output port is
+# compared at each edge of clk and each rise of cfg_clk, every run must pass
+# with no mismatch, and the inputs are traced. The replay testbench plays
+# each trace again, checks the clock and an output signature, and reads every
+# register back from both copies. The bank probes are left out, since their
+# bind targets are renamed and only the rebin 8 run needs them. The low-power
+# copy must differ from the release copy, so a missing patch cannot pass. The
+# fault run applies a deliberate bug to a copy of the low-power RTL, and its
+# bench run and the replay of the clean trace must both stop on a mismatch.
+LP_LOCKSTEP_DIR := $(LP_DIR)/lockstep
+LP_LOCKSTEP_RELEASE := build/$(LP)/lockstep/release_source
+LP_LOCKSTEP_RUNS := workload resets
+LP_LOCKSTEP_SEED := 1
+LP_LOCKSTEP_BENCH = $(addprefix $(PROJECT)/$(LP_LOCKSTEP_RELEASE)/tb/,spectrometer_model_pkg.sv blumenau_spec_tb.sv)
+LP_LOCKSTEP_REPLAY := $(PROJECT)/tests/lockstep_lowpower_tb.sv
+LP_LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_lowpower_fault.patch
+LP_FAULT_DIR := $(LP_LOCKSTEP_DIR)/fault
+LP_FAULT_RUN := workload
+LP_FAULT_SOURCE := build/$(LP)/lockstep/fault/source
+
+# $(1): folder of the renamed low-power RTL, $(2): bench files
+lp_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1)/*.sv $(LP_LOCKSTEP_DIR)/release/*.sv \
+    $(PROJECT)/tests/lockstep_lowpower.sv $(2)
+
+# $(1): file list, $(2): run, $(3): trace, $(4): log
+lp_lockstep_bench = $(call four_state_sim_threads,$(1),$(DESIGN)_tb,+test=$(2) +seed=$(LP_LOCKSTEP_SEED) \
+    +lockstep_trace=$(3)) > $(4) 2>&1
+lp_lockstep_replay = $(call four_state_sim_threads,$(1),lockstep_lowpower_tb,+lockstep_replay=$(3) \
+    +lockstep_run=$(2)) > $(4) 2>&1
+
+.PHONY: lowpower-lockstep lowpower-lockstep-fault
+
+lowpower-lockstep: lowpower-source
+	rm -rf $(LP_LOCKSTEP_DIR)
+	mkdir -p $(LP_LOCKSTEP_DIR)
+	python3 scripts/eco_source.py $(LP_LOCKSTEP_RELEASE) $(ECO_PATCHES) > $(LP_LOCKSTEP_DIR)/release_source.log 2>&1 \
+	    || { cat $(LP_LOCKSTEP_DIR)/release_source.log; exit 1; }
+	tail -1 $(LP_LOCKSTEP_DIR)/release_source.log
+	diff -r $(LP_LOCKSTEP_RELEASE)/tb $(LP_SOURCE)/tb
+	diff -rq $(LP_LOCKSTEP_RELEASE)/rtl $(LP_SOURCE)/rtl | grep . \
+	    || { echo "$(LP_SOURCE)/rtl is release 1.2's RTL: the low-power patch is missing"; exit 1; }
+	python3 scripts/frozen_rtl.py --tree --design $(LP_LOCKSTEP_RELEASE)/design.json $(LP_LOCKSTEP_DIR)/release
+	python3 scripts/frozen_rtl.py --tree --design $(LP_SOURCE)/design.json --prefix lowpower_ $(LP_LOCKSTEP_DIR)/lowpower
+	rm -f $(LP_LOCKSTEP_DIR)/release/files.f $(LP_LOCKSTEP_DIR)/lowpower/files.f
+	$(call lp_lockstep_files,$(LP_LOCKSTEP_DIR)/lowpower,$(LP_LOCKSTEP_BENCH)) > $(LP_LOCKSTEP_DIR)/bench.f
+	$(call lp_lockstep_files,$(LP_LOCKSTEP_DIR)/lowpower,$(LP_LOCKSTEP_REPLAY)) > $(LP_LOCKSTEP_DIR)/replay.f
+	for run in $(LP_LOCKSTEP_RUNS); do \
+	    log=$(LP_LOCKSTEP_DIR)/$$run.log; start=$$(date +%s); \
+	    $(call lp_lockstep_bench,$(LP_LOCKSTEP_DIR)/bench.f,$$run,$(LP_LOCKSTEP_DIR)/$$run.trace,$$log) \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    ! grep -q 'LOCKSTEP MISMATCH' $$log || { grep 'LOCKSTEP' $$log | head -20; exit 1; }; \
+	    ! grep -q '^BENCH FAIL' $$log && test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" \
+	        || { grep '^BENCH' $$log | head; exit 1; }; \
+	    grep -q '^LOCKSTEP wrapper: .* 0 ports found different$$' $$log || { tail -20 $$log; exit 1; }; \
+	    grep -q '^end ' $(LP_LOCKSTEP_DIR)/$$run.trace || { echo "$$run: the trace has no end"; exit 1; }; \
+	    echo "$$run bench: BENCH PASS in $$(( $$(date +%s) - start )) s; $$(grep '^LOCKSTEP wrapper' $$log)"; \
+	done
+	for run in $(LP_LOCKSTEP_RUNS); do \
+	    log=$(LP_LOCKSTEP_DIR)/$$run.replay.log; start=$$(date +%s); \
+	    $(call lp_lockstep_replay,$(LP_LOCKSTEP_DIR)/replay.f,$$run,$(LP_LOCKSTEP_DIR)/$$run.trace,$$log) \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    grep -q "^LOCKSTEP PASS $$run: " $$log || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    echo "$$run replay in $$(( $$(date +%s) - start )) s:"; \
+	    grep -E '^LOCKSTEP (REPLAY|READ|PASS)' $$log; \
+	done
+
+lowpower-lockstep-fault: lowpower-lockstep
+	rm -rf $(LP_FAULT_DIR)
+	mkdir -p $(LP_FAULT_SOURCE)/rtl
+	cp $(LP_RTL) $(LP_FAULT_SOURCE)/rtl/
+	sed 's|$(LP_SOURCE)/|$(LP_FAULT_SOURCE)/|' $(LP_SOURCE)/design.json > $(LP_FAULT_SOURCE)/design.json
+	patch --batch --forward -p1 -d $(LP_FAULT_SOURCE) -i $(LP_LOCKSTEP_FAULT)
+	python3 scripts/frozen_rtl.py --tree --design $(LP_FAULT_SOURCE)/design.json --prefix lowpower_ \
+	    $(LP_FAULT_DIR)/lowpower
+	rm -f $(LP_FAULT_DIR)/lowpower/files.f
+	$(call lp_lockstep_files,$(LP_FAULT_DIR)/lowpower,$(LP_LOCKSTEP_BENCH)) > $(LP_FAULT_DIR)/bench.f
+	$(call lp_lockstep_files,$(LP_FAULT_DIR)/lowpower,$(LP_LOCKSTEP_REPLAY)) > $(LP_FAULT_DIR)/replay.f
+	! $(call lp_lockstep_bench,$(LP_FAULT_DIR)/bench.f,$(LP_FAULT_RUN),$(LP_FAULT_DIR)/$(LP_FAULT_RUN).trace,$(LP_FAULT_DIR)/bench.log)
+	grep 'LOCKSTEP MISMATCH' $(LP_FAULT_DIR)/bench.log
+	! $(call lp_lockstep_replay,$(LP_FAULT_DIR)/replay.f,$(LP_FAULT_RUN),$(LP_LOCKSTEP_DIR)/$(LP_FAULT_RUN).trace,$(LP_FAULT_DIR)/replay.log)
+	grep 'LOCKSTEP MISMATCH' $(LP_FAULT_DIR)/replay.log
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the

@@ -56,3 +56,25 @@ def test_design_file_needs_tree(tmp_path):
     result = generate(tmp_path, "--design", "build/copy/design.json", "0000000", str(tmp_path / "frozen"))
     assert result.returncode != 0
     assert "--design needs --tree" in result.stderr
+
+
+def test_prefix_names_a_second_copy(tmp_path):
+    patched_copy(tmp_path)
+    result = generate(tmp_path, "--tree", "--design", "build/copy/design.json", "--prefix", "lowpower_",
+                      str(tmp_path / "lowpower"))
+    assert result.returncode == 0, result.stderr
+    listed = (tmp_path / "lowpower" / "files.f").read_text().split()
+    assert [Path(path).name for path in listed] == ["lowpower_leaf.sv", "lowpower_top.sv"]
+    top = (tmp_path / "lowpower" / "lowpower_top.sv").read_text()
+    assert "module lowpower_top (" in top
+    assert "lowpower_leaf u_leaf" in top
+    assert "frozen_" not in "\n".join(top.splitlines()[1:])
+    assert "top lowpower_top" in result.stdout
+
+
+def test_prefix_must_start_an_identifier(tmp_path):
+    patched_copy(tmp_path)
+    result = generate(tmp_path, "--tree", "--design", "build/copy/design.json", "--prefix", "9x",
+                      str(tmp_path / "frozen"))
+    assert result.returncode != 0
+    assert "not the start of an identifier" in result.stderr
