@@ -375,8 +375,8 @@ check-tools:
 # and the early sign-off. Then the ECO's patched sources: their bench and
 # coverage under the sign-off command, the early sign-off and proof of their
 # synthesis, the model tests, the lockstep run against the release RTL and
-# the bank-level bench, each with its fault. Then the speed grade's and the
-# derivative's own CI targets.
+# the bank-level bench, each with its fault. Then the speed grade's, the
+# derivative's and the low-power build's own CI targets.
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
@@ -398,6 +398,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory eco-saturation
 	$(MAKE) --no-print-directory grade-ci
 	$(MAKE) --no-print-directory 4windows-ci
+	$(MAKE) --no-print-directory lowpower-ci
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
@@ -865,16 +866,20 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 # Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
 # release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
 # DEFs those of release 1.3 (run 19), and the four-window derivative's
-# final DEF that of release 1.4. runs/release_defs.sha256 holds their hashes,
-# written by sha256sum from those layouts; a copy of the block's, the
-# grade's and the derivative's with one changed byte must each fail.
+# final DEF that of release 1.4, and the low-power build's final DEF that of
+# release 1.5. runs/release_defs.sha256 holds their hashes, written by
+# sha256sum from those layouts; a copy of the block's, the grade's, the
+# derivative's and the low-power build's with one changed byte must each
+# fail.
 RELEASE_DEFS := runs/release_defs.sha256
-RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def
+RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def \
+    build/$(LP)/layout/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(ECO_STAMP)
 	$(MAKE) --no-print-directory grade-timing-eco
 	$(MAKE) --no-print-directory 4windows-final
+	$(MAKE) --no-print-directory lowpower-final
 	sha256sum --strict -c $(RELEASE_DEFS)
 	rm -rf build/release_defs
 	for layout in $(RELEASE_FAULT_DEFS); do \
@@ -1294,7 +1299,7 @@ LP_CONFIG := flow/$(LP)/config.mk
 LP_FRAME := flow/$(LP)/frame.txt
 
 LP_OVERRIDES = LEVEL=$(LP_LEVEL) RTL="$(LP_RTL)" \
-    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk" \
+    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk tools/lowpower_flow.mk" \
     SYNTH_DIR=$(LP_DIR)/synth LAYOUT_DIR=$(LP_DIR)/layout \
     EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(LP)/equivalence PICTURE_DIR=$(LP_DIR)/pictures \
     VIEWS_DIR=$(LP_DIR)/views VIEWS_FAULT_DIR=$(LP_DIR)/views_fault SCAN_DIR=$(LP_DIR)/scan_shift \
@@ -1325,6 +1330,51 @@ lowpower-%: lowpower-source
 # The frame file is written from release 1.1's routed DEF and committed.
 lowpower-frame: $(FINAL_STAMP)
 	python3 scripts/release_frame.py write $(LAYOUT_DIR)/final.def $(LP_FRAME) --made-by "make lowpower-frame"
+
+# The low-power placed and routed layouts against release 1.1's: outline,
+# macro placement, signal pins, supply straps and supply pins. The grid is
+# made at the floorplan, so the placed DEF carries the straps too. A copy
+# with the frame's planted faults and one with a VDD strap moved by a
+# TopMetal1 pitch must each fail on exactly those shapes.
+LP_FRAME_DIR := $(LP_DIR)/frame_check
+
+.PHONY: lowpower-frame-check lowpower-frame-placed
+
+lowpower-frame-check: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory lowpower-final
+	rm -rf $(LP_FRAME_DIR)
+	mkdir -p $(LP_FRAME_DIR)
+	for layout in placed final; do \
+	    report=$(LP_FRAME_DIR)/$$layout.txt; \
+	    python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(LP_DIR)/layout/$$layout.def \
+	        > $$report || { cat $$report; exit 1; }; \
+	    tail -2 $$report; \
+	done
+	sed -f tests/cases/frame_fault.sed $(LP_DIR)/layout/final.def > $(LP_FRAME_DIR)/frame_fault.def
+	! python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(LP_FRAME_DIR)/frame_fault.def \
+	    > $(LP_FRAME_DIR)/frame_fault.txt
+	grep '^FAIL' $(LP_FRAME_DIR)/frame_fault.txt
+	test "$$(grep -c '^FAIL' $(LP_FRAME_DIR)/frame_fault.txt)" = 2
+	test "$$(grep -c '^FAIL \(macro\|pin\) ' $(LP_FRAME_DIR)/frame_fault.txt)" = 2
+	sed -f tests/cases/strap_fault.sed $(LP_DIR)/layout/final.def > $(LP_FRAME_DIR)/strap_fault.def
+	! python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(LP_FRAME_DIR)/strap_fault.def \
+	    > $(LP_FRAME_DIR)/strap_fault.txt
+	grep '^FAIL' $(LP_FRAME_DIR)/strap_fault.txt
+	test "$$(grep -c '^FAIL' $(LP_FRAME_DIR)/strap_fault.txt)" = 2
+	test "$$(grep -c '^FAIL strap VDD TopMetal1 ' $(LP_FRAME_DIR)/strap_fault.txt)" = 2
+
+# The placed low-power layout against the committed frame, which needs no
+# routed release: for CI. The frame file holds no grid, so only the frame's
+# planted faults are checked here.
+lowpower-frame-placed: lowpower-place
+	mkdir -p $(LP_FRAME_DIR)
+	python3 scripts/release_frame.py compare $(LP_FRAME) $(LP_DIR)/layout/placed.def > $(LP_FRAME_DIR)/placed_frame.txt \
+	    || { cat $(LP_FRAME_DIR)/placed_frame.txt; exit 1; }
+	tail -2 $(LP_FRAME_DIR)/placed_frame.txt
+	sed -f tests/cases/frame_fault.sed $(LP_DIR)/layout/placed.def > $(LP_FRAME_DIR)/placed_fault.def
+	! python3 scripts/release_frame.py compare $(LP_FRAME) $(LP_FRAME_DIR)/placed_fault.def \
+	    > $(LP_FRAME_DIR)/placed_fault.txt
+	test "$$(grep -c '^FAIL' $(LP_FRAME_DIR)/placed_fault.txt)" = 2
 
 # LOCKSTEP OF THE LOW-POWER BUILD
 # These are rules of their own, not target X run with the low-power settings.
@@ -1412,13 +1462,77 @@ lowpower-lockstep-fault: lowpower-lockstep
 	! $(call lp_lockstep_replay,$(LP_FAULT_DIR)/replay.f,$(LP_FAULT_RUN),$(LP_LOCKSTEP_DIR)/$(LP_FAULT_RUN).trace,$(LP_FAULT_DIR)/replay.log)
 	grep 'LOCKSTEP MISMATCH' $(LP_FAULT_DIR)/replay.log
 
+# The low-power LEF must give the chip release 1.1's pins and outline, as
+# the ECO's and the grade's do (antenna figures aside), and a copy with
+# planted faults must fail the comparison.
+.PHONY: lowpower-lef-compare lowpower-views lowpower-checks lowpower-bench lowpower-ci lowpower-signoff
+
+lowpower-lef-compare:
+	test -f $(VIEWS_DIR)/$(DESIGN).lef || $(MAKE) --no-print-directory views
+	mkdir -p $(LP_FRAME_DIR)
+	$(call lef_frame,$(VIEWS_DIR)/$(DESIGN).lef) > $(LP_FRAME_DIR)/lef_release.txt
+	$(call lef_frame,$(LP_DIR)/views/$(DESIGN).lef) > $(LP_FRAME_DIR)/lef_lowpower.txt
+	test -s $(LP_FRAME_DIR)/lef_release.txt
+	diff $(LP_FRAME_DIR)/lef_release.txt $(LP_FRAME_DIR)/lef_lowpower.txt
+	sed -f tests/cases/views_fault.sed $(LP_DIR)/views/$(DESIGN).lef | $(call lef_frame,-) > $(LP_FRAME_DIR)/lef_fault.txt
+	! diff -q $(LP_FRAME_DIR)/lef_release.txt $(LP_FRAME_DIR)/lef_fault.txt
+	echo "LEF pins and outline of the low-power build equal release 1.1's"
+
+lowpower-views: lowpower-source
+	$(MAKE) --no-print-directory final $(LP_OVERRIDES)
+	$(MAKE) --no-print-directory views $(LP_OVERRIDES)
+	$(MAKE) --no-print-directory lowpower-lef-compare
+
+# The block's own checks, run on the low-power netlist, layout and views,
+# then the frame check and the lockstep run with its fault.
+lowpower-checks: lowpower-source
+	$(MAKE) --no-print-directory final $(LP_OVERRIDES)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(LP_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	$(MAKE) --no-print-directory -k lowpower-frame-check lowpower-lockstep-fault || status=1; \
+	exit $$status
+
+# The lock, the design file and the bench on the low-power configuration:
+# the locked bench on the low-power RTL.
+lowpower-bench: lowpower-source
+	signoff run signoff/$(LP_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(LP_LEVEL).bench
+
+# CI: the bench and the lockstep run with its fault, then the flow through
+# global placement with the placement checks in both modes, the fault of
+# those checks, the floorplan and frame checks, equivalence of the placed
+# netlist and the early sign-off.
+lowpower-ci: lowpower-source
+	$(MAKE) --no-print-directory lowpower-bench
+	$(MAKE) --no-print-directory lowpower-lockstep-fault
+	$(MAKE) --no-print-directory lowpower-place
+	$(MAKE) --no-print-directory lowpower-layout-checks-fault
+	$(MAKE) --no-print-directory lowpower-check-floorplan
+	$(MAKE) --no-print-directory lowpower-frame-placed
+	$(MAKE) --no-print-directory lowpower-equivalence
+	$(MAKE) --no-print-directory lowpower-early
+
+# The low-power build's sign-off. The exit status is the command's, then
+# that of the views, then that of the own checks.
+lowpower-signoff: lowpower-source
+	$(MAKE) --no-print-directory final $(LP_OVERRIDES)
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory lowpower-views; echo $$? > build/signoff/$(LP)_views.status
+	signoff run signoff/$(LP_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(LP); \
+	    echo $$? > build/signoff/$(LP).status
+	$(MAKE) --no-print-directory lowpower-checks; echo $$? > build/signoff/$(LP)_checks.status
+	for part in $(LP) $(LP)_views $(LP)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the
-# speed grade and the four-window derivative. The command and the checks run even when the views fail.
-# The exit status is the command's, then that of the views, then that of the
-# own checks, then the ECO's, the grade's and the derivative's. SIGNOFF_ARGS passes further
-# options to the command, such as --release.
+# speed grade, the four-window derivative and the low-power build. The
+# command and the checks run even when the views fail. The exit status is the
+# command's, then that of the views, then that of the own checks, then the
+# ECO's, the grade's, the derivative's and the low-power build's.
+# SIGNOFF_ARGS passes further options to the command, such as --release.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -1433,6 +1547,7 @@ signoff:
 	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
 	$(MAKE) --no-print-directory 4windows-signoff; echo $$? > build/signoff/4windows_all.status
-	for part in full views checks eco release_defs grade 4windows_all; do \
+	$(MAKE) --no-print-directory lowpower-signoff; echo $$? > build/signoff/lowpower_all.status
+	for part in full views checks eco release_defs grade 4windows_all lowpower_all; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done

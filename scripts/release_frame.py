@@ -1,19 +1,33 @@
 #!/usr/bin/env python3
-"""The frame of a routed layout: outline, macro placements and signal pins.
+"""The frame of a routed layout: outline, macro placements, signal pins and power grid.
 
   release_frame.py write DEF FRAME     writes the frame of DEF for the flow
   release_frame.py compare REF DEF     fails where DEF's frame differs from REF's,
                                        REF being a DEF or a frame file
 
-The speed grade keeps release 1.1's frame, so that the chip swaps the views
-without touching its floorplan. 'write' makes the frame file that the grade's
-floorplan and pin scripts read; 'compare' is the check on the grade's layout.
-Positions are in database units, as the DEF gives them, and written in um.
+The speed grade and the low-power build keep release 1.1's frame, so that the
+chip swaps the views without touching its floorplan. 'write' makes the frame
+file that their floorplan and pin scripts read; 'compare' is the check on
+their layouts. Positions are in database units, as the DEF gives them, and
+written in um.
+
+Against a DEF, 'compare' also checks the power grid: the straps of the supply
+nets (SPECIALNETS wires of shape STRIPE or RING, on any layer) and the supply
+pins (USE POWER or GROUND), shape by shape. Rails (FOLLOWPIN), the DRC fill
+patches at the via stacks and the vias themselves are left out. The grid is
+made at the floorplan, so a placed DEF holds the same straps as a routed one.
+A frame file has no grid, and the summary line then says so.
 """
 
 import argparse
 import re
 import sys
+from collections import Counter
+
+STRAP_SHAPES = {"STRIPE", "RING"}
+NAMED = 4  # differences named per net or pin and direction before a count
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 
 
 def read_frame(path):
@@ -78,6 +92,121 @@ def read_frame_file(path):
     return scale, outline, macros, signals
 
 
+def read_wire(chunk, net, path):
+    """Layer, width, shape and points of one wiring element; no points for a via."""
+    tokens = re.findall(r"[()]|[^\s()]+", chunk)
+    layer, width, shape = tokens[0], int(tokens[1]), None
+    index = 2
+    while index + 2 < len(tokens) and tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+        if tokens[index + 1] == "SHAPE":
+            shape = tokens[index + 2]
+        index += 3
+
+    points, vias = [], 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            end = tokens.index(")", index)
+            x, y = tokens[index + 1:index + 3]
+            last = points[-1] if points else None
+            if "*" in (x, y) and last is None:
+                raise SystemExit(f"{path}: net {net} starts a wire with '*': {chunk.strip()[:120]}")
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            index = end + 1
+        elif token == "MASK":
+            index += 2
+        elif token == "+":
+            break
+        else:
+            vias += 1
+            index += 1
+
+    # A via inside a path would change its layer part way.
+    if len(points) > 1 and vias:
+        raise SystemExit(f"{path}: net {net} has a via inside a wire: {chunk.strip()[:120]}")
+    return layer, width, shape, points if len(points) > 1 else []
+
+
+def read_supply(path):
+    """Supply straps by net and supply pins by name, in database units."""
+    text = open(path).read()
+    straps = {}
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for statement in special.group(1).split(";") if special else ():
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        use = re.search(r"\+\s*USE\s+(\S+)", statement)
+        if not name or not use or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        net = name.group(1)
+        if re.search(r"\+\s*(?:RECT|POLYGON)\s", statement):
+            raise SystemExit(f"{path}: net {net} has RECT or POLYGON shapes, which are not compared")
+        wires = straps.setdefault(net, Counter())
+        for chunk in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s|\bNEW\s", statement)[1:]:
+            layer, width, shape, points = read_wire(chunk, net, path)
+            if shape not in STRAP_SHAPES:
+                continue
+            for start, end in zip(points, points[1:]):
+                wires[(layer, width, *min(start, end), *max(start, end))] += 1
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for statement in section.group(1).split(";") if section else ():
+        use = re.search(r"\+ USE (POWER|GROUND)\b", statement)
+        if not statement.strip().startswith("-") or not use:
+            continue
+        name = re.match(r"\s*-\s+(\S+)", statement).group(1)
+        if re.search(r"\+ (?:POLYGON|VIA)\b", statement):
+            raise SystemExit(f"{path}: supply pin {name} has a polygon or via, which is not compared")
+        shapes = Counter()
+        ports = statement.split("+ PORT")
+        for port in ports[1:] if len(ports) > 1 else ports:
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            layers = re.findall(r"\+ LAYER (\S+)(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)*"
+                                r"\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            if not place or place.group(3) not in ORIENTATIONS:
+                raise SystemExit(f"{path}: supply pin {name} has a port that is not placed: {port.strip()[:120]}")
+            x, y = int(place.group(1)), int(place.group(2))
+            a, b, c, d = ORIENTATIONS[place.group(3)]
+            for layer, *box in layers:
+                x0, y0, x1, y1 = map(int, box)
+                corners = [(x + a * px + b * py, y + c * px + d * py) for px, py in ((x0, y0), (x1, y1))]
+                xs, ys = sorted(corner[0] for corner in corners), sorted(corner[1] for corner in corners)
+                shapes[(layer, xs[0], ys[0], xs[1], ys[1])] += 1
+        pins[name] = (use.group(1), shapes)
+    return straps, pins
+
+
+def shape_faults(label, ours, theirs, describe):
+    """Named differences of two multisets of shapes, then a count of the rest."""
+    missing = sorted((theirs - ours).elements())
+    extra = sorted((ours - theirs).elements())
+    faults = [f"{label} {describe(item)} missing" for item in missing[:NAMED]]
+    faults += [f"{label} {describe(item)} not in the release" for item in extra[:NAMED]]
+    if len(missing) > NAMED or len(extra) > NAMED:
+        faults.append(f"{label}: {len(missing)} missing and {len(extra)} not in the release in all")
+    return faults
+
+
+def supply_faults(design, reference):
+    straps, pins = design
+    release_straps, release_pins = reference
+    wire = lambda item: f"{item[0]} {item[1]} ( {item[2]} {item[3]} ) ( {item[4]} {item[5]} )"
+    box = lambda item: f"{item[0]} ( {item[1]} {item[2]} ) ( {item[3]} {item[4]} )"
+    faults = []
+    for net in sorted(set(straps) | set(release_straps)):
+        faults += shape_faults(f"strap {net}", straps.get(net, Counter()), release_straps.get(net, Counter()), wire)
+    for name in sorted(set(pins) | set(release_pins)):
+        if name not in pins:
+            faults.append(f"supply pin {name} missing")
+        elif name not in release_pins:
+            faults.append(f"supply pin {name} not in the release")
+        else:
+            if pins[name][0] != release_pins[name][0]:
+                faults.append(f"supply pin {name} USE {pins[name][0]}, release {release_pins[name][0]}")
+            faults += shape_faults(f"supply pin {name}", pins[name][1], release_pins[name][1], box)
+    return faults
+
+
 def write(arguments):
     scale, outline, macros, signals = read_frame(arguments.def_file)
     um = lambda value: f"{value / scale:.3f}"
@@ -120,10 +249,20 @@ def compare(arguments):
                 faults.append(f"{kind} {name} not in the release")
             elif ours[name] != theirs[name]:
                 faults.append(f"{kind} {name} at {ours[name]}, release {theirs[name]}")
+
+    # POWER GRID
+    if arguments.reference.endswith(".def"):
+        straps, pins = read_supply(arguments.def_file)
+        faults += supply_faults((straps, pins), read_supply(arguments.reference))
+        nets = ", ".join(sorted(straps)) or "no supply net"
+        grid = f", {sum(sum(wires.values()) for wires in straps.values())} straps ({nets}), {len(pins)} supply pins"
+    else:
+        grid = "; straps and supply pins not compared, as the frame file has none"
+
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"Frame of {arguments.def_file} against {arguments.reference}: outline, "
-          f"{len(design[2])} macros, {len(design[3])} signal pins")
+          f"{len(design[2])} macros, {len(design[3])} signal pins{grid}")
     print("FRAME FAIL" if faults else "FRAME PASS")
     return 1 if faults else 0
 
