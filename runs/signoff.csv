@@ -59,3 +59,18 @@ blumenau_spec_eco1,setup_slack_ns,0.523549
 blumenau_spec_eco1,synth_cells,38517
 blumenau_spec_eco1,timed_endpoints,33292
 blumenau_spec_eco1,wire_length_um,2.14019e+06
+blumenau_spec_lowpower,bench_cycles_per_sample,9.85
+blumenau_spec_lowpower,bench_transform_cycles,4672
+blumenau_spec_lowpower,cell_area_um2,793196
+blumenau_spec_lowpower,core_area_um2,2.85997e+06
+blumenau_spec_lowpower,die_area_um2,2.91934e+06
+blumenau_spec_lowpower,excepted_endpoints,18
+blumenau_spec_lowpower,exceptions,7
+blumenau_spec_lowpower,hold_slack_ns,0.048834
+blumenau_spec_lowpower,max_delays_ns,3.75
+blumenau_spec_lowpower,period_ns,7.5
+blumenau_spec_lowpower,power_mw,33.7876
+blumenau_spec_lowpower,setup_slack_ns,0.833515
+blumenau_spec_lowpower,synth_cells,38960
+blumenau_spec_lowpower,timed_endpoints,33317
+blumenau_spec_lowpower,wire_length_um,2.07181e+06
