@@ -15,7 +15,8 @@ come from an independent reading of its plan, the G rows from a reading of
 the plan and of the grade as built up to its timing ECO (runs 14 to 17).
 The four-window derivative's plan had one independent reading (D-1 to D-9);
 the DV rows come from a reading of the derivative as built in its first pass
-(runs 20 to 23).
+(runs 20 to 23). The PR rows come from a reading of the low-power build's
+plan before its design work.
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -785,3 +786,45 @@ has not run yet says so.
        (``CLOCK_BALANCE_AIM``); the block's is unchanged.
      - ``make 4windows-clock-report``: -157 ps in run 26, +21 ps in run 28;
        the release run (run 29).
+   * - PR-1
+     - A goal of 10% (32.36 mW) with 3.0 to 6.0 mW of savings planned fails
+       at the plan's own low end. Of the rest, about 6.5 mW is SRAM energy
+       per access, about 2.6 mW is the clock pins of some 940 registers that
+       load on every cycle, and the squarers and bank adders already load
+       only on valid.
+     - serious
+     - The goal is 5% (34.16 mW). Release 1.2 is broken down first, and the
+       specification names changes planned to save at least 2.2 mW (the
+       goal and 0.4 mW of spread between builds) before the layout work.
+     - Run 30 (the breakdown) and the low-power sign-off's ``power_mw``.
+   * - PR-2
+     - The power run's corner and plusargs sat in the project's own file: the
+       slow corner lowers dynamic power by about 19%, a clock 0.9% slower by
+       0.33 mW, and a window over the transform-free opening phase gives a
+       figure far under the goal.
+     - serious
+     - The power run's mode and corner stand in the locked limits, and the
+       build keeps the default workload run with no window or added
+       plusargs. ``workload_ns`` must equal release 1.2's, since the build is
+       cycle-equal, and ``workload_energy_nj`` is recorded for both.
+     - ``signoff validate`` of the locked file; run 30 and the low-power
+       sign-off (``workload_ns`` 1,023,487.5 in both).
+   * - PR-3
+     - Gates regrouped by what the workload keeps open would remove the ADC
+       register's gate and break the gating rule, and removing a window's
+       gate adds about 0.9 mW whenever the window is off, which the workload
+       never shows.
+     - medium
+     - No gate is removed or merged. The rule and its check apply unchanged.
+     - ``make lowpower-clock-gating`` on the low-power netlist.
+   * - PR-4
+     - Each tightened load condition has a stuck mutant that behaves as
+       release 1.2 did, which the locked bench cannot catch. At 28 of 30
+       caught, three more such survivors fail the mutant bar.
+     - medium
+     - Mutants are drawn on the low-power RTL as it first landed, before its
+       layout settled. A survivor that the locked bench cannot catch is
+       listed in ``tb/pending`` with its reason, and its test waits for the
+       bench lock to lift.
+     - The mutant run at ``b1e6b0d``: 26 of 30 caught (86.7%, bar 85%), four
+       survivors, two of them new (``tb/pending``).

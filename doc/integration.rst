@@ -89,6 +89,38 @@ input hold in the views is ``scan_en`` at 0.223 ns beyond the uncertainty,
 and ``clk``'s insertion delay to the registers averages 1.50 ns at the slow
 corner (run 18).
 
+Release 1.5: low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds a low-power build of release 1.2 at 133 MHz. It carries
+release 1.2's function, equal at every port on every cycle, and is
+synthesized and laid out again in the frame of release 1.1 (see Low-power
+build in the specification). ``make lowpower-views`` writes its views into
+``build/lowpower/views/``, with the same file names as above. Its ports,
+pins, outline, macro positions, supply straps and supply pins are those of
+releases 1.1 and 1.2: ``make lowpower-frame-check`` compares the routed
+layout with release 1.1's, and ``make lowpower-views`` compares the LEF's
+pins and outline. The views are therefore drop-in for release 1.2's, and the
+chip swaps them without touching its floorplan. It must take every view of
+the build together (GDS, netlist, SPEF, Liberty, SDC), since the netlist,
+the scan chains and the clock tree are the build's own.
+
+- Clocks, port budgets, modes and the grid's feed points are the block's.
+- The clock tree is built of smaller buffers with more insertion delay:
+  ``clk`` reaches the registers 0.39 ns later than in release 1.2 at the slow
+  corner (a mean of 1.96 ns against 1.57 ns, run 32). The Liberty files
+  give each clock pin's tree path, which the chip's tree balances to as
+  before.
+- Test patterns must come from the build's own scan netlist.
+- Software sees release 1.2's registers and cannot tell the builds apart.
+
+With the workload run's activity the build draws 33.79 mW at the typical
+corner, against 35.96 mW for release 1.2, and its own static drop is 0.117%
+on VDD and 0.103% on VSS (run 32). The decap cells hold the block's
+1,677 pF, so the droop of the average cycle falls to 9.50%. Its thinnest
+input hold in the views is ``scan_in[0]`` at 0.325 ns beyond the
+uncertainty.
+
 Four-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1331,6 +1331,150 @@ the derivative's bench, its flow through global placement with the
 placement and floorplan checks, equivalence of the placed netlist and the
 early sign-off (``make 4windows-ci``).
 
+Low-power build
+---------------
+
+The low-power build carries release 1.2's function, cycle for cycle at
+every port, in release 1.1's frame (outline, macro positions and
+orientations, signal pins, supply straps and feed points), so the chip swaps
+its views for release 1.2's as it would for the grade's. It runs at 133 MHz
+with the block's constraints, modes, scan and power run, and its goal is the
+workload's power at the typical corner, at most 34.16 mW (5% under release
+1.2's 35.96 mW).
+
+=============================== ==================================================
+Item                            Name or value
+=============================== ==================================================
+Sign-off configuration          ``signoff/blumenau_spec_lowpower.toml``
+Locked limits                   ``signoff/blumenau_spec_lowpower.limits.toml``:
+                                the block's, with ``power_mw`` at most 34.16 and
+                                the power run in ``func`` at ``typ_1p20V_25C``
+Sources                         ``lowpower/rtl.patch``, applied after ECO 1's
+                                patches to ``build/lowpower/source``
+Flow settings                   ``flow/lowpower/config.mk``, with the frame in
+                                ``flow/lowpower/frame.txt``
+Make targets                    ``lowpower-X`` for each block target ``X``,
+                                and ``lowpower-signoff``
+=============================== ==================================================
+
+``rtl/``, ``tb/``, ``eco/`` and ``derivative/`` do not change, and the
+other builds' layouts stay byte for byte as released (``make release-defs``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 30 splits release 1.2's 35.96 mW by group and by unit, on the sign-off
+command's own activity. Flops draw 14.76 mW, the clock buffers and nets
+6.94 mW, the clock gates 1.15 mW, combinational cells 6.52 mW and the SRAMs
+6.53 mW. The largest units are the two engines (5.16 and 4.97 mW, SRAMs
+included), the clock trunk (3.54 mW) and the three windows' integrators
+(2.78, 2.60 and 2.77 mW). The workload runs window 0 at decimation 16,
+window 1 at 32 and window 2 at 128.
+
+Changes
+~~~~~~~
+
+Each change answers a figure of run 30. The savings were planned from that
+breakdown and from trial layouts of each change (run 31), and add up to
+2.3 mW, against the 1.8 mW of the goal and 0.4 mW for the spread between
+two builds of the same netlist. The build's figures stand at release 1.5
+(run 32, and the release run).
+
+============================== ======================================= ========== ==========
+Change                         Figure of run 30 that calls for it      Planned    Run 32
+============================== ======================================= ========== ==========
+Live bits of the integrators   windows 0 and 1: integrators and combs  0.75 mW    1.01 mW
+and combs                      8.22 mW, loading bits no output uses
+Butterfly multiplier operands  engines' logic 1.64 mW                  0.25 mW    0.33 mW
+held outside the real pass
+Clock tree of ``buf_1`` to     clock buffers and nets 6.94 mW, 314     1.2 mW     0.89 mW
+``buf_8``, 100 ps slew aim     buffers of ``buf_8`` and ``buf_16``
+Setup margin of repair 0.3 ns  4,826 repair buffers (0.62 mW), 0.52 ns 0.1 mW     not apart
+                               of slack left
+Total                                                                  2.3 mW     2.17 mW
+============================== ======================================= ========== ==========
+
+The run 32 column is the change of the named units between runs 30 and 32
+(windows 0 and 1's integrators and combs, the engines' combinational cells,
+the clock buffers, nets and gates). The total is the whole build's, 35.96 to
+33.79 mW, so it also holds what no change aimed at: the flops outside the
+windows and the other units moved by -0.1 to +0.1 mW each. The setup margin
+was tried only together with ``buf_1`` (run 31, trial D).
+
+Live bits
+  The rounding takes comb bits 15 + 3 * decim to 31 + 3 * decim, and the
+  integrators and combs wrap, so no bit above 31 + 3 * decim reaches an
+  output. Above bit 31 the integrators, comb value, pending Q value and comb
+  delays are kept in three segments of three bits, each behind gates that
+  open at start (which clears them) and at the decimations that use the
+  segment: segment 0 at 32 and up, segment 1 at 64 and up, segment 2 at
+  128. At decimation 16 the segments hold 54 integrator bits and 72 comb
+  bits still, at 32 they hold 36 and 48. Each segment is a group of 18 bits
+  or more behind a gate of its own, so the clock gating rule holds.
+
+Multiplier operands
+  The butterfly multipliers form the real pass from the read register in
+  phase 3 and the imaginary pass from the hold registers in phase 0. They
+  now take the read register only in the real pass and the hold registers
+  in every other cycle, so their operands change twice in a butterfly and
+  stand still outside the transform. The first butterfly of a transform
+  forms a different imaginary product in phase 0, which belongs to no
+  butterfly and is never written.
+
+Clock tree
+  The leaves are built of ``sg13g2_buf_1``, ``buf_2`` and ``buf_4``, and the
+  levels above them of ``buf_8`` at most. Leaves of at most eight sinks need
+  no more, and a ``buf_16`` draws four times a ``buf_4`` per edge. The leaves
+  aim at 100 ps of slew at the slow corner (about 70 ps typical, against
+  the 150 ps that sign-off allows) rather than the libraries' 84 ps. A tree
+  of ``buf_4`` and smaller throughout drew 0.8 mW less, but its 12 levels
+  spread ``clk``'s registers over 350 to 440 ps at the slow corner, past the
+  300 ps of the clock report (run 31). The ``cfg_clk`` balance aims 150 ps
+  later (``CLOCK_BALANCE_AIM``), because with this tree the routed gap fell
+  140 to 200 ps short of the estimate at the tree. The gates stay as the
+  block's rule sets them: none is removed or merged because the workload
+  keeps it open.
+
+Setup margin
+  Repair keeps 0.3 ns of setup in hand instead of the block's 0.5 ns. The
+  block's margin guards against long nets that routing slows, and the
+  routed layout still meets setup by the margin that the record shows.
+
+Changes left out:
+
+- SRAM wrappers whose ``WEN`` and ``REN`` follow the port enable would save
+  about 0.37 mW of idle-edge energy, but the power check weighs the macro's
+  states as if its pins were independent and would drop 2.7 mW of reads and
+  writes that still take place (run 30). The wrappers stay release 1.2's.
+- Comb delays written in place instead of shifted would save most of the
+  combs' flop power, but they change how the function is stored, not when a
+  register loads, so they are outside this build.
+- Gates regrouped by what the workload keeps open would break the clock
+  gating rule (a window's gate is open through the workload, but saves
+  about 0.9 mW whenever the window is off).
+- Power recovery by the repair step after the clock tree (run 31) sized as
+  many cells up as down and saved nothing.
+
+Verification
+~~~~~~~~~~~~
+
+- The locked testbench runs on the low-power RTL (``make lowpower-bench``).
+- ``make lowpower-lockstep`` runs the low-power RTL beside release 1.2's, both
+  renamed, inside a wrapper with the block's name, under the locked bench's
+  workload and resets runs. Every output port is compared at every edge of
+  both clocks, and the inputs are recorded. A replay bench then drives the
+  recorded inputs again and reads all 29 registers back from both designs.
+  ``make lowpower-lockstep-fault`` shows that a planted fault (every upper
+  integrator segment on the top segment's enable) stops both runs on a
+  mismatch.
+- Mutants are drawn on the low-power RTL as it first landed (``b1e6b0d``),
+  before its layout settled. Survivors that the locked bench cannot catch are
+  listed in ``tb/pending`` with their reason.
+- Every check of the block runs on the low-power build as ``lowpower-X``,
+  with ``lowpower-frame-check`` against release 1.1's routed DEF (outline,
+  macros, signal pins, supply straps and supply pins) and
+  ``lowpower-lef-compare`` on the LEF.
+
 Sign-off
 --------
 

@@ -40,17 +40,23 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 27   a776e08  4-window bench      -         -       -         -        -         -
 28   4c5b64b  4-window clocks     +0.866    0       +0.061    -        0         1,421,482
 29   cdf2f76  release 1.4, clean  +0.866    0       +0.061    -        0         1,421,482
+30   c871cc2  release 1.2 power   -         -       -         -        -         -
+31   b1e6b0d  low-power trials    -         -       -         -        -         -
+32   3147c6f  low-power sign-off  +0.834    0       +0.049    -        0         1,233,171
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
 block, run 12 for the ECO, run 18 for the 150 MHz grade, run 28 for the
-four-window derivative); later runs are held to it within 2%. Runs 14 to 19
+four-window derivative, run 32 for the low-power build); later runs are held
+to it within 2%. Runs 14 to 19
 time the grade at 6.666 ns. Runs 20 to 23, 26 and 28 are the four-window
 derivative in its own outline, and the rows of runs 25 and 29 give the
 derivative's figures. Run 27 changed the derivative's bench and took its
 figures from run 26. Run 29's derivative differs from run 28's only in 34
-pF more decap (see run 28's record). The ECO
+pF more decap (see run 28's record). Runs 30 to 32 are the low-power build:
+run 30 breaks release 1.2's power down, and run 31's trials each changed the
+flow settings of a whole layout. The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -64,7 +70,9 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``22_derivative_route.rst``, ``23_derivative_signoff.rst``,
 ``24_grade_clock_and_drop.rst``, ``25_release.rst``,
 ``26_derivative_grid.rst``, ``27_derivative_bench.rst``,
-``28_derivative_clock_balance.rst``, ``29_release.rst``.
+``28_derivative_clock_balance.rst``, ``29_release.rst``,
+``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
+``32_lowpower_signoff.rst``.
 
 Releases
 --------
@@ -151,8 +159,9 @@ Clock gating                     Every register group of 8 bits or more that
                                  holds its value is gated: 97.2% of 6,413
                                  flops in the block, 96.9% of 6,440 in ECO 1
                                  (489 gates in the layout) and in the grade,
-                                 97.1% of 7,590 in the derivative (``make
-                                 clock-gating``).
+                                 97.1% of 7,590 in the derivative and 96.9%
+                                 of 6,438 in the low-power build, 503 gates
+                                 (``make clock-gating``).
 Decoupling                       Own target, by charge sharing. The block has
                                  52,999 decap cells. ECO 1 keeps the same
                                  cells and moved 482 of them. The grade's and
@@ -176,7 +185,11 @@ Ports against the earlier RTL    The block against the RTL of the freeze over
                                  derivative with window 3 off against release
                                  1.2 over 900,000 cycles, with reads of
                                  ``PARAMS`` and window 3 left out (``make
-                                 4windows-lockstep``).
+                                 4windows-lockstep``). The low-power RTL
+                                 against release 1.2 over the bench's
+                                 workload and resets runs (239,810 cycles),
+                                 then all 29 registers read back (``make
+                                 lowpower-lockstep``).
 Hand-off views                   ECO 1's and the grade's LEF pins and outline
                                  equal release 1.1's. The derivative's views
                                  are held to its own box and passed in runs
@@ -186,21 +199,72 @@ Frame                            ECO 1's is held by the sign-off's frozen
                                  check. The grade's equals release 1.1's at
                                  placement, route and timing ECO, and a
                                  planted move fails (``make
-                                 grade-frame-check``).
+                                 grade-frame-check``). The low-power build's
+                                 equals release 1.1's with its supply straps
+                                 and pins as well, and a moved strap fails
+                                 (``make lowpower-frame-check``).
 Input hold in the views          Beyond the uncertainty at the fast corner,
                                  own limit 0.2 ns. The thinnest input is
                                  ``scan_in[1]`` in the block and ECO 1,
-                                 ``scan_en`` in the grade and ``scan_in[1]``
+                                 ``scan_en`` in the grade, ``scan_in[1]``
                                  in the derivative (``scan_in[0]`` until run
-                                 26).
-Power                            Leakage is 50 uW in the block and ECO 1,
-                                 51 uW in the grade and 58 uW in the
-                                 derivative.
+                                 26) and ``scan_in[0]`` in the low-power
+                                 build.
+Power                            Leakage is 50 uW in the block, ECO 1 and
+                                 the low-power build, 51 uW in the grade and
+                                 58 uW in the derivative. The low-power
+                                 build's goal of 34.16 mW is in its locked
+                                 limits, with the power run's mode and
+                                 corner; its ``workload_ns`` equals release
+                                 1.2's (1,023,487.5 ns), and its workload
+                                 energy is 34,581 nJ against 36,805 nJ
+                                 (runs 30 and 32).
 ECO cells                        The limits are ECO 1's. Decap cells that
                                  moved are not counted (482 in ECO 1, 5 in the
                                  grade's timing ECO, whose counts are the
                                  grade's 5, 0 and 0).
 ================================ ==============================================
+
+Closed at release 1.5
+---------------------
+
+- The low-power build of release 1.2 (``make lowpower-X`` for any block
+  target X, ``signoff/blumenau_spec_lowpower.toml``), from ECO 1's patches
+  and a low-power patch of its own (``lowpower/rtl.patch``), in release 1.1's
+  frame. Its sign-off passed every check (run 32, 29 passed, without the
+  release bars) with every own check, at 33.79 mW on the workload at the
+  typical corner against the locked goal of 34.16 mW and release 1.2's
+  35.96 mW.
+- Release 1.2's power broken down by group and by unit on the sign-off's own
+  activity (run 30, ``scripts/power_breakdown.py``), and the changes named
+  in the specification with their planned (2.3 mW) and measured (2.17 mW)
+  savings: the integrators' and combs' bits above 31 + 3 * decim held at the
+  decimations that do not use them (1.01 mW), the butterfly multipliers'
+  operands held outside the real pass (0.33 mW), a clock tree of ``buf_1``
+  to ``buf_4`` leaves under ``buf_8`` at most, with leaves at 100 ps of slew
+  (0.89 mW), and a repair margin of 0.3 ns.
+- Run 31's trials: power recovery after the tree, slack spent on power and
+  a repair margin of 0.2 ns saved nothing; a tree of ``buf_4`` and smaller
+  throughout saved 0.8 mW more but spread ``clk`` over 350 to 440 ps at the
+  slow corner, which no skew limit, no purposeful skew and no timing-blind
+  tree mended.
+- The ``cfg_clk`` balance of the low-power build aims 150 ps later, since
+  with its tree the routed gap fell 140 to 200 ps short of the estimate;
+  its crossing registers meet ``clk`` within +35 ps (slow) and +15 ps (fast).
+- The lockstep of the low-power RTL against release 1.2's inside a wrapper
+  of the block's name, under the locked bench's workload and resets runs,
+  with every output compared on every edge of both clocks, a replay of the
+  recorded inputs and all 29 registers read back, and a planted fault in an
+  upper integrator segment's enable that stops both runs (``make
+  lowpower-lockstep-fault``).
+- The frame check compares supply straps and supply pins too, so the
+  low-power build's grid is held to release 1.1's; a strap moved by one
+  TopMetal1 pitch fails. The grade's layouts pass it unchanged.
+- Mutants drawn on the low-power RTL as it first landed (``b1e6b0d``): 26 of
+  30 caught (86.7%, bar 85%), 20 of 20 control. The four survivors are
+  listed in ``tb/pending`` with their reasons.
+- ``make release-defs`` holds the low-power build's final DEF too, with a
+  planted byte of its own.
 
 Closed at release 1.4
 ---------------------
@@ -284,6 +348,27 @@ Closed at release 1.3.1
 Open
 ----
 
+- The power check weighs the SRAM macros' internal power by the product of
+  ``MEN``'s, ``WEN``'s and ``REN``'s own probabilities. In the single-port
+  wrapper ``REN`` is the inverse of ``WEN``, so the engines' 2.4 mW in both
+  release 1.2 and the low-power build is an estimate. Wrappers that gate
+  ``WEN`` and ``REN`` with the enable would save about 0.37 mW of idle-edge
+  energy, but the check would then drop 2.7 mW of reads and writes that
+  still take place, so they were left out (run 30).
+- Two mutants that are new to the low-power RTL survive: a segment gate's
+  test enable stuck at 1, which makes the build load as release 1.2 did and
+  cannot show at a port, and bit 39 of window 0's combs stuck at 1, which
+  only decimation 128 uses and no bench run gives window 0. Their tests wait
+  for the bench lock to lift. The low-power draw catches 86.7%, 1.7 points
+  over the bar.
+- The low-power build's ``clk`` skew is 287 ps at the slow corner, 13 ps
+  under the own limit, and its tree brings ``clk`` 0.39 ns later than
+  release 1.2's. Its hold is +0.049 ns at the fast corner.
+- The comb delays shift through six registers at every comb step. Writing
+  them in place would save most of the combs' flop power, but it changes how
+  the function is stored, which the low-power build does not.
+- The low-power build's scan chains are stitched by its own placement, so
+  test patterns must come from its own scan netlist.
 - In the derivative's bench, ``mix256``'s first phase (the 16, 32 and 128
   mix with drops) and its three-window phases leave window 3 idle (run 27).
   The resets run keeps
@@ -344,8 +429,10 @@ Open
 - A sum of exactly 0xFFFF_FFFF and a clip at a chosen ``clk`` edge are
   beyond the ports' reach in a bench run. The bank-level bench covers them
   (run 12).
-- No ``signoff/pending`` or ``tb/pending`` row is needed, since nothing
-  fails.
+- No ``signoff/pending`` row is needed, since nothing fails. ``tb/pending``
+  lists the four mutants that survive on the low-power RTL under the
+  project's own keys, since the mutant check passes and no sign-off item is
+  open.
 
 How the runs are made
 ---------------------
@@ -373,10 +460,16 @@ placed netlist and the early sign-off. For the four-window derivative
 (``make 4windows-ci``) it runs the lock, design and bench checks on its
 configuration, its synthesis and flow through global placement with the
 placement checks and their fault, the floorplan check with the two bands'
-fill, equivalence of its placed netlist and its early sign-off.
+fill, equivalence of its placed netlist and its early sign-off. For the
+low-power build (``make lowpower-ci``) it runs the lock, design and bench
+checks on its configuration (the locked bench on the low-power RTL), its
+lockstep against release 1.2 with the fault, its synthesis and flow through
+global placement with the placement checks and their fault, the floorplan
+check, the frame check against the committed frame with its fault,
+equivalence of its placed netlist and its early sign-off.
 
-CI took 11 minutes (10m36s) in a clean clone with an empty HOME at commit
-``d024f18``, on an idle machine. The ECO's mutants run in ``make signoff``
+CI took 13 minutes (12m36s) in a clean clone with an empty HOME at commit
+``3147c6f``, beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
 
 ``make signoff`` rebuilds every stage from the committed files, writes the
@@ -391,9 +484,12 @@ grade (``make grade-signoff``: the grade's flow and timing ECO, ``make
 grade-views``, the sign-off of ``blumenau_spec_150mhz`` and ``make
 grade-checks``), and then for the derivative (``make 4windows-signoff``: its
 flow, ``make 4windows-views``, the sign-off of ``blumenau_spec_4windows``
-and ``make 4windows-checks``, which adds its lockstep against release 1.2).
-``make signoff SIGNOFF_ARGS=--release`` applies the release bars to all
-four.
+and ``make 4windows-checks``, which adds its lockstep against release 1.2),
+and last for the low-power build (``make lowpower-signoff``: its flow,
+``make lowpower-views`` with the LEF compared to release 1.1's, the sign-off
+of ``blumenau_spec_lowpower`` and ``make lowpower-checks``, which adds its
+frame check and its lockstep against release 1.2). ``make signoff
+SIGNOFF_ARGS=--release`` applies the release bars to all five.
 
 Every block target X runs on the grade as ``make grade-X`` (build folder
 ``build/grade_150mhz``), and ``make grade-finished-X`` runs a check of the
@@ -401,7 +497,10 @@ finished layout on the timing ECO's database. In the same way ``make
 4windows-X`` runs target X on the derivative (build folder
 ``build/4windows``), such as ``make 4windows-final``, ``make
 4windows-scan-shift-fault`` or ``make 4windows-ir-sources``. ``make
-4windows-lockstep`` and ``make 4windows-lockstep-fault`` are its own.
+4windows-lockstep`` and ``make 4windows-lockstep-fault`` are its own. ``make
+lowpower-X`` runs target X on the low-power build (build folder
+``build/lowpower``), and ``make lowpower-lockstep``, ``make
+lowpower-frame-check`` and ``make lowpower-lef-compare`` are its own.
 
 Other targets:
 
