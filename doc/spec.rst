@@ -1425,8 +1425,9 @@ Clock tree
   The leaves are built of ``sg13g2_buf_1``, ``buf_2`` and ``buf_4``, and the
   levels above them of ``buf_8`` at most. Leaves of at most eight sinks need
   no more, and a ``buf_16`` draws four times a ``buf_4`` per edge. The leaves
-  aim at 100 ps of slew at the slow corner (about 70 ps typical, against
-  the 150 ps that sign-off allows) rather than the libraries' 84 ps. A tree
+  aim at 100 ps of slew at the slow corner rather than the libraries' 84 ps;
+  the sign-off's clock check reads 63 ps at the typical corner, against the
+  150 ps that it allows (run 32). A tree
   of ``buf_4`` and smaller throughout drew 0.8 mW less, but its 12 levels
   spread ``clk``'s registers over 350 to 440 ps at the slow corner, past the
   300 ps of the clock report (run 31). The ``cfg_clk`` balance aims 150 ps
@@ -1437,8 +1438,8 @@ Clock tree
 
 Setup margin
   Repair keeps 0.3 ns of setup in hand instead of the block's 0.5 ns. The
-  block's margin guards against long nets that routing slows, and the
-  routed layout still meets setup by the margin that the record shows.
+  block's margin guards against long nets that routing slows. The routed
+  layout meets setup with +0.834 ns at sign-off (run 32).
 
 Changes left out:
 
@@ -1452,8 +1453,8 @@ Changes left out:
 - Gates regrouped by what the workload keeps open would break the clock
   gating rule (a window's gate is open through the workload, but saves
   about 0.9 mW whenever the window is off).
-- Power recovery by the repair step after the clock tree (run 31) sized as
-  many cells up as down and saved nothing.
+- Power recovery by the repair step after the clock tree (run 31) sized 691
+  cells up and 845 down and saved nothing.
 
 Verification
 ~~~~~~~~~~~~

@@ -43,6 +43,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 30   c871cc2  release 1.2 power   -         -       -         -        -         -
 31   b1e6b0d  low-power trials    -         -       -         -        -         -
 32   3147c6f  low-power sign-off  +0.834    0       +0.049    -        0         1,233,171
+33   29a596e  release 1.5, clean  +0.834    0       +0.049    -        0         1,233,171
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -72,7 +73,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``26_derivative_grid.rst``, ``27_derivative_bench.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
-``32_lowpower_signoff.rst``.
+``32_lowpower_signoff.rst``, ``33_release.rst``.
 
 Releases
 --------
@@ -95,6 +96,10 @@ Release Commit   Sign-off run Verdict
 1.4     cdf2f76  29           SIGNOFF PASS under the release bars, for the
                               block, its ECO, the grade and the derivative,
                               in one run from a clean clone
+1.5     29a596e  33           SIGNOFF PASS under the release bars, for the
+                              block, its ECO, the grade, the derivative and
+                              the low-power build, in one run from a clean
+                              clone
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -124,12 +129,21 @@ that commit beside the locked limits, end to end in 86 minutes: the block
 hashes, three planted bytes caught), the grade (31) and the derivative (30,
 lock and record included), each with its views and every own check.
 
+Release 1.5 is commit ``29a596e``: the low-power build of release 1.2, with
+releases 1.1 to 1.4 unchanged to the byte. Its release run (run 33) was one
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit
+beside the locked limits, end to end in 96 minutes: the block (30 checks),
+ECO 1 (31), ``make release-defs`` (six DEFs equal to their hashes, four
+planted bytes caught), the grade (31), the derivative (30) and the low-power
+build (30, lock and record included, 33.79 mW against 34.16), each with its
+views and every own check.
+
 Notes to the README's targets
 -----------------------------
 
 The README's targets table takes each configuration's figures from one run
-(run 11 for the block, 12 for ECO 1, 18 for the grade and 28 for the
-derivative) unless a cell names another. What did not fit in its cells:
+(run 11 for the block, 12 for ECO 1, 18 for the grade, 28 for the
+derivative and 32 for the low-power build) unless a cell names another. What did not fit in its cells:
 
 ================================ ==============================================
 Target                           Detail

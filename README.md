@@ -34,13 +34,18 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 | 1.3 | `cbdcce4` | 19 | the 150 MHz speed grade of release 1.2, laid out in full in release 1.1's frame, with a timing ECO stage; releases 1.1 and 1.2 rebuilt byte for byte |
 | 1.3.1 | `421366f` | 25 | releases 1.1 to 1.3 unchanged to the byte (`make release-defs` now holds the grade too); the four-window derivative's first pass, signed off under the release bars (not a release of its own) |
 | 1.4 | `cdf2f76` | 29 | the four-window derivative at its locked outline, with no split strap pair in its grid, its clocks balanced after routing and window 3 in every bench run that concerns it; all four configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.4 |
+| 1.5 | `29a596e` | 33 | a low-power build of release 1.2 at 33.79 mW on the workload (35.96 mW before), drop-in in release 1.1's frame, cycle-equal at every port; all five configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.5 |
 
 ## Targets and results
 
 The block's, ECO 1's, the grade's and the derivative's figures stand at
 release 1.4, commit `cdf2f76`, whose release run (run 29) rebuilt the block's,
 ECO 1's and the grade's layouts to the byte. The low-power build's figures
-come from run 32 at commit `3147c6f`, whose layout release 1.5 rebuilds.
+come from run 32 at commit `3147c6f`, whose layout release 1.5 (commit
+`29a596e`, run 33) rebuilt to the byte in one `make signoff
+SIGNOFF_ARGS=--release` from a clean clone, which signed off all five
+configurations in 96 minutes. Later commits change documents and run
+records only.
 Each column takes its figures from the run in its heading unless a cell
 names another; the derivative's run 28 layout differs from release 1.4's
 only in 34 pF more decap. Notes on each row are in `runs/index.rst`.
@@ -84,7 +89,7 @@ The detail, with the runs that show each item, is in `runs/index.rst`.
 - Its RTL equals release 1.2's at every port on every cycle of the workload and resets runs, with all 29 registers read back (`make lowpower-lockstep`).
 - Its outline, macros, pins, supply straps and supply pins equal release 1.1's, and planted differences fail (`make lowpower-frame-check`).
 - Every own check passes on it, the clock report after a balance aimed 150 ps later (runs 31, 32).
-- `make release-defs` holds releases 1.1 to 1.5.
+- All five configurations signed off in one release run from a clean clone, and `make release-defs` holds releases 1.1 to 1.5 (run 33).
 
 ## Open
 
