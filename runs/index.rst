@@ -482,8 +482,9 @@ global placement with the placement checks and their fault, the floorplan
 check, the frame check against the committed frame with its fault,
 equivalence of its placed netlist and its early sign-off.
 
-CI took 13 minutes (12m36s) in a clean clone with an empty HOME at commit
-``3147c6f``, beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
+CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
+``d5c8b49``, on an idle machine, and 13 minutes (12m36s) at ``3147c6f``
+beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
 
 ``make signoff`` rebuilds every stage from the committed files, writes the
