@@ -1525,6 +1525,59 @@ lowpower-signoff: lowpower-source
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# SPARE-CELL BASE
+# The low-power build laid out again with clusters of spare cells, made by a
+# stage after global placement (flow/spares.tcl). Its source and synthesis
+# are the low-power build's, so spares-X runs target X with the low-power
+# source and synthesis and the base's own flow settings and folders, such as
+# make spares-place or make spares-scan-shift-fault.
+SP := spares
+SP_LEVEL := $(DESIGN)_$(SP)
+SP_DIR := $(PROJECT)/build/$(SP)
+SP_CONFIG := flow/$(SP)/config.mk
+
+SP_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
+    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG) $(SP_CONFIG)" \
+    FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(SP_CONFIG) $(LP_FRAME) flow/spares.tcl tools/tools.mk tools/lowpower_flow.mk" \
+    SYNTH_DIR=$(LP_DIR)/synth LAYOUT_DIR=$(SP_DIR)/layout \
+    EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(SP)/equivalence PICTURE_DIR=$(SP_DIR)/pictures \
+    VIEWS_DIR=$(SP_DIR)/views VIEWS_FAULT_DIR=$(SP_DIR)/views_fault SCAN_DIR=$(SP_DIR)/scan_shift \
+    CLOCK_DIR=$(SP_DIR)/clock_report PATHS_DIR=$(SP_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(SP) \
+    RESET_DIR=build/$(SP)/reset_check RESET_NETLIST_DIR=build/$(SP)/reset_check_netlist \
+    BENCH_RUN_DIR=$(SP_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv \
+    VIEWS_CHECK_ARGS="--limits signoff/$(SP_LEVEL).limits.toml --signoff signoff/$(SP_LEVEL).toml" \
+    LAYOUT_PICTURE=doc/images/layout_$(SP).png
+
+SP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+.PHONY: spares-report spares-picture
+
+spares-%: lowpower-source
+	$(MAKE) --no-print-directory $* $(SP_OVERRIDES)
+
+# SPARE REPORT AND PICTURE
+# Clusters, cells by type, the distance from each logic cell to its nearest
+# cluster and the clock of each spare flop, from the routed DEF. The picture
+# shades the clusters on the routed layout.
+spares-report: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	mkdir -p $(SP_DIR)/pictures
+	python3 scripts/spare_report.py $(SP_DIR)/layout/final.def $(addprefix --lef ,$(SP_LEFS)) \
+	    > $(SP_DIR)/spares.txt || { cat $(SP_DIR)/spares.txt; exit 1; }
+	tail -1 $(SP_DIR)/spares.txt
+
+spares-picture: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	mkdir -p $(SP_DIR)/pictures
+	DEF_FILE=$(SP_DIR)/layout/final.def IMAGE_FILE=$(SP_DIR)/pictures/spares.png LEFS="$(SP_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/spares_picture.tcl \
+	    > $(SP_DIR)/pictures/spares.log 2>&1 || { tail -20 $(SP_DIR)/pictures/spares.log; exit 1; }
+	grep 'Picture: .* spare clusters' $(SP_DIR)/pictures/spares.log
+	convert $(SP_DIR)/pictures/spares.png -resize 900x -colors 64 $(SP_DIR)/pictures/spares_small.png
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the
