@@ -1578,6 +1578,46 @@ spares-picture: lowpower-source
 	grep 'Picture: .* spare clusters' $(SP_DIR)/pictures/spares.log
 	convert $(SP_DIR)/pictures/spares.png -resize 900x -colors 64 $(SP_DIR)/pictures/spares_small.png
 
+# ECO 2 LAYOUT
+# Metal-only ECO on the spare-cell base's routed database: the gate netlist
+# in eco2/netlist.tcl is built from the base's spare cells by
+# flow/eco2.tcl, and only the touched nets are routed again. The stage runs
+# under the base's settings (make eco2-layout), in a flow variant of its own
+# beside the base's results. No new connection may run longer than
+# E2_REACH um, two cluster pitches.
+E2 := eco2
+E2_LAYOUT_DIR := $(PROJECT)/build/$(E2)/layout
+E2_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(E2)
+E2_INPUTS := eco2/netlist.tcl flow/eco2.tcl
+E2_REACH := 440
+E2_KEY := $(call stage_key,$(FINAL_KEY),$(E2_INPUTS),echo $(E2_REACH))
+E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
+
+.PHONY: eco2-layout eco2-layout-stage
+
+eco2-layout: lowpower-source
+	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
+
+eco2-layout-stage: $(E2_STAMP)
+
+$(E2_STAMP): | $(FINAL_STAMP)
+	rm -rf $(E2_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(E2) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(E2) \
+	    $(E2_LAYOUT_DIR)
+	mkdir -p $(E2_RESULTS) $(E2_LAYOUT_DIR)
+	cp $(RESULTS)/6_final.odb $(E2_RESULTS)/0_start.odb
+	cp $(RESULTS)/6_final.sdc $(E2_RESULTS)/0_start.sdc
+	ECO_NETLIST=$(PROJECT)/eco2/netlist.tcl ECO_REPORT=$(E2_LAYOUT_DIR)/eco.txt ECO_REACH=$(E2_REACH) \
+	    $(layout_flow) FLOW_VARIANT=$(E2) RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 run \
+	    > $(E2_LAYOUT_DIR)/eco.log 2>&1 || (tail -30 $(E2_LAYOUT_DIR)/eco.log; exit 1)
+	cat $(E2_LAYOUT_DIR)/eco.txt
+	cp $(E2_RESULTS)/6_1_fill.sdc $(E2_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(E2) do-6_final.sdc do-6_report do-gds > $(E2_LAYOUT_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(E2_LAYOUT_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(E2_RESULTS)/6_final.odb LAYOUT_DEF=$(E2_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(E2_LAYOUT_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(E2_LAYOUT_DIR)/export.log 2>&1 || (tail -20 $(E2_LAYOUT_DIR)/export.log; exit 1)
+	cp $(E2_RESULTS)/6_final.gds $(E2_LAYOUT_DIR)/final.gds
+	touch $@
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the

@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
 }
 set row_boxes [lmap row [$block getRows] { $row getBBox }]
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
@@ -157,22 +162,31 @@ set sites [lsort -integer -index 4 $kept]
 puts "Spares: [llength $sites] cluster sites on a [ord::dbu_to_microns $pitch] um grid, $dropped grid points without room"
 
 # CONFIGURATION BLOCK
-# Clusters within reach of the configuration block's cells hold flops on
+# Clusters within reach of the centre of the configuration block's bus
+# registers, where a change of the register map starts, hold flops on
 # cfg_clk as well.
 set config_x 0
 set config_y 0
 set config_cells 0
 foreach inst [$block getInsts] {
-    if {[string match "$::env(SPARE_CONFIG_UNIT)*" [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        incr config_x $x
-        incr config_y $y
-        incr config_cells
+    foreach pattern $::env(SPARE_CONFIG_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+            lassign [centre_of $inst] x y
+            incr config_x $x
+            incr config_y $y
+            incr config_cells
+            break
+        }
     }
+}
+if {$config_cells == 0} {
+    error "Spares: no cell matches SPARE_CONFIG_CELLS"
 }
 set config_x [expr {$config_x / $config_cells}]
 set config_y [expr {$config_y / $config_cells}]
 set config_reach [ord::microns_to_dbu $::env(SPARE_CONFIG_REACH)]
+puts [format "Spares: %d bus registers of the configuration block about %.1f %.1f um" $config_cells \
+    [ord::dbu_to_microns $config_x] [ord::dbu_to_microns $config_y]]
 
 # CHAIN PLACES
 # A spare flop joins the chain of its clock next to the nearest stitched

@@ -13,7 +13,9 @@ include $(SPARES_FLOW_DIR)/../lowpower/config.mk
 # along the macros' edges 200 to 300 um from the nearest cluster. A cluster
 # holds the gates that a small fix needs, a delay cell of the kind hold
 # repair uses, a scan flop on clk and its own tie cells. Clusters within
-# 300 um of the configuration block add two flops on cfg_clk.
+# 300 um of the configuration block's bus registers add two flops on
+# cfg_clk. The block's settings registers lie some 600 um away, across the
+# middle of the die, but a change of the register map starts at the bus.
 export POST_GLOBAL_PLACE_TCL = $(SPARES_FLOW_DIR)/../spares.tcl
 export SPARE_PITCH = 220
 export SPARE_MOVE = 110
@@ -21,7 +23,7 @@ export SPARE_SPACING = 140
 export SPARE_CELLS = flop sg13g2_sdfrbp_1 1 inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
     and2 sg13g2_and2_1 2 or2 sg13g2_or2_1 2 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 a21oi sg13g2_a21oi_1 1 \
     o21ai sg13g2_o21ai_1 1 buf sg13g2_buf_2 1 delay sg13g2_dlygate4sd3_1 1 tielo sg13g2_tielo 1 tiehi sg13g2_tiehi 1
-export SPARE_CONFIG_UNIT = u_config
+export SPARE_CONFIG_CELLS = u_config.write_* u_config.read_* u_config.s_axil_*
 export SPARE_CONFIG_REACH = 300
 export SPARE_CONFIG_FLOPS = 2
 
