@@ -1,6 +1,7 @@
 PROJECT := $(abspath .)
 DESIGN := blumenau_spec
-RTL := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SOURCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(addprefix $(PROJECT)/,$(SOURCE_FILES))
 FUNC_SDC := $(PROJECT)/constraints/func.sdc
 SHIFT_SDC := $(PROJECT)/constraints/shift.sdc
 # The sign-off configuration's name, and the flow's settings: the last file
@@ -399,6 +400,8 @@ ci: check-tools
 	$(MAKE) --no-print-directory grade-ci
 	$(MAKE) --no-print-directory 4windows-ci
 	$(MAKE) --no-print-directory lowpower-ci
+	$(MAKE) --no-print-directory spares-ci
+	$(MAKE) --no-print-directory eco2-ci
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
@@ -866,20 +869,22 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 # Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
 # release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
 # DEFs those of release 1.3 (run 19), and the four-window derivative's
-# final DEF that of release 1.4, and the low-power build's final DEF that of
-# release 1.5. runs/release_defs.sha256 holds their hashes, written by
-# sha256sum from those layouts; a copy of the block's, the grade's, the
-# derivative's and the low-power build's with one changed byte must each
-# fail.
+# final DEF that of release 1.4, the low-power build's final DEF that of
+# release 1.5, and the spare-cell base's and ECO 2's final DEFs those of
+# release 1.6. runs/release_defs.sha256 holds their hashes, written by
+# sha256sum from those layouts; a copy of each but ECO 1's with one changed
+# byte must fail.
 RELEASE_DEFS := runs/release_defs.sha256
 RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def \
-    build/$(LP)/layout/final.def
+    build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(E2)/layout/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(ECO_STAMP)
 	$(MAKE) --no-print-directory grade-timing-eco
 	$(MAKE) --no-print-directory 4windows-final
 	$(MAKE) --no-print-directory lowpower-final
+	$(MAKE) --no-print-directory spares-final
+	$(MAKE) --no-print-directory eco2-layout
 	sha256sum --strict -c $(RELEASE_DEFS)
 	rm -rf build/release_defs
 	for layout in $(RELEASE_FAULT_DEFS); do \
@@ -1578,45 +1583,112 @@ spares-picture: lowpower-source
 	grep 'Picture: .* spare clusters' $(SP_DIR)/pictures/spares.log
 	convert $(SP_DIR)/pictures/spares.png -resize 900x -colors 64 $(SP_DIR)/pictures/spares_small.png
 
-# ECO 2 LAYOUT
-# Metal-only ECO on the spare-cell base's routed database: the gate netlist
-# in eco2/netlist.tcl is built from the base's spare cells by
-# flow/eco2.tcl, and only the touched nets are routed again. The stage runs
-# under the base's settings (make eco2-layout), in a flow variant of its own
-# beside the base's results. No new connection may run longer than
-# E2_REACH um, two cluster pitches.
-E2 := eco2
-E2_LAYOUT_DIR := $(PROJECT)/build/$(E2)/layout
-E2_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(E2)
-E2_INPUTS := eco2/netlist.tcl flow/eco2.tcl
-E2_REACH := 440
-E2_KEY := $(call stage_key,$(FINAL_KEY),$(E2_INPUTS),echo $(E2_REACH))
-E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
+# FRAME, VIEWS, CHECKS AND SIGN-OFF OF THE BASE
+# The base's placed and routed DEFs against release 1.1's, with the planted
+# faults that must fail, as for the low-power build. $(1): layout folder,
+# $(2): report folder.
+define frame_check
+	rm -rf $(2)
+	mkdir -p $(2)
+	for layout in placed final; do \
+	    report=$(2)/$$layout.txt; \
+	    python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(1)/$$layout.def \
+	        > $$report || { cat $$report; exit 1; }; \
+	    tail -2 $$report; \
+	done
+	sed -f tests/cases/frame_fault.sed $(1)/final.def > $(2)/frame_fault.def
+	! python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(2)/frame_fault.def > $(2)/frame_fault.txt
+	test "$$(grep -c '^FAIL' $(2)/frame_fault.txt)" = 2
+	test "$$(grep -c '^FAIL \(macro\|pin\) ' $(2)/frame_fault.txt)" = 2
+	sed -f tests/cases/strap_fault.sed $(1)/final.def > $(2)/strap_fault.def
+	! python3 scripts/release_frame.py compare $(LAYOUT_DIR)/final.def $(2)/strap_fault.def > $(2)/strap_fault.txt
+	test "$$(grep -c '^FAIL' $(2)/strap_fault.txt)" = 2
+	test "$$(grep -c '^FAIL strap VDD TopMetal1 ' $(2)/strap_fault.txt)" = 2
+endef
 
-.PHONY: eco2-layout eco2-layout-stage
+# $(1): views folder, $(2): report folder
+define lef_compare
+	test -f $(VIEWS_DIR)/$(DESIGN).lef || $(MAKE) --no-print-directory views
+	mkdir -p $(2)
+	$(call lef_frame,$(VIEWS_DIR)/$(DESIGN).lef) > $(2)/lef_release.txt
+	$(call lef_frame,$(1)/$(DESIGN).lef) > $(2)/lef_layout.txt
+	test -s $(2)/lef_release.txt
+	diff $(2)/lef_release.txt $(2)/lef_layout.txt
+	sed -f tests/cases/views_fault.sed $(1)/$(DESIGN).lef | $(call lef_frame,-) > $(2)/lef_fault.txt
+	! diff -q $(2)/lef_release.txt $(2)/lef_fault.txt
+	echo "LEF pins and outline of $(1) equal release 1.1's"
+endef
 
-eco2-layout: lowpower-source
-	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
+SP_FRAME_DIR := $(SP_DIR)/frame_check
 
-eco2-layout-stage: $(E2_STAMP)
+.PHONY: spares-frame-check spares-lef-compare spares-views spares-checks spares-signoff
 
-$(E2_STAMP): | $(FINAL_STAMP)
-	rm -rf $(E2_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(E2) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(E2) \
-	    $(E2_LAYOUT_DIR)
-	mkdir -p $(E2_RESULTS) $(E2_LAYOUT_DIR)
-	cp $(RESULTS)/6_final.odb $(E2_RESULTS)/0_start.odb
-	cp $(RESULTS)/6_final.sdc $(E2_RESULTS)/0_start.sdc
-	ECO_NETLIST=$(PROJECT)/eco2/netlist.tcl ECO_REPORT=$(E2_LAYOUT_DIR)/eco.txt ECO_REACH=$(E2_REACH) \
-	    $(layout_flow) FLOW_VARIANT=$(E2) RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 run \
-	    > $(E2_LAYOUT_DIR)/eco.log 2>&1 || (tail -30 $(E2_LAYOUT_DIR)/eco.log; exit 1)
-	cat $(E2_LAYOUT_DIR)/eco.txt
-	cp $(E2_RESULTS)/6_1_fill.sdc $(E2_RESULTS)/5_route.sdc
-	$(layout_flow) FLOW_VARIANT=$(E2) do-6_final.sdc do-6_report do-gds > $(E2_LAYOUT_DIR)/finish.log 2>&1 \
-	    || (tail -30 $(E2_LAYOUT_DIR)/finish.log; exit 1)
-	LAYOUT_DB=$(E2_RESULTS)/6_final.odb LAYOUT_DEF=$(E2_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(E2_LAYOUT_DIR)/final.v \
-	    $(call layout_script,flow/export.tcl) > $(E2_LAYOUT_DIR)/export.log 2>&1 || (tail -20 $(E2_LAYOUT_DIR)/export.log; exit 1)
-	cp $(E2_RESULTS)/6_final.gds $(E2_LAYOUT_DIR)/final.gds
-	touch $@
+spares-frame-check: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory spares-final
+	$(call frame_check,$(SP_DIR)/layout,$(SP_FRAME_DIR))
+
+spares-lef-compare:
+	$(call lef_compare,$(SP_DIR)/views,$(SP_FRAME_DIR))
+
+spares-views: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	$(MAKE) --no-print-directory views $(SP_OVERRIDES)
+	$(MAKE) --no-print-directory spares-lef-compare
+
+# The block's own checks on the base's netlist, layout and views, the spare
+# report and picture, the frame check, and the low-power lockstep, whose RTL
+# is the base's.
+spares-checks: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(SP_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	$(MAKE) --no-print-directory -k spares-report spares-picture spares-frame-check lowpower-lockstep-fault || status=1; \
+	exit $$status
+
+# CI: the flow through global placement with its spare stage, the spare
+# report of the placed layout, the placement checks in both modes and their
+# fault, the floorplan check, the frame of the placed layout against the
+# committed frame with its planted faults, equivalence of the placed netlist
+# and the early sign-off. The base's RTL is the low-power build's, whose
+# bench and lockstep the low-power CI runs.
+.PHONY: spares-frame-placed spares-ci
+
+spares-frame-placed: lowpower-source
+	$(MAKE) --no-print-directory place $(SP_OVERRIDES)
+	mkdir -p $(SP_FRAME_DIR)
+	python3 scripts/release_frame.py compare $(LP_FRAME) $(SP_DIR)/layout/placed.def > $(SP_FRAME_DIR)/placed_frame.txt \
+	    || { cat $(SP_FRAME_DIR)/placed_frame.txt; exit 1; }
+	tail -2 $(SP_FRAME_DIR)/placed_frame.txt
+	sed -f tests/cases/frame_fault.sed $(SP_DIR)/layout/placed.def > $(SP_FRAME_DIR)/placed_fault.def
+	! python3 scripts/release_frame.py compare $(LP_FRAME) $(SP_FRAME_DIR)/placed_fault.def \
+	    > $(SP_FRAME_DIR)/placed_fault.txt
+	test "$$(grep -c '^FAIL' $(SP_FRAME_DIR)/placed_fault.txt)" = 2
+
+spares-ci: lowpower-source
+	$(MAKE) --no-print-directory spares-place
+	python3 scripts/spare_report.py $(SP_DIR)/layout/placed.def $(addprefix --lef ,$(SP_LEFS)) \
+	    > $(SP_DIR)/spares_placed.txt || { cat $(SP_DIR)/spares_placed.txt; exit 1; }
+	tail -1 $(SP_DIR)/spares_placed.txt
+	$(MAKE) --no-print-directory spares-layout-checks-fault
+	$(MAKE) --no-print-directory spares-check-floorplan
+	$(MAKE) --no-print-directory spares-frame-placed
+	$(MAKE) --no-print-directory spares-equivalence
+	$(MAKE) --no-print-directory spares-early
+
+# The exit status is the command's, then that of the views, then that of the
+# own checks.
+spares-signoff: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory spares-views; echo $$? > build/signoff/$(SP)_views.status
+	signoff run signoff/$(SP_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(SP); \
+	    echo $$? > build/signoff/$(SP).status
+	$(MAKE) --no-print-directory spares-checks; echo $$? > build/signoff/$(SP)_checks.status
+	for part in $(SP) $(SP)_views $(SP)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
 # ECO 2: DROP FLAGS
 # Release 1.5's function (rtl/, ECO 1's patches and the low-power patch)
 # with ECO 2's patches (eco2/), in a copy under build/eco2/source. Its
@@ -1742,6 +1814,101 @@ eco2-lockstep-fault: eco2-lockstep
 	! $(call e2_lockstep_replay,$(E2_FAULT_DIR)/replay.f,$(E2_FAULT_RUN),$(E2_LOCKSTEP_DIR)/$(E2_FAULT_RUN).trace,$(E2_FAULT_DIR)/replay.log)
 	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/replay.log
 
+# ECO 2 LAYOUT
+# Metal-only ECO on the spare-cell base's routed database: the gate netlist
+# in eco2/netlist.tcl is built from the base's spare cells by
+# flow/eco2.tcl, and only the touched nets are routed again. The stage runs
+# under the base's settings (make eco2-layout), in a flow variant of its own
+# beside the base's results. No new connection may run longer than
+# E2_REACH um, two cluster pitches, and no net may drive more than the
+# eight loads that Liberty allows.
+E2_LAYOUT_DIR := $(PROJECT)/build/$(E2)/layout
+E2_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(E2)
+E2_INPUTS := eco2/netlist.tcl flow/eco2.tcl
+E2_REACH := 440
+E2_SETTINGS := ECO_REACH=$(E2_REACH) ECO_MAX_FANOUT=8
+E2_KEY := $(call stage_key,$(FINAL_KEY),$(E2_INPUTS),echo $(E2_SETTINGS))
+E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
+
+.PHONY: eco2-layout eco2-layout-stage
+
+eco2-layout: lowpower-source
+	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
+
+eco2-layout-stage: $(E2_STAMP)
+
+$(E2_STAMP): | $(FINAL_STAMP)
+	rm -rf $(E2_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(E2) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(E2) \
+	    $(E2_LAYOUT_DIR)
+	mkdir -p $(E2_RESULTS) $(E2_LAYOUT_DIR)
+	cp $(RESULTS)/6_final.odb $(E2_RESULTS)/0_start.odb
+	cp $(RESULTS)/6_final.sdc $(E2_RESULTS)/0_start.sdc
+	ECO_NETLIST=$(PROJECT)/eco2/netlist.tcl ECO_REPORT=$(E2_LAYOUT_DIR)/eco.txt $(E2_SETTINGS) \
+	    $(layout_flow) FLOW_VARIANT=$(E2) RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 run \
+	    > $(E2_LAYOUT_DIR)/eco.log 2>&1 || (tail -30 $(E2_LAYOUT_DIR)/eco.log; exit 1)
+	cat $(E2_LAYOUT_DIR)/eco.txt
+	cp $(E2_RESULTS)/6_1_fill.sdc $(E2_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(E2) do-6_final.sdc do-6_report do-gds > $(E2_LAYOUT_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(E2_LAYOUT_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(E2_RESULTS)/6_final.odb LAYOUT_DEF=$(E2_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(E2_LAYOUT_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(E2_LAYOUT_DIR)/export.log 2>&1 || (tail -20 $(E2_LAYOUT_DIR)/export.log; exit 1)
+	cp $(E2_RESULTS)/6_final.gds $(E2_LAYOUT_DIR)/final.gds
+	touch $@
+
+# CHECKS AND SIGN-OFF OF ECO 2
+# The block's own checks run on ECO 2's netlist, layout and views with ECO
+# 2's sources and synthesis. The ECO's stamp follows the base's keys, so the
+# outer targets run an inner one under the base's settings, which expands it
+# before ECO 2's sources are set. Its synthesis is made beforehand
+# (eco2-synth), so the checks of the synthesized netlist wait for nothing.
+E2_LAYOUT_OVERRIDES = LEVEL=$(DESIGN)_$(E2) RTL="$(addprefix $(PROJECT)/build/$(E2)/source/,$(SOURCE_FILES))" \
+    LAYOUT_DIR=$(E2_LAYOUT_DIR) RESULTS=$(E2_RESULTS) LAYOUT_READY=$(E2_STAMP) \
+    SYNTH_DIR=$(PROJECT)/build/$(E2)/synth SYNTH_READY= \
+    VIEWS_DIR=$(PROJECT)/build/$(E2)/views VIEWS_FAULT_DIR=$(PROJECT)/build/$(E2)/views_fault \
+    SCAN_DIR=$(PROJECT)/build/$(E2)/scan_shift CLOCK_DIR=$(PROJECT)/build/$(E2)/clock_report \
+    PATHS_DIR=$(PROJECT)/build/$(E2)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(E2) \
+    RESET_DIR=build/$(E2)/reset_check RESET_NETLIST_DIR=build/$(E2)/reset_check_netlist \
+    BENCH_RUN_DIR=$(PROJECT)/build/$(E2)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/build/$(E2)/source/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/build/$(E2)/source/tb/bank_probes.sv \
+    VIEWS_CHECK_ARGS="--limits signoff/$(DESIGN)_$(E2).limits.toml --signoff signoff/$(DESIGN)_$(E2).toml" \
+    PICTURE_DIR=$(PROJECT)/build/$(E2)/pictures
+
+E2_FRAME_DIR := $(PROJECT)/build/$(E2)/frame_check
+
+.PHONY: eco2-views eco2-views-inner eco2-checks eco2-checks-inner eco2-signoff eco2-picture eco2-frame-check
+
+eco2-views: eco2-layout eco2-source
+	$(MAKE) --no-print-directory eco2-views-inner $(SP_OVERRIDES)
+
+eco2-views-inner:
+	$(MAKE) --no-print-directory $(E2_LAYOUT_OVERRIDES) views
+	$(call lef_compare,$(PROJECT)/build/$(E2)/views,$(E2_FRAME_DIR))
+
+eco2-frame-check: eco2-layout $(FINAL_STAMP)
+	mkdir -p $(E2_FRAME_DIR)
+	cp $(SP_DIR)/layout/placed.def $(E2_LAYOUT_DIR)/placed.def
+	$(call frame_check,$(E2_LAYOUT_DIR),$(E2_FRAME_DIR))
+
+eco2-checks: eco2-layout eco2-source eco2-synth
+	status=0; \
+	$(MAKE) --no-print-directory -k eco2-checks-inner $(SP_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory -k eco2-picture eco2-frame-check eco2-lockstep-fault || status=1; \
+	exit $$status
+
+eco2-checks-inner:
+	$(MAKE) --no-print-directory -k $(E2_LAYOUT_OVERRIDES) clock-gating-fault reset-check-fault \
+	    bank-figures reset-check-netlist scan-shift-fault clock-report views-fault worst-paths
+
+eco2-signoff: eco2-layout eco2-source eco2-synth
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco2-views; echo $$? > build/signoff/$(E2)_views.status
+	signoff run signoff/$(DESIGN)_$(E2).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(E2); \
+	    echo $$? > build/signoff/$(E2).status
+	$(MAKE) --no-print-directory eco2-checks; echo $$? > build/signoff/$(E2)_checks.status
+	for part in $(E2) $(E2)_views $(E2)_checks; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the
@@ -1765,6 +1932,8 @@ signoff:
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
 	$(MAKE) --no-print-directory 4windows-signoff; echo $$? > build/signoff/4windows_all.status
 	$(MAKE) --no-print-directory lowpower-signoff; echo $$? > build/signoff/lowpower_all.status
-	for part in full views checks eco release_defs grade 4windows_all lowpower_all; do \
+	$(MAKE) --no-print-directory spares-signoff; echo $$? > build/signoff/spares_all.status
+	$(MAKE) --no-print-directory eco2-signoff; echo $$? > build/signoff/eco2_all.status
+	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done

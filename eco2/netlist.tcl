@@ -57,7 +57,9 @@ cell flop    eco2_dropped_2            {D eco2_flag_next_2}
 # The read decode takes read address bits 5 to 7 (_18104_, their OR) and 8
 # to 11 (_18121_, all zero). The read data registers load where _18098_ is
 # low, and each new term joins a register's D net through an OR, or for
-# PARAMS bit 12 an AND.
+# PARAMS bit 12 an AND. _18098_ drives five loads already, so a buffer
+# takes the five new ones.
+cell buf     eco2_load_n               {A _18098_}
 cell nor2    eco2_read_middle_zero     {A _18104_ B u_config.read_address[4]}
 cell and2    eco2_read_upper_zero      {A eco2_read_middle_zero B _18121_}
 cell and2    eco2_read_low_ones        {A u_config.read_address[2] B u_config.read_address[3]}
@@ -67,17 +69,17 @@ cell and2    eco2_read_low_one         {A u_config.read_address[2] B eco2_read_b
 cell nand2   eco2_read_params_n        {A eco2_read_upper_zero B eco2_read_low_one}
 
 cell nand2   eco2_flag_read_n_0        {A eco2_dropped_0 B eco2_read_dropped}
-cell nor2    eco2_flag_load_0          {A _18098_ B eco2_flag_read_n_0}
+cell nor2    eco2_flag_load_0          {A eco2_load_n B eco2_flag_read_n_0}
 cell or2     eco2_rdata_next_0         {A _18170_ B eco2_flag_load_0}
 cell nand2   eco2_flag_read_n_1        {A eco2_dropped_1 B eco2_read_dropped}
-cell nor2    eco2_flag_load_1          {A _18098_ B eco2_flag_read_n_1}
+cell nor2    eco2_flag_load_1          {A eco2_load_n B eco2_flag_read_n_1}
 cell or2     eco2_rdata_next_1         {A _18197_ B eco2_flag_load_1}
 cell nand2   eco2_flag_read_n_2        {A eco2_dropped_2 B eco2_read_dropped}
-cell nor2    eco2_flag_load_2          {A _18098_ B eco2_flag_read_n_2}
+cell nor2    eco2_flag_load_2          {A eco2_load_n B eco2_flag_read_n_2}
 cell or2     eco2_rdata_next_2         {A _18270_ B eco2_flag_load_2}
-cell or2     eco2_params_keep_12       {A _18098_ B eco2_read_params_n}
+cell or2     eco2_params_keep_12       {A eco2_load_n B eco2_read_params_n}
 cell and2    eco2_rdata_next_12        {A _18495_ B eco2_params_keep_12}
-cell nor2    eco2_params_load_13       {A _18098_ B eco2_read_params_n}
+cell nor2    eco2_params_load_13       {A eco2_load_n B eco2_read_params_n}
 cell or2     eco2_rdata_next_13        {A _18513_ B eco2_params_load_13}
 
 pin u_config.s_axil_rdata[0]$_DFFE_PP0P_ D eco2_rdata_next_0

@@ -71,9 +71,24 @@ proc copies {net} {
     dict values $found
 }
 
+# Liberty allows eight loads on a net. A copy that has that many already
+# is passed over.
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc nearest_copy {copies place} {
     set best ""
     foreach copy $copies {
+        if {[load_count [lindex $copy 0]] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
         set gap [distance [lindex $copy 1] $place]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap {*}$copy]
@@ -417,6 +432,9 @@ foreach {name cell} $cells {
             set net [dict get $eco_nets $source]
         } else {
             set net [lindex [nearest_copy [dict get $base_copies $source] [centre $inst]] 1]
+            if {$net eq ""} {
+                error "ECO: every copy of $source drives $::env(ECO_MAX_FANOUT) loads already"
+            }
         }
         touch [$iterm getNet]
         $iterm disconnect
