@@ -294,7 +294,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        for (int w = 0; w < WINDOWS; w++) begin
          for (int r = CTRL; r <= SPECTRA; r += 4) begin
            expect_register(window_address(w, r), 0, "reset value");
-@@ -2112,10 +2239,12 @@
+@@ -2120,10 +2247,12 @@
  
      task core_reset_in_traffic(int phase);
        int value;
@@ -307,7 +307,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_mid_packet(6000);
        wait_phase(phase);
        #(period_ns * 0.3);
-@@ -2127,7 +2256,7 @@
+@@ -2135,7 +2264,7 @@
        if (phase == 0) begin
          fork
            begin
@@ -316,7 +316,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
              read_done = 1;
            end
          join_none
-@@ -2157,9 +2286,10 @@
+@@ -2165,9 +2294,10 @@
              fatal("read held over the core reset never completed");
            end
          end
@@ -329,7 +329,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        end else begin
          write_register(window_address(2, INTEG), 'h1234);
          expect_register(window_address(2, INTEG), 'h1234, "write right after the core reset");
-@@ -2177,8 +2307,11 @@
+@@ -2185,8 +2315,11 @@
      task configuration_reset_in_traffic(int phase, bit stalled);
        int frames_before;
        int frames_after;
@@ -341,7 +341,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        longint done_cycle;
  
        if (stalled) begin
-@@ -2192,6 +2325,7 @@
+@@ -2200,6 +2333,7 @@
          wait_mid_packet(6000);
        end
        read_register(window_address(0, FRAMES), frames_before);
@@ -349,7 +349,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_phase(phase);
        #(period_ns * 0.3);
        request_cfg_rst_n = 0;
-@@ -2199,23 +2333,32 @@
+@@ -2207,23 +2341,32 @@
        configuration_reset_begin();
        wait_cycles(3);
        write_done = 0;
@@ -384,7 +384,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_cycles(20);
        stall_hold = 0;
        if (stalled) begin
-@@ -2287,6 +2430,13 @@
+@@ -2295,6 +2438,13 @@
      task test_resets();
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
@@ -398,7 +398,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(2, random_ftw(), config_word(DECIMATE_32, POINTS_64, REBIN_4, 3, 1, 2), 9, 5);
        start_reset_traffic();
        wait_more_packets(0, 3, 8000);
-@@ -2296,6 +2446,19 @@
+@@ -2304,6 +2454,19 @@
        core_reset_in_traffic(0);
        core_reset_in_traffic(1);
  
@@ -418,7 +418,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        // CONFIGURATION RESET ALONE
        configuration_reset_in_traffic(0, 1);
        wait_cycles(6000);
-@@ -2362,7 +2525,7 @@
+@@ -2370,7 +2533,7 @@
        end
        write_register(ADDRESS_ID, 0);
        expect_register(ADDRESS_ID, EXPECTED_ID, "ID after a write");
@@ -427,7 +427,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        foreach (unmapped[i]) begin
          write_register(unmapped[i], 'hFFFFFFFF);
          expect_register(unmapped[i], 0, "unmapped address");
-@@ -2457,7 +2620,7 @@
+@@ -2465,7 +2628,7 @@
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
        saturated_channels = 0;
@@ -436,7 +436,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(1, random_ftw(), config_word(DECIMATE_32, POINTS_128, REBIN_1, 4, 0, 3), 255, 0);
        configure_window(2, 'hFFFFFF, config_word(DECIMATE_128, POINTS_64, REBIN_2, 31, 1, 0), choose(0, 31), 0);
        enable_window(0);
-@@ -2484,6 +2647,84 @@
+@@ -2492,6 +2655,84 @@
        phase_end("corners");
        stimulus_mode = STIMULUS_TONES;
        ready_low_percent = 0;

@@ -1796,6 +1796,14 @@ module blumenau_spec_tb;
       enable_window(1);
       wait_packets(1, 2, 40000);
       phase_end("decimation 64, 256 points");
+
+      // Only decimation 128 takes the integrator and comb bits up to bit 40 into the output.
+      phase_begin(1);
+      drops_allowed[0] = 0;
+      configure_window(0, random_ftw(), config_word(DECIMATE_128, POINTS_256, REBIN_4, 2, 1, 1), choose(0, 7), 1);
+      enable_window(0);
+      wait_packets(0, 2, 90000);
+      phase_end("decimation 128, 256 points");
     endtask
 
     // TEST: 256-POINT MIXES
@@ -2509,7 +2517,7 @@ module blumenau_spec_tb;
           test_rebin8();
         end
         "decim16_256": begin
-          watchdog(200000);
+          watchdog(300000);
           reset_all();
           test_decim16_256();
         end
