@@ -259,18 +259,20 @@ function:
 	    --out build/signoff/$(LEVEL).function
 
 # One run of the bench in the simulator, such as make bench-run PLUSARGS=+test=rebin8, with
-# probes bound at the FFT engines and accumulator banks.
+# probes bound at the FFT engines and accumulator banks, and in the low-power build at the
+# downconverters' upper segments. A probe that sees a fault stops the run with an error.
 BENCH_FILES := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 BENCH_RUN_DIR := $(PROJECT)/build/bench_run
 BANK_PROBES := $(PROJECT)/tb/bank_probes.sv
+SEGMENT_PROBES :=
 PLUSARGS = +test=model
 
 bench-run:
 	mkdir -p $(BENCH_RUN_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) > $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) $(SEGMENT_PROBES) > $(BENCH_RUN_DIR)/files.f
 	$(call four_state_sim,$(BENCH_RUN_DIR)/files.f,$(DESIGN)_tb,$(PLUSARGS)) > $(BENCH_RUN_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(BENCH_RUN_DIR)/sim.log; exit 1; }
-	grep -E '^(FIGURE|BENCH)' $(BENCH_RUN_DIR)/sim.log
+	grep -E '^(FIGURE|BENCH|PROBE)' $(BENCH_RUN_DIR)/sim.log
 	! grep -q '^BENCH FAIL' $(BENCH_RUN_DIR)/sim.log
 	test "$$(grep '^BENCH' $(BENCH_RUN_DIR)/sim.log | tail -1)" = "BENCH PASS"
 
@@ -1307,7 +1309,8 @@ LP_OVERRIDES = LEVEL=$(LP_LEVEL) RTL="$(LP_RTL)" \
     RESET_DIR=build/$(LP)/reset_check RESET_NETLIST_DIR=build/$(LP)/reset_check_netlist \
     BENCH_RUN_DIR=$(LP_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/segment_probes.sv \
+    MUTANT_DIR=$(LP_DIR)/mutants \
     VIEWS_CHECK_ARGS="--limits signoff/$(LP_LEVEL).limits.toml --signoff signoff/$(LP_LEVEL).toml" \
     LAYOUT_PICTURE=doc/images/layout_$(LP).png
 
