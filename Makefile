@@ -1528,6 +1528,42 @@ lowpower-signoff: lowpower-source
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# ECO 2: DROP FLAGS
+# Release 1.5's function (rtl/, ECO 1's patches and the low-power patch)
+# with ECO 2's patches (eco2/), in a copy under build/eco2/source. Its
+# synthesis, with the low-power build's settings, is the reference that the
+# spare-cell netlist is proved against. rtl/, tb/, eco/ and lowpower/ stay as
+# they are.
+E2 := eco2
+E2_LEVEL := $(DESIGN)_$(E2)
+E2_DIR := $(PROJECT)/build/$(E2)
+E2_SOURCE := build/$(E2)/source
+E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch
+E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
+
+E2_OVERRIDES = LEVEL=$(E2_LEVEL) RTL="$(E2_RTL)" \
+    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk tools/lowpower_flow.mk" \
+    SYNTH_DIR=$(E2_DIR)/synth EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(E2)/equivalence \
+    RESET_DIR=build/$(E2)/reset_check BENCH_RUN_DIR=$(E2_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv
+
+# The patched copy replaces the last one only where it differs, as the
+# low-power build's does.
+.PHONY: eco2-source eco2-synth
+
+eco2-source:
+	mkdir -p $(E2_DIR)
+	python3 scripts/eco_source.py $(E2_SOURCE).new $(E2_PATCHES) --flow $(LP_CONFIG) constraints/func.sdc \
+	    > $(E2_DIR)/source.log 2>&1 || { cat $(E2_DIR)/source.log; exit 1; }
+	tail -1 $(E2_DIR)/source.log
+	sed -i 's|$(E2_SOURCE).new/|$(E2_SOURCE)/|' $(E2_SOURCE).new/design.json
+	if diff -rq $(E2_SOURCE).new $(E2_SOURCE) > /dev/null 2>&1; then rm -rf $(E2_SOURCE).new; \
+	else rm -rf $(E2_SOURCE) && mv $(E2_SOURCE).new $(E2_SOURCE); fi
+
+eco2-synth: eco2-source
+	$(MAKE) --no-print-directory synth $(E2_OVERRIDES)
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the
