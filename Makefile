@@ -1538,7 +1538,7 @@ E2 := eco2
 E2_LEVEL := $(DESIGN)_$(E2)
 E2_DIR := $(PROJECT)/build/$(E2)
 E2_SOURCE := build/$(E2)/source
-E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch
+E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
 E2_OVERRIDES = LEVEL=$(E2_LEVEL) RTL="$(E2_RTL)" \
@@ -1550,7 +1550,7 @@ E2_OVERRIDES = LEVEL=$(E2_LEVEL) RTL="$(E2_RTL)" \
 
 # The patched copy replaces the last one only where it differs, as the
 # low-power build's does.
-.PHONY: eco2-source eco2-synth
+.PHONY: eco2-source eco2-synth eco2-bench-run eco2-bench
 
 eco2-source:
 	mkdir -p $(E2_DIR)
@@ -1563,6 +1563,14 @@ eco2-source:
 
 eco2-synth: eco2-source
 	$(MAKE) --no-print-directory synth $(E2_OVERRIDES)
+
+# One run of ECO 2's bench, such as make eco2-bench-run PLUSARGS=+test=resets.
+eco2-bench-run: eco2-source
+	$(MAKE) --no-print-directory bench-run $(E2_OVERRIDES)
+
+# The lock, the design file and ECO 2's bench on its RTL.
+eco2-bench: eco2-source
+	signoff run signoff/$(E2_LEVEL).toml --only lock,design,bench -j 4 --out build/signoff/$(E2_LEVEL).bench
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
