@@ -1572,6 +1572,87 @@ eco2-bench-run: eco2-source
 eco2-bench: eco2-source
 	signoff run signoff/$(E2_LEVEL).toml --only lock,design,bench -j 4 --out build/signoff/$(E2_LEVEL).bench
 
+# LOCKSTEP OF ECO 2
+# ECO 2's RTL runs beside release 1.5's low-power RTL, rebuilt from rtl/ and
+# the patches of ECO 1 and the low-power build, inside tests/lockstep_eco2.sv
+# under ECO 2's bench, in its workload and resets runs. Every output port is
+# compared at each edge of clk and each rise of cfg_clk, except the read data
+# of reads of 0x004 and 0x00C, and the inputs are traced. The replay plays
+# each trace again and reads every register back from both copies, holding
+# PARAMS and DROPPED to their own values. The fault run applies a deliberate
+# bug to a copy of ECO 2's RTL, and its bench run and the replay of the clean
+# trace must both stop on a mismatch. The bug shows only while a flag is set,
+# which the resets run holds over its configuration resets.
+E2_LOCKSTEP_DIR := $(E2_DIR)/lockstep
+E2_LOCKSTEP_RELEASE := build/$(E2)/lockstep/release_source
+E2_LOCKSTEP_RUNS := workload resets
+E2_LOCKSTEP_BENCH = $(addprefix $(PROJECT)/$(E2_SOURCE)/tb/,spectrometer_model_pkg.sv blumenau_spec_tb.sv)
+E2_LOCKSTEP_REPLAY := $(PROJECT)/tests/lockstep_eco2_tb.sv
+E2_LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_eco2_fault.patch
+E2_FAULT_DIR := $(E2_LOCKSTEP_DIR)/fault
+E2_FAULT_RUN := resets
+E2_FAULT_SOURCE := build/$(E2)/lockstep/fault/source
+
+# $(1): folder of the renamed ECO 2 RTL, $(2): bench files
+e2_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1)/*.sv $(E2_LOCKSTEP_DIR)/release/*.sv \
+    $(PROJECT)/tests/lockstep_eco2.sv $(2)
+
+# $(1): file list, $(2): run, $(3): trace, $(4): log
+e2_lockstep_bench = $(call four_state_sim_threads,$(1),$(DESIGN)_tb,+test=$(2) +seed=$(LP_LOCKSTEP_SEED) \
+    +lockstep_trace=$(3)) > $(4) 2>&1
+e2_lockstep_replay = $(call four_state_sim_threads,$(1),lockstep_eco2_tb,+lockstep_replay=$(3) \
+    +lockstep_run=$(2)) > $(4) 2>&1
+
+.PHONY: eco2-lockstep eco2-lockstep-fault
+
+eco2-lockstep: eco2-source
+	rm -rf $(E2_LOCKSTEP_DIR)
+	mkdir -p $(E2_LOCKSTEP_DIR)
+	python3 scripts/eco_source.py $(E2_LOCKSTEP_RELEASE) $(LP_PATCHES) > $(E2_LOCKSTEP_DIR)/release_source.log 2>&1 \
+	    || { cat $(E2_LOCKSTEP_DIR)/release_source.log; exit 1; }
+	tail -1 $(E2_LOCKSTEP_DIR)/release_source.log
+	diff -rq $(E2_LOCKSTEP_RELEASE)/rtl $(E2_SOURCE)/rtl | grep . \
+	    || { echo "$(E2_SOURCE)/rtl is release 1.5's RTL: ECO 2's patch is missing"; exit 1; }
+	python3 scripts/frozen_rtl.py --tree --design $(E2_LOCKSTEP_RELEASE)/design.json $(E2_LOCKSTEP_DIR)/release
+	python3 scripts/frozen_rtl.py --tree --design $(E2_SOURCE)/design.json --prefix eco2_ $(E2_LOCKSTEP_DIR)/eco2
+	rm -f $(E2_LOCKSTEP_DIR)/release/files.f $(E2_LOCKSTEP_DIR)/eco2/files.f
+	$(call e2_lockstep_files,$(E2_LOCKSTEP_DIR)/eco2,$(E2_LOCKSTEP_BENCH)) > $(E2_LOCKSTEP_DIR)/bench.f
+	$(call e2_lockstep_files,$(E2_LOCKSTEP_DIR)/eco2,$(E2_LOCKSTEP_REPLAY)) > $(E2_LOCKSTEP_DIR)/replay.f
+	for run in $(E2_LOCKSTEP_RUNS); do \
+	    log=$(E2_LOCKSTEP_DIR)/$$run.log; start=$$(date +%s); \
+	    $(call e2_lockstep_bench,$(E2_LOCKSTEP_DIR)/bench.f,$$run,$(E2_LOCKSTEP_DIR)/$$run.trace,$$log) \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    ! grep -q 'LOCKSTEP MISMATCH' $$log || { grep 'LOCKSTEP' $$log | head -20; exit 1; }; \
+	    ! grep -q '^BENCH FAIL' $$log && test "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" \
+	        || { grep '^BENCH' $$log | head; exit 1; }; \
+	    grep -q '^LOCKSTEP wrapper: .* 0 ports found different$$' $$log || { tail -20 $$log; exit 1; }; \
+	    grep -q '^end ' $(E2_LOCKSTEP_DIR)/$$run.trace || { echo "$$run: the trace has no end"; exit 1; }; \
+	    echo "$$run bench: BENCH PASS in $$(( $$(date +%s) - start )) s; $$(grep '^LOCKSTEP wrapper' $$log)"; \
+	done
+	for run in $(E2_LOCKSTEP_RUNS); do \
+	    log=$(E2_LOCKSTEP_DIR)/$$run.replay.log; start=$$(date +%s); \
+	    $(call e2_lockstep_replay,$(E2_LOCKSTEP_DIR)/replay.f,$$run,$(E2_LOCKSTEP_DIR)/$$run.trace,$$log) \
+	        || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    grep -q "^LOCKSTEP PASS $$run: " $$log || { grep -v 'no time unit' $$log | tail -20; exit 1; }; \
+	    echo "$$run replay in $$(( $$(date +%s) - start )) s:"; \
+	    grep -E '^LOCKSTEP (REPLAY|READ|PASS)' $$log; \
+	done
+
+eco2-lockstep-fault: eco2-lockstep
+	rm -rf $(E2_FAULT_DIR)
+	mkdir -p $(E2_FAULT_SOURCE)/rtl
+	cp $(E2_RTL) $(E2_FAULT_SOURCE)/rtl/
+	sed 's|$(E2_SOURCE)/|$(E2_FAULT_SOURCE)/|' $(E2_SOURCE)/design.json > $(E2_FAULT_SOURCE)/design.json
+	patch --batch --forward -p1 -d $(E2_FAULT_SOURCE) -i $(E2_LOCKSTEP_FAULT)
+	python3 scripts/frozen_rtl.py --tree --design $(E2_FAULT_SOURCE)/design.json --prefix eco2_ $(E2_FAULT_DIR)/eco2
+	rm -f $(E2_FAULT_DIR)/eco2/files.f
+	$(call e2_lockstep_files,$(E2_FAULT_DIR)/eco2,$(E2_LOCKSTEP_BENCH)) > $(E2_FAULT_DIR)/bench.f
+	$(call e2_lockstep_files,$(E2_FAULT_DIR)/eco2,$(E2_LOCKSTEP_REPLAY)) > $(E2_FAULT_DIR)/replay.f
+	! $(call e2_lockstep_bench,$(E2_FAULT_DIR)/bench.f,$(E2_FAULT_RUN),$(E2_FAULT_DIR)/$(E2_FAULT_RUN).trace,$(E2_FAULT_DIR)/bench.log)
+	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/bench.log
+	! $(call e2_lockstep_replay,$(E2_FAULT_DIR)/replay.f,$(E2_FAULT_RUN),$(E2_LOCKSTEP_DIR)/$(E2_FAULT_RUN).trace,$(E2_FAULT_DIR)/replay.log)
+	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/replay.log
+
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
 # routed block and the project's own checks, then the same for ECO 1, the
