@@ -1572,6 +1572,14 @@ eco2-bench-run: eco2-source
 eco2-bench: eco2-source
 	signoff run signoff/$(E2_LEVEL).toml --only lock,design,bench -j 4 --out build/signoff/$(E2_LEVEL).bench
 
+# The design file, the bench, its coverage and the mutants, drawn on ECO 2's
+# RTL, so that its new logic takes part in the draw.
+.PHONY: eco2-mutants
+
+eco2-mutants: eco2-source
+	signoff run signoff/$(E2_LEVEL).toml --only design,bench,coverage,mutants -j 4 \
+	    --out build/signoff/$(E2_LEVEL).mutants
+
 # LOCKSTEP OF ECO 2
 # ECO 2's RTL runs beside release 1.5's low-power RTL, rebuilt from rtl/ and
 # the patches of ECO 1 and the low-power build, inside tests/lockstep_eco2.sv
@@ -1652,6 +1660,13 @@ eco2-lockstep-fault: eco2-lockstep
 	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/bench.log
 	! $(call e2_lockstep_replay,$(E2_FAULT_DIR)/replay.f,$(E2_FAULT_RUN),$(E2_LOCKSTEP_DIR)/$(E2_FAULT_RUN).trace,$(E2_FAULT_DIR)/replay.log)
 	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/replay.log
+
+# CI: the bench, then the lockstep run with its fault.
+.PHONY: eco2-ci
+
+eco2-ci: eco2-source
+	$(MAKE) --no-print-directory eco2-bench
+	$(MAKE) --no-print-directory eco2-lockstep-fault
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command on the
