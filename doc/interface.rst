@@ -75,11 +75,16 @@ Offset  Name                 Access Description
 ======= ==================== ====== ================================================
 0x000   ``ID``               RO     0x42535043
 0x004   ``PARAMS``           RO     [3:0] windows, [7:4] engines (2), [11:8] banks (2),
-                                    [15:12] revision (1 from release 1.2, 0 before)
+                                    [15:12] revision (2 from release 1.6's ECO 2, 1 from
+                                    release 1.2, 0 before)
 0x008   ``SATURATED``        RO,    [3:0] bank 0, [7:4] bank 1: bit ``4 * bank + slot``
                              W1C    is set when an add into that bank clipped, for a
                                     channel whose bits 7:6 are ``slot``. Reset 0. From
                                     release 1.2; unmapped before.
+0x00C   ``DROPPED``          RO,    [2:0]: bit ``w`` is set when window ``w`` drops a
+                             W1C    frame or abandons a readout, the events that its
+                                    ``DROPS`` counts. Reset 0. From release 1.6's ECO 2;
+                                    unmapped before.
 0x010   ``ENGINE0_CYCLES``   RO     [15:0] cycles of engine 0's last frame, grant to
                                     last bank update
 0x014   ``ENGINE1_CYCLES``   RO     [15:0] the same for engine 1
@@ -95,6 +100,12 @@ quarter of the bank's 256 channels, not the window's ``SLOT`` field, so a
 until it is cleared. Writing 1 to a bit with ``wstrb[0]`` set clears it;
 writing 0 leaves it, and a write with ``wstrb[0]`` low clears nothing. A core
 reset clears the flags, and a configuration reset alone leaves them.
+
+``DROPPED`` lets software poll one register for every window's losses
+instead of three counters, and ``DROPS`` counts on as before. The flag of
+window ``w`` is set one ``clk`` cycle after the scheduler's drop event
+register for that window is nonzero, and stays until it is cleared. The
+clear, the resets and the reads follow the rules of ``SATURATED``.
 
 Window ``w`` (0 to ``NUM_WINDOWS - 1``) has eight registers at
 ``0x100 + 0x20 * w``:
@@ -179,6 +190,17 @@ A clip and a clear of its flag in the same   The clear acts at exactly one ``clk
                                              registered earlier is cleared with the flag.
 A read of ``SATURATED`` completes at the      The read returns the flags before the clear, as
 clear's ``bvalid`` edge (from release 1.2)   for every register.
+A drop and a clear of its flag in the same   As for a clip and ``SATURATED``: the clear acts at
+``clk`` cycle (from release 1.6, ECO 2)      the one ``clk`` edge in the middle of the
+                                             ``cfg_clk`` cycle that starts where ``bvalid``
+                                             rises, and a drop whose flag would be set at that
+                                             edge wins. A drop event registered at the
+                                             ``bvalid`` edge or one cycle later leaves the flag
+                                             set, and one registered earlier is cleared with
+                                             the flag.
+A read of ``DROPPED`` completes at the        The read returns the flags before the clear.
+clear's ``bvalid`` edge (from release 1.6,
+ECO 2)
 A setting written while the window runs      Held in the configuration registers; the core
                                              takes it at the next enable.
 ``ENABLE`` cleared while frames are in       The frames in flight are cancelled and make no

@@ -369,8 +369,9 @@ Clocking and resets
 chip, with rising edges aligned to every other ``clk`` rising edge. The two are
 timed as synchronous clocks, and the level signals that cross between them
 (settings and enables into the core, status counters out of it) cross
-directly. A window's enable is a level. The one request that crosses as a
-toggle is the clear of the saturation flags, from release 1.2 (see ECO 1).
+directly. A window's enable is a level. Two requests cross as a toggle: the
+clear of the saturation flags, from release 1.2 (see ECO 1), and the clear
+of the drop flags, from release 1.6 (see ECO 2).
 
 The chip's two clock branches may not arrive at our ports at exactly the same
 time. We allow 100 ps of arrival difference between ``clk`` and ``cfg_clk`` at
@@ -1475,6 +1476,128 @@ Verification
   with ``lowpower-frame-check`` against release 1.1's routed DEF (outline,
   macros, signal pins, supply straps and supply pins) and
   ``lowpower-lef-compare`` on the LEF.
+
+ECO 2: drop flags
+-----------------
+
+Release 1.6 adds a sticky drop flag for each window in ``DROPPED`` (0x00C),
+set by the events that the window's ``DROPS`` counts, so that software
+polls one register for every window's losses. ``PARAMS`` takes
+``REVISION`` = 2. The chip tapes out the low-power build's function and
+frame, so ECO 2 is added to release 1.5's function, and its logic is kept
+small enough to be built later from spare cells by a change of metal
+layers alone. The interface gives the register and the cases where a drop
+meets a clear.
+
+=============================== ==================================================
+Item                            Name or value
+=============================== ==================================================
+Sign-off configuration          ``signoff/blumenau_spec_eco2.toml``
+Locked limits                   ``signoff/blumenau_spec_eco2.limits.toml``, the
+                                low-power build's
+Sources                         ``eco2/rtl.patch`` and ``eco2/bench.patch``,
+                                applied after ECO 1's patches and the low-power
+                                patch to ``build/eco2/source``
+Make targets                    ``eco2-source``, ``eco2-synth``, ``eco2-bench``,
+                                ``eco2-bench-run``, ``eco2-lockstep``,
+                                ``eco2-lockstep-fault``, ``eco2-mutants`` and
+                                ``eco2-ci``
+=============================== ==================================================
+
+``rtl/``, ``tb/``, ``eco/`` and ``lowpower/`` do not change, so releases 1.1
+to 1.5 still build from this tree. The model computes spectra and no drops,
+so it needs no patch.
+
+Function
+~~~~~~~~
+
+ECO 2 adds eight flops and the gates around them, and it takes the
+configuration block's address decode and write path as they are.
+
+====================================== ======= ================================================
+Register                               Clock   Next state
+====================================== ======= ================================================
+``u_scheduler.dropped[2:0]``           clk     the window's drop event register nonzero, or
+                                               the flag held where the clear's mask is not
+                                               acting; 0 while the core is in reset
+``u_scheduler.dropped_clear_seen``     clk     ``dropped_clear_toggle``, with no reset
+``u_config.dropped_clear_toggle``      cfg_clk inverted on a write to 0x00C; 0 in
+                                               configuration reset
+``u_config.dropped_clear_mask[2:0]``   cfg_clk written data bits 2:0 where ``wstrb[0]``
+                                               is set, on a write to 0x00C; 0 in
+                                               configuration reset
+====================================== ======= ================================================
+
+- The flag of window ``w`` takes the scheduler's drop event register of that
+  window (``g_status[w].drop_events``, the increment of ``DROPS``: a frame
+  dropped at its deadline or a readout abandoned), so it is set at the edge
+  at which ``DROPS`` counts the event.
+- A clear acts on the mask's bits in the one ``clk`` cycle in which the
+  toggle and its copy differ, and a drop in that cycle wins. The bus takes
+  the next write no sooner than two ``cfg_clk`` cycles later, so the mask is
+  held while it is used.
+- The write is decoded from the configuration block's ``write_now`` and
+  held write address, and the mask comes from its held write data and byte
+  lane mask, as every setting's does.
+- Reads of 0x00C returned 0 before, so the read data register takes the
+  flags through an OR into bits 2:0, behind a decode of the held read
+  address. ``REVISION`` changes bits 12 and 13 of the read data at 0x004.
+- Three mask bits stay under the clock gating threshold and keep their hold
+  multiplexer, so ECO 2 adds no clock gate.
+- The flags are read across as levels and reset synchronously by the core
+  reset. A configuration reset returns the toggle and the mask to 0 at one
+  edge, so the change that the scheduler may see clears nothing. The copy
+  has no reset and follows the toggle, so a core reset alone sends no clear.
+
+``make eco2-synth`` synthesizes the patched copy with the low-power build's
+settings into ``build/eco2/synth``, as the reference for the spare-cell
+netlist. The eight registers keep their names in its register record.
+
+Verification
+~~~~~~~~~~~~
+
+The bench patch keeps the twelve runs and checks the flags in every run: at
+the end of each phase a flag must be set exactly when its window's
+``DROPS`` moved since the flag was last cleared. The runs add:
+
+=================== ==============================================================
+Run                 Drop flags
+=================== ==============================================================
+``model``           ``DROPPED`` reads 0 after reset, and ``PARAMS`` 0x2223
+``corners``         0x00C is taken off the list of unmapped addresses
+``deadline``        a forced drop in each window, then each flag cleared alone
+                    while the other two are set, a write with ``wstrb[0]`` low,
+                    ones in bits 31:3, a write of 0, and a read that completes
+                    at a clear's ``bvalid`` edge
+``backpressure``    a readout held behind a stopped stream until it is abandoned,
+                    the window's only drop, with the flag clear before and set
+                    after the abandonment
+``resets``          window 2's drops at -2 to 2 ``clk`` edges from a clear's
+                    ``bvalid`` edge, from core resets released in both halves
+                    of a ``cfg_clk`` cycle, and each reset alone in traffic
+                    with flags set, with ``DROPPED`` and ``SATURATED`` read in
+                    the first cycle after it
+=================== ==============================================================
+
+The drops are placed from the ports. A core reset starts the windows at the
+edge its release sets, and the bench predicts the cycle at which window 2's
+drop event register loads from the frame's last sample and a fixed delay
+(24 cycles). The run fails when a clear's ``bvalid`` edge or a frame's
+completion falls off its planned cycle.
+
+``make eco2-lockstep`` runs ECO 2's RTL beside release 1.5's low-power RTL
+inside ``tests/lockstep_eco2.sv``, under ECO 2's bench in its workload and
+resets runs. Every output port is compared at every edge of both clocks,
+but the read data of reads of 0x004 and 0x00C, from the edge at which they
+load until the next read loads. The handshakes of those reads and of writes
+to those addresses are still compared. A replay then reads all 30 registers back
+from both, with ``PARAMS`` held to 0x2223 and 0x1223 and ``DROPPED`` to 0 in
+release 1.5. ``make eco2-lockstep-fault`` reads the flags on address bits
+7:2 alone, which the bench and the replay must both see at the read of
+0x10C after a configuration reset.
+
+Mutants are drawn on ECO 2's RTL (``make eco2-mutants``). The figures are
+in run 35.
 
 Sign-off
 --------
