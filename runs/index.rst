@@ -44,6 +44,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 31   b1e6b0d  low-power trials    -         -       -         -        -         -
 32   3147c6f  low-power sign-off  +0.834    0       +0.049    -        0         1,233,171
 33   29a596e  release 1.5, clean  +0.834    0       +0.049    -        0         1,233,171
+35   37284c9  ECO 2 function      -         -       -         -        -         1,067,202
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -57,7 +58,8 @@ derivative's figures. Run 27 changed the derivative's bench and took its
 figures from run 26. Run 29's derivative differs from run 28's only in 34
 pF more decap (see run 28's record). Runs 30 to 32 are the low-power build:
 run 30 breaks release 1.2's power down, and run 31's trials each changed the
-flow settings of a whole layout. The ECO
+flow settings of a whole layout. Run 35 is ECO 2's function alone, and its
+area is that of its synthesis. The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -73,7 +75,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``26_derivative_grid.rst``, ``27_derivative_bench.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
-``32_lowpower_signoff.rst``, ``33_release.rst``.
+``32_lowpower_signoff.rst``, ``33_release.rst``, ``35_eco2_function.rst``.
 
 Releases
 --------
