@@ -1541,10 +1541,9 @@ E2_SOURCE := build/$(E2)/source
 E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
-E2_OVERRIDES = LEVEL=$(E2_LEVEL) RTL="$(E2_RTL)" \
-    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk tools/lowpower_flow.mk" \
-    SYNTH_DIR=$(E2_DIR)/synth EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(E2)/equivalence \
-    RESET_DIR=build/$(E2)/reset_check BENCH_RUN_DIR=$(E2_DIR)/bench_run \
+# Synthesis reads only the RTL, the functional constraints and the settings
+# in tools/, so the low-power build's synthesis settings are the block's.
+E2_OVERRIDES = RTL="$(E2_RTL)" SYNTH_DIR=$(E2_DIR)/synth BENCH_RUN_DIR=$(E2_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
     BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv
 
