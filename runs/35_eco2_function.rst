@@ -6,9 +6,10 @@ function, as patches in ``eco2/`` applied after ECO 1's patches and the
 low-power patch (see ECO 2 in the specification). This run covers the
 function alone: synthesis of the patched RTL, ECO 2's bench, the lockstep
 against release 1.5's low-power RTL with its fault, and the mutants. The
-spare-cell layout is not part of it. Every figure comes from commit
-``37284c9``, whose bench is ``fc14ff8``'s with ECO 2's bench patch on top,
-on four threads.
+spare-cell layout is not part of it. The bench, lockstep and fault figures
+come from commit ``37284c9`` and the mutants from ``fa43d4e``, whose sources
+are the same. Its bench is ``fc14ff8``'s with ECO 2's bench patch on top.
+Every run used four threads.
 
 Synthesis
 ---------
@@ -121,7 +122,7 @@ the first read of ``DROPPED`` with a flag set.
 Mutants
 -------
 
-``make eco2-mutants`` drew on ECO 2's RTL in 4 min 33 s:
+``make eco2-mutants`` drew on ECO 2's RTL in 4 min 17 s:
 
 ================================ ====================== ======================
 Draw                             Caught                 Bar
