@@ -260,18 +260,20 @@ function:
 	    --out build/signoff/$(LEVEL).function
 
 # One run of the bench in the simulator, such as make bench-run PLUSARGS=+test=rebin8, with
-# probes bound at the FFT engines and accumulator banks.
+# probes bound at the FFT engines and accumulator banks, and in the low-power build at the
+# downconverters' upper segments. A probe that sees a fault stops the run with an error.
 BENCH_FILES := $(addprefix $(PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 BENCH_RUN_DIR := $(PROJECT)/build/bench_run
 BANK_PROBES := $(PROJECT)/tb/bank_probes.sv
+SEGMENT_PROBES :=
 PLUSARGS = +test=model
 
 bench-run:
 	mkdir -p $(BENCH_RUN_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) > $(BENCH_RUN_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) $(SEGMENT_PROBES) > $(BENCH_RUN_DIR)/files.f
 	$(call four_state_sim,$(BENCH_RUN_DIR)/files.f,$(DESIGN)_tb,$(PLUSARGS)) > $(BENCH_RUN_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(BENCH_RUN_DIR)/sim.log; exit 1; }
-	grep -E '^(FIGURE|BENCH)' $(BENCH_RUN_DIR)/sim.log
+	grep -E '^(FIGURE|BENCH|PROBE)' $(BENCH_RUN_DIR)/sim.log
 	! grep -q '^BENCH FAIL' $(BENCH_RUN_DIR)/sim.log
 	test "$$(grep '^BENCH' $(BENCH_RUN_DIR)/sim.log | tail -1)" = "BENCH PASS"
 
@@ -1312,7 +1314,8 @@ LP_OVERRIDES = LEVEL=$(LP_LEVEL) RTL="$(LP_RTL)" \
     RESET_DIR=build/$(LP)/reset_check RESET_NETLIST_DIR=build/$(LP)/reset_check_netlist \
     BENCH_RUN_DIR=$(LP_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/segment_probes.sv \
+    MUTANT_DIR=$(LP_DIR)/mutants \
     VIEWS_CHECK_ARGS="--limits signoff/$(LP_LEVEL).limits.toml --signoff signoff/$(LP_LEVEL).toml" \
     LAYOUT_PICTURE=doc/images/layout_$(LP).png
 
@@ -1551,7 +1554,7 @@ SP_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
     RESET_DIR=build/$(SP)/reset_check RESET_NETLIST_DIR=build/$(SP)/reset_check_netlist \
     BENCH_RUN_DIR=$(SP_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/segment_probes.sv \
     VIEWS_CHECK_ARGS="--limits signoff/$(SP_LEVEL).limits.toml --signoff signoff/$(SP_LEVEL).toml" \
     LAYOUT_PICTURE=doc/images/layout_$(SP).png
 
@@ -1702,12 +1705,11 @@ E2_SOURCE := build/$(E2)/source
 E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
-E2_OVERRIDES = LEVEL=$(E2_LEVEL) RTL="$(E2_RTL)" \
-    FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG)" FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(LP_FRAME) tools/tools.mk tools/lowpower_flow.mk" \
-    SYNTH_DIR=$(E2_DIR)/synth EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(E2)/equivalence \
-    RESET_DIR=build/$(E2)/reset_check BENCH_RUN_DIR=$(E2_DIR)/bench_run \
+# Synthesis reads only the RTL, the functional constraints and the settings
+# in tools/, so the low-power build's synthesis settings are the block's.
+E2_OVERRIDES = RTL="$(E2_RTL)" SYNTH_DIR=$(E2_DIR)/synth BENCH_RUN_DIR=$(E2_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv
+    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/segment_probes.sv
 
 # The patched copy replaces the last one only where it differs, as the
 # low-power build's does.
@@ -1878,7 +1880,7 @@ E2_LAYOUT_OVERRIDES = LEVEL=$(DESIGN)_$(E2) RTL="$(addprefix $(PROJECT)/build/$(
     RESET_DIR=build/$(E2)/reset_check RESET_NETLIST_DIR=build/$(E2)/reset_check_netlist \
     BENCH_RUN_DIR=$(PROJECT)/build/$(E2)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/build/$(E2)/source/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/build/$(E2)/source/tb/bank_probes.sv \
+    BANK_PROBES=$(PROJECT)/build/$(E2)/source/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/build/$(E2)/source/tb/segment_probes.sv \
     VIEWS_CHECK_ARGS="--limits signoff/$(DESIGN)_$(E2).limits.toml --signoff signoff/$(DESIGN)_$(E2).toml" \
     PICTURE_DIR=$(PROJECT)/build/$(E2)/pictures
 
