@@ -103,9 +103,13 @@ set offsets [lsort -real -index 0 $offsets]
 set sites {}
 set dropped 0
 set grid_index 0
+set grid_row 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    incr grid_row
+    set grid_column 0
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
         incr grid_index
+        incr grid_column
         set found 0
         foreach offset $offsets {
             lassign $offset distance dx dy
@@ -130,7 +134,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
             if {$use > $crowding} {
                 continue
             }
-            lappend sites [list [expr {$x + $dx}] [expr {$y + $dy}] $use $distance $grid_index]
+            lappend sites [list [expr {$x + $dx}] [expr {$y + $dy}] $use $distance $grid_index \
+                [expr {($grid_row + $grid_column) % $::env(SPARE_CLK_FLOP_EVERY) == 0}]]
             set found 1
             break
         }
@@ -253,12 +258,15 @@ set row_length [ord::microns_to_dbu $::env(SPARE_ROW_LENGTH)]
 set cluster_index 0
 set counts {}
 foreach site $sites {
-    lassign $site x y use
+    lassign $site x y use distance grid_index with_flop
     set cluster [format %02d $cluster_index]
     set contents $::env(SPARE_CELLS)
+    if {!$with_flop} {
+        set contents [lrange $contents 3 end]
+    }
     set near_config [expr {hypot($x - $config_x, $y - $config_y) <= $config_reach}]
     if {$near_config} {
-        lappend contents cfgflop sg13g2_sdfrbp_1 $::env(SPARE_CONFIG_FLOPS)
+        lappend contents cfgflop [lindex $::env(SPARE_CELLS) 1] $::env(SPARE_CONFIG_FLOPS)
     }
 
     set low [odb::dbNet_create $block "spare_${cluster}_low"]

@@ -20,12 +20,19 @@ export POST_GLOBAL_PLACE_TCL = $(SPARES_FLOW_DIR)/../spares.tcl
 export SPARE_PITCH = 220
 export SPARE_MOVE = 110
 export SPARE_SPACING = 140
-export SPARE_CELLS = flop sg13g2_sdfrbp_1 1 inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
+export SPARE_CELLS = flop sg13g2_sdfrbpq_1 1 inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
     and2 sg13g2_and2_1 2 or2 sg13g2_or2_1 2 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 a21oi sg13g2_a21oi_1 1 \
     o21ai sg13g2_o21ai_1 1 buf sg13g2_buf_2 1 delay sg13g2_dlygate4sd3_1 1 tielo sg13g2_tielo 1 tiehi sg13g2_tiehi 1
 export SPARE_CONFIG_CELLS = u_config.write_* u_config.read_* u_config.s_axil_*
 export SPARE_CONFIG_REACH = 300
 export SPARE_CONFIG_FLOPS = 2
+
+# A spare flop on clk costs about 6 uW at its clock pin, and the tree gives
+# each one a branch of its own, balanced to the registers' insertion delay,
+# which costs about as much again and spreads into the trunk. The scan flop
+# on clk therefore stands in every other cluster, in a checkerboard over the
+# grid, so that one is within about 310 um of every logic cell.
+export SPARE_CLK_FLOP_EVERY = 2
 
 # A cluster's cells stand in rows of about 28 um, and its site keeps a box of
 # 40 by 20 um clear of blockages and of gcells above 80% routing use.
