@@ -1895,6 +1895,16 @@ eco2-views-inner:
 	$(MAKE) --no-print-directory $(E2_LAYOUT_OVERRIDES) views
 	$(call lef_compare,$(PROJECT)/build/$(E2)/views,$(E2_FRAME_DIR))
 
+# The routed ECO with the spares that it uses, their nets, and the spares
+# left for later fixes.
+eco2-picture: eco2-layout
+	mkdir -p $(PROJECT)/build/$(E2)/pictures
+	DEF_FILE=$(E2_LAYOUT_DIR)/final.def IMAGE_FILE=$(PROJECT)/build/$(E2)/pictures/eco2.png LEFS="$(SP_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/eco2_picture.tcl \
+	    > $(PROJECT)/build/$(E2)/pictures/eco2.log 2>&1 || { tail -20 $(PROJECT)/build/$(E2)/pictures/eco2.log; exit 1; }
+	grep 'Picture: .* spares used' $(PROJECT)/build/$(E2)/pictures/eco2.log
+	convert $(PROJECT)/build/$(E2)/pictures/eco2.png -resize 900x -colors 64 $(PROJECT)/build/$(E2)/pictures/eco2_small.png
+
 eco2-frame-check: eco2-layout $(FINAL_STAMP)
 	mkdir -p $(E2_FRAME_DIR)
 	cp $(SP_DIR)/layout/placed.def $(E2_LAYOUT_DIR)/placed.def
