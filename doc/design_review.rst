@@ -16,7 +16,8 @@ the plan and of the grade as built up to its timing ECO (runs 14 to 17).
 The four-window derivative's plan had one independent reading (D-1 to D-9);
 the DV rows come from a reading of the derivative as built in its first pass
 (runs 20 to 23). The PR rows come from a reading of the low-power build's
-plan before its design work.
+plan before its design work, and the MO rows from a reading of the plan
+for the spare-cell base and ECO 2 before their design work.
 Each row names
 the failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it. A row whose cover
@@ -828,3 +829,59 @@ has not run yet says so.
        bench lock to lift.
      - The mutant run at ``b1e6b0d``: 26 of 30 caught (86.7%, bar 85%), four
        survivors, two of them new (``tb/pending``).
+   * - MO-1
+     - Spares put into release 1.5's routed layout with no decap moved find
+       no room where ECO 2 needs them. The decap fill takes 29.1% of the L,
+       so the scheduler's and the configuration block's rows hold only gaps
+       of one to three sites, and one scan flop is 18.24 um wide. ECO 1 had
+       to move about 480 decap cells to place 406 cells.
+     - serious
+     - The base is a new layout of the low-power build with the spares made
+       after global placement, before the decap fill, which fills around
+       them to the same 1,677 pF.
+     - Run 36: the base's decap report (1,677.0 pF in 53,131 cells, 7,918
+       slots left to plain fill), its placement picture with the clusters
+       shaded, and a droop of 9.57%.
+   * - MO-2
+     - A spare flop with its clock pin tied low is an unclocked register,
+       which the ``constrained`` check reports in the base and in ECO 2,
+       where most spare flops stay unused.
+     - serious
+     - Spare flops hang on the root net of their clock before the tree is
+       built, with data tied low, reset inactive, and each stitched onto a
+       chain of its clock.
+     - Run 36: ``constrained`` and ``clocks`` pass in the base's sign-off,
+       the clock report passes, and scan shift passes through all eight
+       chains with the spare flops in them.
+   * - MO-3
+     - Used spare flops rewired onto the nearest leaf with fewer than eight
+       sinks land on gated leaves: a mask bit misses the write edge, or the
+       clear stays asserted until another window drops. Extra load on a
+       small leaf delays its sinks by 38 to 74 ps and takes ``clk`` skew
+       over 300 ps.
+     - serious
+     - ECO 2 changes no clock wire. The spare flops are clocked by the
+       base's tree, and ECO 2's frozen check keeps the clock tree with
+       nothing excepted.
+     - Run 37: ECO 2's bench on its netlist in the sign-off's gate
+       simulation, the frozen check, and ECO 2's clock report, whose skews
+       equal the base's within 1 ps.
+   * - MO-4
+     - The ``PARAMS`` revision change was missing from ECO 2's gate netlist
+       and count. ``ID`` and ``PARAMS`` share bits 12 and 13, so the netlist
+       may hold no decode of 0x004 alone.
+     - medium
+     - ``PARAMS`` bits 12 and 13 are in ECO 2's gate netlist, with a decode
+       of 0x004 of its own. The survey of the base's decode and write nets
+       came first and set the count at 54 gates.
+     - Run 37: ``equiv`` of ECO 2's netlist against the synthesis of its
+       RTL, and the bench's ``PARAMS`` read on ECO 2's netlist.
+   * - MO-5
+     - The counts did not add up: a 250 um grid over about 1.56 mm2 of rows
+       gives about 25 clusters, not 50, and the listed cluster held 18
+       cells, not 13.
+     - minor
+     - About 40 clusters at about 200 um, 19 cells each, with the cell,
+       power and leakage rows corrected.
+     - Run 36: the spare report (43 clusters at 220 um, 802 cells, and the
+       distance from every logic cell to its nearest cluster).

@@ -121,6 +121,43 @@ on VDD and 0.103% on VSS (run 32). The decap cells hold the block's
 input hold in the views is ``scan_in[0]`` at 0.325 ns beyond the
 uncertainty.
 
+Release 1.6: spare-cell base and ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 holds two layouts of release 1.5's frame (see Spare cells and
+the metal-only ECO in the specification). The spare-cell base is the
+low-power build laid out again with 43 clusters of spare cells, with
+release 1.5's function, and it is the base-layer set that the chip tapes
+out. ECO 2 adds ``DROPPED`` and ``PARAMS`` revision 2 (see the interface)
+to the base by a change of metal and via layers alone. ``make spares-views``
+and ``make eco2-views`` write their views into ``build/spares/views/`` and
+``build/eco2/views/``, with the same file names as above.
+
+- Both layouts keep release 1.1's outline, macro positions, signal pins,
+  supply straps and supply pins (``make spares-frame-check``, ``make
+  eco2-frame-check``), and both LEFs give release 1.1's pins and outline,
+  so each is drop-in for release 1.5's views without a change to the
+  chip's floorplan. The chip takes every view of one layout together.
+- ECO 2 changes Metal1 to Metal5 and Via1 to Via4 against the base. Every
+  cell, fill and decap included, stands where the base has it, and
+  TopMetal1 and TopVia1, which carry the block's straps, are unchanged, as
+  the sign-off's frozen check shows. The chip's masks from Activ to
+  Contact, and TopMetal1 and above, are the base's.
+- Clocks, port budgets, modes and the grid's feed points are the block's,
+  and the clock tree is the base's in both. The scan chains are the base's,
+  spare flops included, so test patterns for either must come from the
+  base's scan netlist, and ECO 2's netlist shifts the same chains.
+- Software sees release 1.5's registers on the base and cannot tell it
+  from release 1.5. On ECO 2 it sees ``PARAMS`` 0x2223 and ``DROPPED``.
+
+A later metal fix takes the spares that ECO 2 left: 648 of them, with a
+scan flop on ``clk`` in every other cluster and two free flops on
+``cfg_clk`` near the configuration block's bus registers. The fix is
+written as a gate netlist in ``eco2/netlist.tcl``'s form, for a copy of
+``flow/eco2.tcl`` on ECO 2's routed database, which chooses the spares,
+rewires them and routes only the touched nets. A new register must be one
+of the free spare flops on its clock, since no clock wire may change.
+
 Four-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 

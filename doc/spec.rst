@@ -1599,6 +1599,95 @@ release 1.5. ``make eco2-lockstep-fault`` reads the flags on address bits
 Mutants are drawn on ECO 2's RTL (``make eco2-mutants``). The figures are
 in run 35.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+The chip tapes out the low-power build's function and frame, and after a
+base-layer tape-out only the metal masks can change. Release 1.6 therefore
+holds the spare-cell base, the low-power build laid out again with
+clusters of unused cells, and ECO 2 built from those cells on the base's
+routed database by a change of Metal1 to Metal5 and Via1 to Via4 alone.
+
+=============================== ==================================================
+Item                            Name or value
+=============================== ==================================================
+Configurations                  ``signoff/blumenau_spec_spares.toml`` (the base)
+                                and ``signoff/blumenau_spec_eco2.toml``
+Base: source and synthesis      the low-power build's (``build/lowpower``)
+Base: flow                      ``flow/spares/config.mk``, the low-power
+                                settings and frame with the spare stage
+                                ``flow/spares.tcl`` after global placement
+ECO 2: gate netlist             ``eco2/netlist.tcl``, built by ``flow/eco2.tcl``
+                                (``make eco2-layout``)
+Spare cell names                ``spare_<cluster>_<type>_<n>``; ECO 2 keeps every
+                                instance name
+=============================== ==================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are made after global placement, before detailed placement,
+the clock tree and the decap fill, which fills around them to the same
+1,677 pF. The stage finds the rows, the macros and their keep-outs, the
+channel mouths and the notch by query, and routes the placed cells globally
+to find crowded gcells.
+
+- A grid of 220 um is laid over the core. A point that falls on a
+  blockage, off the rows or in a gcell above 80% routing use (Metal2 to
+  Metal5 together) moves to the nearest free place within half a pitch, or
+  is dropped if another cluster already stands within 140 um. This leaves
+  43 clusters on the 1.56 mm2 of rows. A 200 um grid gave 52.
+- Each cluster holds two inverters, two each of 2-input NAND, NOR, AND and
+  OR, an XOR, a 2-to-1 mux, an AOI21, an OAI21, a ``buf_2``, a delay cell
+  of the kind hold repair uses (``dlygate4sd3_1``) and its own tie-low and
+  tie-high cells. Gate inputs sit on the tie-low net and outputs are open.
+  The gates are ``dont_touch``.
+- A scan flop on ``clk`` stands in every other cluster, in a checkerboard
+  over the grid. The three clusters within 300 um of the centre of the
+  configuration block's bus registers hold two flops on ``cfg_clk`` each.
+  The flop is the design's own, ``sdfrbpq_1``.
+- A spare flop has its data tied low and its reset tied inactive. Its clock
+  pin is on the root net of its clock before the tree is built, so the tree
+  balances it, and it joins the chain of its clock beside the nearest
+  stitched flop. No spare flop is ``dont_touch``, since that would stop the
+  tree builder.
+
+A flop on a free-running clock draws about 6 uW at its clock pin at
+133 MHz, twice the planned 2.8 uW, and the tree gives each lone spare flop
+a branch of its own, balanced to the registers' insertion delay, which
+costs about as much again. With a flop on ``clk`` in all 43 clusters the
+base drew 34.18 mW, over the 34.16 mW goal. Half as many ``clk`` flops
+bring it to 34.07 mW (run 36).
+
+ECO 2 layout
+~~~~~~~~~~~~
+
+No tool maps a functional change onto spares, so ECO 2's logic is written
+as a gate netlist in the spare cell types. A survey of the base's netlist
+(``scripts/eco_survey.py``) gives the nets of the configuration block's
+decode and write path, the read data registers' load condition and the
+scheduler's drop event registers that the netlist takes as they are. It
+holds eight flops and 54 gates, ``PARAMS`` bits 12 and 13 included.
+
+- The stage chooses for each function a free spare of its type and clock.
+  A first pass takes the nearest, and annealing with a fixed seed then
+  lowers the total wire, with any connection beyond 440 um (two cluster
+  pitches) counted ten times over.
+- A connection still beyond 440 um takes the free ``buf_2`` nearest its
+  middle. A net of the base with eight loads already gives its new load to
+  a buffered copy of the same signal, since Liberty allows eight.
+- A new register input with less than 0.1 ns of hold on estimated wires
+  takes the nearest free delay cell.
+- Only the touched nets lose their wires, and they are routed again
+  incrementally. A used flop keeps its clock pin, its reset tie and its
+  place on its chain, and no clock wire changes. No cell is added,
+  removed, moved or resized.
+
+The sign-off's frozen check compares ECO 2 with the base's routed DEF. It
+keeps the ports, pins, pin order, outline, base layers and the clock tree
+with nothing excepted, and holds TopVia1 and TopMetal1, where the grid's
+straps lie.
+
 Sign-off
 --------
 
