@@ -363,6 +363,122 @@ lockstep-fault:
 	    +cycles=$(LOCKSTEP_CYCLES)) > $(LOCKSTEP_DIR)/fault/sim.log 2>&1
 	grep 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)/fault/sim.log
 
+# MUTANT TESTS
+# Each mutant that survived a draw of the sign-off command is applied as a
+# small patch (tests/cases/mutant_N.patch) to a copy of the RTL under
+# MUTANT_DIR, and the run that answers it must pass on the RTL as it is and
+# fail on the copy with the line that names the fault. Mutants 11 and 13 are
+# caught by the probes, which only these simulator runs bind. Mutants 2 and
+# 13 apply to every configuration's RTL, 11 and 18 only to the low-power
+# build's, so make mutant-tests runs all four as lowpower-mutant-N, and
+# mutants 2 and 13 on the block's RTL too.
+MUTANT_DIR := $(PROJECT)/build/mutants
+MUTANT_RUN_11 := first_frame
+MUTANT_RUN_13 := first_frame
+MUTANT_RUN_18 := decim16_256
+MUTANT_SEEN_11 := ^PROBE upper segments .*u_window\[0\]\.u_ddc\.upper_segments: held over [1-9][0-9]*, [1-9][0-9]* and [1-9]
+MUTANT_SEEN_13 := ^PROBE bank write enable .*bank0_write_enable: [1-9][0-9]* write cycles, [1-9]
+MUTANT_SEEN_18 := ^decimation 128, 256 points: window 0 spectra 2 frames 2 drops 0, model frames 2, matched 2, missing 0$$
+MUTANT_CAUGHT_11 := PROBE FAIL .*u_window\[0\]\.u_ddc\.upper_segments: segment 2 changed at decimation
+MUTANT_CAUGHT_13 := PROBE FAIL .*bank0_write_enable: write enable 1 in a cycle that writes nothing
+MUTANT_CAUGHT_18 := ^BENCH FAIL .*decimation 128, 256 points: window 0 SPECTRA counts [0-9]*, 0 spectra arrived
+
+.PHONY: mutant-tests mutant-11 mutant-13 mutant-18
+
+mutant-11 mutant-13 mutant-18: mutant-%:
+	rm -rf $(MUTANT_DIR)/$*
+	mkdir -p $(MUTANT_DIR)/$*/rtl
+	cp $(RTL) $(MUTANT_DIR)/$*/rtl/
+	patch --batch --forward --quiet --no-backup-if-mismatch -p1 -d $(MUTANT_DIR)/$* -i $(PROJECT)/tests/cases/mutant_$*.patch
+	printf '%s\n' $(SIM_MODELS) $(RTL) $(BENCH_FILES) $(BANK_PROBES) $(SEGMENT_PROBES) > $(MUTANT_DIR)/$*/clean.f
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(RTL))) $(BENCH_FILES) $(BANK_PROBES) \
+	    $(SEGMENT_PROBES) > $(MUTANT_DIR)/$*/mutant.f
+	start=$$(date +%s); \
+	$(call four_state_sim_threads,$(MUTANT_DIR)/$*/clean.f,$(DESIGN)_tb,+test=$(MUTANT_RUN_$*)) > $(MUTANT_DIR)/$*/clean.log 2>&1 \
+	    || { tail -20 $(MUTANT_DIR)/$*/clean.log; exit 1; }; \
+	! grep -q '^BENCH FAIL' $(MUTANT_DIR)/$*/clean.log && test "$$(grep '^BENCH' $(MUTANT_DIR)/$*/clean.log | tail -1)" = "BENCH PASS" \
+	    || { grep '^BENCH' $(MUTANT_DIR)/$*/clean.log | head; exit 1; }; \
+	grep -E '$(MUTANT_SEEN_$*)' $(MUTANT_DIR)/$*/clean.log || { echo "mutant $* ($(LEVEL)): $(MUTANT_RUN_$*) did not check it"; exit 1; }; \
+	echo "mutant $* ($(LEVEL)): $(MUTANT_RUN_$*) passes without it in $$(( $$(date +%s) - start )) s"
+	start=$$(date +%s); \
+	if $(call four_state_sim_threads,$(MUTANT_DIR)/$*/mutant.f,$(DESIGN)_tb,+test=$(MUTANT_RUN_$*)) \
+	        > $(MUTANT_DIR)/$*/mutant.log 2>&1 && ! grep -q '^BENCH FAIL' $(MUTANT_DIR)/$*/mutant.log; then \
+	    echo "mutant $* ($(LEVEL)): $(MUTANT_RUN_$*) passed on the mutant"; exit 1; \
+	fi; \
+	grep -m 1 -E '$(MUTANT_CAUGHT_$*)' $(MUTANT_DIR)/$*/mutant.log \
+	    || { echo "mutant $* ($(LEVEL)): $(MUTANT_RUN_$*) failed for another reason"; tail -20 $(MUTANT_DIR)/$*/mutant.log; exit 1; }; \
+	echo "mutant $* ($(LEVEL)): $(MUTANT_RUN_$*) fails on it in $$(( $$(date +%s) - start )) s"
+
+# Mutant 2 changes no port, so it is settled by a proof instead of a run.
+# The copy's engine 0 gets a power unit (tests/mutant_2_proof.sv) that holds
+# the design's unit and the mutant side by side on the same inputs, and every
+# output of the two must be equal on every step from both resets, with the
+# SRAMs' read data free. The other units that feed the scheduler, the engine
+# and the power unit are cut (MUTANT_PROOF_CUTS), so their outputs are free as
+# well. A copy whose mutant resets bin_credit to 1 must fail the same proof.
+MUTANT_PROOF_DEPTH := 8
+MUTANT_PROOF_SECONDS := 900
+MUTANT_PROOF_CUTS := update_take_from_bank \
+    $(addprefix u_scheduler.,window_active window_generation window_size window_rebin window_shift window_bank \
+        window_slot window_integ window_reading frame_settled frame_countdown frame_address frame_dropped dump_idle \
+        dump_reads_done spectrum_sent spectrum_window) \
+    $(addprefix u_engine?1?.u_fft.,engine_free readout_request readout_done) \
+    $(addprefix u_engine?0?.u_fft.,copy_valid copy_address copy_data copy_last)
+MUTANT_PROOF_RTL = $(filter-out %/power_unit.sv,$(addprefix $(MUTANT_DIR)/2/rtl/,$(notdir $(RTL))))
+
+# $(1): folder of the proof, with its two power units
+mutant_proof_job = printf '%s\n' '[options]' 'mode prove' 'depth $(MUTANT_PROOF_DEPTH)' 'multiclock on' \
+    'timeout $(MUTANT_PROOF_SECONDS)' '' '[engines]' 'smtbmc yices' '' '[script]' \
+    'read_slang --top $(DESIGN) $(notdir $(MUTANT_PROOF_RTL)) power_unit_design.sv power_unit_mutant.sv mutant_2_proof.sv' \
+    'read_verilog -formal mutant_2_proof_top.v' 'prep -top mutant_2_proof' 'cutpoint -blackbox' \
+    'cutpoint $(addprefix $(DESIGN)/w:,$(MUTANT_PROOF_CUTS))' '' '[files]' $(MUTANT_PROOF_RTL) \
+    $(1)/power_unit_design.sv $(1)/power_unit_mutant.sv $(PROJECT)/tests/mutant_2_proof.sv \
+    $(PROJECT)/tests/mutant_2_proof_top.v > $(1)/proof.sby
+
+.PHONY: mutant-2
+
+mutant-2:
+	rm -rf $(MUTANT_DIR)/2
+	mkdir -p $(MUTANT_DIR)/2/rtl $(MUTANT_DIR)/2/proof $(MUTANT_DIR)/2/fault/rtl
+	cp $(RTL) $(MUTANT_DIR)/2/rtl/
+	patch --batch --forward --quiet --no-backup-if-mismatch -p1 -d $(MUTANT_DIR)/2 -i $(PROJECT)/tests/cases/mutant_2.patch
+	cp $(MUTANT_DIR)/2/rtl/power_unit.sv $(MUTANT_DIR)/2/fault/rtl/
+	patch --batch --forward --quiet --no-backup-if-mismatch -p1 -d $(MUTANT_DIR)/2/fault \
+	    -i $(PROJECT)/tests/cases/mutant_2_proof_fault.patch
+	for run in proof fault; do \
+	    sed 's/^module power_unit (/module power_unit_design (/' $(filter %/power_unit.sv,$(RTL)) \
+	        > $(MUTANT_DIR)/2/$$run/power_unit_design.sv; \
+	    grep -q '^module power_unit_design (' $(MUTANT_DIR)/2/$$run/power_unit_design.sv || exit 1; \
+	done
+	sed 's/^module power_unit #/module power_unit_mutant #/' $(MUTANT_DIR)/2/rtl/power_unit.sv > $(MUTANT_DIR)/2/proof/power_unit_mutant.sv
+	sed 's/^module power_unit #/module power_unit_mutant #/' $(MUTANT_DIR)/2/fault/rtl/power_unit.sv \
+	    > $(MUTANT_DIR)/2/fault/power_unit_mutant.sv
+	grep -q '^module power_unit_mutant #' $(MUTANT_DIR)/2/proof/power_unit_mutant.sv
+	grep -q '^module power_unit_mutant #' $(MUTANT_DIR)/2/fault/power_unit_mutant.sv
+	$(call mutant_proof_job,$(MUTANT_DIR)/2/proof)
+	$(call mutant_proof_job,$(MUTANT_DIR)/2/fault)
+	start=$$(date +%s); \
+	cd $(MUTANT_DIR)/2/proof && sby -f proof.sby > sby.log 2>&1; \
+	test "$$(grep -c 'Making wire .* a cutpoint' proof/model/design.log)" = $(words $(MUTANT_PROOF_CUTS)) \
+	    || { echo "mutant 2 ($(LEVEL)): not every cut of MUTANT_PROOF_CUTS was found"; exit 1; }; \
+	grep -q 'summary: successful proof by k-induction' sby.log && grep -q 'DONE (PASS, rc=0)' sby.log \
+	    || { grep -E 'summary|ERROR|DONE' sby.log | tail -20; echo "mutant 2 ($(LEVEL)): no proof"; exit 1; }; \
+	echo "mutant 2 ($(LEVEL)): proved equal to the design at every output of engine 0's power unit in $$(( $$(date +%s) - start )) s"
+	start=$$(date +%s); \
+	cd $(MUTANT_DIR)/2/fault && { sby -f proof.sby > sby.log 2>&1 || true; }; \
+	grep -q 'DONE (FAIL, rc=2)' sby.log && grep -E 'failed assertion .*mutant_2_proof.sv' sby.log \
+	    || { grep -E 'summary|ERROR|DONE' sby.log | tail -20; echo "mutant 2 ($(LEVEL)): the faulty copy did not fail the proof"; exit 1; }; \
+	echo "mutant 2 ($(LEVEL)): the faulty copy fails the proof in $$(( $$(date +%s) - start )) s"
+
+# CI: each mutant on the low-power build, mutants 2 and 13 on the block's RTL too.
+mutant-tests:
+	$(MAKE) --no-print-directory lowpower-mutant-2
+	$(MAKE) --no-print-directory lowpower-mutant-11
+	$(MAKE) --no-print-directory lowpower-mutant-13
+	$(MAKE) --no-print-directory lowpower-mutant-18
+	$(MAKE) --no-print-directory mutant-2
+	$(MAKE) --no-print-directory mutant-13
+
 # TOOLS
 # A missing tool stops the run here rather than halfway.
 check-tools:

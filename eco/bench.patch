@@ -541,7 +541,7 @@ diff -ruN a/tb/spectrometer_model_pkg.sv b/tb/spectrometer_model_pkg.sv
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -130,8 +130,10 @@
+@@ -157,8 +157,10 @@
    each held for 1 to 120 cycles. Windows stay enabled across a core reset.
  - The AXI4-Lite master presents address and data up to three cycles apart
    and holds ``bready`` and ``rready`` back at random. A read goes out after a
@@ -554,7 +554,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  - ``scan_en`` and ``scan_mode`` stay 0, and ``scan_in`` is random.
  
  Two enabled windows never share a slot of one bank, which the interface
-@@ -199,3 +201,28 @@
+@@ -226,3 +228,28 @@
  What the bench does not cover: inputs change only at the falling edge of
  ``clk``, so no reset is asserted at another phase of the clock, and scan is
  not exercised, since the chains exist only in the layout.
