@@ -44,6 +44,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 31   b1e6b0d  low-power trials    -         -       -         -        -         -
 32   3147c6f  low-power sign-off  +0.834    0       +0.049    -        0         1,233,171
 33   29a596e  release 1.5, clean  +0.834    0       +0.049    -        0         1,233,171
+34   ea53b92  mutant tests        -         -       -         -        -         -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -57,7 +58,9 @@ derivative's figures. Run 27 changed the derivative's bench and took its
 figures from run 26. Run 29's derivative differs from run 28's only in 34
 pF more decap (see run 28's record). Runs 30 to 32 are the low-power build:
 run 30 breaks release 1.2's power down, and run 31's trials each changed the
-flow settings of a whole layout. The ECO
+flow settings of a whole layout. Run 34 gives each surviving mutant a test
+that fails on it and draws the mutants of the block and the low-power build
+again (27 of 30 caught on the low-power RTL, 28 of 30 on the block's). The ECO
 routes incrementally on the released global route, so it has no overflow
 figure of its own.
 
@@ -73,7 +76,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``26_derivative_grid.rst``, ``27_derivative_bench.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
-``32_lowpower_signoff.rst``, ``33_release.rst``.
+``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``.
 
 Releases
 --------
