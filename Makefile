@@ -520,7 +520,7 @@ ci: check-tools
 
 clean:
 	rm -rf build/synth build/layout build/equivalence build/signoff build/views build/scan_shift build/clock_report build/reset_check \
-	    build/views_fault build/lockstep build/bench_run build/eco build/$(GRADE)
+	    build/views_fault build/lockstep build/bench_run build/eco build/$(GRADE) build/mutants
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and each must pass its scan

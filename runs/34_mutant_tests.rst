@@ -111,6 +111,11 @@ the mutant:
    clean:     decimation 128, 256 points: window 0 spectra 2 frames 2 drops 0, model frames 2, matched 2, missing 0
    mutant 2 fault: failed assertion mutant_2_proof.dut._witness_.check_4442 at mutant_2_proof.sv:55.7-55.49
 
+``make lowpower-lockstep-fault`` passed again at ``ccc5fcf`` with the new
+bench, comparing 136,433 and 103,377 ``clk`` cycles of the workload and
+resets runs (as in run 32) and reading all 29 registers back, and its
+planted fault still stops both runs. ``make test`` passed (91 tests).
+
 Mutant 18's first line names 128 channels because, when no epoch matches a
 spectrum, the bench reports against the oldest open epoch of the window,
 here window 0's phase at decimation 32. The end of the phase then shows that
@@ -171,7 +176,5 @@ Not run
   ``scan_mode`` at 0). It was not tried on the whole block uncut.
 - The bank write probe was seen to fail on a write enable without a write,
   not on a write without its enable.
-- The lockstep runs of the low-power build were not run again; the bench's
-  workload and resets runs that they drive did not change.
 - ``make ci`` and ``make signoff`` were not run; ``make mutant-tests`` is not
   yet part of ``make ci``.
