@@ -1957,7 +1957,7 @@ E2_SETTINGS := ECO_REACH=$(E2_REACH) ECO_MAX_FANOUT=8
 E2_KEY := $(call stage_key,$(FINAL_KEY),$(E2_INPUTS),echo $(E2_SETTINGS))
 E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
 
-.PHONY: eco2-layout eco2-layout-stage
+.PHONY: eco2-layout eco2-layout-stage eco2-survey
 
 eco2-layout: lowpower-source
 	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
@@ -2011,6 +2011,24 @@ eco2-views: eco2-layout eco2-source
 eco2-views-inner:
 	$(MAKE) --no-print-directory $(E2_LAYOUT_OVERRIDES) views
 	$(call lef_compare,$(PROJECT)/build/$(E2)/views,$(E2_FRAME_DIR))
+
+# The survey of the base's routed netlist that ECO 2's gate netlist rests on:
+# the input cones of the 0x008 clear's toggle and mask registers (the write
+# decode and write data path that the 0x00C decode shares), of the read data
+# registers that ECO 2 rewires, and the loads of the base nets that
+# eco2/netlist.tcl takes as they are.
+E2_SURVEY_PINS := u_config.clear_toggle$$_DFFE_PP_/D u_config.clear_mask[0]$$_DFFE_PP_/D \
+    $(foreach bit,0 1 2 12 13,u_config.s_axil_rdata[$(bit)]$$_DFFE_PP0P_/D)
+E2_SURVEY_NETS := _00872_ _00873_ _00880_ _01162_ _00865_ _00808_ _18098_ _18104_ _18121_ \
+    u_scheduler.g_status[0].drop_events[0]
+
+eco2-survey: lowpower-source
+	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+	mkdir -p $(PROJECT)/build/$(E2)
+	python3 scripts/eco_survey.py $(SP_DIR)/layout/final.v $(addprefix --lef ,$(wordlist 2,99,$(SP_LEFS))) --depth 5 \
+	    $(foreach pin,$(E2_SURVEY_PINS),--pin '$(pin)') $(foreach net,$(E2_SURVEY_NETS),--net '$(net)') \
+	    > $(PROJECT)/build/$(E2)/survey.txt
+	grep -c '^CONE\|^LOADS' $(PROJECT)/build/$(E2)/survey.txt
 
 # The routed ECO with the spares that it uses, their nets, and the spares
 # left for later fixes.

@@ -863,9 +863,11 @@ has not run yet says so.
      - ECO 2 changes no clock wire. The spare flops are clocked by the
        base's tree, and ECO 2's frozen check keeps the clock tree with
        nothing excepted.
-     - Run 37: ECO 2's bench on its netlist in the sign-off's gate
-       simulation, the frozen check, and ECO 2's clock report, whose skews
-       equal the base's within 1 ps.
+     - Run 37: ECO 2's bench on its routed netlist in the sign-off's gate
+       simulation, the frozen check's ``clock_tree`` item with no change,
+       and ECO 2's clock report: ``clk`` skew 284 ps against the base's
+       278 ps (run 36), ``cfg_clk`` 53 ps in both, and the crossing figure
+       +80 ps against +78 ps.
    * - MO-4
      - The ``PARAMS`` revision change was missing from ECO 2's gate netlist
        and count. ``ID`` and ``PARAMS`` share bits 12 and 13, so the netlist

@@ -150,9 +150,10 @@ and ``make eco2-views`` write their views into ``build/spares/views/`` and
 - Software sees release 1.5's registers on the base and cannot tell it
   from release 1.5. On ECO 2 it sees ``PARAMS`` 0x2223 and ``DROPPED``.
 
-A later metal fix takes the spares that ECO 2 left: 648 of them, with a
-scan flop on ``clk`` in every other cluster and two free flops on
-``cfg_clk`` near the configuration block's bus registers. The fix is
+A later metal fix takes the spares that ECO 2 left: 648 of them, among
+them 18 scan flops on ``clk`` (a checkerboard of clusters, less clusters 2,
+4, 12 and 19) and two on ``cfg_clk`` near the configuration block's bus
+registers (``make spares-report`` lists the clusters). The fix is
 written as a gate netlist in ``eco2/netlist.tcl``'s form, for a copy of
 ``flow/eco2.tcl`` on ECO 2's routed database, which chooses the spares,
 rewires them and routes only the touched nets. A new register must be one

@@ -1688,6 +1688,10 @@ keeps the ports, pins, pin order, outline, base layers and the clock tree
 with nothing excepted, and holds TopVia1 and TopMetal1, where the grid's
 straps lie.
 
+ECO 2 took 68 spares (eight flops, 54 gates, five relays and one delay
+cell), left 648, rerouted 121 nets and passed the sign-off with 0 cells
+added, removed or moved (run 37).
+
 Sign-off
 --------
 

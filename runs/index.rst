@@ -46,12 +46,15 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 33   29a596e  release 1.5, clean  +0.834    0       +0.049    -        0         1,233,171
 34   ea53b92  mutant tests        -         -       -         -        -         -
 35   37284c9  ECO 2 function      -         -       -         -        -         1,067,202
+36   ce0e21f  spare base sign-off +0.651    0       +0.051    -        0         1,238,424
+37   ce0e21f  ECO 2 sign-off      +0.651    0       +0.051    -        0         1,238,424
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
 block, run 12 for the ECO, run 18 for the 150 MHz grade, run 28 for the
-four-window derivative, run 32 for the low-power build); later runs are held
+four-window derivative, run 32 for the low-power build, run 36 for the
+spare-cell base, run 37 for ECO 2); later runs are held
 to it within 2%. Runs 14 to 19
 time the grade at 6.666 ns. Runs 20 to 23, 26 and 28 are the four-window
 derivative in its own outline, and the rows of runs 25 and 29 give the
@@ -62,9 +65,11 @@ run 30 breaks release 1.2's power down, and run 31's trials each changed the
 flow settings of a whole layout. Run 34 gives each surviving mutant a test
 that fails on it and draws the mutants of the block and the low-power build
 again (27 of 30 caught on the low-power RTL, 28 of 30 on the block's). Run 35
-is ECO 2's function alone, and its area is that of its synthesis. The ECO
-routes incrementally on the released global route, so it has no overflow
-figure of its own.
+is ECO 2's function alone, and its area is that of its synthesis. Run 36 is
+the spare-cell base, the low-power build laid out again with 43 spare
+clusters, and run 37 is ECO 2 made from its spares in metal only, each
+signed off at ``ce0e21f``. ECO 1 and ECO 2 route incrementally on the
+global route of their base, so they have no overflow figure of their own.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
@@ -79,7 +84,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
-``35_eco2_function.rst``.
+``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``.
 
 Releases
 --------
