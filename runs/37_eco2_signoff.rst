@@ -127,7 +127,14 @@ Power, workload, typical    34.067 mW  34.023 mW
 Wire length                 2.096 m    2.113 m
 =========================== ========== ==========
 
-The worst setup and hold paths are the base's. ECO 2's workload is its own
+The worst setup and hold paths are the base's. ECO 2's new read data
+logic now ends two path classes of the worst paths in ``make eco2-checks`` (slow corner,
+the sign-off's extracted parasitics): the window counter read, from
+``u_scheduler.status_spectra[1]`` through ``spare_04_or2_1`` to
+``u_config.s_axil_rdata[1]``, at +3.048 ns (the base's +3.497 ns), and the
+AXI4-Lite inputs, from ``s_axil_arvalid`` to the same register, at
++2.370 ns (+2.956 ns). The clock gating check counts 509 gates and 6,239
+of ECO 2's 6,446 flops (96.8%) behind one. ECO 2's workload is its own
 bench's (360 ns longer, with ``DROPPED`` reads), so the power figures
 differ by the run as well as by the ECO; the droop at 34.023 mW is 9.56%.
 
@@ -136,8 +143,8 @@ Not run
 
 - The ``--release`` bars were not applied here, since a release run cannot
   write the record.
-- The sign-off times every endpoint, ECO 2's included, but no report of
-  ECO 2's own paths at sign-off was written; their slacks above are the
-  stage's estimates.
+- The slacks of ECO 2's own flops' inputs are the stage's estimates; the
+  sign-off times them with every other endpoint, and the worst-paths
+  report names only the two classes above.
 - Mutant 106 of ECO 2's draw survives (``tb/pending``), with no proof of
   its own.
