@@ -66,7 +66,7 @@ heading unless a cell names another; notes on each row are in
 | Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.117%, 0.104% | 0.117%, 0.103% | 0.105%, 0.105% | 0.106%, 0.105% |
 | DRC with the kit's extra rules, LVS | clean, match | clean (10), match | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match |
 | Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.1% | 99.9%, 97.1% | 99.9%, 97.1% |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 86.7%, 100% | 90.0%, 100% | 90.0%, 95.0% |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 90.0%, 100% (34) | 90.0%, 100% | 90.0%, 95.0% |
 | Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 213, 59 ps | 287, 79 ps | 278, 53 ps | 284, 53 ps |
 | clk against cfg_clk, slow, fast | at most 150 ps | -95, -26 ps | -107 ps, - | -51, -7 ps | +21, +16 ps | +35, +15 ps | +78, +40 ps | +80, +41 ps |
 | Scan shift, reset check, views | every chain, no unknown, every item | pass | pass | pass | pass | pass | pass | pass |
