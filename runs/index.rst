@@ -48,6 +48,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 35   37284c9  ECO 2 function      -         -       -         -        -         1,067,202
 36   ce0e21f  spare base sign-off +0.651    0       +0.051    -        0         1,238,424
 37   ce0e21f  ECO 2 sign-off      +0.651    0       +0.051    -        0         1,238,424
+38   8d4f7af  release 1.6, clean  +0.651    0       +0.051    -        0         1,238,424
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -84,7 +85,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
-``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``.
+``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``.
 
 Releases
 --------
@@ -111,6 +112,9 @@ Release Commit   Sign-off run Verdict
                               block, its ECO, the grade, the derivative and
                               the low-power build, in one run from a clean
                               clone
+1.6     8d4f7af  38           SIGNOFF PASS under the release bars, for all
+                              seven configurations, the spare-cell base and
+                              ECO 2 included, in one run from a clean clone
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -148,6 +152,15 @@ ECO 1 (31), ``make release-defs`` (six DEFs equal to their hashes, four
 planted bytes caught), the grade (31), the derivative (30) and the low-power
 build (30, lock and record included, 33.79 mW against 34.16), each with its
 views and every own check.
+
+Release 1.6 is commit ``8d4f7af``: the spare-cell base and ECO 2 in metal
+only, with releases 1.1 to 1.5 unchanged to the byte. Its release run (run
+38) was one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that
+commit beside the locked limits, end to end in 4 hours 1 minute: the block (30
+checks), ECO 1 (31), ``make release-defs`` (eight DEFs equal to their hashes,
+six planted bytes caught), the grade (31), the derivative (30), the
+low-power build (30), the base (30) and ECO 2 (31), each with its views and
+every own check.
 
 Notes to the README's targets
 -----------------------------
@@ -491,9 +504,17 @@ checks on its configuration (the locked bench on the low-power RTL), its
 lockstep against release 1.2 with the fault, its synthesis and flow through
 global placement with the placement checks and their fault, the floorplan
 check, the frame check against the committed frame with its fault,
-equivalence of its placed netlist and its early sign-off.
+equivalence of its placed netlist and its early sign-off. For the
+spare-cell base (``make spares-ci``) it runs the lock, design and bench
+checks on its configuration and its flow through global placement with the
+spare stage and the placement checks; for ECO 2 (``make eco2-ci``) its bench
+run and its lockstep against release 1.5's low-power RTL with the fault; and
+``make mutant-tests`` runs each surviving mutant's test on the mutant, where
+it must fail, and mutant 2's proof.
 
-CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
+CI took 24 minutes (24m21s) in a clean clone with an empty HOME at commit
+``08d6ef5``, with no other heavy run beside it, above the 20 minutes it
+aims at; its parts were not timed one by one. Before release 1.6 CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
 ``d5c8b49``, on an idle machine, and 13 minutes (12m36s) at ``3147c6f``
 beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.

@@ -37,15 +37,17 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 | 1.3.1 | `421366f` | 25 | releases 1.1 to 1.3 unchanged to the byte (`make release-defs` now holds the grade too); the four-window derivative's first pass, signed off under the release bars (not a release of its own) |
 | 1.4 | `cdf2f76` | 29 | the four-window derivative at its locked outline, with no split strap pair in its grid, its clocks balanced after routing and window 3 in every bench run that concerns it; all four configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.4 |
 | 1.5 | `29a596e` | 33 | a low-power build of release 1.2 at 33.79 mW on the workload (35.96 mW before), drop-in in release 1.1's frame, cycle-equal at every port |
-| 1.6 | see below | 38 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only; a test for each surviving mutant; seven configurations in one release run, `make release-defs` holding 1.1 to 1.6 |
+| 1.6 | `8d4f7af` | 38 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only; a test for each surviving mutant; seven configurations in one release run, `make release-defs` holding 1.1 to 1.6 |
 
 ## Targets and results
 
 The block's, ECO 1's, the grade's and the derivative's figures stand at
 release 1.4 (`cdf2f76`, run 29 rebuilt them to the byte), the low-power
 build's at run 32, whose layout release 1.5 rebuilt to the byte. The base's
-and ECO 2's come from runs 36 and 37 at commit `ce0e21f`, with the DEFs that
-`make release-defs` holds. Each column takes its figures from the run in its
+and ECO 2's come from runs 36 and 37 at commit `ce0e21f`, whose DEFs release
+1.6 (`8d4f7af`, run 38) rebuilt to the byte and signed off with all seven
+configurations in 4 hours 1 minute. Later commits change documents and run
+records only. Each column takes its figures from the run in its
 heading unless a cell names another; notes on each row are in
 `runs/index.rst`.
 
@@ -81,6 +83,7 @@ heading unless a cell names another; notes on each row are in
 - The base holds 43 spare clusters, 802 cells with 28 flops; every logic cell lies within 165.2 um of one (run 36).
 - ECO 2 took 68 spares and rerouted 121 nets; the sign-off's frozen check found no change to cells, base layers, clock tree or top metal (run 37).
 - Mutants 11, 13 and 18 each fail a test; mutant 2 is proved equivalent (run 34).
+- All seven configurations signed off in one release run from a clean clone of `8d4f7af`, and `make release-defs` holds releases 1.1 to 1.6 (run 38).
 
 ## Open
 
