@@ -1819,7 +1819,7 @@ E2 := eco2
 E2_LEVEL := $(DESIGN)_$(E2)
 E2_DIR := $(PROJECT)/build/$(E2)
 E2_SOURCE := build/$(E2)/source
-E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch
+E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch $(E2)/resets.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
 # Synthesis reads only the RTL, the functional constraints and the settings
