@@ -59,8 +59,10 @@ windows never interleave.
 
 AXI4-Lite follows the usual protocol with ``prot`` omitted. Write address and
 write data are accepted independently, and a write takes effect at the
-``cfg_clk`` edge at which ``s_axil_bvalid`` rises. The slave has one
-outstanding write and one outstanding read.
+``cfg_clk`` edge at which ``s_axil_bvalid`` rises. While a write response
+waits, the slave takes the address and data of one more write and applies
+that write after the response has been accepted. It has one outstanding
+read.
 
 Registers
 ---------

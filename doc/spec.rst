@@ -721,7 +721,7 @@ cases where a clip meets a clear.
   ``cfg_clk`` and holds the bits in an 8-bit mask register behind a clock
   gate of its own. Each bank keeps a copy of the toggle, taken on every
   ``clk`` edge, and clears the masked flags in the one cycle in which the two
-  differ. A set wins in that cycle. The bus takes the next write no sooner
+  differ. A set wins in that cycle. The next write takes effect no sooner
   than two ``cfg_clk`` cycles later, so the mask is held while it is used.
 - The flags are read across as levels, like the status counters, and are
   reset synchronously by the core reset. A configuration reset returns the
@@ -1533,8 +1533,8 @@ Register                               Clock   Next state
   dropped at its deadline or a readout abandoned), so it is set at the edge
   at which ``DROPS`` counts the event.
 - A clear acts on the mask's bits in the one ``clk`` cycle in which the
-  toggle and its copy differ, and a drop in that cycle wins. The bus takes
-  the next write no sooner than two ``cfg_clk`` cycles later, so the mask is
+  toggle and its copy differ, and a drop in that cycle wins. The next write
+  takes effect no sooner than two ``cfg_clk`` cycles later, so the mask is
   held while it is used.
 - The write is decoded from the configuration block's ``write_now`` and
   held write address, and the mask comes from its held write data and byte
