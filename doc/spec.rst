@@ -49,8 +49,8 @@ Each window has its own sample index ``n``. Sample 0 is the value of
 ``adc_data`` captured at the first ``clk`` rising edge after the ``cfg_clk``
 rising edge at which ``s_axil_bvalid`` rises for the write that sets the
 window's enable bit (or, after a core reset with the enable bit set, at the
-first ``clk`` edge at which the core is out of reset, see `Resets`_). The
-sample is read as an 8-bit two's-complement value ``x[n]``.
+third ``clk`` rising edge after ``rst_n`` rises, see `Resets`_). The sample
+is read as an 8-bit two's-complement value ``x[n]``.
 
 Numerically controlled oscillator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
