@@ -35,7 +35,7 @@ Port                Dir   Width  Clock     Description
 ``s_axil_bresp``    out   2      cfg_clk   always OKAY
 ``s_axil_bvalid``   out   1      cfg_clk
 ``s_axil_bready``   in    1      cfg_clk
-``s_axil_araddr``   in    12     cfg_clk
+``s_axil_araddr``   in    12     cfg_clk   byte address; bits 1:0 are ignored
 ``s_axil_arvalid``  in    1      cfg_clk
 ``s_axil_arready``  out   1      cfg_clk
 ``s_axil_rdata``    out   32     cfg_clk
@@ -87,8 +87,9 @@ Offset  Name                 Access Description
                              W1C    frame or abandons a readout, the events that its
                                     ``DROPS`` counts. Reset 0. From release 1.6's ECO 2;
                                     unmapped before.
-0x010   ``ENGINE0_CYCLES``   RO     [15:0] cycles of engine 0's last frame, grant to
-                                    last bank update
+0x010   ``ENGINE0_CYCLES``   RO     [15:0] cycles of engine 0's last frame whose
+                                    readout completed, grant to last bank update. A
+                                    core reset clears it.
 0x014   ``ENGINE1_CYCLES``   RO     [15:0] the same for engine 1
 ======= ==================== ====== ================================================
 
@@ -164,11 +165,11 @@ Two engines update one bank in one cycle     One update is taken, round robin; t
                                              one channel are applied in the order taken.
 An update and a dump read meet at a bank     The arbiter takes one; the dump gets every
                                              other cycle while both wait.
-A readout meets a spectrum still to be sent  A readout whose channels overlap a closed
-on its channels                              spectrum of the same bank, pending or being sent,
-                                             does not start until that spectrum has been read
-                                             out. After 2048 cycles it is abandoned and counted
-                                             in ``DROPS``.
+A readout meets a closed spectrum on its     A readout whose channels overlap a closed
+channels                                     spectrum of the same bank does not start until
+                                             every channel of that spectrum has been read from
+                                             the bank. After 2048 cycles it is abandoned and
+                                             counted in ``DROPS``.
 A frame finds both engines busy              It waits in its slot; if no engine is free
                                              before its deadline it is dropped and counted in
                                              ``DROPS``.
@@ -180,9 +181,10 @@ Two engines free at once                     The lower engine number takes the g
                                              other takes the next grant, a cycle later.
 Several spectra closed at once               Sent one after the other, lower window number
                                              first. Packets never interleave.
-AXI4-Lite write and read of one register     The read returns the value before the write if
-complete at the same ``cfg_clk`` edge        the write's ``bvalid`` rises at that edge, and
-                                             the new value from the next edge on.
+AXI4-Lite write and read of one register     A read whose ``rvalid`` rises at the edge at
+                                             which the write's ``bvalid`` rises returns the
+                                             value before the write, and from the next edge
+                                             on the new value.
 A clip and a clear of its flag in the same   The clear acts at exactly one ``clk`` edge, the
 ``clk`` cycle (from release 1.2)             one in the middle of the ``cfg_clk`` cycle that
                                              starts where the write's ``bvalid`` rises. A clip
@@ -190,8 +192,9 @@ A clip and a clear of its flag in the same   The clear acts at exactly one ``clk
                                              clip registered at the ``bvalid`` edge or one
                                              cycle later leaves the flag set. A clip
                                              registered earlier is cleared with the flag.
-A read of ``SATURATED`` completes at the      The read returns the flags before the clear, as
-clear's ``bvalid`` edge (from release 1.2)   for every register.
+A read of ``SATURATED`` whose ``rvalid``     The read returns the flags before the clear, as
+rises at the clear's ``bvalid`` edge (from   for every register.
+release 1.2)
 A drop and a clear of its flag in the same   As for a clip and ``SATURATED``: the clear acts at
 ``clk`` cycle (from release 1.6, ECO 2)      the one ``clk`` edge in the middle of the
                                              ``cfg_clk`` cycle that starts where ``bvalid``
@@ -200,9 +203,9 @@ A drop and a clear of its flag in the same   As for a clip and ``SATURATED``: th
                                              ``bvalid`` edge or one cycle later leaves the flag
                                              set, and one registered earlier is cleared with
                                              the flag.
-A read of ``DROPPED`` completes at the        The read returns the flags before the clear.
-clear's ``bvalid`` edge (from release 1.6,
-ECO 2)
+A read of ``DROPPED`` whose ``rvalid`` rises The read returns the flags before the clear.
+at the clear's ``bvalid`` edge (from release
+1.6, ECO 2)
 A setting written while the window runs      Held in the configuration registers; the core
                                              takes it at the next enable.
 ``ENABLE`` cleared while frames are in       The frames in flight are cancelled and make no
@@ -210,8 +213,8 @@ flight                                       bank write. A spectrum already clos
                                              sent whole, with its own settings.
 ``ENABLE`` set again while an old frame is   The old frame carries the old enable generation
 in an engine                                 and is cancelled.
-Two windows configured on the same slot      The result is undefined for both windows;
-and bank, both enabled                       software must not do this. Other windows are
+Two enabled windows whose channels overlap   The result is undefined for both windows;
+in one bank                                  software must not do this. Other windows are
                                              not affected.
 ``m_axis_tready`` low for a long time        Spectra queue, one per window; readouts that
                                              would overwrite a queued spectrum are held and

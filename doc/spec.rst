@@ -251,11 +251,12 @@ complete, which is harmless because the window's next frame comes at least
 ``N * R`` cycles later and its first frame writes instead of adding.
 
 Before an engine starts its readout it asks the scheduler for admission. The
-readout is admitted when no closed spectrum of the same bank, pending or being
-sent, covers any of the frame's channels, and when the window's own previous
-spectrum has left the queue, which holds one spectrum per window. The admission also reads the
-window's first-frame flag, which is set at enable and when an integration is
-closed, and cleared when a readout completes. A readout not admitted within
+readout is admitted when no queued spectrum of the same bank covers any of
+the frame's channels, and when the window's own previous spectrum has left
+the queue. The queue holds one spectrum per window, from its close until the
+dump's last bank read. The admission also reads the window's first-frame
+flag, which is set at enable and when an integration is closed, and cleared
+when a readout completes. A readout not admitted within
 2048 cycles is abandoned: its frame is dropped, counted in ``DROPS``, and the
 engine is free. A readout is therefore never cut short by a dump, and no
 partial frame reaches a bank. A window's readouts are admitted in grant order,
@@ -455,8 +456,8 @@ then take 512 samples in 4,800 cycles, one sample in 9.4 cycles.
 
 The throughput figure ``transform_cycles`` is the time from a 256-point
 frame's grant to the last bank update of its readout, with nothing else
-running. The engines measure it and the ``ENGINE_CYCLES`` registers report
-the last value.
+running. The engines measure it, and each engine's ``ENGINE_CYCLES``
+register holds the value of its last frame whose readout completed.
 
 The figure ``cycles_per_sample`` is measured by the workload run. It enables
 three windows at seeded random phases, 128-point frames at decimations 16,
@@ -1567,8 +1568,8 @@ Run                 Drop flags
 ``corners``         0x00C is taken off the list of unmapped addresses
 ``deadline``        a forced drop in each window, then each flag cleared alone
                     while the other two are set, a write with ``wstrb[0]`` low,
-                    ones in bits 31:3, a write of 0, and a read that completes
-                    at a clear's ``bvalid`` edge
+                    ones in bits 31:3, a write of 0, and a read whose ``rvalid``
+                    rises at a clear's ``bvalid`` edge
 ``backpressure``    a readout held behind a stopped stream until it is abandoned,
                     the window's only drop, with the flag clear before and set
                     after the abandonment
