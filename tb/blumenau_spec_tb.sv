@@ -1323,6 +1323,24 @@ module blumenau_spec_tb;
       seen_cycle = cycle;
     endtask
 
+    task poll_resolved(int w, int goal, int limit);
+      int frames;
+      int drops;
+      longint deadline;
+      deadline = cycle + limit;
+      while (1) begin
+        axil_read(window_address(w, FRAMES), frames);
+        axil_read(window_address(w, DROPS), drops);
+        if (frames - base_frames[w] + drops - base_drops[w] >= goal) begin
+          break;
+        end
+        if (cycle > deadline) begin
+          fatal($sformatf("window %0d completed or dropped %0d of %0d frames within %0d cycles",
+                          w, frames - base_frames[w] + drops - base_drops[w], goal, limit));
+        end
+      end
+    endtask
+
     function int transform_cycles(int value);
       return value & 'hFFFF;
     endfunction
@@ -1513,7 +1531,8 @@ module blumenau_spec_tb;
       phase_end("single window");
     endtask
 
-    task sustained_mix(int interval, bit print_figure);
+    // Frames may drop at 256 points, where a window buffer holds a single frame.
+    task sustained_mix(int interval, bit print_figure, int points = 128);
       int decimation [WINDOWS];
       int rebin [WINDOWS];
       int bank [WINDOWS];
@@ -1523,7 +1542,10 @@ module blumenau_spec_tb;
       int frames_end [WINDOWS];
       longint read_start [WINDOWS];
       longint read_end [WINDOWS];
+      int drops_start [WINDOWS];
+      int drops_end [WINDOWS];
       longint begin_cycle;
+      string figure;
       int swap;
       int other;
       int total;
@@ -1542,8 +1564,9 @@ module blumenau_spec_tb;
 
       phase_begin(1);
       for (int w = 0; w < WINDOWS; w++) begin
-        drops_allowed[w] = 0;
-        configure_window(w, random_ftw(), config_word(decimation[w], POINTS_128, rebin[w], choose(0, 3), bank[w], slot[w]),
+        drops_allowed[w] = points == 256;
+        configure_window(w, random_ftw(), config_word(decimation[w], points == 256 ? POINTS_256 : POINTS_128, rebin[w],
+                                                      choose(0, 3), bank[w], slot[w]),
                          choose(0, 31), 1);
       end
       for (int i = 0; i < WINDOWS; i++) begin
@@ -1553,8 +1576,14 @@ module blumenau_spec_tb;
       end
 
       // WARM-UP
+      // With drops allowed, a window waits for its first frame to complete or drop,
+      // since a window that loses every frame sends no spectrum.
       for (int w = 0; w < WINDOWS; w++) begin
-        wait_packets(w, 1, 40000);
+        if (drops_allowed[w]) begin
+          poll_resolved(w, 1, 80000);
+        end else begin
+          wait_packets(w, 1, 40000);
+        end
       end
 
       // MEASUREMENT
@@ -1563,10 +1592,16 @@ module blumenau_spec_tb;
         read_register(window_address(w, FRAMES), frames_start[w]);
         read_start[w] = read_accept_cycle;
       end
+      for (int w = 0; w < WINDOWS; w++) begin
+        read_register(window_address(w, DROPS), drops_start[w]);
+      end
       wait_until(begin_cycle + interval);
       for (int w = 0; w < WINDOWS; w++) begin
         read_register(window_address(w, FRAMES), frames_end[w]);
         read_end[w] = read_accept_cycle;
+      end
+      for (int w = 0; w < WINDOWS; w++) begin
+        read_register(window_address(w, DROPS), drops_end[w]);
       end
       total = 0;
       for (int w = 0; w < WINDOWS; w++) begin
@@ -1576,13 +1611,17 @@ module blumenau_spec_tb;
         total += frames_end[w] - frames_start[w];
         $display("mix: window %0d completed %0d frames in %0d cycles", w, frames_end[w] - frames_start[w], interval);
       end
+      for (int w = 0; w < WINDOWS; w++) begin
+        $display("mix: window %0d DROPS rose by %0d in %0d cycles", w, drops_end[w] - drops_start[w], interval);
+      end
       if (total == 0) begin
         fatal("no frames completed in the measurement interval");
       end
+      figure = points == 128 ? "cycles_per_sample" : $sformatf("cycles_per_sample_%0d", points);
       if (print_figure) begin
-        $display("FIGURE cycles_per_sample %0.2f", real'(interval) / (128.0 * real'(total)));
+        $display("FIGURE %s %0.2f", figure, real'(interval) / (real'(points) * real'(total)));
       end else begin
-        $display("mix: %0.2f cycles per sample", real'(interval) / (128.0 * real'(total)));
+        $display("mix: %0.2f cycles per sample", real'(interval) / (real'(points) * real'(total)));
       end
       phase_end("mix");
     endtask
@@ -1590,6 +1629,70 @@ module blumenau_spec_tb;
     task test_workload();
       measure_transform();
       sustained_mix(98304, 1);
+    endtask
+
+    task test_workload256();
+      sustained_mix(98304, 1, 256);
+    endtask
+
+    // Window 0 at decimation 16 and window 1 at decimation 128, both at 256 points and on
+    // banks of their own, enabled at drawn phases.
+    task test_pair256();
+      int decimation [2];
+      int order [2];
+      int frames_start [2];
+      int frames_end [2];
+      int drops_start [2];
+      int drops_end [2];
+      longint begin_cycle;
+      int total;
+
+      decimation = '{DECIMATE_16, DECIMATE_128};
+      order = '{0, 1};
+      if (choose(0, 1) == 1) begin
+        order = '{1, 0};
+      end
+      phase_begin(1);
+      for (int w = 0; w < WINDOWS; w++) begin
+        drops_allowed[w] = 1;
+      end
+      for (int w = 0; w < 2; w++) begin
+        configure_window(w, random_ftw(), config_word(decimation[w], POINTS_256, REBIN_1, choose(0, 3), w, 0),
+                         choose(0, 31), 1);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles(choose(0, 2047));
+        enable_window(order[i]);
+        $display("pair: window %0d enabled at cycle %0d", order[i], cycle);
+      end
+
+      // WARM-UP
+      for (int w = 0; w < 2; w++) begin
+        poll_resolved(w, 1, 80000);
+      end
+
+      // MEASUREMENT
+      begin_cycle = cycle;
+      for (int w = 0; w < 2; w++) begin
+        read_register(window_address(w, FRAMES), frames_start[w]);
+        read_register(window_address(w, DROPS), drops_start[w]);
+      end
+      wait_until(begin_cycle + 98304);
+      for (int w = 0; w < 2; w++) begin
+        read_register(window_address(w, FRAMES), frames_end[w]);
+        read_register(window_address(w, DROPS), drops_end[w]);
+      end
+      total = 0;
+      for (int w = 0; w < 2; w++) begin
+        total += frames_end[w] - frames_start[w];
+        $display("pair: window %0d completed %0d frames and lost %0d in 98304 cycles",
+                 w, frames_end[w] - frames_start[w], drops_end[w] - drops_start[w]);
+      end
+      if (total == 0) begin
+        fatal("no frames completed in the measurement interval");
+      end
+      $display("pair: %0.2f cycles per sample", 98304.0 / (256.0 * real'(total)));
+      phase_end("pair 16/128");
     endtask
 
     // The other two windows take both engines with 64-point frames that complete together. The
@@ -2505,6 +2608,16 @@ module blumenau_spec_tb;
           watchdog(400000);
           reset_all();
           test_workload();
+        end
+        "workload256": begin
+          watchdog(600000);
+          reset_all();
+          test_workload256();
+        end
+        "pair256": begin
+          watchdog(400000);
+          reset_all();
+          test_pair256();
         end
         "deadline": begin
           watchdog(400000);
