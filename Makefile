@@ -283,6 +283,16 @@ bank-figures:
 	grep -q '^FIGURE rebin8_updates_per_cycle ' $(BENCH_RUN_DIR)/sim.log
 	grep -q '^FIGURE rebin8_updates_lost ' $(BENCH_RUN_DIR)/sim.log
 
+# The workload's mix at 256 points must state its rate, with the frames
+# completed and dropped by each window over the interval.
+RATE_256_PLUSARGS = +test=workload256 +seed=1
+
+.PHONY: rate-256
+rate-256:
+	$(MAKE) --no-print-directory bench-run PLUSARGS="$(RATE_256_PLUSARGS)"
+	grep -E '^mix: window [0-9]+ (completed|DROPS)' $(BENCH_RUN_DIR)/sim.log
+	grep -q '^FIGURE cycles_per_sample_256 [0-9]' $(BENCH_RUN_DIR)/sim.log
+
 # No control output may be unknown after either reset, from unknown flops.
 RESET_DIR = build/reset_check
 RESET_NETLIST_DIR = build/reset_check_netlist
@@ -907,6 +917,14 @@ eco-saturation:
 	$(call eco_saturation_files,$(ECO_SATURATION_DIR)/fault) > $(ECO_SATURATION_DIR)/fault/files.f
 	! $(call four_state_sim,$(ECO_SATURATION_DIR)/fault/files.f,saturation_tb) > $(ECO_SATURATION_DIR)/fault/sim.log 2>&1
 	grep 'SATURATION FAIL' $(ECO_SATURATION_DIR)/fault/sim.log
+
+# One run of the ECO's bench, such as make eco-bench-run PLUSARGS=+test=resets.
+.PHONY: eco-bench-run eco-rate-256
+eco-bench-run: eco-source
+	$(MAKE) --no-print-directory bench-run $(ECO_OVERRIDES)
+
+eco-rate-256: eco-source
+	$(MAKE) --no-print-directory rate-256 $(ECO_OVERRIDES)
 
 # The model tests of the patched copy.
 .PHONY: eco-test
@@ -1847,6 +1865,10 @@ eco2-synth: eco2-source
 # One run of ECO 2's bench, such as make eco2-bench-run PLUSARGS=+test=resets.
 eco2-bench-run: eco2-source
 	$(MAKE) --no-print-directory bench-run $(E2_OVERRIDES)
+
+.PHONY: eco2-rate-256
+eco2-rate-256: eco2-source
+	$(MAKE) --no-print-directory rate-256 $(E2_OVERRIDES)
 
 # The lock, the design file and ECO 2's bench on its RTL.
 eco2-bench: eco2-source
