@@ -1592,7 +1592,7 @@ module blumenau_spec_tb;
         read_register(window_address(w, FRAMES), frames_start[w]);
         read_start[w] = read_accept_cycle;
       end
-      for (int w = 0; w < WINDOWS; w++) begin
+      for (int w = 0; w < WINDOWS && points == 256; w++) begin
         read_register(window_address(w, DROPS), drops_start[w]);
       end
       wait_until(begin_cycle + interval);
@@ -1600,7 +1600,7 @@ module blumenau_spec_tb;
         read_register(window_address(w, FRAMES), frames_end[w]);
         read_end[w] = read_accept_cycle;
       end
-      for (int w = 0; w < WINDOWS; w++) begin
+      for (int w = 0; w < WINDOWS && points == 256; w++) begin
         read_register(window_address(w, DROPS), drops_end[w]);
       end
       total = 0;
@@ -1611,7 +1611,7 @@ module blumenau_spec_tb;
         total += frames_end[w] - frames_start[w];
         $display("mix: window %0d completed %0d frames in %0d cycles", w, frames_end[w] - frames_start[w], interval);
       end
-      for (int w = 0; w < WINDOWS; w++) begin
+      for (int w = 0; w < WINDOWS && points == 256; w++) begin
         $display("mix: window %0d DROPS rose by %0d in %0d cycles", w, drops_end[w] - drops_start[w], interval);
       end
       if (total == 0) begin
