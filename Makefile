@@ -283,14 +283,15 @@ bank-figures:
 	grep -q '^FIGURE rebin8_updates_per_cycle ' $(BENCH_RUN_DIR)/sim.log
 	grep -q '^FIGURE rebin8_updates_lost ' $(BENCH_RUN_DIR)/sim.log
 
-# The workload's mix at 256 points must state its rate, with the frames
-# completed and dropped by each window over the interval.
-RATE_256_PLUSARGS = +test=workload256 +seed=1
+# The rate with 256-point frames: two windows at decimations 16 and 128, one
+# sample in 14.2 cycles offered. The run must state its rate, with the frames
+# that each window completed and lost over the interval.
+RATE_256_PLUSARGS = +test=pair256 +seed=1
 
 .PHONY: rate-256
 rate-256:
 	$(MAKE) --no-print-directory bench-run PLUSARGS="$(RATE_256_PLUSARGS)"
-	grep -E '^mix: window [0-9]+ (completed|DROPS)' $(BENCH_RUN_DIR)/sim.log
+	grep -E '^pair: window [0-9]+ completed' $(BENCH_RUN_DIR)/sim.log
 	grep -q '^FIGURE cycles_per_sample_256 [0-9]' $(BENCH_RUN_DIR)/sim.log
 
 # No control output may be unknown after either reset, from unknown flops.

@@ -294,7 +294,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        for (int w = 0; w < WINDOWS; w++) begin
          for (int r = CTRL; r <= SPECTRA; r += 4) begin
            expect_register(window_address(w, r), 0, "reset value");
-@@ -2223,10 +2350,12 @@
+@@ -2198,10 +2325,12 @@
  
      task core_reset_in_traffic(int phase);
        int value;
@@ -307,7 +307,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_mid_packet(6000);
        wait_phase(phase);
        #(period_ns * 0.3);
-@@ -2238,7 +2367,7 @@
+@@ -2213,7 +2342,7 @@
        if (phase == 0) begin
          fork
            begin
@@ -316,7 +316,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
              read_done = 1;
            end
          join_none
-@@ -2268,9 +2397,10 @@
+@@ -2243,9 +2372,10 @@
              fatal("read held over the core reset never completed");
            end
          end
@@ -329,7 +329,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        end else begin
          write_register(window_address(2, INTEG), 'h1234);
          expect_register(window_address(2, INTEG), 'h1234, "write right after the core reset");
-@@ -2288,8 +2418,11 @@
+@@ -2263,8 +2393,11 @@
      task configuration_reset_in_traffic(int phase, bit stalled);
        int frames_before;
        int frames_after;
@@ -341,7 +341,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        longint done_cycle;
  
        if (stalled) begin
-@@ -2303,6 +2436,7 @@
+@@ -2278,6 +2411,7 @@
          wait_mid_packet(6000);
        end
        read_register(window_address(0, FRAMES), frames_before);
@@ -349,7 +349,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_phase(phase);
        #(period_ns * 0.3);
        request_cfg_rst_n = 0;
-@@ -2310,23 +2444,32 @@
+@@ -2285,23 +2419,32 @@
        configuration_reset_begin();
        wait_cycles(3);
        write_done = 0;
@@ -384,7 +384,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_cycles(20);
        stall_hold = 0;
        if (stalled) begin
-@@ -2398,6 +2541,13 @@
+@@ -2373,6 +2516,13 @@
      task test_resets();
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
@@ -398,7 +398,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(2, random_ftw(), config_word(DECIMATE_32, POINTS_64, REBIN_4, 3, 1, 2), 9, 5);
        start_reset_traffic();
        wait_more_packets(0, 3, 8000);
-@@ -2407,6 +2557,19 @@
+@@ -2382,6 +2532,19 @@
        core_reset_in_traffic(0);
        core_reset_in_traffic(1);
  
@@ -418,7 +418,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        // CONFIGURATION RESET ALONE
        configuration_reset_in_traffic(0, 1);
        wait_cycles(6000);
-@@ -2473,7 +2636,7 @@
+@@ -2448,7 +2611,7 @@
        end
        write_register(ADDRESS_ID, 0);
        expect_register(ADDRESS_ID, EXPECTED_ID, "ID after a write");
@@ -427,7 +427,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        foreach (unmapped[i]) begin
          write_register(unmapped[i], 'hFFFFFFFF);
          expect_register(unmapped[i], 0, "unmapped address");
-@@ -2568,7 +2731,7 @@
+@@ -2543,7 +2706,7 @@
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
        saturated_channels = 0;
@@ -436,7 +436,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(1, random_ftw(), config_word(DECIMATE_32, POINTS_128, REBIN_1, 4, 0, 3), 255, 0);
        configure_window(2, 'hFFFFFF, config_word(DECIMATE_128, POINTS_64, REBIN_2, 31, 1, 0), choose(0, 31), 0);
        enable_window(0);
-@@ -2595,6 +2758,84 @@
+@@ -2570,6 +2733,84 @@
        phase_end("corners");
        stimulus_mode = STIMULUS_TONES;
        ready_low_percent = 0;

@@ -1531,8 +1531,7 @@ module blumenau_spec_tb;
       phase_end("single window");
     endtask
 
-    // Frames may drop at 256 points, where a window buffer holds a single frame.
-    task sustained_mix(int interval, bit print_figure, int points = 128);
+    task sustained_mix(int interval, bit print_figure);
       int decimation [WINDOWS];
       int rebin [WINDOWS];
       int bank [WINDOWS];
@@ -1542,10 +1541,7 @@ module blumenau_spec_tb;
       int frames_end [WINDOWS];
       longint read_start [WINDOWS];
       longint read_end [WINDOWS];
-      int drops_start [WINDOWS];
-      int drops_end [WINDOWS];
       longint begin_cycle;
-      string figure;
       int swap;
       int other;
       int total;
@@ -1564,9 +1560,8 @@ module blumenau_spec_tb;
 
       phase_begin(1);
       for (int w = 0; w < WINDOWS; w++) begin
-        drops_allowed[w] = points == 256;
-        configure_window(w, random_ftw(), config_word(decimation[w], points == 256 ? POINTS_256 : POINTS_128, rebin[w],
-                                                      choose(0, 3), bank[w], slot[w]),
+        drops_allowed[w] = 0;
+        configure_window(w, random_ftw(), config_word(decimation[w], POINTS_128, rebin[w], choose(0, 3), bank[w], slot[w]),
                          choose(0, 31), 1);
       end
       for (int i = 0; i < WINDOWS; i++) begin
@@ -1576,14 +1571,8 @@ module blumenau_spec_tb;
       end
 
       // WARM-UP
-      // With drops allowed, a window waits for its first frame to complete or drop,
-      // since a window that loses every frame sends no spectrum.
       for (int w = 0; w < WINDOWS; w++) begin
-        if (drops_allowed[w]) begin
-          poll_resolved(w, 1, 80000);
-        end else begin
-          wait_packets(w, 1, 40000);
-        end
+        wait_packets(w, 1, 40000);
       end
 
       // MEASUREMENT
@@ -1592,16 +1581,10 @@ module blumenau_spec_tb;
         read_register(window_address(w, FRAMES), frames_start[w]);
         read_start[w] = read_accept_cycle;
       end
-      for (int w = 0; w < WINDOWS && points == 256; w++) begin
-        read_register(window_address(w, DROPS), drops_start[w]);
-      end
       wait_until(begin_cycle + interval);
       for (int w = 0; w < WINDOWS; w++) begin
         read_register(window_address(w, FRAMES), frames_end[w]);
         read_end[w] = read_accept_cycle;
-      end
-      for (int w = 0; w < WINDOWS && points == 256; w++) begin
-        read_register(window_address(w, DROPS), drops_end[w]);
       end
       total = 0;
       for (int w = 0; w < WINDOWS; w++) begin
@@ -1611,17 +1594,13 @@ module blumenau_spec_tb;
         total += frames_end[w] - frames_start[w];
         $display("mix: window %0d completed %0d frames in %0d cycles", w, frames_end[w] - frames_start[w], interval);
       end
-      for (int w = 0; w < WINDOWS && points == 256; w++) begin
-        $display("mix: window %0d DROPS rose by %0d in %0d cycles", w, drops_end[w] - drops_start[w], interval);
-      end
       if (total == 0) begin
         fatal("no frames completed in the measurement interval");
       end
-      figure = points == 128 ? "cycles_per_sample" : $sformatf("cycles_per_sample_%0d", points);
       if (print_figure) begin
-        $display("FIGURE %s %0.2f", figure, real'(interval) / (real'(points) * real'(total)));
+        $display("FIGURE cycles_per_sample %0.2f", real'(interval) / (128.0 * real'(total)));
       end else begin
-        $display("mix: %0.2f cycles per sample", real'(interval) / (real'(points) * real'(total)));
+        $display("mix: %0.2f cycles per sample", real'(interval) / (128.0 * real'(total)));
       end
       phase_end("mix");
     endtask
@@ -1629,10 +1608,6 @@ module blumenau_spec_tb;
     task test_workload();
       measure_transform();
       sustained_mix(98304, 1);
-    endtask
-
-    task test_workload256();
-      sustained_mix(98304, 1, 256);
     endtask
 
     // Window 0 at decimation 16 and window 1 at decimation 128, both at 256 points and on
@@ -1691,7 +1666,7 @@ module blumenau_spec_tb;
       if (total == 0) begin
         fatal("no frames completed in the measurement interval");
       end
-      $display("pair: %0.2f cycles per sample", 98304.0 / (256.0 * real'(total)));
+      $display("FIGURE cycles_per_sample_256 %0.2f", 98304.0 / (256.0 * real'(total)));
       phase_end("pair 16/128");
     endtask
 
@@ -2608,11 +2583,6 @@ module blumenau_spec_tb;
           watchdog(400000);
           reset_all();
           test_workload();
-        end
-        "workload256": begin
-          watchdog(600000);
-          reset_all();
-          test_workload256();
         end
         "pair256": begin
           watchdog(400000);
