@@ -111,8 +111,21 @@ proc output_iterm {inst} {
 }
 
 # FREE SPARES
-# A spare is free while its output drives nothing but its scan chain and its
-# inputs sit on its cluster's tie nets.
+# A spare is free while its inputs sit on its cluster's tie nets, for a flop
+# its data input, so a database that an earlier ECO used keeps its spares.
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> cluster type index]} {
@@ -121,7 +134,21 @@ foreach inst [$block getInsts] {
     if {$type in {tielo tiehi}} {
         continue
     }
-    dict lappend free $type $inst
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [is_clock_pin $iterm]} {
+            continue
+        }
+        if {[string match *flop $type] && [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        if {![on_tie $iterm]} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        dict lappend free $type $inst
+    }
 }
 note "free spares: [join [lmap {type insts} $free { list $type [llength $insts] }] {, }]"
 
@@ -364,7 +391,7 @@ foreach {name cell} $cells {
             set source_place [lindex [nearest_copy [dict get $base_copies $source] $place] 2]
         }
         if {[distance $place $source_place] > $reach} {
-            set relay "eco2_relay_$relays"
+            set relay "$::env(ECO_PREFIX)_relay_$relays"
             incr relays
             set buffer [nearest_free buf [midpoint $place $source_place]]
             dict set cells $relay [list buf [list A $source]]
@@ -384,7 +411,7 @@ set moves [lmap move $moves {
     set place [centre [$block findInst $inst_name]]
     set source_place [centre [dict get $chosen $net]]
     if {[distance $place $source_place] > $reach} {
-        set relay "eco2_relay_$relays"
+        set relay "$::env(ECO_PREFIX)_relay_$relays"
         incr relays
         set buffer [nearest_free buf [midpoint $place $source_place]]
         dict set cells $relay [list buf [list A $net]]
@@ -519,7 +546,7 @@ foreach {inst pin} $endpoints {
     $delay setDoNotTouch 0
     dict set free delay [lsearch -all -inline -not -exact [dict get $free delay] $delay]
     set old [$iterm getNet]
-    set delayed [odb::dbNet_create $block "eco2_hold_$delays"]
+    set delayed [odb::dbNet_create $block "$::env(ECO_PREFIX)_hold_$delays"]
     touch [[$delay findITerm A] getNet]
     [$delay findITerm A] disconnect
     [$delay findITerm A] connect $old
