@@ -1976,7 +1976,7 @@ E2_LAYOUT_DIR := $(PROJECT)/build/$(E2)/layout
 E2_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(E2)
 E2_INPUTS := eco2/netlist.tcl flow/eco2.tcl
 E2_REACH := 440
-E2_SETTINGS := ECO_REACH=$(E2_REACH) ECO_MAX_FANOUT=8
+E2_SETTINGS := ECO_REACH=$(E2_REACH) ECO_MAX_FANOUT=8 ECO_PREFIX=$(E2)
 E2_KEY := $(call stage_key,$(FINAL_KEY),$(E2_INPUTS),echo $(E2_SETTINGS))
 E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
 
@@ -1984,8 +1984,6 @@ E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
 
 eco2-layout: lowpower-source
 	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
-
-eco2-layout-stage: $(E2_STAMP)
 
 $(E2_STAMP): | $(FINAL_STAMP)
 	rm -rf $(E2_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(E2) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(E2) \
@@ -2005,6 +2003,40 @@ $(E2_STAMP): | $(FINAL_STAMP)
 	cp $(E2_RESULTS)/6_final.gds $(E2_LAYOUT_DIR)/final.gds
 	touch $@
 
+# RESET MEND
+# The second change of ECO 2's layout, on its routed database, by the same
+# stage: eco2/resets.tcl closes the AXI4-Lite handshake on either reset at
+# once and gives the settings and both clears the configuration reset from a
+# spare flop on cfg_clk. The release 1.6 layout stays in E2_LAYOUT_DIR; the
+# sign-off and every check of ECO 2 read this one.
+E2R := $(E2)_resets
+E2R_LAYOUT_DIR := $(PROJECT)/build/$(E2)/resets
+E2R_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(E2R)
+E2R_INPUTS := eco2/resets.tcl flow/eco2.tcl
+E2R_SETTINGS := ECO_REACH=$(E2_REACH) ECO_MAX_FANOUT=8 ECO_PREFIX=resets
+E2R_KEY := $(call stage_key,$(E2_KEY),$(E2R_INPUTS),echo $(E2R_SETTINGS))
+E2R_STAMP := $(E2R_LAYOUT_DIR)/.done-$(E2R_KEY)
+
+$(E2R_STAMP): | $(E2_STAMP)
+	rm -rf $(E2R_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(E2R) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(E2R) \
+	    $(E2R_LAYOUT_DIR)
+	mkdir -p $(E2R_RESULTS) $(E2R_LAYOUT_DIR)
+	cp $(E2_RESULTS)/6_final.odb $(E2R_RESULTS)/0_start.odb
+	cp $(E2_RESULTS)/6_final.sdc $(E2R_RESULTS)/0_start.sdc
+	ECO_NETLIST=$(PROJECT)/eco2/resets.tcl ECO_REPORT=$(E2R_LAYOUT_DIR)/eco.txt $(E2R_SETTINGS) \
+	    $(layout_flow) FLOW_VARIANT=$(E2R) RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 run \
+	    > $(E2R_LAYOUT_DIR)/eco.log 2>&1 || (tail -30 $(E2R_LAYOUT_DIR)/eco.log; exit 1)
+	cat $(E2R_LAYOUT_DIR)/eco.txt
+	cp $(E2R_RESULTS)/6_1_fill.sdc $(E2R_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(E2R) do-6_final.sdc do-6_report do-gds > $(E2R_LAYOUT_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(E2R_LAYOUT_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(E2R_RESULTS)/6_final.odb LAYOUT_DEF=$(E2R_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(E2R_LAYOUT_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(E2R_LAYOUT_DIR)/export.log 2>&1 || (tail -20 $(E2R_LAYOUT_DIR)/export.log; exit 1)
+	cp $(E2R_RESULTS)/6_final.gds $(E2R_LAYOUT_DIR)/final.gds
+	touch $@
+
+eco2-layout-stage: $(E2_STAMP) $(E2R_STAMP)
+
 # CHECKS AND SIGN-OFF OF ECO 2
 # The block's own checks run on ECO 2's netlist, layout and views with ECO
 # 2's sources and synthesis. The ECO's stamp follows the base's keys, so the
@@ -2012,7 +2044,7 @@ $(E2_STAMP): | $(FINAL_STAMP)
 # before ECO 2's sources are set. Its synthesis is made beforehand
 # (eco2-synth), so the checks of the synthesized netlist wait for nothing.
 E2_LAYOUT_OVERRIDES = LEVEL=$(DESIGN)_$(E2) RTL="$(addprefix $(PROJECT)/build/$(E2)/source/,$(SOURCE_FILES))" \
-    LAYOUT_DIR=$(E2_LAYOUT_DIR) RESULTS=$(E2_RESULTS) LAYOUT_READY=$(E2_STAMP) \
+    LAYOUT_DIR=$(E2R_LAYOUT_DIR) RESULTS=$(E2R_RESULTS) LAYOUT_READY=$(E2R_STAMP) \
     SYNTH_DIR=$(PROJECT)/build/$(E2)/synth SYNTH_READY= \
     VIEWS_DIR=$(PROJECT)/build/$(E2)/views VIEWS_FAULT_DIR=$(PROJECT)/build/$(E2)/views_fault \
     SCAN_DIR=$(PROJECT)/build/$(E2)/scan_shift CLOCK_DIR=$(PROJECT)/build/$(E2)/clock_report \
@@ -2057,7 +2089,7 @@ eco2-survey: lowpower-source
 # left for later fixes.
 eco2-picture: eco2-layout
 	mkdir -p $(PROJECT)/build/$(E2)/pictures
-	DEF_FILE=$(E2_LAYOUT_DIR)/final.def IMAGE_FILE=$(PROJECT)/build/$(E2)/pictures/eco2.png LEFS="$(SP_LEFS)" \
+	DEF_FILE=$(E2R_LAYOUT_DIR)/final.def IMAGE_FILE=$(PROJECT)/build/$(E2)/pictures/eco2.png LEFS="$(SP_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/eco2_picture.tcl \
 	    > $(PROJECT)/build/$(E2)/pictures/eco2.log 2>&1 || { tail -20 $(PROJECT)/build/$(E2)/pictures/eco2.log; exit 1; }
 	grep 'Picture: .* spares used' $(PROJECT)/build/$(E2)/pictures/eco2.log
@@ -2065,8 +2097,8 @@ eco2-picture: eco2-layout
 
 eco2-frame-check: eco2-layout $(FINAL_STAMP)
 	mkdir -p $(E2_FRAME_DIR)
-	cp $(SP_DIR)/layout/placed.def $(E2_LAYOUT_DIR)/placed.def
-	$(call frame_check,$(E2_LAYOUT_DIR),$(E2_FRAME_DIR))
+	cp $(SP_DIR)/layout/placed.def $(E2R_LAYOUT_DIR)/placed.def
+	$(call frame_check,$(E2R_LAYOUT_DIR),$(E2_FRAME_DIR))
 
 eco2-checks: eco2-layout eco2-source eco2-synth
 	status=0; \

@@ -6,8 +6,8 @@ design = "build/eco2/source/design.json"
 # the spare-cell netlist.
 [files]
 synth = "build/eco2/synth/blumenau_spec.v"
-def = "build/eco2/layout/final.def"
-gds = "build/eco2/layout/final.gds"
+def = "build/eco2/resets/final.def"
+gds = "build/eco2/resets/final.gds"
 
 # METAL-ONLY CHANGE
 # The ECO rewires spare cells of the base (make eco2-layout) and routes the
