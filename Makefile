@@ -2127,30 +2127,40 @@ eco2-ci: eco2-source
 	$(MAKE) --no-print-directory eco2-lockstep-fault
 
 # SIGN-OFF
-# The whole flow, the views with their check, the sign-off command on the
-# routed block and the project's own checks, then the same for ECO 1, the
-# speed grade, the four-window derivative and the low-power build. The
+# The whole flow, the views with their check, the sign-off command and the
+# project's own checks of every configuration, and the release DEFs. The
+# configurations run in two lanes side by side, the block with ECO 1, the
+# grade and the derivative, and the low-power build with the base and ECO 2,
+# since no lane reads what the other builds. The block's layout comes first,
+# since every frame check reads it, and the release DEFs come last. The
 # command and the checks run even when the views fail. The exit status is the
-# command's, then that of the views, then that of the own checks, then the
-# ECO's, the grade's, the derivative's and the low-power build's.
+# command's, then that of the views, then that of the own checks, then each
+# configuration's in the order above.
 # SIGNOFF_ARGS passes further options to the command, such as --release.
 SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-block-lane signoff-lowpower-lane
 
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory -j 2 signoff-block-lane signoff-lowpower-lane
+	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
+	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
+	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
+	done
+
+signoff-block-lane:
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
 	    lockstep-fault bank-figures \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
-	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
 	$(MAKE) --no-print-directory 4windows-signoff; echo $$? > build/signoff/4windows_all.status
+
+signoff-lowpower-lane:
 	$(MAKE) --no-print-directory lowpower-signoff; echo $$? > build/signoff/lowpower_all.status
 	$(MAKE) --no-print-directory spares-signoff; echo $$? > build/signoff/spares_all.status
 	$(MAKE) --no-print-directory eco2-signoff; echo $$? > build/signoff/eco2_all.status
-	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
-	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
-	done
