@@ -1819,14 +1819,15 @@ E2 := eco2
 E2_LEVEL := $(DESIGN)_$(E2)
 E2_DIR := $(PROJECT)/build/$(E2)
 E2_SOURCE := build/$(E2)/source
-E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch $(E2)/resets.patch
+E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch $(E2)/resets.patch $(E2)/resets_bench.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
 # Synthesis reads only the RTL, the functional constraints and the settings
 # in tools/, so the low-power build's synthesis settings are the block's.
 E2_OVERRIDES = RTL="$(E2_RTL)" SYNTH_DIR=$(E2_DIR)/synth BENCH_RUN_DIR=$(E2_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/segment_probes.sv
+    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv \
+    SEGMENT_PROBES="$(addprefix $(PROJECT)/$(E2_SOURCE)/tb/,segment_probes.sv clear_probes.sv)"
 
 # The patched copy replaces the last one only where it differs, as the
 # low-power build's does.
@@ -1859,6 +1860,71 @@ eco2-bench: eco2-source
 eco2-mutants: eco2-source
 	signoff run signoff/$(E2_LEVEL).toml --only design,bench,coverage,mutants -j 4 \
 	    --out build/signoff/$(E2_LEVEL).mutants
+
+# RESET TESTS OF ECO 2
+# The bus_resets and clear_resets runs of ECO 2's bench in the simulator. The
+# clear mask probe (tb/clear_probes.sv) holds each clear mask over the first
+# cfg_clk edge of a configuration reset, as a reset path slower than the
+# toggle's would. The unmended copy is ECO 2's sources without
+# eco2/resets.patch, and there each run must fail on the defects that the
+# patch mends: a response held over a core reset pulse, an access taken in a
+# core reset and never answered, and flags cleared by a configuration reset.
+E2_RESET_DIR := $(E2_DIR)/reset_tests
+E2_UNMENDED_SOURCE := build/$(E2)/unmended
+E2_UNMENDED_PATCHES := $(filter-out $(E2)/resets.patch,$(E2_PATCHES))
+E2_BUS_RUN := +test=bus_resets
+E2_CLEAR_RUN := +test=clear_resets +hold_clear_masks
+
+# $(1): source folder below the project, $(2): file list
+e2_reset_files = printf '%s\n' $(SIM_MODELS) $(patsubst $(PROJECT)/%,$(PROJECT)/$(1)/%,$(RTL)) \
+    $(addprefix $(PROJECT)/$(1)/tb/,spectrometer_model_pkg.sv blumenau_spec_tb.sv bank_probes.sv segment_probes.sv \
+    clear_probes.sv) > $(2)
+
+# $(1): file list, $(2): plusargs, $(3): log
+e2_reset_run = $(call four_state_sim,$(1),$(DESIGN)_tb,$(2)) > $(3) 2>&1 || { grep -v 'no time unit' $(3) | tail -20; exit 1; }
+
+# $(1): log
+e2_reset_pass = ! grep '^BENCH FAIL' $(1) && test "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" \
+    || { tail -20 $(1); exit 1; }
+e2_reset_fail = test "$$(grep '^BENCH' $(1) | tail -1)" != "BENCH PASS" || { tail -20 $(1); exit 1; }
+
+.PHONY: eco2-reset-tests eco2-reset-tests-unmended
+
+eco2-reset-tests: eco2-source
+	rm -rf $(E2_RESET_DIR)
+	mkdir -p $(E2_RESET_DIR)
+	$(call e2_reset_files,$(E2_SOURCE),$(E2_RESET_DIR)/files.f)
+	$(call e2_reset_run,$(E2_RESET_DIR)/files.f,$(E2_BUS_RUN),$(E2_RESET_DIR)/bus_resets.log)
+	$(call e2_reset_pass,$(E2_RESET_DIR)/bus_resets.log)
+	grep -c '^bus resets: .* answered .* after the assertion$$' $(E2_RESET_DIR)/bus_resets.log
+	$(call e2_reset_run,$(E2_RESET_DIR)/files.f,$(E2_CLEAR_RUN),$(E2_RESET_DIR)/clear_resets.log)
+	$(call e2_reset_pass,$(E2_RESET_DIR)/clear_resets.log)
+	grep '^PROBE clear masks .* held over the first cfg_clk edge of 1 configuration resets$$' \
+	    $(E2_RESET_DIR)/clear_resets.log
+	grep '^clear resets: ' $(E2_RESET_DIR)/clear_resets.log
+
+eco2-reset-tests-unmended: eco2-reset-tests
+	rm -rf $(E2_RESET_DIR)/unmended
+	mkdir -p $(E2_RESET_DIR)/unmended
+	python3 scripts/eco_source.py $(E2_UNMENDED_SOURCE) $(E2_UNMENDED_PATCHES) > $(E2_RESET_DIR)/unmended/source.log 2>&1 \
+	    || { cat $(E2_RESET_DIR)/unmended/source.log; exit 1; }
+	tail -1 $(E2_RESET_DIR)/unmended/source.log
+	! grep -q 'negedge bus_ready' $(E2_UNMENDED_SOURCE)/rtl/config_regs.sv
+	$(call e2_reset_files,$(E2_UNMENDED_SOURCE),$(E2_RESET_DIR)/unmended/files.f)
+	$(call e2_reset_run,$(E2_RESET_DIR)/unmended/files.f,$(E2_BUS_RUN),$(E2_RESET_DIR)/unmended/bus_resets.log)
+	$(call e2_reset_fail,$(E2_RESET_DIR)/unmended/bus_resets.log)
+	grep '^BENCH FAIL .*: bus resets, write response over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* bvalid 1 ' \
+	    $(E2_RESET_DIR)/unmended/bus_resets.log
+	grep '^BENCH FAIL .*: bus resets, read data over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* rvalid 1)' \
+	    $(E2_RESET_DIR)/unmended/bus_resets.log
+	grep '^BENCH FAIL .*: bus resets, core reset of 1 cycles: write not answered and read not answered ' \
+	    $(E2_RESET_DIR)/unmended/bus_resets.log
+	$(call e2_reset_run,$(E2_RESET_DIR)/unmended/files.f,$(E2_CLEAR_RUN),$(E2_RESET_DIR)/unmended/clear_resets.log)
+	$(call e2_reset_fail,$(E2_RESET_DIR)/unmended/clear_resets.log)
+	grep '^BENCH FAIL .*: clear resets: SATURATED reads 00 after a configuration reset alone' \
+	    $(E2_RESET_DIR)/unmended/clear_resets.log
+	grep '^BENCH FAIL .*: clear resets: DROPPED reads 0 after a configuration reset alone' \
+	    $(E2_RESET_DIR)/unmended/clear_resets.log
 
 # LOCKSTEP OF ECO 2
 # ECO 2's RTL runs beside release 1.5's low-power RTL, rebuilt from rtl/ and
@@ -2064,11 +2130,13 @@ eco2-signoff: eco2-layout eco2-source eco2-synth
 	for part in $(E2) $(E2)_views $(E2)_checks; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
-# CI: the bench, then the lockstep run with its fault.
+# CI: the bench, the reset tests with their unmended runs, then the lockstep
+# run with its fault.
 .PHONY: eco2-ci
 
 eco2-ci: eco2-source
 	$(MAKE) --no-print-directory eco2-bench
+	$(MAKE) --no-print-directory eco2-reset-tests-unmended
 	$(MAKE) --no-print-directory eco2-lockstep-fault
 
 # SIGN-OFF
