@@ -1826,8 +1826,7 @@ E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 # in tools/, so the low-power build's synthesis settings are the block's.
 E2_OVERRIDES = RTL="$(E2_RTL)" SYNTH_DIR=$(E2_DIR)/synth BENCH_RUN_DIR=$(E2_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv \
-    SEGMENT_PROBES="$(addprefix $(PROJECT)/$(E2_SOURCE)/tb/,segment_probes.sv clear_probes.sv)"
+    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/segment_probes.sv
 
 # The patched copy replaces the last one only where it differs, as the
 # low-power build's does.
