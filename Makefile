@@ -1008,13 +1008,14 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 # release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
 # DEFs those of release 1.3 (run 19), and the four-window derivative's
 # final DEF that of release 1.4, the low-power build's final DEF that of
-# release 1.5, and the spare-cell base's and ECO 2's final DEFs those of
-# release 1.6. runs/release_defs.sha256 holds their hashes, written by
+# release 1.5, the spare-cell base's and ECO 2's final DEFs those of
+# release 1.6, and the reset mend's DEF that of release 1.7.
+# runs/release_defs.sha256 holds their hashes, written by
 # sha256sum from those layouts; a copy of each but ECO 1's with one changed
 # byte must fail.
 RELEASE_DEFS := runs/release_defs.sha256
 RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def \
-    build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(E2)/layout/final.def
+    build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(E2)/layout/final.def build/$(E2)/resets/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(ECO_STAMP)
@@ -2071,8 +2072,8 @@ $(E2_STAMP): | $(FINAL_STAMP)
 # RESET MEND
 # The second change of ECO 2's layout, on its routed database, by the same
 # stage: eco2/resets.tcl closes the AXI4-Lite handshake on either reset at
-# once and gives the settings and both clears the configuration reset from a
-# spare flop on cfg_clk. The release 1.6 layout stays in E2_LAYOUT_DIR; the
+# once and gives both clears the configuration reset from a spare flop on
+# cfg_clk. The release 1.6 layout stays in E2_LAYOUT_DIR; the
 # sign-off and every check of ECO 2 read this one.
 E2R := $(E2)_resets
 E2R_LAYOUT_DIR := $(PROJECT)/build/$(E2)/resets
@@ -2168,7 +2169,7 @@ eco2-frame-check: eco2-layout $(FINAL_STAMP)
 eco2-checks: eco2-layout eco2-source eco2-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k eco2-checks-inner $(SP_OVERRIDES) || status=1; \
-	$(MAKE) --no-print-directory -k eco2-picture eco2-frame-check eco2-lockstep-fault || status=1; \
+	$(MAKE) --no-print-directory -k eco2-picture eco2-frame-check eco2-lockstep-fault eco2-reset-tests-unmended || status=1; \
 	exit $$status
 
 eco2-checks-inner:
