@@ -2103,6 +2103,34 @@ $(E2R_STAMP): | $(E2_STAMP)
 
 eco2-layout-stage: $(E2_STAMP) $(E2R_STAMP)
 
+# CLEAR RESET PATHS
+# Every input of both clears (toggles, masks and the mask's clock gate) is
+# timed from the clear reset register, cfg_clk to cfg_clk, at the sign-off's
+# slow parasitics, and none takes the synchronizer's output. Release 1.6's
+# ECO 2 layout, at the flow's own parasitics, must fail.
+E2_PATHS_DIR := $(E2_DIR)/clear_paths
+E2_PATHS_SPEF := $(PROJECT)/build/signoff/$(E2)/parasitics/slow_1p08V_125C.spef
+E2_RELEASE_SPEF := $(SP_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(E2)/6_final.spef
+
+# $(1): DEF, $(2): SPEF, $(3): report
+e2_clear_paths = PATHS_LIBS="$(CLOCK_LIBS_slow)" PATHS_LEFS="$(SYNTH_LEFS)" PATHS_DEF=$(1) PATHS_SPEF=$(2) \
+    PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$(3) $(call check_script,scripts/clear_reset_paths.tcl)
+
+.PHONY: eco2-clear-paths eco2-clear-paths-fault
+
+eco2-clear-paths: eco2-layout
+	rm -rf $(E2_PATHS_DIR)
+	mkdir -p $(E2_PATHS_DIR)
+	$(call e2_clear_paths,$(E2R_LAYOUT_DIR)/final.def,$(E2_PATHS_SPEF),$(E2_PATHS_DIR)/report.txt) \
+	    > $(E2_PATHS_DIR)/run.log 2>&1 || { cat $(E2_PATHS_DIR)/report.txt; tail -5 $(E2_PATHS_DIR)/run.log; exit 1; }
+	cat $(E2_PATHS_DIR)/report.txt
+	grep '^every clear input is timed' $(E2_PATHS_DIR)/run.log
+
+eco2-clear-paths-fault: eco2-clear-paths
+	! $(call e2_clear_paths,$(E2_LAYOUT_DIR)/final.def,$(E2_RELEASE_SPEF),$(E2_PATHS_DIR)/release.txt) \
+	    > $(E2_PATHS_DIR)/release.log 2>&1
+	grep -m 3 '^FAIL u_config.clear_toggle.*: takes the synchronizer' $(E2_PATHS_DIR)/release.txt
+
 # CHECKS AND SIGN-OFF OF ECO 2
 # The block's own checks run on ECO 2's netlist, layout and views with ECO
 # 2's sources and synthesis. The ECO's stamp follows the base's keys, so the
@@ -2169,7 +2197,8 @@ eco2-frame-check: eco2-layout $(FINAL_STAMP)
 eco2-checks: eco2-layout eco2-source eco2-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k eco2-checks-inner $(SP_OVERRIDES) || status=1; \
-	$(MAKE) --no-print-directory -k eco2-picture eco2-frame-check eco2-lockstep-fault eco2-reset-tests-unmended || status=1; \
+	$(MAKE) --no-print-directory -k eco2-picture eco2-frame-check eco2-lockstep-fault eco2-reset-tests-unmended \
+	    eco2-clear-paths-fault || status=1; \
 	exit $$status
 
 eco2-checks-inner:

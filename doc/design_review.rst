@@ -107,8 +107,12 @@ has not run yet says so.
    * - DR-10
      - AXI4-Lite accepted accesses during a core reset alone.
      - minor
-     - Ready and valid outputs low while either domain is in reset.
-     - ``resets``.
+     - Ready and valid outputs low while either domain is in reset. The
+       handshake registers take either reset asynchronously in ECO 2's
+       layout of release 1.7; the other configurations take the core reset
+       at the next ``cfg_clk`` edge and keep the case open.
+     - ``resets``; ``bus_resets`` in ECO 2's bench, which ``make
+       eco2-reset-tests-unmended`` shows failing without the mend.
    * - DR-11
      - A core reset mid-packet leaves the formatter without ``tlast``; a
        configuration reset loses an outstanding response.

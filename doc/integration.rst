@@ -377,7 +377,12 @@ the block through synchronizers.
   transaction in progress: the ready and valid outputs go low. The control
   fabric must be reset together with either reset, or must not have an access
   outstanding when it asserts one.
-- While either reset is asserted, the AXI4-Lite ready outputs are low.
+- In ECO 2's layout of release 1.7 the AXI4-Lite ready outputs are low from
+  the assertion of either reset until its release. In the other
+  configurations a core reset reaches them at the next ``cfg_clk`` edge, so
+  the fabric must not offer an access between a core reset's assertion and
+  that edge, and a core reset must span a ``cfg_clk`` rising edge, or a
+  waiting response stays valid.
 
 Power
 -----

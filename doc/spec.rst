@@ -404,7 +404,12 @@ both               Everything is cleared.
 
 While either domain is in reset, the AXI4-Lite ready and valid outputs are
 low, so no register access is accepted. The first access after a reset is
-accepted normally once both domains are out of reset.
+accepted normally once both domains are out of reset. This holds from the
+assertion in ECO 2's layout of release 1.7 (see `Reset mend`_). In the other
+configurations the core reset reaches the handshake registers at the next
+``cfg_clk`` edge, so an access offered before that edge is taken and never
+answered, and a core reset that spans no ``cfg_clk`` edge leaves a waiting
+response valid.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -728,7 +733,11 @@ cases where a clip meets a clear.
   reset synchronously by the core reset. A configuration reset returns the
   toggle and the mask to 0 at one edge, so the change that the banks may see
   clears nothing. The copy in the banks has no reset term and follows the
-  toggle, so a core reset alone sends no clear.
+  toggle, so a core reset alone sends no clear. Both take the synchronizer's
+  output, which asserts asynchronously, as a synchronous term over paths
+  that timing does not relate to ``cfg_clk``, so in silicon the mask can
+  take the reset one edge after the toggle and clear the masked flags. ECO
+  2's layout of release 1.7 times both paths (see `Reset mend`_).
 
 ECO flow
 ~~~~~~~~
@@ -1497,12 +1506,15 @@ Sign-off configuration          ``signoff/blumenau_spec_eco2.toml``
 Locked limits                   ``signoff/blumenau_spec_eco2.limits.toml``, the
                                 low-power build's
 Sources                         ``eco2/rtl.patch`` and ``eco2/bench.patch``,
-                                applied after ECO 1's patches and the low-power
-                                patch to ``build/eco2/source``
+                                then the reset mend's ``eco2/resets.patch`` and
+                                ``eco2/resets_bench.patch``, applied after ECO
+                                1's patches and the low-power patch to
+                                ``build/eco2/source``
 Make targets                    ``eco2-source``, ``eco2-synth``, ``eco2-bench``,
                                 ``eco2-bench-run``, ``eco2-lockstep``,
-                                ``eco2-lockstep-fault``, ``eco2-mutants`` and
-                                ``eco2-ci``
+                                ``eco2-lockstep-fault``, ``eco2-reset-tests``,
+                                ``eco2-reset-tests-unmended``, ``eco2-mutants``
+                                and ``eco2-ci``
 =============================== ==================================================
 
 ``rtl/``, ``tb/``, ``eco/`` and ``lowpower/`` do not change, so releases 1.1
@@ -1549,6 +1561,9 @@ Register                               Clock   Next state
   reset. A configuration reset returns the toggle and the mask to 0 at one
   edge, so the change that the scheduler may see clears nothing. The copy
   has no reset and follows the toggle, so a core reset alone sends no clear.
+  In release 1.6 the toggle and the mask take the configuration reset over
+  untimed paths, as ``SATURATED``'s do, through AND gates in different
+  clusters; release 1.7 mends this (see `Reset mend`_).
 
 ``make eco2-synth`` synthesizes the patched copy with the low-power build's
 settings into ``build/eco2/synth``, as the reference for the spare-cell
@@ -1591,7 +1606,11 @@ inside ``tests/lockstep_eco2.sv``, under ECO 2's bench in its workload and
 resets runs. Every output port is compared at every edge of both clocks,
 but the read data of reads of 0x004 and 0x00C, from the edge at which they
 load until the next read loads. The handshakes of those reads and of writes
-to those addresses are still compared. A replay then reads all 30 registers back
+to those addresses are still compared. Since the reset mend closes the bus
+at a reset's assertion, the AXI4-Lite ready and valid outputs are left out
+from the assertion of either reset until both resets are released and both
+copies show the same handshake, which must happen within 64 ``clk`` cycles
+of the release (180 compares in the resets run, 25 in the workload run). A replay then reads all 30 registers back
 from both, with ``PARAMS`` held to 0x2223 and 0x1223 and ``DROPPED`` to 0 in
 release 1.5. ``make eco2-lockstep-fault`` reads the flags on address bits
 7:2 alone, which the bench and the replay must both see at the read of
@@ -1692,6 +1711,57 @@ straps lie.
 ECO 2 took 68 spares (eight flops, 54 gates, five relays and one delay
 cell), left 648, rerouted 121 nets and passed the sign-off with 0 cells
 added, removed or moved (run 37).
+
+Reset mend
+~~~~~~~~~~
+
+Release 1.7 mends two reset defects of the configuration block in ECO 2's
+layout, as a second change of metal and vias on ECO 2's routed database.
+The other configurations keep their release's RTL and layout, so both
+defects stay in them.
+
+- The handshake registers of the AXI4-Lite slave (``write_address_held``,
+  ``write_data_held``, ``s_axil_awready``, ``s_axil_wready``,
+  ``s_axil_bvalid``, ``read_address_held``, ``s_axil_arready`` and
+  ``s_axil_rvalid``) take both synchronized resets, combined, on their
+  asynchronous reset, so the bus closes as either reset asserts.
+- The toggles and masks of both clears take the configuration reset from a
+  register on ``cfg_clk`` after the synchronizer (``clear_rst_n``), and the
+  clears decode their writes under it (``clear_write``, which equals
+  ``write_now`` whenever a write is held). The paths from that register to a
+  toggle, to its mask and to the mask's clock gate are timed to ``cfg_clk``,
+  so both take the reset at one edge. No write can reach the clears in the
+  cycle by which their reset trails the synchronizer.
+- The window settings keep the synchronizer's output. The core takes every
+  setting at the enable's rising edge, so the order in which they reset
+  does not reach the ports.
+
+The gate netlist ``eco2/resets.tcl`` is built by ECO 2's stage
+(``flow/eco2.tcl``) on ECO 2's routed database, and ``make eco2-layout`` runs
+both. It takes 14 spares: the flop on ``cfg_clk``, five inverters, two each
+of NAND, NOR and OR gates and two buffers, one of them a relay. No AND gate
+is left near the bus registers, so their reset is a NOR of the inverted
+resets. The spare flops on ``cfg_clk`` stand near the bus, about 900 um from
+the saturation clear's reset term, so three cells carry the register's
+output there within the 440 um reach. ECO 2's layout of release 1.6 stays
+in ``build/eco2/layout``, and ``make release-defs`` rebuilds it to the byte.
+The sign-off and every check of ECO 2 read the mended layout in
+``build/eco2/resets``.
+
+``+test=bus_resets`` offers a write and a read in the ``cfg_clk`` cycle in
+which a core reset, a configuration reset or both assert, with widths of 1
+to 8 ``clk`` cycles, from a fabric that is not reset. Every ready and valid
+output must be low at every ``cfg_clk`` edge within a reset, and each access
+must be answered after the release. The run also holds a write response,
+then read data, over a core reset pulse that spans no ``cfg_clk`` edge.
+``+test=clear_resets`` brings both toggles to 1 with masks of all ones, sets
+flags again and applies a configuration reset alone. Both join the
+``resets`` run of ECO 2's bench. In a simulator run the probe
+``tb/clear_probes.sv`` with ``+hold_clear_masks`` holds each mask over the
+first ``cfg_clk`` edge of the reset, as a slow reset path would. ``make
+eco2-reset-tests`` runs both with the probe, and ``make
+eco2-reset-tests-unmended`` requires each to fail on ECO 2's sources
+without ``eco2/resets.patch``.
 
 Sign-off
 --------
