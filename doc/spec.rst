@@ -1747,6 +1747,11 @@ output there within the 440 um reach. ECO 2's layout of release 1.6 stays
 in ``build/eco2/layout``, and ``make release-defs`` rebuilds it to the byte.
 The sign-off and every check of ECO 2 read the mended layout in
 ``build/eco2/resets``.
+``make eco2-clear-paths`` times every input of both clears (the toggles,
+the masks and the mask's clock gate) at the sign-off's slow parasitics: each
+must have a path from the clear reset register, launched and captured by
+``cfg_clk`` with positive slack, and none a path from the synchronizer.
+Release 1.6's ECO 2 layout fails it (``make eco2-clear-paths-fault``).
 
 ``+test=bus_resets`` offers a write and a read in the ``cfg_clk`` cycle in
 which a core reset, a configuration reset or both assert, with widths of 1
