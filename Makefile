@@ -1954,12 +1954,14 @@ eco2-reset-tests-unmended: eco2-reset-tests
 # the patches of ECO 1 and the low-power build, inside tests/lockstep_eco2.sv
 # under ECO 2's bench, in its workload and resets runs. Every output port is
 # compared at each edge of clk and each rise of cfg_clk, except the read data
-# of reads of 0x004 and 0x00C, and the inputs are traced. The replay plays
-# each trace again and reads every register back from both copies, holding
-# PARAMS and DROPPED to their own values. The fault run applies a deliberate
-# bug to a copy of ECO 2's RTL, and its bench run and the replay of the clean
-# trace must both stop on a mismatch. The bug shows only while a flag is set,
-# which the resets run holds over its configuration resets.
+# of reads of 0x004 and 0x00C and the AXI4-Lite handshake over resets, and
+# the inputs are traced. The replay plays each trace again and reads every
+# register back from both copies, holding PARAMS and DROPPED to their own
+# values. The fault run applies a deliberate bug to a copy of ECO 2's RTL,
+# and its bench run and the replay of the clean trace must both stop on a
+# mismatch. The bug shows only while a flag is set, which the resets run
+# holds over its configuration resets. A second bug keeps awready low after
+# a core reset, which the handshake's exception must not hide.
 E2_LOCKSTEP_DIR := $(E2_DIR)/lockstep
 E2_LOCKSTEP_RELEASE := build/$(E2)/lockstep/release_source
 E2_LOCKSTEP_RUNS := workload resets
@@ -1969,6 +1971,8 @@ E2_LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_eco2_fault.patch
 E2_FAULT_DIR := $(E2_LOCKSTEP_DIR)/fault
 E2_FAULT_RUN := resets
 E2_FAULT_SOURCE := build/$(E2)/lockstep/fault/source
+E2_HANDSHAKE_FAULT := $(PROJECT)/tests/cases/lockstep_eco2_handshake_fault.patch
+E2_HANDSHAKE_FAULT_DIR := $(E2_LOCKSTEP_DIR)/handshake_fault
 
 # $(1): folder of the renamed ECO 2 RTL, $(2): bench files
 e2_lockstep_files = printf '%s\n' $(SIM_MODELS) $(1)/*.sv $(E2_LOCKSTEP_DIR)/release/*.sv \
@@ -2029,6 +2033,17 @@ eco2-lockstep-fault: eco2-lockstep
 	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/bench.log
 	! $(call e2_lockstep_replay,$(E2_FAULT_DIR)/replay.f,$(E2_FAULT_RUN),$(E2_LOCKSTEP_DIR)/$(E2_FAULT_RUN).trace,$(E2_FAULT_DIR)/replay.log)
 	grep -m 3 'LOCKSTEP MISMATCH' $(E2_FAULT_DIR)/replay.log
+	rm -rf $(E2_HANDSHAKE_FAULT_DIR)
+	mkdir -p $(E2_HANDSHAKE_FAULT_DIR)/source/rtl
+	cp $(E2_RTL) $(E2_HANDSHAKE_FAULT_DIR)/source/rtl/
+	sed 's|$(E2_SOURCE)/|$(E2_HANDSHAKE_FAULT_DIR)/source/|' $(E2_SOURCE)/design.json > $(E2_HANDSHAKE_FAULT_DIR)/source/design.json
+	patch --batch --forward -p1 -d $(E2_HANDSHAKE_FAULT_DIR)/source -i $(E2_HANDSHAKE_FAULT)
+	python3 scripts/frozen_rtl.py --tree --design $(E2_HANDSHAKE_FAULT_DIR)/source/design.json --prefix eco2_ \
+	    $(E2_HANDSHAKE_FAULT_DIR)/eco2
+	rm -f $(E2_HANDSHAKE_FAULT_DIR)/eco2/files.f
+	$(call e2_lockstep_files,$(E2_HANDSHAKE_FAULT_DIR)/eco2,$(E2_LOCKSTEP_BENCH)) > $(E2_HANDSHAKE_FAULT_DIR)/bench.f
+	! $(call e2_lockstep_bench,$(E2_HANDSHAKE_FAULT_DIR)/bench.f,$(E2_FAULT_RUN),$(E2_HANDSHAKE_FAULT_DIR)/$(E2_FAULT_RUN).trace,$(E2_HANDSHAKE_FAULT_DIR)/bench.log)
+	grep -m 1 'LOCKSTEP MISMATCH on s_axil_awready' $(E2_HANDSHAKE_FAULT_DIR)/bench.log
 
 # ECO 2 LAYOUT
 # Metal-only ECO on the spare-cell base's routed database: the gate netlist
