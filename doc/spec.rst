@@ -1738,7 +1738,7 @@ defects stay in them.
 
 The gate netlist ``eco2/resets.tcl`` is built by ECO 2's stage
 (``flow/eco2.tcl``) on ECO 2's routed database, and ``make eco2-layout`` runs
-both. It takes 14 spares: the flop on ``cfg_clk``, five inverters, two each
+both. It takes 13 spares: the flop on ``cfg_clk``, four inverters, two each
 of NAND, NOR and OR gates and two buffers, one of them a relay. No AND gate
 is left near the bus registers, so their reset is a NOR of the inverted
 resets. The spare flops on ``cfg_clk`` stand near the bus, about 900 um from

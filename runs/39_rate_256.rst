@@ -20,7 +20,7 @@ workload run does, the interval over 256 times the frames completed.
 ``make rate-256`` runs it with seed 1 and fails unless the figure is
 stated; a run of ``+test=model`` in its place fails it.
 
-The runs below are ``make X-rate-256`` at commit ``fbb5e82``, one after the
+The runs below are ``make X-rate-256`` at commit ``403fb8b``, one after the
 other, a few seconds each.
 
 ================== ========================= ============================

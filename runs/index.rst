@@ -49,13 +49,15 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 36   ce0e21f  spare base sign-off +0.651    0       +0.051    -        0         1,238,424
 37   ce0e21f  ECO 2 sign-off      +0.651    0       +0.051    -        0         1,238,424
 38   8d4f7af  release 1.6, clean  +0.651    0       +0.051    -        0         1,238,424
+39   403fb8b  256-point rate      -         -       -         -        -         -
+40   403fb8b  reset mend sign-off +0.651    0       +0.051    -        0         1,238,424
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
 block, run 12 for the ECO, run 18 for the 150 MHz grade, run 28 for the
 four-window derivative, run 32 for the low-power build, run 36 for the
-spare-cell base, run 37 for ECO 2); later runs are held
+spare-cell base, run 40 for ECO 2); later runs are held
 to it within 2%. Runs 14 to 19
 time the grade at 6.666 ns. Runs 20 to 23, 26 and 28 are the four-window
 derivative in its own outline, and the rows of runs 25 and 29 give the
@@ -69,8 +71,11 @@ again (27 of 30 caught on the low-power RTL, 28 of 30 on the block's). Run 35
 is ECO 2's function alone, and its area is that of its synthesis. Run 36 is
 the spare-cell base, the low-power build laid out again with 43 spare
 clusters, and run 37 is ECO 2 made from its spares in metal only, each
-signed off at ``ce0e21f``. ECO 1 and ECO 2 route incrementally on the
-global route of their base, so they have no overflow figure of their own.
+signed off at ``ce0e21f``. Run 39 measures the rate with 256-point frames on
+every configuration's RTL, and run 40 is the reset mend, made on ECO 2's
+layout from the same spares and signed off in its place. ECO 1 and ECO 2
+route incrementally on the global route of their base, so they have no
+overflow figure of their own.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
@@ -85,7 +90,8 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``28_derivative_clock_balance.rst``, ``29_release.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
-``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``.
+``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``,
+``39_rate_256.rst``, ``40_reset_mend.rst``.
 
 Releases
 --------
@@ -467,10 +473,9 @@ Open
 - A sum of exactly 0xFFFF_FFFF and a clip at a chosen ``clk`` edge are
   beyond the ports' reach in a bench run. The bank-level bench covers them
   (run 12).
-- No ``signoff/pending`` row is needed, since nothing fails. ``tb/pending``
-  lists the four mutants that survive on the low-power RTL under the
-  project's own keys, since the mutant check passes and no sign-off item is
-  open.
+- ``signoff/pending`` lists, under the project's own keys, the mutants
+  that survive (the mutant check passes) and the rate with 256-point
+  frames, which the bench measures and no sign-off check judges (run 39).
 
 How the runs are made
 ---------------------
@@ -508,13 +513,16 @@ equivalence of its placed netlist and its early sign-off. For the
 spare-cell base (``make spares-ci``) it runs the lock, design and bench
 checks on its configuration and its flow through global placement with the
 spare stage and the placement checks; for ECO 2 (``make eco2-ci``) its bench
-run and its lockstep against release 1.5's low-power RTL with the fault; and
+run, its reset tests with their runs on the unmended sources, and its
+lockstep against release 1.5's low-power RTL with both faults; and
 ``make mutant-tests`` runs each surviving mutant's test on the mutant, where
 it must fail, and mutant 2's proof.
 
-CI took 24 minutes (24m21s) in a clean clone with an empty HOME at commit
-``08d6ef5``, with no other heavy run beside it, above the 20 minutes it
-aims at; its parts were not timed one by one. Before release 1.6 CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
+CI took 31 minutes (1,847 s) in a clean clone with an empty HOME at commit
+``e43e6fb`` (now ``4889fea``, the same tree), beside ECO 2's sign-off (run
+40), above the 20 minutes it aims at; its parts were not timed one by one.
+At release 1.6 it took 24 minutes (24m21s) at ``08d6ef5`` with no other
+heavy run beside it. Before release 1.6 CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
 ``d5c8b49``, on an idle machine, and 13 minutes (12m36s) at ``3147c6f``
 beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
@@ -525,8 +533,7 @@ netlist, SPEF, SDC of each mode), checks them as the chip reads them
 (``make check-views``), runs the whole sign-off command and the project's
 own checks, and fails if any of the three fails. It then does the same for
 the ECO (``make eco-signoff``: ``make eco``, ``make eco-views``, the
-sign-off of ``blumenau_spec_eco1`` and ``make eco-checks``), holds both
-layouts to release 1.2's (``make release-defs``), does the same for the
+sign-off of ``blumenau_spec_eco1`` and ``make eco-checks``), does the same for the
 grade (``make grade-signoff``: the grade's flow and timing ECO, ``make
 grade-views``, the sign-off of ``blumenau_spec_150mhz`` and ``make
 grade-checks``), and then for the derivative (``make 4windows-signoff``: its
@@ -535,8 +542,13 @@ and ``make 4windows-checks``, which adds its lockstep against release 1.2),
 and last for the low-power build (``make lowpower-signoff``: its flow,
 ``make lowpower-views`` with the LEF compared to release 1.1's, the sign-off
 of ``blumenau_spec_lowpower`` and ``make lowpower-checks``, which adds its
-frame check and its lockstep against release 1.2). ``make signoff
-SIGNOFF_ARGS=--release`` applies the release bars to all five.
+frame check and its lockstep against release 1.2), the spare-cell base
+(``make spares-signoff``) and ECO 2 (``make eco2-signoff``, whose checks add
+the reset tests and the clear paths). The configurations run in two lanes
+side by side, the block with ECO 1, the grade and the derivative, and the
+low-power build with the base and ECO 2, and ``make release-defs``, which
+holds every released layout to its hashes, comes last. ``make signoff SIGNOFF_ARGS=--release`` applies the release bars to
+all seven.
 
 Every block target X runs on the grade as ``make grade-X`` (build folder
 ``build/grade_150mhz``), and ``make grade-finished-X`` runs a check of the

@@ -59,6 +59,21 @@ blumenau_spec_eco1,setup_slack_ns,0.523549
 blumenau_spec_eco1,synth_cells,38517
 blumenau_spec_eco1,timed_endpoints,33292
 blumenau_spec_eco1,wire_length_um,2.14019e+06
+blumenau_spec_eco2,bench_cycles_per_sample,9.85
+blumenau_spec_eco2,bench_transform_cycles,4672
+blumenau_spec_eco2,cell_area_um2,798448
+blumenau_spec_eco2,core_area_um2,2.85997e+06
+blumenau_spec_eco2,die_area_um2,2.91934e+06
+blumenau_spec_eco2,excepted_endpoints,18
+blumenau_spec_eco2,exceptions,7
+blumenau_spec_eco2,hold_slack_ns,0.050884
+blumenau_spec_eco2,max_delays_ns,3.75
+blumenau_spec_eco2,period_ns,7.5
+blumenau_spec_eco2,power_mw,34.0242
+blumenau_spec_eco2,setup_slack_ns,0.651116
+blumenau_spec_eco2,synth_cells,39098
+blumenau_spec_eco2,timed_endpoints,33390
+blumenau_spec_eco2,wire_length_um,2.11688e+06
 blumenau_spec_lowpower,bench_cycles_per_sample,9.85
 blumenau_spec_lowpower,bench_transform_cycles,4672
 blumenau_spec_lowpower,cell_area_um2,793196
@@ -89,18 +104,3 @@ blumenau_spec_spares,setup_slack_ns,0.651116
 blumenau_spec_spares,synth_cells,38960
 blumenau_spec_spares,timed_endpoints,33373
 blumenau_spec_spares,wire_length_um,2.09609e+06
-blumenau_spec_eco2,bench_cycles_per_sample,9.85
-blumenau_spec_eco2,bench_transform_cycles,4672
-blumenau_spec_eco2,cell_area_um2,798448
-blumenau_spec_eco2,core_area_um2,2.85997e+06
-blumenau_spec_eco2,die_area_um2,2.91934e+06
-blumenau_spec_eco2,excepted_endpoints,18
-blumenau_spec_eco2,exceptions,7
-blumenau_spec_eco2,hold_slack_ns,0.050884
-blumenau_spec_eco2,max_delays_ns,3.75
-blumenau_spec_eco2,period_ns,7.5
-blumenau_spec_eco2,power_mw,34.0225
-blumenau_spec_eco2,setup_slack_ns,0.651116
-blumenau_spec_eco2,synth_cells,38921
-blumenau_spec_eco2,timed_endpoints,33389
-blumenau_spec_eco2,wire_length_um,2.11294e+06

@@ -14,13 +14,15 @@ a four-window derivative with eight SRAMs in an outline of its own
 (release 1.4), a low-power build of release 1.2 in release 1.1's frame
 (release 1.5), and that build laid out again with 43 clusters of spare
 cells, the base that the chip tapes out, with ECO 2 made from its spares in
-metal and vias only (release 1.6).
+metal and vias only (release 1.6). Release 1.7 mends two reset defects of
+the configuration block in ECO 2's layout, from the same spares; the other
+configurations keep them.
 
-![Routed layout of ECO 2](runs/images/eco2_37.png)
+![Routed layout of ECO 2](runs/images/eco2_40.png)
 
-ECO 2 on the spare-cell base (run 37): the windows in rows A and B, the FFT
+ECO 2 with the reset mend on the spare-cell base (run 40): the windows in rows A and B, the FFT
 memories in row F, the banks in the foot, the notch left to the chip. The
-spares that ECO 2 took and their new wires are shaded, the free spares
+spares that ECO 2 and the mend took and their new wires are shaded, the free spares
 lighter. The other layouts are in `doc/images/` and `runs/images/`.
 
 ## Releases
@@ -44,53 +46,55 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 The block's, ECO 1's, the grade's and the derivative's figures stand at
 release 1.4 (`cdf2f76`, run 29 rebuilt them to the byte), the low-power
 build's at run 32, whose layout release 1.5 rebuilt to the byte. The base's
-and ECO 2's come from runs 36 and 37 at commit `ce0e21f`, whose DEFs release
-1.6 (`8d4f7af`, run 38) rebuilt to the byte and signed off with all seven
-configurations in 4 hours 1 minute. Later commits change documents and run
-records only. Each column takes its figures from the run in its
+come from run 36 at commit `ce0e21f`, whose DEF release 1.6 (`8d4f7af`, run
+38) rebuilt to the byte. ECO 2's come from run 40 at `403fb8b`, with the
+reset mend, and the rate with 256-point frames from run 39. Each column takes its figures from the run in its
 heading unless a cell names another; notes on each row are in
 `runs/index.rst`.
 
-| Target | Limit | Block, 11 | ECO 1, 12 | 150 MHz, 18 | Four windows, 28 | Low power, 32 | Base, 36 | ECO 2, 37 |
+| Target | Limit | Block, 11 | ECO 1, 12 | 150 MHz, 18 | Four windows, 28 | Low power, 32 | Base, 36 | ECO 2, 40 |
 |---|---|---|---|---|---|---|---|---|
 | Setup, functional, slow | slack >= 0 | +0.844 ns | +0.524 ns | +0.627 ns | +0.866 ns | +0.834 ns | +0.651 ns | +0.651 ns |
-| Accumulate loop, slow | slack >= 0 | +1.350 ns (12) | +1.239 ns | +0.971 ns | +1.557 ns | +1.350 ns | +1.315 ns | +1.298 ns |
+| Accumulate loop, slow | slack >= 0 | +1.350 ns (12) | +1.239 ns | +0.971 ns | +1.557 ns | +1.350 ns | +1.315 ns | +1.296 ns |
 | CIC integrator, FFT butterfly, slow | slack >= 0 | +0.842, +0.866 ns (09) | - | +0.649, +0.669 ns | +0.973, +0.865 ns | +0.990, +0.847 ns | +0.758, +0.728 ns | +0.758, +0.720 ns |
 | Hold, both modes, fast | slack >= 0 | +0.075 ns | +0.074 ns | +0.056 ns | +0.061 ns | +0.049 ns | +0.051 ns | +0.051 ns |
-| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.63 ns | +25.82 ns | +25.65 ns | +25.55 ns | +25.46 ns | +24.87 ns |
+| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.63 ns | +25.82 ns | +25.65 ns | +25.55 ns | +25.46 ns | +24.85 ns |
 | 256-point transform | at most 4,800 cycles | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 |
 | Workload mix, cycles per sample | at most 10 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 |
+| Two windows at 256 points, cycles per sample | at most 10 | 16.00 (39) | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 |
 | Bank updates, rebin 8 | 1 per cycle, none lost | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 |
-| Standard cells | at most 48,000 (four windows 67,500) | 38,345 | 38,517 | 38,874 | 43,731 | 37,453 | 37,453 | 37,301 |
+| Standard cells | at most 48,000 (four windows 67,500) | 38,345 | 38,517 | 38,874 | 43,731 | 37,453 | 37,453 | 37,475 |
 | Outline, placed share of the L | 2,919,341 um2 (four windows 3,362,447) | 2,021.76 x 1,443.96 um, 54.3% | same box | same, 54.9% (15) | 2,169.60 x 1,549.80 um, 54.6% (21) | same box, 54.6% | same box, 55.0% | same box and cells |
-| Clock gates, flops behind one | every group of 8 bits or more | 488, 97.2% | 489, 96.9% | 479, 96.9% | 516, 97.1% | 503, 96.9% | 503, 96.9% | 509, 96.8% |
+| Clock gates, flops behind one | every group of 8 bits or more | 488, 97.2% | 489, 96.9% | 479, 96.9% | 516, 97.1% | 503, 96.9% | 503, 96.9% | 503, 96.8% |
 | Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.98% | 1,677 pF | 1,692 pF, 10.0% (16) | 1,972 pF, 9.91% (29) | 1,677 pF, 9.50% | 1,677 pF, 9.57% | 1,677 pF, 9.56% |
 | Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.117%, 0.104% | 0.117%, 0.103% | 0.105%, 0.105% | 0.106%, 0.105% |
 | DRC with the kit's extra rules, LVS | clean, match | clean (10), match | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match |
-| Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.1% | 99.9%, 97.1% | 99.9%, 97.1% |
+| Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.1% | 99.9%, 97.1% | 99.4%, 96.8% |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 90.0%, 100% (34) | 90.0%, 100% | 90.0%, 95.0% |
-| Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 213, 59 ps | 287, 79 ps | 278, 53 ps | 284, 53 ps |
+| Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 213, 59 ps | 287, 79 ps | 278, 53 ps | 284, 47 ps |
 | clk against cfg_clk, slow, fast | at most 150 ps | -95, -26 ps | -107 ps, - | -51, -7 ps | +21, +16 ps | +35, +15 ps | +78, +40 ps | +80, +41 ps |
 | Scan shift, reset check, views | every chain, no unknown, every item | pass | pass | pass | pass | pass | pass | pass |
-| Ports equal to the earlier RTL | every cycle | the freeze's | release 1.1's | RTL is 1.2's | 1.2's, window 3 off | 1.2's | 1.5's | 1.5's but 0x004, 0x00C |
+| Bus closed at a reset's assertion, clears reset at one timed edge | both | no | no | no | no | no | no | yes |
+| Ports equal to the earlier RTL | every cycle | the freeze's | release 1.1's | RTL is 1.2's | 1.2's, window 3 off | 1.2's | 1.5's | 1.5's but 0x004, 0x00C, handshake in resets |
 | Frame equal to release 1.1's | equal | - | frozen | equal | own outline | equal, straps too | equal, straps too | equal; frozen to the base |
 | Input hold in the views | at least 0.2 ns | 0.246 ns | 0.248 ns | 0.223 ns | 0.251 ns | 0.325 ns | 0.360 ns | 0.363 ns |
 | Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.70 mW | 35.96 mW | 40.60 mW | 41.64 mW | 33.79 mW | 34.07 mW | 34.02 mW |
 | ECO cells added, removed, moved | ECO 1: 600, 300, 2,400; ECO 2: 0 each | - | 431, 197, 0 | 5, 0, 0 | - | - | - | 0, 0, 0 |
 
-## Closed at release 1.6
+## Closed at release 1.7
 
-- The base holds 43 spare clusters, 802 cells with 28 flops; every logic cell lies within 165.2 um of one (run 36).
-- ECO 2 took 68 spares and rerouted 121 nets; the sign-off's frozen check found no change to cells, base layers, clock tree or top metal (run 37).
-- Mutants 11, 13 and 18 each fail a test; mutant 2 is proved equivalent (run 34).
-- All seven configurations signed off in one release run from a clean clone of `8d4f7af`, and `make release-defs` holds releases 1.1 to 1.6 (run 38).
+- In ECO 2's layout the AXI4-Lite ready and valid outputs fall as either reset asserts, and both clears take a configuration reset from a register on `cfg_clk`, so a toggle and its mask reset at one timed edge; 13 spares in metal, equivalence and frozen checks passing (run 40).
+- `bus_resets` and `clear_resets` fail on ECO 2's sources without the mend and pass with it, and `make eco2-clear-paths` fails on release 1.6's layout (run 40).
+- The rate with 256-point frames is measured (run 39) and listed as a miss.
 
 ## Open
 
+- Two 256-point windows at decimations 16 and 128 complete one sample in 16.00 cycles, not 10: a 256-word window buffer holds one 256-point frame, which can wait only R - 8 cycles for an engine held about 4,700 cycles, a limit of the required memories (run 39, `rate-256` in `signoff/pending`).
+- The block, ECO 1, the grade, the derivative, the low-power build and the base keep both reset defects: a core reset reaches the AXI4-Lite handshake at the next `cfg_clk` edge, and the clears' masks can take a configuration reset one edge after their toggles in silicon. The integration notes give the rules that avoid the first.
 - Power is 0.09 mW under the 34.16 mW goal on the base: a spare flop draws about 5.3 uW, twice the plan's figure, so `clk` spare flops stand in 22 clusters, not in all 43 (run 36).
 - The spare flop is `sdfrbpq_1`, the design's own scan flop, not the plan's `sdfrbp_1`; 1.29% of logic cells lie beyond 140 um of a cluster.
-- ECO 2's longest new connection is 439.7 um, beyond the plan's 400 um.
-- Mutants 11 and 13 are caught only by probes that see inside the design; ECO 2's mutant 106 survives with no proof (`tb/pending`).
+- ECO 2's longest new connection is 439.7 um, beyond the plan's 400 um; the reset mend's is 434.0 um. One `cfg_clk` spare flop is left.
+- Mutants 11 and 13 are caught only by probes that see inside the design; ECO 2's mutant 106 survives with no proof.
 - The power check weighs the SRAMs' pin states as independent, so SRAM enables (about 0.37 mW) were left out (run 30).
 - `clk` skew at the slow corner is 278 to 287 ps in the low-power build, base and ECO 2, under the own 300 ps limit.
 - The derivative's bench leaves window 3 idle in some phases, its lockstep sees only logic shared with release 1.2, and its layout is not drop-in.
@@ -101,7 +105,7 @@ heading unless a cell names another; notes on each row are in
 - ECO 1's worst path is its own event path (+0.52 ns), its read-data cones copy four `scan_mode` multiplexers, and its `cfg_clk` skew is 233 ps.
 - Dynamic drop is not analysed; the IR figures rest on an assumed chip grid; the SRAM timing rests on the kit's Liberty views alone.
 - The rebin 8 bank figures come from an own check; a sum of exactly 0xFFFF_FFFF is reached by the bank-level bench only; one hold branch cannot be covered.
-- `signoff/pending` holds no row; `tb/pending` holds only surviving mutants, under the project's own keys.
+- `signoff/pending` holds, under the project's own keys, the surviving mutants and the rate with 256-point frames.
 
 ## Building and testing
 
@@ -122,10 +126,11 @@ own checks, and fails if any of them fails. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars. Every block target X runs
 on the grade as `make grade-X`, on the derivative as `make 4windows-X`, on
 the low-power build as `make lowpower-X` and on the base as `make spares-X`;
-ECO 2 has `make eco2-layout`, `eco2-checks` and `eco2-signoff`.
+ECO 2 has `make eco2-layout`, `eco2-checks`, `eco2-signoff`,
+`eco2-reset-tests` and `eco2-clear-paths`.
 Other targets: `make final` (GDS), `make views`, `make test`, `make
 lockstep`, `make scan-shift`, `make clock-report`, `make worst-paths`, `make
-bank-figures`, `make eco`, `make release-defs` and `make bench-run
-PLUSARGS=+test=NAME`. What `make ci` and `make signoff` run, and the other
+bank-figures`, `make rate-256`, `make eco`, `make release-defs` and `make
+bench-run PLUSARGS=+test=NAME`. What `make ci` and `make signoff` run, and the other
 targets, are listed in `runs/index.rst`. The integration notes are in
 `doc/integration.rst`.
