@@ -2243,11 +2243,11 @@ eco2-ci: eco2-source
 # project's own checks of every configuration, and the release DEFs. The
 # configurations run in two lanes side by side, the block with ECO 1, the
 # grade and the derivative, and the low-power build with the base and ECO 2,
-# since no lane reads what the other builds. The block's layout comes first,
-# since every frame check reads it, and the release DEFs come last. The
-# command and the checks run even when the views fail. The exit status is the
-# command's, then that of the views, then that of the own checks, then each
-# configuration's in the order above.
+# since no lane reads what the other builds. The block's layout and views
+# come first, since every frame and LEF check reads them, and the release
+# DEFs come last. The command and the checks run even when the views fail.
+# The exit status is the command's, then that of the views, then that of the
+# own checks, then each configuration's in the order above.
 # SIGNOFF_ARGS passes further options to the command, such as --release.
 SIGNOFF_ARGS ?=
 
@@ -2256,6 +2256,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final
 	mkdir -p build/signoff
+	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	$(MAKE) --no-print-directory -j 2 signoff-block-lane signoff-lowpower-lane
 	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
@@ -2263,7 +2264,6 @@ signoff:
 	done
 
 signoff-block-lane:
-	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
 	    lockstep-fault bank-figures \
