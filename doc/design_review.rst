@@ -829,10 +829,10 @@ has not run yet says so.
      - medium
      - Mutants are drawn on the low-power RTL as it first landed, before its
        layout settled. A survivor that the locked bench cannot catch is
-       listed in ``tb/pending`` with its reason, and its test waits for the
+       listed in ``signoff/pending`` with its reason, and its test waits for the
        bench lock to lift.
      - The mutant run at ``b1e6b0d``: 26 of 30 caught (86.7%, bar 85%), four
-       survivors, two of them new (``tb/pending``).
+       survivors, two of them new (``signoff/pending``).
    * - MO-1
      - Spares put into release 1.5's routed layout with no decap moved find
        no room where ECO 2 needs them. The decap fill takes 29.1% of the L,

@@ -1111,8 +1111,8 @@ sign-off command with the grade's configuration and then the checks above.
 
 The grade's whole sign-off (run 18, without the release bars, so with the
 kit's extra DRC rules) passed every check, and every own check passed on the
-grade. No test of the locked testbench fails on the grade, so ``tb/pending``
-holds no row.
+grade. No test of the locked testbench fails on the grade, so no row of
+``signoff/pending`` names it.
 
 Derivative: four windows
 ------------------------
@@ -1481,7 +1481,7 @@ Verification
   mismatch.
 - Mutants are drawn on the low-power RTL as it first landed (``b1e6b0d``),
   before its layout settled. Survivors that the locked bench cannot catch are
-  listed in ``tb/pending`` with their reason.
+  listed in ``signoff/pending`` with their reason.
 - Every check of the block runs on the low-power build as ``lowpower-X``,
   with ``lowpower-frame-check`` against release 1.1's routed DEF (outline,
   macros, signal pins, supply straps and supply pins) and

@@ -306,7 +306,7 @@ Closed at release 1.5
   TopMetal1 pitch fails. The grade's layouts pass it unchanged.
 - Mutants drawn on the low-power RTL as it first landed (``b1e6b0d``): 26 of
   30 caught (86.7%, bar 85%), 20 of 20 control. The four survivors are
-  listed in ``tb/pending`` with their reasons.
+  listed in ``signoff/pending`` with their reasons.
 - ``make release-defs`` holds the low-power build's final DEF too, with a
   planted byte of its own.
 
