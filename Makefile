@@ -2257,7 +2257,9 @@ signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
-	$(MAKE) --no-print-directory -j 2 signoff-block-lane signoff-lowpower-lane
+	$(MAKE) --no-print-directory signoff-block-lane & block=$$!; \
+	$(MAKE) --no-print-directory signoff-lowpower-lane & lowpower=$$!; \
+	wait $$block; wait $$lowpower
 	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
 	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
