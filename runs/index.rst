@@ -51,6 +51,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 38   8d4f7af  release 1.6, clean  +0.651    0       +0.051    -        0         1,238,424
 39   403fb8b  256-point rate      -         -       -         -        -         -
 40   403fb8b  reset mend sign-off +0.651    0       +0.051    -        0         1,238,424
+41   d76063c  release 1.7, clean  +0.651    0       +0.051    -        0         1,238,424
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -91,7 +92,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
 ``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``,
-``39_rate_256.rst``, ``40_reset_mend.rst``.
+``39_rate_256.rst``, ``40_reset_mend.rst``, ``41_release.rst``.
 
 Releases
 --------
@@ -121,6 +122,9 @@ Release Commit   Sign-off run Verdict
 1.6     8d4f7af  38           SIGNOFF PASS under the release bars, for all
                               seven configurations, the spare-cell base and
                               ECO 2 included, in one run from a clean clone
+1.7     d76063c  41           SIGNOFF PASS under the release bars, for all
+                              seven configurations, ECO 2 with the reset
+                              mend, in one run from a clean clone
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -167,6 +171,15 @@ checks), ECO 1 (31), ``make release-defs`` (eight DEFs equal to their hashes,
 six planted bytes caught), the grade (31), the derivative (30), the
 low-power build (30), the base (30) and ECO 2 (31), each with its views and
 every own check.
+
+Release 1.7 is commit ``d76063c``: the reset mend in ECO 2's layout, with
+releases 1.1 to 1.6 unchanged to the byte. Its release run (run 41) was one
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit
+beside the locked limits, in two lanes, end to end in 2 hours 19 minutes:
+all seven configurations passed (the block 30 checks, ECO 1 31, the grade
+31, the derivative 30, the low-power build 30, the base 30, ECO 2 31), each
+with its views and every own check, and ``make release-defs`` found nine
+DEFs equal to their hashes and caught seven planted bytes.
 
 Notes to the README's targets
 -----------------------------

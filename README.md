@@ -40,6 +40,7 @@ signoff SIGNOFF_ARGS=--release` and builds again from that commit.
 | 1.4 | `cdf2f76` | 29 | the four-window derivative at its locked outline, with no split strap pair in its grid, its clocks balanced after routing and window 3 in every bench run that concerns it; all four configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.4 |
 | 1.5 | `29a596e` | 33 | a low-power build of release 1.2 at 33.79 mW on the workload (35.96 mW before), drop-in in release 1.1's frame, cycle-equal at every port |
 | 1.6 | `8d4f7af` | 38 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only; a test for each surviving mutant; seven configurations in one release run, `make release-defs` holding 1.1 to 1.6 |
+| 1.7 | `d76063c` | 41 | the reset mend in ECO 2's layout, in metal only (the AXI4-Lite handshake closed at either reset's assertion, both clears reset at one timed edge); the rate with 256-point frames measured and listed as a miss; seven configurations signed off in two lanes, `make release-defs` holding 1.1 to 1.7 |
 
 ## Targets and results
 
@@ -48,7 +49,10 @@ release 1.4 (`cdf2f76`, run 29 rebuilt them to the byte), the low-power
 build's at run 32, whose layout release 1.5 rebuilt to the byte. The base's
 come from run 36 at commit `ce0e21f`, whose DEF release 1.6 (`8d4f7af`, run
 38) rebuilt to the byte. ECO 2's come from run 40 at `403fb8b`, with the
-reset mend, and the rate with 256-point frames from run 39. Each column takes its figures from the run in its
+reset mend, whose DEF release 1.7 (`d76063c`, run 41) rebuilt to the byte and
+signed off with all seven configurations in 2 hours 19 minutes, and the rate
+with 256-point frames from run 39. Later commits change documents and run
+records only. Each column takes its figures from the run in its
 heading unless a cell names another; notes on each row are in
 `runs/index.rst`.
 
@@ -86,6 +90,7 @@ heading unless a cell names another; notes on each row are in
 - In ECO 2's layout the AXI4-Lite ready and valid outputs fall as either reset asserts, and both clears take a configuration reset from a register on `cfg_clk`, so a toggle and its mask reset at one timed edge; 13 spares in metal, equivalence and frozen checks passing (run 40).
 - `bus_resets` and `clear_resets` fail on ECO 2's sources without the mend and pass with it, and `make eco2-clear-paths` fails on release 1.6's layout (run 40).
 - The rate with 256-point frames is measured (run 39) and listed as a miss.
+- All seven configurations passed the sign-off under the release bars in one run from a clean clone of `d76063c`, the own rows of `signoff/pending` leaving every verdict at SIGNOFF PASS, and `make release-defs` holds releases 1.1 to 1.7 (run 41).
 
 ## Open
 
