@@ -531,9 +531,10 @@ lockstep against release 1.5's low-power RTL with both faults; and
 ``make mutant-tests`` runs each surviving mutant's test on the mutant, where
 it must fail, and mutant 2's proof.
 
-CI took 31 minutes (1,847 s) in a clean clone with an empty HOME at commit
-``e43e6fb`` (now ``4889fea``, the same tree), beside ECO 2's sign-off (run
-40), above the 20 minutes it aims at; its parts were not timed one by one.
+CI took 29 minutes (1,717 s) in a clean clone with an empty HOME at commit
+``253434d``, with no other heavy run beside it, and 31 minutes (1,847 s) at
+``4889fea`` beside ECO 2's sign-off (run 40), above the 20 minutes it aims
+at; its parts were not timed one by one.
 At release 1.6 it took 24 minutes (24m21s) at ``08d6ef5`` with no other
 heavy run beside it. Before release 1.6 CI took 9 minutes (9m22s) in a clean clone with an empty HOME at commit
 ``d5c8b49``, on an idle machine, and 13 minutes (12m36s) at ``3147c6f``
