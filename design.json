@@ -40,7 +40,7 @@
       "+test=buffer_share",
       "+test=backpressure",
       "+test=reconfigure",
-      "+test=resets +seed=3",
+      "+test=resets,bus_resets +seed=3",
       "+test=corners +seed=4",
       "+test=deadline +seed=2"
     ]

@@ -1,3 +1,15 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -40,7 +40,7 @@
+       "+test=buffer_share",
+       "+test=backpressure",
+       "+test=reconfigure",
+-      "+test=resets,bus_resets +seed=3",
++      "+test=resets,bus_resets,clear_resets +seed=3",
+       "+test=corners +seed=4",
+       "+test=deadline +seed=2"
+     ]
 diff -ruN a/model/spectrometer.py b/model/spectrometer.py
 --- a/model/spectrometer.py
 +++ b/model/spectrometer.py
@@ -103,7 +115,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
    localparam int CONFIG_MASK = 'h311F_0333;
  
    // SETTING CODES
-@@ -230,6 +231,14 @@
+@@ -246,6 +247,14 @@
    int saturated_channels = 0;
    int last_saturated = 0;
  
@@ -118,7 +130,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
    // BANK TRAFFIC
    // Counted over the whole run by the probes of tb/bank_probes.sv, which only the simulator run binds.
    int probed_engines = 0;
-@@ -548,6 +557,7 @@
+@@ -564,6 +573,7 @@
        epoch_frames[e].delete();
        window_epochs[w].push_back(e);
        phase_epochs.push_back(e);
@@ -126,7 +138,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        model_start(w, e, start);
        return e;
      endfunction
-@@ -568,11 +578,19 @@
+@@ -584,11 +594,19 @@
        first_expected = 0;
        first_got = 0;
        last_saturated = 0;
@@ -146,7 +158,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
          if (total >= SUM_LIMIT) begin
            total = SUM_LIMIT;
            last_saturated++;
-@@ -628,6 +646,10 @@
+@@ -644,6 +662,10 @@
                         epoch_window[e], last));
        end
        saturated_channels += last_saturated;
@@ -157,7 +169,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        epoch_next[e] = next + span;
        epoch_matched[e] += chosen.size();
        epoch_missing[e] += span - chosen.size();
-@@ -1179,6 +1201,9 @@
+@@ -1214,6 +1236,9 @@
        request_rst_n = 1;
        request_cfg_rst_n = 1;
        -> drive;
@@ -167,7 +179,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_cycles(8);
      endtask
  
-@@ -1188,10 +1213,13 @@
+@@ -1223,10 +1248,13 @@
          window_epochs[w].delete();
        end
        phase_epochs.delete();
@@ -181,7 +193,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        for (int w = 0; w < WINDOWS; w++) begin
          model_stop(w, cycle + 3);
        end
-@@ -1304,6 +1332,104 @@
+@@ -1339,6 +1367,104 @@
          end
        end
        phase_epochs.delete();
@@ -286,7 +298,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
      endtask
  
      task poll_frames(int w, int goal, int limit, output longint seen_cycle);
-@@ -1492,6 +1618,7 @@
+@@ -1527,6 +1653,7 @@
        reset_all();
        expect_register(ADDRESS_ID, EXPECTED_ID, "ID");
        expect_register(ADDRESS_PARAMS, EXPECTED_PARAMS, "PARAMS");
@@ -294,7 +306,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        for (int w = 0; w < WINDOWS; w++) begin
          for (int r = CTRL; r <= SPECTRA; r += 4) begin
            expect_register(window_address(w, r), 0, "reset value");
-@@ -2198,10 +2325,12 @@
+@@ -2233,10 +2360,12 @@
  
      task core_reset_in_traffic(int phase);
        int value;
@@ -307,7 +319,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_mid_packet(6000);
        wait_phase(phase);
        #(period_ns * 0.3);
-@@ -2213,7 +2342,7 @@
+@@ -2248,7 +2377,7 @@
        if (phase == 0) begin
          fork
            begin
@@ -316,7 +328,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
              read_done = 1;
            end
          join_none
-@@ -2243,9 +2372,10 @@
+@@ -2278,9 +2407,10 @@
              fatal("read held over the core reset never completed");
            end
          end
@@ -329,7 +341,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        end else begin
          write_register(window_address(2, INTEG), 'h1234);
          expect_register(window_address(2, INTEG), 'h1234, "write right after the core reset");
-@@ -2263,8 +2393,11 @@
+@@ -2298,8 +2428,11 @@
      task configuration_reset_in_traffic(int phase, bit stalled);
        int frames_before;
        int frames_after;
@@ -341,7 +353,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        longint done_cycle;
  
        if (stalled) begin
-@@ -2278,6 +2411,7 @@
+@@ -2313,6 +2446,7 @@
          wait_mid_packet(6000);
        end
        read_register(window_address(0, FRAMES), frames_before);
@@ -349,7 +361,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_phase(phase);
        #(period_ns * 0.3);
        request_cfg_rst_n = 0;
-@@ -2285,23 +2419,32 @@
+@@ -2320,23 +2454,32 @@
        configuration_reset_begin();
        wait_cycles(3);
        write_done = 0;
@@ -384,7 +396,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        wait_cycles(20);
        stall_hold = 0;
        if (stalled) begin
-@@ -2373,6 +2516,13 @@
+@@ -2408,6 +2551,13 @@
      task test_resets();
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
@@ -398,7 +410,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(2, random_ftw(), config_word(DECIMATE_32, POINTS_64, REBIN_4, 3, 1, 2), 9, 5);
        start_reset_traffic();
        wait_more_packets(0, 3, 8000);
-@@ -2382,6 +2532,19 @@
+@@ -2417,6 +2567,19 @@
        core_reset_in_traffic(0);
        core_reset_in_traffic(1);
  
@@ -418,7 +430,50 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        // CONFIGURATION RESET ALONE
        configuration_reset_in_traffic(0, 1);
        wait_cycles(6000);
-@@ -2448,7 +2611,7 @@
+@@ -2689,6 +2852,42 @@
+       end
+     endtask
+ 
++    // TEST: CLEARS ACROSS A CONFIGURATION RESET
++    // The clear toggle is high with a mask of all ones, and flags are set again after the clear, when
++    // a configuration reset alone arrives. It must leave the flags as they were. In the simulator
++    // run, +hold_clear_masks makes the mask take the reset one cfg_clk edge after its toggle
++    // (tb/clear_probes.sv), as a slow reset path to the mask could in silicon.
++    task test_clear_resets();
++      int saturated_before;
++      int saturated_after;
++
++      if (saturation_clears % 2 == 1) begin
++        clear_saturation(0, 'hF);
++      end
++      clear_saturation('hFF, 'hF);
++      saturation_round(0, 3, 18);
++      read_register(ADDRESS_SATURATED, saturated_before);
++      if (saturated_before == 0 || saturation_clears % 2 == 0) begin
++        fatal($sformatf("clear resets: SATURATED %02h after %0d clears", saturated_before, saturation_clears));
++      end
++
++      wait_cycles(1);
++      request_cfg_rst_n = 0;
++      -> drive;
++      configuration_reset_begin();
++      wait_cycles(6);
++      request_cfg_rst_n = 1;
++      -> drive;
++      wait_cycles(8);
++      read_register(ADDRESS_SATURATED, saturated_after);
++      $display("clear resets: SATURATED %02h before the configuration reset, %02h after it", saturated_before,
++               saturated_after);
++      if (saturated_after != saturated_before) begin
++        fail($sformatf("clear resets: SATURATED reads %02h after a configuration reset alone, %02h before it",
++                       saturated_after, saturated_before));
++      end
++    endtask
++
+     // TEST: CORNERS
+     task test_registers();
+       int value;
+@@ -2714,7 +2913,7 @@
        end
        write_register(ADDRESS_ID, 0);
        expect_register(ADDRESS_ID, EXPECTED_ID, "ID after a write");
@@ -427,7 +482,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        foreach (unmapped[i]) begin
          write_register(unmapped[i], 'hFFFFFFFF);
          expect_register(unmapped[i], 0, "unmapped address");
-@@ -2543,7 +2706,7 @@
+@@ -2809,7 +3008,7 @@
        phase_begin(1);
        drops_allowed = '{0, 0, 0};
        saturated_channels = 0;
@@ -436,7 +491,7 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
        configure_window(1, random_ftw(), config_word(DECIMATE_32, POINTS_128, REBIN_1, 4, 0, 3), 255, 0);
        configure_window(2, 'hFFFFFF, config_word(DECIMATE_128, POINTS_64, REBIN_2, 31, 1, 0), choose(0, 31), 0);
        enable_window(0);
-@@ -2570,6 +2733,84 @@
+@@ -2836,6 +3035,84 @@
        phase_end("corners");
        stimulus_mode = STIMULUS_TONES;
        ready_low_percent = 0;
@@ -521,6 +576,64 @@ diff -ruN a/tb/blumenau_spec_tb.sv b/tb/blumenau_spec_tb.sv
      endtask
  
      // TEST SELECTION
+@@ -2924,6 +3201,11 @@
+           reset_all();
+           test_bus_resets();
+         end
++        "clear_resets": begin
++          watchdog(100000);
++          reset_all();
++          test_clear_resets();
++        end
+         default: fatal($sformatf("unknown test %s", name));
+       endcase
+     endtask
+diff -ruN a/tb/clear_probes.sv b/tb/clear_probes.sv
+--- a/tb/clear_probes.sv
++++ b/tb/clear_probes.sv
+@@ -0,0 +1,42 @@
++// Hold of the clear mask over the first cfg_clk edge of a configuration reset.
++module clear_mask_hold (
++  input logic cfg_clk,
++  input logic cfg_rst_n
++);
++
++  bit enabled;
++  bit released = 0;
++  int holds = 0;
++  logic [7:0] saturation_mask;
++
++  initial enabled = $test$plusargs("hold_clear_masks");
++
++  always @(posedge cfg_rst_n) begin
++    released = 1;
++  end
++
++  // With +hold_clear_masks the mask keeps its value over the first cfg_clk edge of a configuration
++  // reset and takes the reset one edge after its toggle, as it can in silicon when its reset path is
++  // slower than the toggle's. The reset at power-up is left alone.
++  always @(negedge cfg_rst_n) begin
++    if (enabled && released) begin
++      saturation_mask = config_regs.clear_mask;
++      force config_regs.clear_mask = saturation_mask;
++      @(posedge cfg_clk);
++      @(negedge cfg_clk);
++      release config_regs.clear_mask;
++      holds++;
++    end
++  end
++
++  final begin
++    if (enabled) begin
++      $display("PROBE clear masks %m: held over the first cfg_clk edge of %0d configuration resets", holds);
++    end
++  end
++
++endmodule
++
++// Only the simulator runs of the Makefile bind this file, since the sign-off command refuses a bench
++// that reaches inside the design.
++bind config_regs clear_mask_hold clear_mask_hold (.cfg_clk, .cfg_rst_n);
 diff -ruN a/tb/spectrometer_model_pkg.sv b/tb/spectrometer_model_pkg.sv
 --- a/tb/spectrometer_model_pkg.sv
 +++ b/tb/spectrometer_model_pkg.sv
@@ -554,7 +667,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  - ``scan_en`` and ``scan_mode`` stay 0, and ``scan_in`` is random.
  
  Two enabled windows never share a slot of one bank, which the interface
-@@ -226,3 +228,28 @@
+@@ -233,3 +235,28 @@
  What the bench does not cover: inputs change only at the falling edge of
  ``clk``, so no reset is asserted at another phase of the clock, and scan is
  not exercised, since the chains exist only in the layout.

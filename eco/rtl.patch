@@ -91,7 +91,7 @@ diff -ruN a/rtl/blumenau_spec.sv b/rtl/blumenau_spec.sv
 diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
-@@ -38,11 +38,16 @@
+@@ -38,22 +38,36 @@
      input  logic [NUM_WINDOWS*32-1:0]   status_drops,
      input  logic [NUM_WINDOWS*32-1:0]   status_spectra,
      input  logic [15:0]                 engine0_cycles,
@@ -110,30 +110,66 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
  
      // CONFIG register fields that exist
      localparam logic [31:0] CONFIG_MASK = 32'h311F_0333;
-@@ -208,6 +213,40 @@
+ 
+     logic bus_ready;
++    logic clear_rst_n;
+ 
+     // Either reset closes the bus, so no access reaches logic that is in
+     // reset. The handshake registers take it as their asynchronous reset, so
+     // the bus closes as the reset asserts, not at the next cfg_clk edge.
+     assign bus_ready = cfg_rst_n & core_rst_n;
+ 
++    // CONFIGURATION RESET OF THE CLEARS
++    // Both clears take the configuration reset one cycle after the
++    // synchronizer, from this register. Its paths to a toggle and its mask
++    // are timed to cfg_clk, so the two always take the reset at one edge.
++    always_ff @(posedge cfg_clk) begin
++        clear_rst_n <= cfg_rst_n;
++    end
++
+     // WRITE CHANNEL
+     logic        write_address_held;
+     logic [11:0] write_address;
+@@ -65,9 +79,15 @@
+     logic        write_now;
+     logic        awready_next;
+     logic        wready_next;
++    logic        clear_write;
+ 
+     assign write_now = write_address_held & write_data_held & ~s_axil_bvalid & bus_ready;
+ 
++    // The clears decode a write under their own reset, so they depend on that
++    // version of the configuration reset alone. It equals write_now whenever
++    // a write is held.
++    assign clear_write = write_address_held & write_data_held & ~s_axil_bvalid & core_rst_n & clear_rst_n;
++
+     clock_gate u_write_address_gate (
+         .clk         (cfg_clk),
+         .enable      (s_axil_awvalid & s_axil_awready),
+@@ -210,6 +230,40 @@
          end
      end
  
 +    // SATURATION CLEAR
 +    // A write of ones to SATURATED flips the toggle and holds the bits in the
 +    // mask. The banks act on the toggle's change in exactly one clk cycle, so
-+    // the mask must stay until the next clear, which the bus can't bring
-+    // sooner than two cfg_clk cycles later. A configuration reset clears the
-+    // mask with the toggle, so the change it may cause clears nothing.
++    // the mask must stay until the next clear, which takes effect no sooner
++    // than two cfg_clk cycles later. A configuration reset clears the mask
++    // with the toggle, at one edge, so the change it may cause clears nothing.
 +    logic clear_selected;
 +    logic clear_clk;
 +
-+    assign clear_selected = write_now & (write_address[11:2] == 10'h002);
++    assign clear_selected = clear_write & (write_address[11:2] == 10'h002);
 +
 +    clock_gate u_clear_gate (
 +        .clk         (cfg_clk),
-+        .enable      (~cfg_rst_n | clear_selected),
++        .enable      (~clear_rst_n | clear_selected),
 +        .test_enable (scan_en),
 +        .gated_clk   (clear_clk)
 +    );
 +
 +    always_ff @(posedge clear_clk) begin
-+        if (!cfg_rst_n) begin
++        if (!clear_rst_n) begin
 +            clear_mask <= '0;
 +        end else if (clear_selected) begin
 +            clear_mask <= write_data[7:0] & strobe_mask[7:0];
@@ -141,7 +177,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
 +    end
 +
 +    always_ff @(posedge cfg_clk) begin
-+        if (!cfg_rst_n) begin
++        if (!clear_rst_n) begin
 +            clear_toggle <= 1'b0;
 +        end else if (clear_selected) begin
 +            clear_toggle <= ~clear_toggle;
@@ -151,7 +187,7 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
      // READ CHANNEL
      logic        read_address_held;
      logic [11:0] read_address;
-@@ -308,6 +347,7 @@
+@@ -310,6 +364,7 @@
              case (read_address[7:2])
                  6'h00: read_value = ID_VALUE;
                  6'h01: read_value = PARAMS_VALUE;

@@ -49,7 +49,9 @@ module config_regs #(
 
     logic bus_ready;
 
-    // Either reset closes the bus, so no access reaches logic that is in reset.
+    // Either reset closes the bus, so no access reaches logic that is in
+    // reset. The handshake registers take it as their asynchronous reset, so
+    // the bus closes as the reset asserts, not at the next cfg_clk edge.
     assign bus_ready = cfg_rst_n & core_rst_n;
 
     // WRITE CHANNEL
@@ -98,8 +100,8 @@ module config_regs #(
         end
     end
 
-    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always_ff @(posedge cfg_clk or negedge bus_ready) begin
+        if (!bus_ready) begin
             write_address_held <= 1'b0;
             write_data_held <= 1'b0;
             s_axil_bvalid <= 1'b0;
@@ -132,8 +134,8 @@ module config_regs #(
     assign awready_next = bus_ready & ~(write_address_held & ~write_now) & ~(s_axil_awvalid & s_axil_awready);
     assign wready_next = bus_ready & ~(write_data_held & ~write_now) & ~(s_axil_wvalid & s_axil_wready);
 
-    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always_ff @(posedge cfg_clk or negedge bus_ready) begin
+        if (!bus_ready) begin
             s_axil_awready <= 1'b0;
             s_axil_wready <= 1'b0;
         end else begin
@@ -245,8 +247,8 @@ module config_regs #(
         end
     end
 
-    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always_ff @(posedge cfg_clk or negedge bus_ready) begin
+        if (!bus_ready) begin
             read_address_held <= 1'b0;
             s_axil_arready <= 1'b0;
             s_axil_rvalid <= 1'b0;

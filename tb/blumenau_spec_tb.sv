@@ -113,6 +113,9 @@ module blumenau_spec_tb;
 
   // RUN STATE
   string test_name = "model";
+  string current_test = "";
+  longint watchdog_limit = 0;
+  longint watchdog_cycles = 0;
   int seed = 1;
   real period_ns = 7.5;
   longint cycle = 0;
@@ -164,6 +167,19 @@ module blumenau_spec_tb;
   longint read_accept_cycle = 0;
   int bready_hold = 0;
   int rready_hold = 0;
+
+  // FABRIC ACROSS RESETS
+  // The bus_resets test drives the AXI4-Lite ports itself, so that its fabric can stay out of a reset.
+  bit bus_watch = 0;
+  string bus_label = "";
+  bit bus_address_taken = 0;
+  bit bus_data_taken = 0;
+  bit bus_response_taken = 0;
+  bit bus_read_taken = 0;
+  bit bus_data_returned = 0;
+  int bus_read_value = 0;
+  bit [2:0] bus_taken_now = 0;        // arvalid, wvalid and awvalid taken at the coming cfg_clk edge
+  bit bus_failed = 0;                 // a failure of this access was reported
 
   // SHADOW REGISTERS
   int shadow_ctrl [WINDOWS];
@@ -857,6 +873,25 @@ module blumenau_spec_tb;
       lite_previous_bvalid = s_axil_bvalid;
       lite_previous_rvalid = s_axil_rvalid;
       lite_previous_rdata = s_axil_rdata;
+    endfunction
+
+    // Checked at the tick before each cfg_clk edge, where the outputs are those that the edge samples.
+    // Only the first failure of an access is reported, so that a run shows several accesses.
+    function void bus_monitor();
+      if (!bus_watch || cfg_clk || bus_failed) begin
+        return;
+      end
+      bus_failed = 1;
+      if ((!rst_n || !cfg_rst_n) && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+        fail($sformatf("bus resets, %s: ready or valid high at a cfg_clk edge in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                       bus_label, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end else if (s_axil_bvalid !== 1'b0 && !(bus_address_taken && bus_data_taken && !bus_response_taken)) begin
+        fail($sformatf("bus resets, %s: bvalid without a write whose address and data were taken", bus_label));
+      end else if (s_axil_rvalid !== 1'b0 && !(bus_read_taken && !bus_data_returned)) begin
+        fail($sformatf("bus resets, %s: rvalid without a read whose address was taken", bus_label));
+      end else begin
+        bus_failed = 0;
+      end
     endfunction
 
     // WAITING
@@ -2423,6 +2458,237 @@ module blumenau_spec_tb;
       end
     endtask
 
+    // TEST: BUS ACROSS RESETS
+    function void bus_forget();
+      bus_address_taken = 0;
+      bus_data_taken = 0;
+      bus_response_taken = 0;
+      bus_read_taken = 0;
+      bus_data_returned = 0;
+      bus_taken_now = 0;
+      bus_failed = 0;
+    endfunction
+
+    // The bench's own master returns at the tick after the edge that shows its response, a cfg_clk
+    // cycle before the response is taken, so the watch starts at the next edge.
+    task bus_begin(string label);
+      wait_cfg_tick();
+      bus_label = label;
+      bus_forget();
+      bus_watch = 1;
+    endtask
+
+    task bus_end();
+      bus_watch = 0;
+      request_awvalid = 0;
+      request_wvalid = 0;
+      request_arvalid = 0;
+      request_bready = 1;
+      request_rready = 1;
+      -> drive;
+      write_in_flight = 0;
+      read_in_flight = 0;
+    endtask
+
+    // The fabric's step at each tick, after its own requests of that tick. Before a cfg_clk edge it
+    // notes what the edge takes, and after the edge it drops the valids that were taken.
+    task bus_step();
+      if (cfg_clk) begin
+        if (bus_taken_now[0]) begin
+          request_awvalid = 0;
+        end
+        if (bus_taken_now[1]) begin
+          request_wvalid = 0;
+        end
+        if (bus_taken_now[2]) begin
+          request_arvalid = 0;
+        end
+        bus_taken_now = 0;
+        -> drive;
+        return;
+      end
+      bus_taken_now = {request_arvalid && s_axil_arready, request_wvalid && s_axil_wready,
+                       request_awvalid && s_axil_awready};
+      bus_address_taken |= bus_taken_now[0];
+      bus_data_taken |= bus_taken_now[1];
+      bus_read_taken |= bus_taken_now[2];
+      if (s_axil_bvalid && request_bready && bus_address_taken && bus_data_taken && !bus_response_taken) begin
+        bus_response_taken = 1;
+        write_in_flight = 0;
+      end
+      if (s_axil_rvalid && request_rready && bus_read_taken && !bus_data_returned) begin
+        bus_data_returned = 1;
+        bus_read_value = s_axil_rdata;
+        read_in_flight = 0;
+      end
+    endtask
+
+    // The fabric is not reset. One clk cycle after the assertion, in the same cfg_clk cycle, it
+    // offers a write of FREQ of window 0 and a read of FREQ of window 1, and releases the reset
+    // width clk cycles after the assertion. Both accesses must wait until the bus opens.
+    task bus_reset_round(bit core, bit configuration, int width);
+      string label;
+      string write_state;
+      string read_state;
+      int marker;
+      int written;
+      int expected;
+      longint start;
+
+      marker = tune(1, 'hFFFFFF);
+      written = marker ^ 'h5A5A5A;
+      write_register(window_address(1, FREQ), marker);
+      expected = configuration ? 0 : marker;
+      if (core && configuration) begin
+        label = "both resets";
+      end else if (core) begin
+        label = "core reset";
+      end else begin
+        label = "configuration reset";
+      end
+      label = $sformatf("%s of %0d cycles", label, width);
+
+      bus_begin(label);
+      start = cycle;
+      request_rst_n = !core;
+      request_cfg_rst_n = !configuration;
+      -> drive;
+      if (core) begin
+        core_reset_begin();
+      end
+      if (configuration) begin
+        configuration_reset_begin();
+      end
+      bus_step();
+      for (int step = 1; !(bus_response_taken && bus_data_returned); step++) begin
+        wait_cycles(1);
+        if (step == 1) begin
+          request_awaddr = window_address(0, FREQ);
+          request_wdata = written;
+          request_wstrb = 'hF;
+          request_awvalid = 1;
+          request_wvalid = 1;
+          request_araddr = window_address(1, FREQ);
+          request_arvalid = 1;
+          write_in_flight = 1;
+          read_in_flight = 1;
+        end
+        if (step == width) begin
+          request_rst_n = 1;
+          request_cfg_rst_n = 1;
+        end
+        -> drive;
+        if (step > 64) begin
+          write_state = bus_response_taken ? "answered" : "not answered";
+          read_state = bus_data_returned ? "answered" : "not answered";
+          fail($sformatf("bus resets, %s: write %s and read %s 64 cycles after the assertion", label, write_state,
+                         read_state));
+          break;
+        end
+        bus_step();
+      end
+      bus_end();
+      request_rst_n = 1;
+      request_cfg_rst_n = 1;
+      -> drive;
+
+      if (bus_response_taken) begin
+        shadow_write(window_address(0, FREQ), written, 'hF);
+      end
+      if (bus_data_returned && bus_read_value != expected) begin
+        fail($sformatf("bus resets, %s: FREQ of window 1 reads %06h, expected %06h", label, bus_read_value, expected));
+      end
+      wait_cycles(4);
+      expect_register(window_address(0, FREQ), written & 'hFFFFFF, $sformatf("bus resets, %s: FREQ of window 0", label));
+      $display("bus resets: %s, write and read answered %0d cycles after the assertion", label, cycle - start);
+    endtask
+
+    // The fabric holds bready, or rready, low until the response shows at edge C0, then takes a
+    // core reset pulse with the design. The pulse spans the clk edge at which cfg_clk falls and
+    // no cfg_clk edge, and the response must fall with it.
+    task response_over_pulse(bit read);
+      string label;
+      int written;
+      longint deadline;
+
+      if (read) begin
+        label = "read data over a core reset pulse";
+      end else begin
+        label = "write response over a core reset pulse";
+      end
+      written = tune(1, 'hFFFFFF);
+      bus_begin(label);
+      request_bready = 0;
+      request_rready = 0;
+      if (read) begin
+        request_araddr = ADDRESS_ID;
+        request_arvalid = 1;
+        read_in_flight = 1;
+      end else begin
+        request_awaddr = window_address(2, FREQ);
+        request_wdata = written;
+        request_wstrb = 'hF;
+        request_awvalid = 1;
+        request_wvalid = 1;
+        write_in_flight = 1;
+      end
+      -> drive;
+      bus_step();
+      deadline = cycle + 64;
+      while (!cfg_clk || !(read ? s_axil_rvalid : s_axil_bvalid)) begin
+        wait_cycles(1);
+        bus_step();
+        if (cycle > deadline) begin
+          fatal($sformatf("bus resets, %s: no response before the pulse", label));
+        end
+      end
+      if (!read) begin
+        shadow_write(window_address(2, FREQ), written, 'hF);
+      end
+
+      // PULSE
+      // The fabric is reset with the core and returns with both ready inputs high, so a response
+      // left over from before the pulse would be taken.
+      request_rst_n = 0;
+      request_awvalid = 0;
+      request_wvalid = 0;
+      request_arvalid = 0;
+      request_bready = 1;
+      request_rready = 1;
+      -> drive;
+      core_reset_begin();
+      bus_forget();
+      write_in_flight = 0;
+      read_in_flight = 0;
+      lite_previous_bvalid = 0;
+      lite_previous_rvalid = 0;
+      wait_cycles(1);
+      request_rst_n = 1;
+      -> drive;
+      repeat (12) begin
+        wait_cycles(1);
+        bus_step();
+      end
+      bus_end();
+
+      if (read) begin
+        expect_register(ADDRESS_ID, EXPECTED_ID, $sformatf("bus resets, %s: ID", label));
+      end else begin
+        expect_register(window_address(2, FREQ), written & 'hFFFFFF, $sformatf("bus resets, %s: FREQ of window 2", label));
+      end
+      $display("bus resets: %s, no response after the pulse", label);
+    endtask
+
+    task test_bus_resets();
+      response_over_pulse(0);
+      response_over_pulse(1);
+      for (int width = 1; width <= 8; width++) begin
+        bus_reset_round(1, 0, width);
+        bus_reset_round(0, 1, width);
+        bus_reset_round(1, 1, width);
+      end
+    endtask
+
     // TEST: CORNERS
     task test_registers();
       int value;
@@ -2573,8 +2839,22 @@ module blumenau_spec_tb;
     endtask
 
     // TEST SELECTION
+    // +test may name several tests, separated by commas, which run one after the other.
     task run_test();
-      case (test_name)
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_one(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      finish_run();
+    endtask
+
+    task run_one(string name);
+      current_test = name;
+      case (name)
         "model": begin
           watchdog(20000);
           test_model();
@@ -2639,17 +2919,31 @@ module blumenau_spec_tb;
           reset_all();
           test_corners();
         end
-        default: fatal($sformatf("unknown test %s", test_name));
+        "bus_resets": begin
+          watchdog(10000);
+          reset_all();
+          test_bus_resets();
+        end
+        default: fatal($sformatf("unknown test %s", name));
       endcase
-      finish_run();
     endtask
 
     // WATCHDOG
+    // One process watches the whole run, and each test sets its limit from its own start.
     task watchdog(longint limit_cycles);
+      bit started;
+      started = watchdog_limit != 0;
+      watchdog_limit = cycle + limit_cycles;
+      watchdog_cycles = limit_cycles;
+      if (started) begin
+        return;
+      end
       fork
         begin
-          wait_until(limit_cycles);
-          fatal($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit_cycles));
+          while (cycle < watchdog_limit) begin
+            @(tick);
+          end
+          fatal($sformatf("watchdog: test %s still running after %0d cycles", current_test, watchdog_cycles));
         end
       join_none
     endtask
@@ -2685,6 +2979,7 @@ module blumenau_spec_tb;
     if (cfg_clk) begin
       bench.lite_monitor();
     end
+    bench.bus_monitor();
     -> tick;
   end
 

@@ -957,8 +957,44 @@ module lockstep_tb;
         scan_in = random_word();
     endfunction
 
+    // HANDSHAKE LEFT OUT OVER RESETS
+    // The working RTL closes the AXI4-Lite handshake as either reset asserts,
+    // where the frozen RTL closes it at the next cfg_clk edge and keeps a
+    // waiting response over a core reset that spans no cfg_clk edge. The
+    // ready and valid outputs are left out from the assertion of either reset
+    // until both resets are released and both copies show the same
+    // handshake, which must happen within 64 clk cycles of the release.
+    bit     handshake_left_out = 0;
+    longint handshake_released_at = -1;   // clk cycle
+    longint handshake_compares_left_out = 0;
+
+    function automatic bit handshake_differs();
+        return {working_awready, working_wready, working_bvalid, working_arready, working_rvalid}
+            !== {frozen_awready, frozen_wready, frozen_bvalid, frozen_arready, frozen_rvalid};
+    endfunction
+
+    function automatic void handshake_watch();
+        if (rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+            handshake_left_out = 1;
+            handshake_released_at = -1;
+        end else if (handshake_left_out) begin
+            if (handshake_released_at < 0) begin
+                handshake_released_at = clk_cycles;
+            end
+            if (!handshake_differs()) begin
+                handshake_left_out = 0;
+            end else if (clk_cycles - handshake_released_at > 64) begin
+                $error("LOCKSTEP MISMATCH on the AXI4-Lite handshake 64 clk cycles after a reset at clk cycle %0d",
+                       clk_cycles);
+                $finish;
+            end
+        end
+        handshake_compares_left_out += handshake_left_out;
+    endfunction
+
     // COMPARISON
-    // Every output port of both copies, as four-state values.
+    // Every output port of both copies, as four-state values, but the
+    // handshake over resets.
     function automatic void compare_port(string name, int width, logic [31:0] working_value,
                                          logic [31:0] frozen_value, bit on_cfg_clk);
         if (working_value !== frozen_value) begin
@@ -970,18 +1006,29 @@ module lockstep_tb;
     endfunction
 
     function automatic void compare_outputs();
+        handshake_watch();
         compare_port("m_axis_tdata", 32, working_tdata, frozen_tdata, 0);
         compare_port("m_axis_tvalid", 1, working_tvalid, frozen_tvalid, 0);
         compare_port("m_axis_tlast", 1, working_tlast, frozen_tlast, 0);
         compare_port("m_axis_tdest", 3, working_tdest, frozen_tdest, 0);
-        compare_port("s_axil_awready", 1, working_awready, frozen_awready, 1);
-        compare_port("s_axil_wready", 1, working_wready, frozen_wready, 1);
+        if (!handshake_left_out) begin
+            compare_port("s_axil_awready", 1, working_awready, frozen_awready, 1);
+        end
+        if (!handshake_left_out) begin
+            compare_port("s_axil_wready", 1, working_wready, frozen_wready, 1);
+        end
         compare_port("s_axil_bresp", 2, working_bresp, frozen_bresp, 1);
-        compare_port("s_axil_bvalid", 1, working_bvalid, frozen_bvalid, 1);
-        compare_port("s_axil_arready", 1, working_arready, frozen_arready, 1);
+        if (!handshake_left_out) begin
+            compare_port("s_axil_bvalid", 1, working_bvalid, frozen_bvalid, 1);
+        end
+        if (!handshake_left_out) begin
+            compare_port("s_axil_arready", 1, working_arready, frozen_arready, 1);
+        end
         compare_port("s_axil_rdata", 32, working_rdata, frozen_rdata, 1);
         compare_port("s_axil_rresp", 2, working_rresp, frozen_rresp, 1);
-        compare_port("s_axil_rvalid", 1, working_rvalid, frozen_rvalid, 1);
+        if (!handshake_left_out) begin
+            compare_port("s_axil_rvalid", 1, working_rvalid, frozen_rvalid, 1);
+        end
         compare_port("scan_out", 8, working_scan_out, frozen_scan_out, 0);
         if (outputs_known && $isunknown({working_tdata, working_tvalid, working_tlast, working_tdest,
                                          working_awready, working_wready, working_bresp, working_bvalid,
@@ -1048,7 +1095,8 @@ module lockstep_tb;
 
     function automatic void finish_run();
         string gaps;
-        $display("LOCKSTEP seed %0d: %0d clk cycles and %0d cfg_clk cycles compared", seed, clk_cycles, cfg_cycles);
+        $display("LOCKSTEP seed %0d: %0d clk cycles and %0d cfg_clk cycles compared, the handshake at %0d compares over resets left out",
+                 seed, clk_cycles, cfg_cycles, handshake_compares_left_out);
         $display("LOCKSTEP stimulus: %0d writes (%0d skipped, %0d to running windows), %0d reads, %0d words %s",
                  writes_done, skipped_writes, running_writes, reads_done, words_sent,
                  $sformatf("and %0d spectra sent", spectra_sent));
