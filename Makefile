@@ -25,7 +25,6 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 UNITS := $(SYNTH_DIR)/units.txt
 
 include tools/tools.mk
-include tools/eco.mk
 include tools/timing_eco.mk
 include tools/lowpower.mk
 
@@ -294,6 +293,116 @@ rate-256:
 	grep -E '^pair: window [0-9]+ completed' $(BENCH_RUN_DIR)/sim.log
 	grep -q '^FIGURE cycles_per_sample_256 [0-9]' $(BENCH_RUN_DIR)/sim.log
 
+# RESET TESTS
+# The bus_resets run of the bench and, where the configuration has flags,
+# the clear_resets run with the clear mask probe (tb/clear_probes.sv), which
+# holds each clear mask over the first cfg_clk edge of a configuration
+# reset, as a reset path slower than the toggle's would. The unmended copy is
+# the configuration's sources with the patch in unmended/ that takes the
+# reset mend out of its configuration block, and there each run must fail on
+# the defects that the mend closes: a response held over a core reset pulse,
+# an access taken in a core reset and never answered, and flags cleared by a
+# configuration reset alone. RESET_PATCHES are the configuration's patches,
+# UNMENDED_PATCH the one that takes the mend out, and RESET_FLAGS the flag
+# registers that the clear test reads.
+RESET_TESTS_DIR = $(PROJECT)/build/reset_tests
+RESET_PATCHES =
+UNMENDED_PATCH = unmended/block.patch
+RESET_FLAGS =
+RESET_BUS_RUN := +test=bus_resets
+RESET_CLEAR_RUN := +test=clear_resets +hold_clear_masks
+
+# $(1): RTL files, $(2): folder of the bench files, $(3): file list
+reset_test_files = printf '%s\n' $(SIM_MODELS) $(1) $(addprefix $(2)/,spectrometer_model_pkg.sv blumenau_spec_tb.sv \
+    bank_probes.sv $(if $(SEGMENT_PROBES),segment_probes.sv) $(if $(RESET_FLAGS),clear_probes.sv)) > $(3)
+
+# $(1): file list, $(2): plusargs, $(3): log
+reset_test_run = $(call four_state_sim,$(1),$(DESIGN)_tb,$(2)) > $(3) 2>&1 || { grep -v 'no time unit' $(3) | tail -20; exit 1; }
+
+# $(1): log
+reset_test_pass = ! grep '^BENCH FAIL' $(1) && test "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" \
+    || { tail -20 $(1); exit 1; }
+reset_test_fail = test "$$(grep '^BENCH' $(1) | tail -1)" != "BENCH PASS" || { tail -20 $(1); exit 1; }
+
+.PHONY: reset-tests reset-tests-unmended
+
+reset-tests:
+	rm -rf $(RESET_TESTS_DIR)
+	mkdir -p $(RESET_TESTS_DIR)
+	$(call reset_test_files,$(RTL),$(patsubst %/,%,$(dir $(firstword $(BANK_PROBES)))),$(RESET_TESTS_DIR)/files.f)
+	$(call reset_test_run,$(RESET_TESTS_DIR)/files.f,$(RESET_BUS_RUN),$(RESET_TESTS_DIR)/bus_resets.log)
+	$(call reset_test_pass,$(RESET_TESTS_DIR)/bus_resets.log)
+	test "$$(grep -c '^bus resets: .* answered .* after the assertion$$' $(RESET_TESTS_DIR)/bus_resets.log)" = 24
+	test "$$(grep -c '^bus resets: .* no response after the pulse$$' $(RESET_TESTS_DIR)/bus_resets.log)" = 2
+	echo "bus resets: 24 resets with an access offered in the cfg_clk cycle of the assertion, 2 pulses over a waiting response"
+ifneq ($(RESET_FLAGS),)
+	$(call reset_test_run,$(RESET_TESTS_DIR)/files.f,$(RESET_CLEAR_RUN),$(RESET_TESTS_DIR)/clear_resets.log)
+	$(call reset_test_pass,$(RESET_TESTS_DIR)/clear_resets.log)
+	grep '^PROBE clear masks .* held over the first cfg_clk edge of 1 configuration resets$$' \
+	    $(RESET_TESTS_DIR)/clear_resets.log
+	grep '^clear resets: ' $(RESET_TESTS_DIR)/clear_resets.log
+endif
+
+reset-tests-unmended: reset-tests
+	rm -rf $(RESET_TESTS_DIR)/unmended
+	mkdir -p $(RESET_TESTS_DIR)/unmended
+	python3 scripts/eco_source.py $(patsubst $(PROJECT)/%,%,$(RESET_TESTS_DIR))/unmended/source $(RESET_PATCHES) \
+	    $(UNMENDED_PATCH) > $(RESET_TESTS_DIR)/unmended/source.log 2>&1 || { cat $(RESET_TESTS_DIR)/unmended/source.log; exit 1; }
+	tail -1 $(RESET_TESTS_DIR)/unmended/source.log
+	! grep -q 'negedge bus_ready' $(RESET_TESTS_DIR)/unmended/source/rtl/config_regs.sv
+	$(call reset_test_files,$(addprefix $(RESET_TESTS_DIR)/unmended/source/,$(SOURCE_FILES)),\
+	    $(RESET_TESTS_DIR)/unmended/source/tb,$(RESET_TESTS_DIR)/unmended/files.f)
+	$(call reset_test_run,$(RESET_TESTS_DIR)/unmended/files.f,$(RESET_BUS_RUN),$(RESET_TESTS_DIR)/unmended/bus_resets.log)
+	$(call reset_test_fail,$(RESET_TESTS_DIR)/unmended/bus_resets.log)
+	grep '^BENCH FAIL .*: bus resets, write response over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* bvalid 1 ' \
+	    $(RESET_TESTS_DIR)/unmended/bus_resets.log
+	grep '^BENCH FAIL .*: bus resets, read data over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* rvalid 1)' \
+	    $(RESET_TESTS_DIR)/unmended/bus_resets.log
+	grep '^BENCH FAIL .*: bus resets, core reset of 1 cycles: write not answered and read not answered ' \
+	    $(RESET_TESTS_DIR)/unmended/bus_resets.log
+ifneq ($(RESET_FLAGS),)
+	$(call reset_test_run,$(RESET_TESTS_DIR)/unmended/files.f,$(RESET_CLEAR_RUN),$(RESET_TESTS_DIR)/unmended/clear_resets.log)
+	$(call reset_test_fail,$(RESET_TESTS_DIR)/unmended/clear_resets.log)
+	for flag in $(RESET_FLAGS); do \
+	    grep "^BENCH FAIL .*: clear resets: $$flag reads 0* after a configuration reset alone" \
+	        $(RESET_TESTS_DIR)/unmended/clear_resets.log || exit 1; \
+	done
+endif
+
+# CLEAR RESET PATHS
+# Every input of the clears (toggles, masks and the mask's clock gate) is
+# timed from the clear reset register, cfg_clk to cfg_clk, at the sign-off's
+# slow parasitics, and none takes the synchronizer's output. The check reads
+# the layout's DEF and the parasitics of its sign-off run, so it runs after
+# that run. CLEAR_PATHS_NETS names the inputs of clears that a metal-only ECO
+# added (ECO 2's). The fault run reads a layout before the mend, which must
+# fail.
+CLEAR_PATHS_DIR = $(PROJECT)/build/clear_paths
+CLEAR_PATHS_SPEF = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+CLEAR_PATHS_NETS =
+CLEAR_PATHS_FAULT_DEF = $(SP_DIR)/layout/final.def
+CLEAR_PATHS_FAULT_SPEF = $(SP_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
+
+# $(1): DEF, $(2): SPEF, $(3): report
+clear_paths = PATHS_LIBS="$(CLOCK_LIBS_slow)" PATHS_LEFS="$(SYNTH_LEFS)" PATHS_DEF=$(1) PATHS_SPEF=$(2) \
+    PATHS_SDC=$(FUNC_SDC) PATHS_NETS="$(CLEAR_PATHS_NETS)" PATHS_REPORT=$(3) $(call check_script,scripts/clear_reset_paths.tcl)
+
+.PHONY: clear-paths clear-paths-fault
+
+clear-paths:
+	rm -rf $(CLEAR_PATHS_DIR)
+	mkdir -p $(CLEAR_PATHS_DIR)
+	test -s $(CLEAR_PATHS_SPEF) || { echo "$(CLEAR_PATHS_SPEF): no parasitics of the sign-off run"; exit 1; }
+	$(call clear_paths,$(LAYOUT_DIR)/final.def,$(CLEAR_PATHS_SPEF),$(CLEAR_PATHS_DIR)/report.txt) \
+	    > $(CLEAR_PATHS_DIR)/run.log 2>&1 || { cat $(CLEAR_PATHS_DIR)/report.txt; tail -5 $(CLEAR_PATHS_DIR)/run.log; exit 1; }
+	cat $(CLEAR_PATHS_DIR)/report.txt
+	grep '^every clear input is timed' $(CLEAR_PATHS_DIR)/run.log
+
+clear-paths-fault: clear-paths
+	! $(call clear_paths,$(CLEAR_PATHS_FAULT_DEF),$(CLEAR_PATHS_FAULT_SPEF),$(CLEAR_PATHS_DIR)/fault.txt) \
+	    > $(CLEAR_PATHS_DIR)/fault.log 2>&1
+	grep -m 3 '^FAIL u_config.clear_toggle.*: takes the synchronizer' $(CLEAR_PATHS_DIR)/fault.txt
+
 # No control output may be unknown after either reset, from unknown flops.
 RESET_DIR = build/reset_check
 RESET_NETLIST_DIR = build/reset_check_netlist
@@ -326,8 +435,12 @@ reset-check-fault: reset-check
 # LOCKSTEP
 # The RTL of the freeze, its modules renamed, runs beside the working RTL on
 # the same inputs, and every output port is compared on every cycle, for
-# each seed. The fault run applies a deliberate bug to a copy of the working
-# RTL, and must stop on a mismatch. The frozen RTL, with its modules renamed,
+# each seed, but the AXI4-Lite handshake over resets, which the working RTL
+# closes as a reset asserts and the frozen RTL at the next cfg_clk edge (until
+# both copies agree after the release, within 64 clk cycles). The fault run
+# applies a deliberate bug to a copy of the working RTL, and must stop on a
+# mismatch; a second bug keeps awready low after a core reset, which the
+# handshake's exception must not hide. The frozen RTL, with its modules renamed,
 # is committed in tests/frozen, so the run needs no history of the
 # repository. make frozen-rtl writes it again from git, and frozen-rtl-check
 # shows that the committed copy is what git gives.
@@ -340,6 +453,8 @@ LOCKSTEP_SEEDS = 1 2 3 4 5 6
 LOCKSTEP_CYCLES = 150000
 LOCKSTEP_FAULT := $(PROJECT)/tests/cases/lockstep_fault.patch
 LOCKSTEP_FAULT_RTL := $(patsubst $(PROJECT)/%,$(LOCKSTEP_DIR)/fault/%,$(RTL))
+LOCKSTEP_HANDSHAKE_FAULT := $(PROJECT)/tests/cases/lockstep_handshake_fault.patch
+LOCKSTEP_HANDSHAKE_FAULT_RTL := $(patsubst $(PROJECT)/%,$(LOCKSTEP_DIR)/handshake_fault/%,$(RTL))
 
 # $(1): working RTL
 lockstep_files = printf '%s\n' $(SIM_MODELS) $(1) $(wildcard $(FROZEN_RTL_DIR)/*.sv) $(PROJECT)/tests/lockstep_tb.sv
@@ -374,6 +489,14 @@ lockstep-fault:
 	! $(call four_state_sim,$(LOCKSTEP_DIR)/fault/files.f,lockstep_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
 	    +cycles=$(LOCKSTEP_CYCLES)) > $(LOCKSTEP_DIR)/fault/sim.log 2>&1
 	grep 'LOCKSTEP MISMATCH' $(LOCKSTEP_DIR)/fault/sim.log
+	rm -rf $(LOCKSTEP_DIR)/handshake_fault
+	mkdir -p $(sort $(dir $(LOCKSTEP_HANDSHAKE_FAULT_RTL)))
+	for file in $(RTL); do cp $$file $(LOCKSTEP_DIR)/handshake_fault/$${file#$(PROJECT)/}; done
+	patch --batch --forward -p1 -d $(LOCKSTEP_DIR)/handshake_fault -i $(LOCKSTEP_HANDSHAKE_FAULT)
+	$(call lockstep_files,$(LOCKSTEP_HANDSHAKE_FAULT_RTL)) > $(LOCKSTEP_DIR)/handshake_fault/files.f
+	! $(call four_state_sim,$(LOCKSTEP_DIR)/handshake_fault/files.f,lockstep_tb,+seed=$(firstword $(LOCKSTEP_SEEDS)) \
+	    +cycles=$(LOCKSTEP_CYCLES)) > $(LOCKSTEP_DIR)/handshake_fault/sim.log 2>&1
+	grep 'LOCKSTEP MISMATCH on s_axil_awready' $(LOCKSTEP_DIR)/handshake_fault/sim.log
 
 # MUTANT TESTS
 # Each mutant that survived a draw of the sign-off command is applied as a
@@ -500,13 +623,10 @@ check-tools:
 
 # CONTINUOUS INTEGRATION
 # Model and script tests, the bench under the sign-off command, the
-# four-state reset check, the lockstep run with its fault, then the flow
-# through global placement with its checks, equivalence of the placed netlist
-# and the early sign-off. Then the ECO's patched sources: their bench and
-# coverage under the sign-off command, the early sign-off and proof of their
-# synthesis, the model tests, the lockstep run against the release RTL and
-# the bank-level bench, each with its fault. Then the speed grade's, the
-# derivative's and the low-power build's own CI targets.
+# four-state reset check, the lockstep run with its fault, the reset tests
+# with their unmended runs, then the flow through global placement with its
+# checks, equivalence of the placed netlist and the early sign-off. Then
+# each configuration's own CI target, and the mutant tests.
 ci: check-tools
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory function
@@ -514,18 +634,14 @@ ci: check-tools
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-fault
 	$(MAKE) --no-print-directory bank-figures
+	$(MAKE) --no-print-directory reset-tests-unmended
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory clock-gating-fault
 	$(MAKE) --no-print-directory layout-checks-fault
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory eco-function-ci
-	$(MAKE) --no-print-directory eco-early
-	$(MAKE) --no-print-directory eco-equivalence
-	$(MAKE) --no-print-directory eco-test
-	$(MAKE) --no-print-directory eco-lockstep-fault
-	$(MAKE) --no-print-directory eco-saturation
+	$(MAKE) --no-print-directory eco-ci
 	$(MAKE) --no-print-directory grade-ci
 	$(MAKE) --no-print-directory 4windows-ci
 	$(MAKE) --no-print-directory lowpower-ci
@@ -711,160 +827,96 @@ ir-sources: $(FINAL_STAMP)
 	python3 scripts/ir_sources.py $(LAYOUT_DIR)/final.def $(IR_SOURCES_FILE)
 
 # ECO 1: SATURATION FLAGS
-# The routed release 1.1 database takes the patched RTL's new and changed
-# registers with their input cones. The patches apply to a copy of the
-# sources, which is synthesized with the project's script. The stage key
-# follows the release database and the ECO's own inputs.
+# Release 1.2's function, rtl/ with ECO 1's patches (eco/), in a copy under
+# build/eco/source, laid out in full with the block's flow settings, so in
+# release 1.1's outline, macro placement, pins and grid. Each eco-X target
+# runs target X of this file with ECO 1's sources and folders, such as make
+# eco-place or make eco-scan-shift-fault. rtl/, tb/ and eco/ stay as they
+# are.
 ECO_NAME := eco1
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_DIR := $(PROJECT)/build/eco
 ECO_SOURCE := build/eco/source
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
 # The patches add no source file, so the patched RTL has the release's files.
 ECO_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(ECO_SOURCE)/%,$(RTL))
-ECO_INPUTS := $(ECO_PATCHES) scripts/eco_source.py scripts/changed_registers.py tools/eco.mk \
-    flow/eco.tcl flow/eco_common.tcl flow/eco_cones.tcl flow/eco_registers.tcl tools/eco_repair.tcl
-# The repair after routing keeps 0.2 ns of setup slack on extracted wires.
-ECO_SETUP_MARGIN = 0.2
-ECO_KEY := $(call stage_key,$(FINAL_KEY),$(ECO_INPUTS),echo $(ECO_SETUP_MARGIN))
-ECO_STAMP := $(ECO_DIR)/.done-$(ECO_KEY)
 
-.PHONY: eco-source eco eco-views eco-signoff eco-checks eco-lockstep eco-lockstep-fault eco-function
+ECO_OVERRIDES = LEVEL=$(DESIGN)_$(ECO_NAME) RTL="$(ECO_RTL)" \
+    SYNTH_DIR=$(ECO_DIR)/synth LAYOUT_DIR=$(ECO_DIR)/layout \
+    EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/eco/equivalence PICTURE_DIR=$(ECO_DIR)/pictures \
+    VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault SCAN_DIR=$(ECO_DIR)/scan_shift \
+    CLOCK_DIR=$(ECO_DIR)/clock_report PATHS_DIR=$(ECO_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(ECO_NAME) \
+    RESET_DIR=build/eco/reset_check RESET_NETLIST_DIR=build/eco/reset_check_netlist \
+    BENCH_RUN_DIR=$(ECO_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(ECO_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(ECO_SOURCE)/tb/bank_probes.sv \
+    CLEAR_PATHS_DIR=$(ECO_DIR)/clear_paths RESET_TESTS_DIR=$(ECO_DIR)/reset_tests RESET_PATCHES="$(ECO_PATCHES)" \
+    UNMENDED_PATCH=unmended/flags.patch RESET_FLAGS=SATURATED \
+    VIEWS_CHECK_ARGS="--limits signoff/$(DESIGN)_$(ECO_NAME).limits.toml --signoff signoff/$(DESIGN)_$(ECO_NAME).toml" \
+    LAYOUT_PICTURE=doc/images/layout_$(ECO_NAME).png
+
+# The patched copy is written beside the last one and replaces it only where
+# it differs, so that ECO targets may run side by side.
+.PHONY: eco-source eco-views eco-signoff eco-checks eco-lockstep eco-lockstep-fault eco-function eco-ci
 
 eco-source:
-	python3 scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
+	python3 scripts/eco_source.py $(ECO_SOURCE).new $(ECO_PATCHES) | tail -1
+	sed -i 's|$(ECO_SOURCE).new/|$(ECO_SOURCE)/|' $(ECO_SOURCE).new/design.json
+	if diff -rq $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null 2>&1; then rm -rf $(ECO_SOURCE).new; \
+	else rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE); fi
 
-eco: $(ECO_STAMP)
+eco-%: eco-source
+	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
 
-# The patched copy and its synthesis stand alone, for CI.
-ECO_SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(ECO_PATCHES) \
-    scripts/eco_source.py tools/eco.mk,$(TOOL_VERSIONS))
-ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/.done-$(ECO_SYNTH_KEY)
+# The LEF must give the chip release 1.1's pins and outline (antenna figures
+# aside, since the wires behind the pins may change). The release's views
+# are written if they are missing, and a copy with planted faults must fail
+# the comparison.
+lef_frame = awk '/^ *ANTENNA/ { next } /^  PIN /,/^  END /{ print; next } /^ *(SIZE|ORIGIN|SYMMETRY|CLASS) /{ print }' $(1)
 
-.PHONY: eco-synth eco-early eco-equivalence
-eco-synth: $(ECO_SYNTH_STAMP)
+ECO_FRAME_DIR := $(ECO_DIR)/frame_check
 
-$(ECO_SYNTH_STAMP):
-	rm -rf $(ECO_SYNTH_DIR)
-	python3 scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
-	mkdir -p $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
-	$(call eco_synthesize,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_SYNTH_DIR)/reports,$(ECO_SYNTH_DIR)/units.txt,$(ECO_RTL)) \
-	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -E 'FLOW-040|FLOW-042|ERROR' $(ECO_SYNTH_DIR)/synth.log || true
-	touch $@
+.PHONY: eco-lef-compare eco-frame-check
+eco-lef-compare:
+	$(call lef_compare,$(ECO_DIR)/views,$(ECO_FRAME_DIR))
 
-eco-early: $(ECO_SYNTH_STAMP)
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --early $(ECO_NETLIST) --out build/signoff/$(DESIGN)_$(ECO_NAME).early
-
-ECO_EQUIVALENCE_DIR := $(realpath $(PROJECT)/build)/eco_equivalence
-
-eco-equivalence: $(ECO_SYNTH_STAMP)
-	rm -rf $(ECO_EQUIVALENCE_DIR)
-	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
-	$(call eco_reference,$(ECO_EQUIVALENCE_DIR)/in/reference.v,$(ECO_RTL)) > $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1 \
-	    || (tail -20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1)
-	cp $(ECO_NETLIST) $(ECO_EQUIVALENCE_DIR)/in/netlist.v
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
-	echo "$$equivalence_job" > $(ECO_EQUIVALENCE_DIR)/job.yaml
-	$(call equivalence,$(ECO_EQUIVALENCE_DIR))
-
-$(ECO_STAMP): | $(FINAL_STAMP) $(ECO_SYNTH_STAMP)
-	rm -rf $(ECO_DIR)/changed $(ECO_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
-	mkdir -p $(ECO_DIR)/changed/in $(ECO_RESULTS)
-	cp $(NETLIST) $(ECO_DIR)/changed/in/start.v
-	cp $(ECO_NETLIST) $(ECO_DIR)/changed/in/patched.v
-	$(call eco_changed,$(realpath $(ECO_DIR))/changed)
-	python3 scripts/changed_registers.py $(ECO_DIR)/changed/report.json $(ECO_DIR)/changed.txt
-	ECO_START_DB=$(RESULTS)/6_final.odb ECO_START_REGISTERS=$(ECO_DIR)/start_registers.txt \
-	    $(call layout_script,flow/eco_registers.tcl) > $(ECO_DIR)/registers.log 2>&1 || (tail -20 $(ECO_DIR)/registers.log; exit 1)
-	ECO_LEFS="$(SYNTH_LEFS)" ECO_LIBS="$(SYNTH_LIBS)" ECO_NETLIST=$(ECO_NETLIST) ECO_DESIGN=$(DESIGN) \
-	    ECO_FLOW_DIR=$(PROJECT)/flow ECO_START_REGISTERS=$(ECO_DIR)/start_registers.txt \
-	    ECO_CHANGED=$(ECO_DIR)/changed.txt ECO_CONES=$(ECO_DIR)/cones.tcl \
-	    $(call layout_script,flow/eco_cones.tcl) > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
-	grep '^ECO cones' $(ECO_DIR)/cones.log
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/0_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
-	ECO_FLOW_DIR=$(PROJECT)/flow ECO_PREFIX=$(ECO_NAME)_ ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_REPORT=$(ECO_DIR)/eco.txt ECO_REMOVED=$(ECO_DIR)/removed.txt \
-	    $(call eco_flow_script,$(PROJECT)/flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
-	cat $(ECO_DIR)/eco.txt
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(layout_flow) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
-	    || (tail -30 $(ECO_DIR)/finish.log; exit 1)
-	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_NETLIST=$(ECO_DIR)/final.v \
-	    $(call layout_script,flow/export.tcl) > $(ECO_DIR)/export.log 2>&1 || (tail -20 $(ECO_DIR)/export.log; exit 1)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
-	touch $@
-
-# ECO MAP
-# The ECO's layout with its added cells shaded, and the decap cells that
-# gave way for them, found by comparing the two DEFs.
-decap_places = awk '$$1 == "-" && $$3 ~ /decap/ { print $$2, $$7, $$8 }' $(1) | sort
-
-.PHONY: eco-picture
-eco-picture: $(ECO_STAMP)
-	mkdir -p $(PICTURE_DIR)
-	$(call decap_places,$(LAYOUT_DIR)/final.def) > $(PICTURE_DIR)/decaps_release.txt
-	$(call decap_places,$(ECO_DIR)/final.def) > $(PICTURE_DIR)/decaps_eco.txt
-	DEF_FILE=$(ECO_DIR)/final.def IMAGE_FILE=$(PICTURE_DIR)/eco.png ECO_PATTERN="$(ECO_NAME)_*" \
-	    MOVED_DECAPS="$$(comm -13 $(PICTURE_DIR)/decaps_release.txt $(PICTURE_DIR)/decaps_eco.txt | cut -d' ' -f1 | tr '\n' ' ')" \
-	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/eco_picture.tcl > $(PICTURE_DIR)/eco.log 2>&1 \
-	    || { tail -20 $(PICTURE_DIR)/eco.log; exit 1; }
-	grep 'Picture: .* cells of the ECO' $(PICTURE_DIR)/eco.log
-	convert $(PICTURE_DIR)/eco.png -resize 900x -colors 64 $(PICTURE_DIR)/eco_small.png
-
-# Nets that the ECO routed again, with the layers of their wires.
-.PHONY: eco-rerouted
-eco-rerouted: $(ECO_STAMP)
-	python3 scripts/rerouted_layers.py $(LAYOUT_DIR)/final.def $(ECO_DIR)/final.def
-
-# The cells that the ECO removes are written into the frozen exceptions of
-# its sign-off configuration, and the file is committed.
-.PHONY: eco-frozen
-eco-frozen: $(ECO_STAMP)
-	python3 scripts/eco_frozen.py $(ECO_DIR)/removed.txt signoff/$(DESIGN)_$(ECO_NAME).toml
-
-# The release's own checks, run again on the ECO's netlist, layout and views.
-# Only targets that wait for the READY stamps are run this way: the stage
-# rules would rebuild into the ECO's folder.
-ECO_OVERRIDES = LAYOUT_DIR=$(ECO_DIR) RESULTS=$(ECO_RESULTS) LAYOUT_READY=$(ECO_STAMP) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    SYNTH_READY=$(ECO_SYNTH_STAMP) VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault \
-    SCAN_DIR=$(ECO_DIR)/scan_shift CLOCK_DIR=$(ECO_DIR)/clock_report RESET_NETLIST_DIR=build/eco/reset_check_netlist \
-    PATHS_DIR=$(ECO_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(ECO_NAME) \
-    RTL="$(ECO_RTL)" BENCH_RUN_DIR=$(ECO_DIR)/bench_run RESET_DIR=build/eco/reset_check \
-    BENCH_FILES="$(addprefix $(PROJECT)/$(ECO_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(ECO_SOURCE)/tb/bank_probes.sv
-
-eco-views: $(ECO_STAMP)
+eco-views: eco-source
+	$(MAKE) --no-print-directory final $(ECO_OVERRIDES)
 	$(MAKE) --no-print-directory views $(ECO_OVERRIDES)
 	$(MAKE) --no-print-directory eco-lef-compare
 
-# The ECO's LEF must give the chip the release's pins and outline (antenna
-# figures aside, since the wires behind the pins may change). The
-# release's views are written if they are missing, and a copy with planted
-# faults must fail the comparison.
-lef_frame = awk '/^ *ANTENNA/ { next } /^  PIN /,/^  END /{ print; next } /^ *(SIZE|ORIGIN|SYMMETRY|CLASS) /{ print }' $(1)
+# The placed and routed layouts against release 1.1's, with the planted
+# faults that must fail.
+eco-frame-check: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory eco-final
+	$(call frame_check,$(ECO_DIR)/layout,$(ECO_FRAME_DIR))
 
-.PHONY: eco-lef-compare
-eco-lef-compare:
-	test -f $(VIEWS_DIR)/$(DESIGN).lef || $(MAKE) --no-print-directory views
-	$(call lef_frame,$(VIEWS_DIR)/$(DESIGN).lef) > $(ECO_DIR)/lef_release.txt
-	$(call lef_frame,$(ECO_DIR)/views/$(DESIGN).lef) > $(ECO_DIR)/lef_eco.txt
-	test -s $(ECO_DIR)/lef_release.txt
-	diff $(ECO_DIR)/lef_release.txt $(ECO_DIR)/lef_eco.txt
-	sed -f tests/cases/views_fault.sed $(ECO_DIR)/views/$(DESIGN).lef | $(call lef_frame,-) > $(ECO_DIR)/lef_fault.txt
-	! diff -q $(ECO_DIR)/lef_release.txt $(ECO_DIR)/lef_fault.txt
-	echo "LEF pins and outline of the ECO equal the release's"
-
-eco-checks: $(ECO_STAMP)
+# The block's own checks on ECO 1's netlist, layout and views, the frame
+# check, the clear reset paths, and the reset tests with their unmended runs,
+# the lockstep run and the bank-level bench with their faults.
+eco-checks: eco-source
+	$(MAKE) --no-print-directory final $(ECO_OVERRIDES)
 	status=0; \
-	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault reset-check-netlist \
-	    bank-figures scan-shift-fault clock-report views-fault worst-paths || status=1; \
-	$(MAKE) --no-print-directory -k eco-lockstep-fault eco-saturation || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
+	    reset-tests-unmended clear-paths || status=1; \
+	$(MAKE) --no-print-directory -k eco-frame-check eco-lockstep-fault eco-saturation || status=1; \
 	exit $$status
+
+# CI: the bench with its coverage, the model tests, the lockstep run and the
+# bank-level bench with their faults, the reset tests with their unmended
+# runs, then the flow through global placement with the placement checks in
+# both modes, the fault of those checks, equivalence of the placed netlist
+# and the early sign-off.
+eco-ci: eco-source
+	$(MAKE) --no-print-directory eco-function-ci
+	$(MAKE) --no-print-directory eco-test
+	$(MAKE) --no-print-directory eco-lockstep-fault
+	$(MAKE) --no-print-directory eco-saturation
+	$(MAKE) --no-print-directory eco-reset-tests-unmended
+	$(MAKE) --no-print-directory eco-place
+	$(MAKE) --no-print-directory eco-layout-checks-fault
+	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory eco-early
 
 # LOCKSTEP OF THE ECO
 # The patched RTL runs beside the release 1.1 RTL, renamed from this tree.
@@ -927,6 +979,15 @@ eco-bench-run: eco-source
 eco-rate-256: eco-source
 	$(MAKE) --no-print-directory rate-256 $(ECO_OVERRIDES)
 
+# The reset tests of the ECO's bench, on its sources and on them without the
+# mend.
+.PHONY: eco-reset-tests eco-reset-tests-unmended
+eco-reset-tests: eco-source
+	$(MAKE) --no-print-directory reset-tests $(ECO_OVERRIDES)
+
+eco-reset-tests-unmended: eco-source
+	$(MAKE) --no-print-directory reset-tests-unmended $(ECO_OVERRIDES)
+
 # The model tests of the patched copy.
 .PHONY: eco-test
 eco-test: eco-source
@@ -944,9 +1005,10 @@ eco-function-ci: eco-source
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,coverage -j 8 \
 	    --out build/signoff/$(DESIGN)_$(ECO_NAME).function
 
-# The ECO's sign-off, after the release's. The exit status is the command's,
-# then that of the views, then that of the own checks.
-eco-signoff: $(ECO_STAMP)
+# ECO 1's sign-off. The exit status is the command's, then that of the
+# views, then that of the own checks.
+eco-signoff: eco-source
+	$(MAKE) --no-print-directory final $(ECO_OVERRIDES)
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory eco-views; echo $$? > build/signoff/$(ECO_NAME)_views.status
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(ECO_NAME); \
@@ -1004,25 +1066,25 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 	touch $@
 
 # RELEASED LAYOUTS
-# Release 1.1's and ECO 1's final DEFs must stay byte for byte those of
-# release 1.2 (runs 12 and 13), and the speed grade's routed and timing-ECO
-# DEFs those of release 1.3 (run 19), and the four-window derivative's
-# final DEF that of release 1.4, the low-power build's final DEF that of
-# release 1.5, the spare-cell base's and ECO 2's final DEFs those of
-# release 1.6, and the reset mend's DEF that of release 1.7.
-# runs/release_defs.sha256 holds their hashes, written by
-# sha256sum from those layouts; a copy of each but ECO 1's with one changed
-# byte must fail.
+# The final DEFs of the block, ECO 1, the low-power build and the
+# derivative, the speed grade's routed and timing-ECO DEFs, and the mended
+# base's must stay byte for byte those of release 1.8. The base's and ECO
+# 2's DEFs before their reset mends must stay those of release 1.6, and ECO
+# 2's mended DEF that of release 1.7. runs/release_defs.sha256 holds their
+# hashes, written by sha256sum from those layouts; a copy of each with one
+# changed byte must fail.
 RELEASE_DEFS := runs/release_defs.sha256
-RELEASE_FAULT_DEFS = build/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def \
-    build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(E2)/layout/final.def build/$(E2)/resets/final.def
+RELEASE_FAULT_DEFS = build/layout/final.def build/eco/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def \
+    build/$(DERIV)/layout/final.def build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(SP)/resets/final.def \
+    build/$(E2)/layout/final.def build/$(E2)/resets/final.def
 
 .PHONY: release-defs
-release-defs: $(FINAL_STAMP) $(ECO_STAMP)
+release-defs: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory grade-timing-eco
 	$(MAKE) --no-print-directory 4windows-final
 	$(MAKE) --no-print-directory lowpower-final
-	$(MAKE) --no-print-directory spares-final
+	$(MAKE) --no-print-directory spares-layout
 	$(MAKE) --no-print-directory eco2-layout
 	sha256sum --strict -c $(RELEASE_DEFS)
 	rm -rf build/release_defs
@@ -1063,6 +1125,8 @@ GRADE_OVERRIDES = LEVEL=$(GRADE_LEVEL) RTL="$(GRADE_RTL)" FUNC_SDC=$(PROJECT)/$(
     BENCH_RUN_DIR=$(GRADE_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(GRADE_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
     BANK_PROBES=$(PROJECT)/$(GRADE_SOURCE)/tb/bank_probes.sv \
+    CLEAR_PATHS_DIR=$(GRADE_DIR)/clear_paths RESET_TESTS_DIR=$(GRADE_DIR)/reset_tests RESET_PATCHES="$(GRADE_PATCHES)" UNMENDED_PATCH=unmended/flags.patch \
+    RESET_FLAGS=SATURATED \
     VIEWS_CHECK_ARGS="--limits signoff/$(GRADE_LEVEL).limits.toml --signoff signoff/$(GRADE_LEVEL).toml --sdc $(GRADE_SDC)" \
     LAYOUT_PICTURE=doc/images/layout_150mhz.png
 
@@ -1170,9 +1234,9 @@ grade-checks: grade-source
 	$(MAKE) --no-print-directory grade-timing-eco
 	status=0; \
 	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    check-floorplan || status=1; \
+	    check-floorplan reset-tests-unmended || status=1; \
 	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) $(GRADE_FINISHED) reset-check-netlist scan-shift-fault \
-	    clock-report views-fault worst-paths || status=1; \
+	    clock-report views-fault worst-paths clear-paths || status=1; \
 	$(MAKE) --no-print-directory -k grade-frame-check grade-constraints-check || status=1; \
 	exit $$status
 
@@ -1183,12 +1247,14 @@ grade-checks: grade-source
 grade-bench: grade-source
 	signoff run signoff/$(GRADE_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(GRADE_LEVEL).bench
 
-# CI: the bench, then the flow through global placement with the placement
+# CI: the bench and the reset tests with their unmended runs, then the flow
+# through global placement with the placement
 # checks in both modes, the fault of those checks, the floorplan and frame
 # checks, the constraints check, equivalence of the placed netlist and the
 # early sign-off.
 grade-ci: grade-source
 	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-reset-tests-unmended
 	$(MAKE) --no-print-directory grade-place
 	$(MAKE) --no-print-directory grade-layout-checks-fault
 	$(MAKE) --no-print-directory grade-check-floorplan
@@ -1237,6 +1303,8 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
     BENCH_RUN_DIR=$(DERIV_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(DERIV_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
     BANK_PROBES=$(PROJECT)/$(DERIV_SOURCE)/tb/bank_probes.sv \
+    CLEAR_PATHS_DIR=$(DERIV_DIR)/clear_paths RESET_TESTS_DIR=$(DERIV_DIR)/reset_tests RESET_PATCHES="$(DERIV_PATCHES)" UNMENDED_PATCH=unmended/flags.patch \
+    RESET_FLAGS=SATURATED \
     VIEWS_CHECK_ARGS="--limits signoff/$(DERIV_LEVEL).limits.toml --signoff signoff/$(DERIV_LEVEL).toml \
         --config flow/config.mk --config $(DERIV_CONFIG) --spec-section Derivative:" \
     LAYOUT_PICTURE=doc/images/layout_$(DERIV).png IR_SOURCES_FILE=signoff/power_$(DERIV).toml
@@ -1269,16 +1337,19 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
 	status=0; \
 	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
+	    reset-tests-unmended clear-paths || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-bench-fault || status=1; \
 	exit $$status
 
-# CI: the bench, then the flow through global placement with the placement
+# CI: the bench and the reset tests with their unmended runs, then the flow
+# through global placement with the placement
 # checks in both modes, the fault of those checks, the floorplan check,
 # equivalence of the placed netlist and the early sign-off.
 4windows-ci: 4windows-source
 	$(MAKE) --no-print-directory 4windows-bench
+	$(MAKE) --no-print-directory 4windows-reset-tests-unmended
 	$(MAKE) --no-print-directory 4windows-place
 	$(MAKE) --no-print-directory 4windows-layout-checks-fault
 	$(MAKE) --no-print-directory 4windows-check-floorplan
@@ -1453,6 +1524,8 @@ LP_OVERRIDES = LEVEL=$(LP_LEVEL) RTL="$(LP_RTL)" \
     BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
     BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/segment_probes.sv \
     MUTANT_DIR=$(LP_DIR)/mutants \
+    CLEAR_PATHS_DIR=$(LP_DIR)/clear_paths RESET_TESTS_DIR=$(LP_DIR)/reset_tests RESET_PATCHES="$(LP_PATCHES)" UNMENDED_PATCH=unmended/flags.patch \
+    RESET_FLAGS=SATURATED \
     VIEWS_CHECK_ARGS="--limits signoff/$(LP_LEVEL).limits.toml --signoff signoff/$(LP_LEVEL).toml" \
     LAYOUT_PICTURE=doc/images/layout_$(LP).png
 
@@ -1634,7 +1707,8 @@ lowpower-checks: lowpower-source
 	$(MAKE) --no-print-directory final $(LP_OVERRIDES)
 	status=0; \
 	$(MAKE) --no-print-directory -k $(LP_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
+	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
+	    reset-tests-unmended clear-paths || status=1; \
 	$(MAKE) --no-print-directory -k lowpower-frame-check lowpower-lockstep-fault || status=1; \
 	exit $$status
 
@@ -1643,12 +1717,14 @@ lowpower-checks: lowpower-source
 lowpower-bench: lowpower-source
 	signoff run signoff/$(LP_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(LP_LEVEL).bench
 
-# CI: the bench and the lockstep run with its fault, then the flow through
+# CI: the bench, the reset tests with their unmended runs and the lockstep
+# run with its fault, then the flow through
 # global placement with the placement checks in both modes, the fault of
 # those checks, the floorplan and frame checks, equivalence of the placed
 # netlist and the early sign-off.
 lowpower-ci: lowpower-source
 	$(MAKE) --no-print-directory lowpower-bench
+	$(MAKE) --no-print-directory lowpower-reset-tests-unmended
 	$(MAKE) --no-print-directory lowpower-lockstep-fault
 	$(MAKE) --no-print-directory lowpower-place
 	$(MAKE) --no-print-directory lowpower-layout-checks-fault
@@ -1672,19 +1748,27 @@ lowpower-signoff: lowpower-source
 
 # SPARE-CELL BASE
 # The low-power build laid out again with clusters of spare cells, made by a
-# stage after global placement (flow/spares.tcl). Its source and synthesis
-# are the low-power build's, so spares-X runs target X with the low-power
-# source and synthesis and the base's own flow settings and folders, such as
-# make spares-place or make spares-scan-shift-fault.
+# stage after global placement (flow/spares.tcl). The chip takes its cells
+# and their placement as they are: they come from release 1.5's RTL, the
+# low-power sources with the configuration block before the reset mend
+# (unmended/flags.patch), in a copy under build/spares/source. spares-X runs
+# target X with that source, its synthesis and the base's own flow settings
+# and folders, such as make spares-place or make spares-scan-shift-fault.
+# The reset mend is a metal-only change of the routed base (see RESET MEND OF
+# THE BASE), and the base is signed off on that layout against the low-power
+# build's sources and synthesis, which carry the mend.
 SP := spares
 SP_LEVEL := $(DESIGN)_$(SP)
 SP_DIR := $(PROJECT)/build/$(SP)
 SP_CONFIG := flow/$(SP)/config.mk
+SP_SOURCE := build/$(SP)/source
+SP_PATCHES := $(LP_PATCHES) unmended/flags.patch
+SP_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(SP_SOURCE)/%,$(RTL))
 
-SP_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
+SP_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(SP_RTL)" \
     FLOW_CONFIG_FILES="flow/config.mk $(LP_CONFIG) $(SP_CONFIG)" \
     FLOW_SETTINGS="flow/config.mk $(LP_CONFIG) $(SP_CONFIG) $(LP_FRAME) flow/spares.tcl tools/tools.mk tools/lowpower_flow.mk" \
-    SYNTH_DIR=$(LP_DIR)/synth LAYOUT_DIR=$(SP_DIR)/layout \
+    SYNTH_DIR=$(SP_DIR)/synth LAYOUT_DIR=$(SP_DIR)/layout \
     EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/$(SP)/equivalence PICTURE_DIR=$(SP_DIR)/pictures \
     VIEWS_DIR=$(SP_DIR)/views VIEWS_FAULT_DIR=$(SP_DIR)/views_fault SCAN_DIR=$(SP_DIR)/scan_shift \
     CLOCK_DIR=$(SP_DIR)/clock_report PATHS_DIR=$(SP_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(SP) \
@@ -1698,23 +1782,34 @@ SP_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
 SP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-.PHONY: spares-report spares-picture
+# The copy is written beside the last one and replaces it only where it
+# differs, as the low-power build's is.
+.PHONY: spares-source spares-report spares-picture
 
-spares-%: lowpower-source
+spares-source:
+	mkdir -p $(SP_DIR)
+	python3 scripts/eco_source.py $(SP_SOURCE).new $(SP_PATCHES) --flow $(LP_CONFIG) constraints/func.sdc \
+	    > $(SP_DIR)/source.log 2>&1 || { cat $(SP_DIR)/source.log; exit 1; }
+	tail -1 $(SP_DIR)/source.log
+	sed -i 's|$(SP_SOURCE).new/|$(SP_SOURCE)/|' $(SP_SOURCE).new/design.json
+	if diff -rq $(SP_SOURCE).new $(SP_SOURCE) > /dev/null 2>&1; then rm -rf $(SP_SOURCE).new; \
+	else rm -rf $(SP_SOURCE) && mv $(SP_SOURCE).new $(SP_SOURCE); fi
+
+spares-%: spares-source lowpower-source
 	$(MAKE) --no-print-directory $* $(SP_OVERRIDES)
 
 # SPARE REPORT AND PICTURE
 # Clusters, cells by type, the distance from each logic cell to its nearest
 # cluster and the clock of each spare flop, from the routed DEF. The picture
 # shades the clusters on the routed layout.
-spares-report: lowpower-source
+spares-report: spares-source
 	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
 	mkdir -p $(SP_DIR)/pictures
 	python3 scripts/spare_report.py $(SP_DIR)/layout/final.def $(addprefix --lef ,$(SP_LEFS)) \
 	    > $(SP_DIR)/spares.txt || { cat $(SP_DIR)/spares.txt; exit 1; }
 	tail -1 $(SP_DIR)/spares.txt
 
-spares-picture: lowpower-source
+spares-picture: spares-source
 	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
 	mkdir -p $(SP_DIR)/pictures
 	DEF_FILE=$(SP_DIR)/layout/final.def IMAGE_FILE=$(SP_DIR)/pictures/spares.png LEFS="$(SP_LEFS)" \
@@ -1722,6 +1817,65 @@ spares-picture: lowpower-source
 	    > $(SP_DIR)/pictures/spares.log 2>&1 || { tail -20 $(SP_DIR)/pictures/spares.log; exit 1; }
 	grep 'Picture: .* spare clusters' $(SP_DIR)/pictures/spares.log
 	convert $(SP_DIR)/pictures/spares.png -resize 900x -colors 64 $(SP_DIR)/pictures/spares_small.png
+
+# RESET MEND OF THE BASE
+# Metal-only change of the routed base, by ECO 2's stage (flow/eco2.tcl):
+# spares/resets.tcl closes the AXI4-Lite handshake on either reset at once
+# and gives the saturation clear the configuration reset from a spare flop
+# on cfg_clk. The base's layout before the change stays in
+# $(SP_DIR)/layout, which ECO 2 starts from; the base's sign-off and every
+# check of it read this one. The settings are ECO 2's.
+SPR := resets
+SPR_LAYOUT_DIR := $(PROJECT)/build/$(SP)/$(SPR)
+SPR_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/$(SPR)
+SPR_INPUTS := $(SP)/resets.tcl flow/eco2.tcl
+SPR_SETTINGS := ECO_REACH=440 ECO_MAX_FANOUT=8 ECO_PREFIX=resets
+SPR_KEY := $(call stage_key,$(FINAL_KEY),$(SPR_INPUTS),echo $(SPR_SETTINGS))
+SPR_STAMP := $(SPR_LAYOUT_DIR)/.done-$(SPR_KEY)
+
+.PHONY: spares-layout spares-layout-stage
+
+spares-layout: spares-source
+	$(MAKE) --no-print-directory spares-layout-stage $(SP_OVERRIDES)
+
+$(SPR_STAMP): | $(FINAL_STAMP)
+	rm -rf $(SPR_RESULTS) $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/$(SPR) $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(SPR) \
+	    $(SPR_LAYOUT_DIR)
+	mkdir -p $(SPR_RESULTS) $(SPR_LAYOUT_DIR)
+	cp $(RESULTS)/6_final.odb $(SPR_RESULTS)/0_start.odb
+	cp $(RESULTS)/6_final.sdc $(SPR_RESULTS)/0_start.sdc
+	ECO_NETLIST=$(PROJECT)/$(SP)/resets.tcl ECO_REPORT=$(SPR_LAYOUT_DIR)/eco.txt $(SPR_SETTINGS) \
+	    $(layout_flow) FLOW_VARIANT=$(SPR) RUN_SCRIPT=$(PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 run \
+	    > $(SPR_LAYOUT_DIR)/eco.log 2>&1 || (tail -30 $(SPR_LAYOUT_DIR)/eco.log; exit 1)
+	cat $(SPR_LAYOUT_DIR)/eco.txt
+	cp $(SPR_RESULTS)/6_1_fill.sdc $(SPR_RESULTS)/5_route.sdc
+	$(layout_flow) FLOW_VARIANT=$(SPR) do-6_final.sdc do-6_report do-gds > $(SPR_LAYOUT_DIR)/finish.log 2>&1 \
+	    || (tail -30 $(SPR_LAYOUT_DIR)/finish.log; exit 1)
+	LAYOUT_DB=$(SPR_RESULTS)/6_final.odb LAYOUT_DEF=$(SPR_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(SPR_LAYOUT_DIR)/final.v \
+	    $(call layout_script,flow/export.tcl) > $(SPR_LAYOUT_DIR)/export.log 2>&1 || (tail -20 $(SPR_LAYOUT_DIR)/export.log; exit 1)
+	cp $(SPR_RESULTS)/6_final.gds $(SPR_LAYOUT_DIR)/final.gds
+	touch $@
+
+spares-layout-stage: $(SPR_STAMP)
+
+# The block's own checks on the mended base read its layout with the
+# low-power build's sources and synthesis, as ECO 2's read ECO 2's. The
+# outer targets run an inner one under the base's settings, which expands
+# the stamp before the sources are set.
+SPR_LAYOUT_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
+    LAYOUT_DIR=$(SPR_LAYOUT_DIR) RESULTS=$(SPR_RESULTS) LAYOUT_READY=$(SPR_STAMP) \
+    SYNTH_DIR=$(LP_DIR)/synth SYNTH_READY= \
+    VIEWS_DIR=$(SP_DIR)/views VIEWS_FAULT_DIR=$(SP_DIR)/views_fault \
+    SCAN_DIR=$(SP_DIR)/scan_shift CLOCK_DIR=$(SP_DIR)/clock_report \
+    PATHS_DIR=$(SP_DIR)/paths SIGNOFF_DIR=$(PROJECT)/build/signoff/$(SP) \
+    RESET_DIR=build/$(SP)/reset_check RESET_NETLIST_DIR=build/$(SP)/reset_check_netlist \
+    BENCH_RUN_DIR=$(SP_DIR)/bench_run \
+    BENCH_FILES="$(addprefix $(PROJECT)/$(LP_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
+    BANK_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(LP_SOURCE)/tb/segment_probes.sv \
+    CLEAR_PATHS_DIR=$(SP_DIR)/clear_paths RESET_TESTS_DIR=$(SP_DIR)/reset_tests RESET_PATCHES="$(LP_PATCHES)" UNMENDED_PATCH=unmended/flags.patch \
+    RESET_FLAGS=SATURATED \
+    VIEWS_CHECK_ARGS="--limits signoff/$(SP_LEVEL).limits.toml --signoff signoff/$(SP_LEVEL).toml" \
+    PICTURE_DIR=$(SP_DIR)/pictures
 
 # FRAME, VIEWS, CHECKS AND SIGN-OFF OF THE BASE
 # The base's placed and routed DEFs against release 1.1's, with the planted
@@ -1763,38 +1917,70 @@ SP_FRAME_DIR := $(SP_DIR)/frame_check
 
 .PHONY: spares-frame-check spares-lef-compare spares-views spares-checks spares-signoff
 
+# The frame of the base's placed layout and of the mended routed layout.
 spares-frame-check: $(FINAL_STAMP)
-	$(MAKE) --no-print-directory spares-final
-	$(call frame_check,$(SP_DIR)/layout,$(SP_FRAME_DIR))
+	$(MAKE) --no-print-directory spares-layout
+	cp $(SP_DIR)/layout/placed.def $(SPR_LAYOUT_DIR)/placed.def
+	$(call frame_check,$(SPR_LAYOUT_DIR),$(SP_FRAME_DIR))
 
 spares-lef-compare:
 	$(call lef_compare,$(SP_DIR)/views,$(SP_FRAME_DIR))
 
-spares-views: lowpower-source
-	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
-	$(MAKE) --no-print-directory views $(SP_OVERRIDES)
+.PHONY: spares-views-inner spares-checks-inner spares-reset-tests spares-reset-tests-unmended \
+    spares-clear-paths spares-clear-paths-fault spares-clear-paths-inner
+
+spares-views: spares-layout lowpower-source
+	$(MAKE) --no-print-directory spares-views-inner $(SP_OVERRIDES)
 	$(MAKE) --no-print-directory spares-lef-compare
 
-# The block's own checks on the base's netlist, layout and views, the spare
-# report and picture, the frame check, and the low-power lockstep, whose RTL
-# is the base's.
-spares-checks: lowpower-source
-	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+spares-views-inner:
+	$(MAKE) --no-print-directory $(SPR_LAYOUT_OVERRIDES) views
+
+# The reset tests on the base's sources, the low-power build's, with and
+# without the mend.
+spares-reset-tests: lowpower-source
+	$(MAKE) --no-print-directory reset-tests $(SPR_LAYOUT_OVERRIDES)
+
+spares-reset-tests-unmended: lowpower-source
+	$(MAKE) --no-print-directory reset-tests-unmended $(SPR_LAYOUT_OVERRIDES)
+
+# The clear reset paths of the mended base; the base before the mend, at the
+# flow's own parasitics, must fail.
+spares-clear-paths: spares-layout
+	$(MAKE) --no-print-directory spares-clear-paths-inner $(SP_OVERRIDES) CLEAR_TARGET=clear-paths
+
+spares-clear-paths-fault: spares-layout
+	$(MAKE) --no-print-directory spares-clear-paths-inner $(SP_OVERRIDES) CLEAR_TARGET=clear-paths-fault
+
+spares-clear-paths-inner:
+	$(MAKE) --no-print-directory $(SPR_LAYOUT_OVERRIDES) $(CLEAR_TARGET)
+
+# The block's own checks on the mended base's netlist, layout and views, the
+# floorplan check of the base, the spare report and picture, the frame
+# check, the reset tests with their unmended runs, the clear reset paths,
+# and the low-power lockstep, whose RTL is the base's.
+spares-checks: spares-layout lowpower-source
+	$(MAKE) --no-print-directory lowpower-synth
 	status=0; \
-	$(MAKE) --no-print-directory -k $(SP_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths || status=1; \
-	$(MAKE) --no-print-directory -k spares-report spares-picture spares-frame-check lowpower-lockstep-fault || status=1; \
+	$(MAKE) --no-print-directory -k spares-checks-inner $(SP_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory -k spares-check-floorplan spares-report spares-picture spares-frame-check \
+	    spares-reset-tests-unmended spares-clear-paths-fault lowpower-lockstep-fault || status=1; \
 	exit $$status
+
+spares-checks-inner:
+	$(MAKE) --no-print-directory -k $(SPR_LAYOUT_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
+	    reset-check-netlist scan-shift-fault clock-report views-fault worst-paths
 
 # CI: the flow through global placement with its spare stage, the spare
 # report of the placed layout, the placement checks in both modes and their
 # fault, the floorplan check, the frame of the placed layout against the
 # committed frame with its planted faults, equivalence of the placed netlist
-# and the early sign-off. The base's RTL is the low-power build's, whose
-# bench and lockstep the low-power CI runs.
+# and the early sign-off, then the reset tests of the base's sources with
+# their unmended runs. The base's RTL is the low-power build's, whose bench
+# and lockstep the low-power CI runs.
 .PHONY: spares-frame-placed spares-ci
 
-spares-frame-placed: lowpower-source
+spares-frame-placed: spares-source
 	$(MAKE) --no-print-directory place $(SP_OVERRIDES)
 	mkdir -p $(SP_FRAME_DIR)
 	python3 scripts/release_frame.py compare $(LP_FRAME) $(SP_DIR)/layout/placed.def > $(SP_FRAME_DIR)/placed_frame.txt \
@@ -1805,7 +1991,7 @@ spares-frame-placed: lowpower-source
 	    > $(SP_FRAME_DIR)/placed_fault.txt
 	test "$$(grep -c '^FAIL' $(SP_FRAME_DIR)/placed_fault.txt)" = 2
 
-spares-ci: lowpower-source
+spares-ci: spares-source lowpower-source
 	$(MAKE) --no-print-directory spares-place
 	python3 scripts/spare_report.py $(SP_DIR)/layout/placed.def $(addprefix --lef ,$(SP_LEFS)) \
 	    > $(SP_DIR)/spares_placed.txt || { cat $(SP_DIR)/spares_placed.txt; exit 1; }
@@ -1815,11 +2001,12 @@ spares-ci: lowpower-source
 	$(MAKE) --no-print-directory spares-frame-placed
 	$(MAKE) --no-print-directory spares-equivalence
 	$(MAKE) --no-print-directory spares-early
+	$(MAKE) --no-print-directory spares-reset-tests-unmended
 
 # The exit status is the command's, then that of the views, then that of the
 # own checks.
-spares-signoff: lowpower-source
-	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
+spares-signoff: spares-layout lowpower-source
+	$(MAKE) --no-print-directory lowpower-synth
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory spares-views; echo $$? > build/signoff/$(SP)_views.status
 	signoff run signoff/$(SP_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(SP); \
@@ -1839,14 +2026,17 @@ E2 := eco2
 E2_LEVEL := $(DESIGN)_$(E2)
 E2_DIR := $(PROJECT)/build/$(E2)
 E2_SOURCE := build/$(E2)/source
-E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch $(E2)/resets.patch $(E2)/resets_bench.patch
+E2_PATCHES := $(LP_PATCHES) $(E2)/rtl.patch $(E2)/bench.patch
 E2_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(E2_SOURCE)/%,$(RTL))
 
 # Synthesis reads only the RTL, the functional constraints and the settings
 # in tools/, so the low-power build's synthesis settings are the block's.
+E2_RESET_TESTS = RESET_TESTS_DIR=$(E2_DIR)/reset_tests RESET_PATCHES="$(E2_PATCHES)" UNMENDED_PATCH=unmended/eco2.patch \
+    RESET_FLAGS="SATURATED DROPPED"
 E2_OVERRIDES = RTL="$(E2_RTL)" SYNTH_DIR=$(E2_DIR)/synth BENCH_RUN_DIR=$(E2_DIR)/bench_run \
     BENCH_FILES="$(addprefix $(PROJECT)/$(E2_SOURCE)/,tb/spectrometer_model_pkg.sv tb/blumenau_spec_tb.sv)" \
-    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/segment_probes.sv
+    BANK_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/bank_probes.sv SEGMENT_PROBES=$(PROJECT)/$(E2_SOURCE)/tb/segment_probes.sv \
+    $(E2_RESET_TESTS)
 
 # The patched copy replaces the last one only where it differs, as the
 # low-power build's does.
@@ -1885,69 +2075,15 @@ eco2-mutants: eco2-source
 	    --out build/signoff/$(E2_LEVEL).mutants
 
 # RESET TESTS OF ECO 2
-# The bus_resets and clear_resets runs of ECO 2's bench in the simulator. The
-# clear mask probe (tb/clear_probes.sv) holds each clear mask over the first
-# cfg_clk edge of a configuration reset, as a reset path slower than the
-# toggle's would. The unmended copy is ECO 2's sources without
-# eco2/resets.patch, and there each run must fail on the defects that the
-# patch mends: a response held over a core reset pulse, an access taken in a
-# core reset and never answered, and flags cleared by a configuration reset.
-E2_RESET_DIR := $(E2_DIR)/reset_tests
-E2_UNMENDED_SOURCE := build/$(E2)/unmended
-E2_UNMENDED_PATCHES := $(filter-out $(E2)/resets.patch,$(E2_PATCHES))
-E2_BUS_RUN := +test=bus_resets
-E2_CLEAR_RUN := +test=clear_resets +hold_clear_masks
-
-# $(1): source folder below the project, $(2): file list
-e2_reset_files = printf '%s\n' $(SIM_MODELS) $(patsubst $(PROJECT)/%,$(PROJECT)/$(1)/%,$(RTL)) \
-    $(addprefix $(PROJECT)/$(1)/tb/,spectrometer_model_pkg.sv blumenau_spec_tb.sv bank_probes.sv segment_probes.sv \
-    clear_probes.sv) > $(2)
-
-# $(1): file list, $(2): plusargs, $(3): log
-e2_reset_run = $(call four_state_sim,$(1),$(DESIGN)_tb,$(2)) > $(3) 2>&1 || { grep -v 'no time unit' $(3) | tail -20; exit 1; }
-
-# $(1): log
-e2_reset_pass = ! grep '^BENCH FAIL' $(1) && test "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" \
-    || { tail -20 $(1); exit 1; }
-e2_reset_fail = test "$$(grep '^BENCH' $(1) | tail -1)" != "BENCH PASS" || { tail -20 $(1); exit 1; }
-
+# The reset tests on ECO 2's sources, with both flag registers, and on them
+# without the mend (unmended/eco2.patch).
 .PHONY: eco2-reset-tests eco2-reset-tests-unmended
 
 eco2-reset-tests: eco2-source
-	rm -rf $(E2_RESET_DIR)
-	mkdir -p $(E2_RESET_DIR)
-	$(call e2_reset_files,$(E2_SOURCE),$(E2_RESET_DIR)/files.f)
-	$(call e2_reset_run,$(E2_RESET_DIR)/files.f,$(E2_BUS_RUN),$(E2_RESET_DIR)/bus_resets.log)
-	$(call e2_reset_pass,$(E2_RESET_DIR)/bus_resets.log)
-	grep -c '^bus resets: .* answered .* after the assertion$$' $(E2_RESET_DIR)/bus_resets.log
-	$(call e2_reset_run,$(E2_RESET_DIR)/files.f,$(E2_CLEAR_RUN),$(E2_RESET_DIR)/clear_resets.log)
-	$(call e2_reset_pass,$(E2_RESET_DIR)/clear_resets.log)
-	grep '^PROBE clear masks .* held over the first cfg_clk edge of 1 configuration resets$$' \
-	    $(E2_RESET_DIR)/clear_resets.log
-	grep '^clear resets: ' $(E2_RESET_DIR)/clear_resets.log
+	$(MAKE) --no-print-directory reset-tests $(E2_OVERRIDES)
 
-eco2-reset-tests-unmended: eco2-reset-tests
-	rm -rf $(E2_RESET_DIR)/unmended
-	mkdir -p $(E2_RESET_DIR)/unmended
-	python3 scripts/eco_source.py $(E2_UNMENDED_SOURCE) $(E2_UNMENDED_PATCHES) > $(E2_RESET_DIR)/unmended/source.log 2>&1 \
-	    || { cat $(E2_RESET_DIR)/unmended/source.log; exit 1; }
-	tail -1 $(E2_RESET_DIR)/unmended/source.log
-	! grep -q 'negedge bus_ready' $(E2_UNMENDED_SOURCE)/rtl/config_regs.sv
-	$(call e2_reset_files,$(E2_UNMENDED_SOURCE),$(E2_RESET_DIR)/unmended/files.f)
-	$(call e2_reset_run,$(E2_RESET_DIR)/unmended/files.f,$(E2_BUS_RUN),$(E2_RESET_DIR)/unmended/bus_resets.log)
-	$(call e2_reset_fail,$(E2_RESET_DIR)/unmended/bus_resets.log)
-	grep '^BENCH FAIL .*: bus resets, write response over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* bvalid 1 ' \
-	    $(E2_RESET_DIR)/unmended/bus_resets.log
-	grep '^BENCH FAIL .*: bus resets, read data over a core reset pulse: ready or valid high at a cfg_clk edge in reset (.* rvalid 1)' \
-	    $(E2_RESET_DIR)/unmended/bus_resets.log
-	grep '^BENCH FAIL .*: bus resets, core reset of 1 cycles: write not answered and read not answered ' \
-	    $(E2_RESET_DIR)/unmended/bus_resets.log
-	$(call e2_reset_run,$(E2_RESET_DIR)/unmended/files.f,$(E2_CLEAR_RUN),$(E2_RESET_DIR)/unmended/clear_resets.log)
-	$(call e2_reset_fail,$(E2_RESET_DIR)/unmended/clear_resets.log)
-	grep '^BENCH FAIL .*: clear resets: SATURATED reads 00 after a configuration reset alone' \
-	    $(E2_RESET_DIR)/unmended/clear_resets.log
-	grep '^BENCH FAIL .*: clear resets: DROPPED reads 0 after a configuration reset alone' \
-	    $(E2_RESET_DIR)/unmended/clear_resets.log
+eco2-reset-tests-unmended: eco2-source
+	$(MAKE) --no-print-directory reset-tests-unmended $(E2_OVERRIDES)
 
 # LOCKSTEP OF ECO 2
 # ECO 2's RTL runs beside release 1.5's low-power RTL, rebuilt from rtl/ and
@@ -2063,7 +2199,7 @@ E2_STAMP := $(E2_LAYOUT_DIR)/.done-$(E2_KEY)
 
 .PHONY: eco2-layout eco2-layout-stage eco2-survey
 
-eco2-layout: lowpower-source
+eco2-layout: spares-source
 	$(MAKE) --no-print-directory eco2-layout-stage $(SP_OVERRIDES)
 
 $(E2_STAMP): | $(FINAL_STAMP)
@@ -2119,32 +2255,23 @@ $(E2R_STAMP): | $(E2_STAMP)
 eco2-layout-stage: $(E2_STAMP) $(E2R_STAMP)
 
 # CLEAR RESET PATHS
-# Every input of both clears (toggles, masks and the mask's clock gate) is
-# timed from the clear reset register, cfg_clk to cfg_clk, at the sign-off's
-# slow parasitics, and none takes the synchronizer's output. Release 1.6's
-# ECO 2 layout, at the flow's own parasitics, must fail.
-E2_PATHS_DIR := $(E2_DIR)/clear_paths
-E2_PATHS_SPEF := $(PROJECT)/build/signoff/$(E2)/parasitics/slow_1p08V_125C.spef
-E2_RELEASE_SPEF := $(SP_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(E2)/6_final.spef
+# The clear reset paths of ECO 2's layout, its drop clear included. Release
+# 1.6's ECO 2 layout, at the flow's own parasitics, must fail.
+E2_PATHS = CLEAR_PATHS_DIR=$(E2_DIR)/clear_paths \
+    CLEAR_PATHS_NETS="eco2_toggle_next eco2_mask_next_0 eco2_mask_next_1 eco2_mask_next_2" \
+    CLEAR_PATHS_FAULT_DEF=$(E2_LAYOUT_DIR)/final.def \
+    CLEAR_PATHS_FAULT_SPEF=$(SP_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(E2)/6_final.spef
 
-# $(1): DEF, $(2): SPEF, $(3): report
-e2_clear_paths = PATHS_LIBS="$(CLOCK_LIBS_slow)" PATHS_LEFS="$(SYNTH_LEFS)" PATHS_DEF=$(1) PATHS_SPEF=$(2) \
-    PATHS_SDC=$(FUNC_SDC) PATHS_REPORT=$(3) $(call check_script,scripts/clear_reset_paths.tcl)
-
-.PHONY: eco2-clear-paths eco2-clear-paths-fault
+.PHONY: eco2-clear-paths eco2-clear-paths-fault eco2-clear-paths-inner
 
 eco2-clear-paths: eco2-layout
-	rm -rf $(E2_PATHS_DIR)
-	mkdir -p $(E2_PATHS_DIR)
-	$(call e2_clear_paths,$(E2R_LAYOUT_DIR)/final.def,$(E2_PATHS_SPEF),$(E2_PATHS_DIR)/report.txt) \
-	    > $(E2_PATHS_DIR)/run.log 2>&1 || { cat $(E2_PATHS_DIR)/report.txt; tail -5 $(E2_PATHS_DIR)/run.log; exit 1; }
-	cat $(E2_PATHS_DIR)/report.txt
-	grep '^every clear input is timed' $(E2_PATHS_DIR)/run.log
+	$(MAKE) --no-print-directory eco2-clear-paths-inner $(SP_OVERRIDES) CLEAR_TARGET=clear-paths
 
-eco2-clear-paths-fault: eco2-clear-paths
-	! $(call e2_clear_paths,$(E2_LAYOUT_DIR)/final.def,$(E2_RELEASE_SPEF),$(E2_PATHS_DIR)/release.txt) \
-	    > $(E2_PATHS_DIR)/release.log 2>&1
-	grep -m 3 '^FAIL u_config.clear_toggle.*: takes the synchronizer' $(E2_PATHS_DIR)/release.txt
+eco2-clear-paths-fault: eco2-layout
+	$(MAKE) --no-print-directory eco2-clear-paths-inner $(SP_OVERRIDES) CLEAR_TARGET=clear-paths-fault
+
+eco2-clear-paths-inner:
+	$(MAKE) --no-print-directory $(E2_LAYOUT_OVERRIDES) $(E2_PATHS) $(CLEAR_TARGET)
 
 # CHECKS AND SIGN-OFF OF ECO 2
 # The block's own checks run on ECO 2's netlist, layout and views with ECO
@@ -2186,7 +2313,7 @@ E2_SURVEY_PINS := u_config.clear_toggle$$_DFFE_PP_/D u_config.clear_mask[0]$$_DF
 E2_SURVEY_NETS := _00872_ _00873_ _00880_ _01162_ _00865_ _00808_ _18098_ _18104_ _18121_ \
     u_scheduler.g_status[0].drop_events[0]
 
-eco2-survey: lowpower-source
+eco2-survey: spares-source
 	$(MAKE) --no-print-directory final $(SP_OVERRIDES)
 	mkdir -p $(PROJECT)/build/$(E2)
 	python3 scripts/eco_survey.py $(SP_DIR)/layout/final.v $(addprefix --lef ,$(wordlist 2,99,$(SP_LEFS))) --depth 5 \
@@ -2268,7 +2395,7 @@ signoff:
 signoff-block-lane:
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
-	    lockstep-fault bank-figures \
+	    lockstep-fault bank-figures reset-tests-unmended \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status

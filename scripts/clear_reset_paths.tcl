@@ -19,10 +19,11 @@ proc matching {kind patterns args} {
 }
 
 # CLEAR INPUTS
-# The saturation clear's toggle, mask and mask gate, and ECO 2's drop clear
-# toggle and mask, found by the ECO's net names at their data inputs.
+# The saturation clear's toggle, mask and mask gate, and in ECO 2's layout
+# the drop clear's toggle and mask, found by the ECO's net names at their
+# data inputs (PATHS_NETS).
 set ends [matching pins {u_config.clear_toggle*/D u_config.clear_mask*/D u_config.u_clear_gate.u_cell/GATE}]
-foreach name {eco2_toggle_next eco2_mask_next_0 eco2_mask_next_1 eco2_mask_next_2} {
+foreach name $::env(PATHS_NETS) {
     set loads [get_pins -of_objects [matching nets $name] -filter "direction == input"]
     if {[llength $loads] != 1} {
         error "net $name has [llength $loads] loads, not one register input"
@@ -46,13 +47,18 @@ foreach end $ends {
 }
 
 # TIMED FROM THE CLEAR RESET REGISTER
-# The register drives the inverter of net resets_clear_far_0. Each clear
-# input must have a path from its clock pin, launched and captured by
-# cfg_clk, with positive slack.
+# In a layout from synthesis the register is u_config.clear_rst_n; in a
+# metal-only mend it is the spare flop that drives the inverter of net
+# resets_clear_far_0. Each clear input must have a path from its clock pin,
+# launched and captured by cfg_clk, with positive slack.
 set far [get_nets -quiet resets_clear_far_0]
-if {![llength $far]} {
+set synthesized [get_cells -quiet u_config.clear_rst_n*]
+if {[llength $synthesized] == 1 && ![llength $far]} {
+    set register $synthesized
+    puts $report "clear reset register [get_full_name $register]"
+} elseif {![llength $far]} {
     incr failures
-    puts $report "FAIL no clear reset register: net resets_clear_far_0 is missing"
+    puts $report "FAIL no clear reset register: no register u_config.clear_rst_n and no net resets_clear_far_0"
     set ends {}
 } else {
     set inverter_output [get_pins -of_objects $far -filter "direction == output"]
