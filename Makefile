@@ -284,14 +284,22 @@ bank-figures:
 
 # The rate with 256-point frames: two windows at decimations 16 and 128, one
 # sample in 14.2 cycles offered. The run must state its rate, with the frames
-# that each window completed and lost over the interval.
+# that each window completed and lost over the interval, and fails when the
+# rate is above one sample in 10 cycles.
 RATE_256_PLUSARGS = +test=pair256 +seed=1
+RATE_256_LIMIT := 10
 
 .PHONY: rate-256
 rate-256:
 	$(MAKE) --no-print-directory bench-run PLUSARGS="$(RATE_256_PLUSARGS)"
 	grep -E '^pair: window [0-9]+ completed' $(BENCH_RUN_DIR)/sim.log
-	grep -q '^FIGURE cycles_per_sample_256 [0-9]' $(BENCH_RUN_DIR)/sim.log
+	rate=$$(sed -n 's/^FIGURE cycles_per_sample_256 \([0-9][0-9.]*\)$$/\1/p' $(BENCH_RUN_DIR)/sim.log); \
+	test -n "$$rate" || { echo "rate with 256-point frames: no FIGURE cycles_per_sample_256 line"; exit 1; }; \
+	if awk -v rate=$$rate -v limit=$(RATE_256_LIMIT) 'BEGIN { exit !(rate <= limit) }'; then \
+	    echo "rate with 256-point frames: $$rate cycles per sample, at most $(RATE_256_LIMIT)"; \
+	else \
+	    echo "RATE MISS: $$rate cycles per sample with 256-point frames, above $(RATE_256_LIMIT)"; exit 1; \
+	fi
 
 # RESET TESTS
 # The bus_resets run of the bench and, where the configuration has flags,
@@ -1944,6 +1952,11 @@ spares-reset-tests: lowpower-source
 spares-reset-tests-unmended: lowpower-source
 	$(MAKE) --no-print-directory reset-tests-unmended $(SPR_LAYOUT_OVERRIDES)
 
+# The rate with 256-point frames on the base's sources.
+.PHONY: spares-rate-256
+spares-rate-256: lowpower-source
+	$(MAKE) --no-print-directory rate-256 $(SPR_LAYOUT_OVERRIDES)
+
 # The clear reset paths of the mended base; the base before the mend, at the
 # flow's own parasitics, must fail.
 spares-clear-paths: spares-layout
@@ -2367,16 +2380,20 @@ eco2-ci: eco2-source
 
 # SIGN-OFF
 # The whole flow, the views with their check, the sign-off command and the
-# project's own checks of every configuration, and the release DEFs. The
+# project's own checks of every configuration, the rate with 256-point
+# frames on each configuration's RTL, and the release DEFs. The
 # configurations run in two lanes side by side, the block with ECO 1, the
 # grade and the derivative, and the low-power build with the base and ECO 2,
 # since no lane reads what the other builds. The block's layout and views
 # come first, since every frame and LEF check reads them, and the release
 # DEFs come last. The command and the checks run even when the views fail.
 # The exit status is the command's, then that of the views, then that of the
-# own checks, then each configuration's in the order above.
+# own checks, then each configuration's in the order above, then the
+# release DEFs', then each rate's.
 # SIGNOFF_ARGS passes further options to the command, such as --release.
 SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all
+RATE_PARTS := rate_256 eco_rate_256 grade_rate_256 4windows_rate_256 lowpower_rate_256 spares_rate_256 eco2_rate_256
 
 .PHONY: signoff signoff-block-lane signoff-lowpower-lane
 
@@ -2388,7 +2405,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lowpower-lane & lowpower=$$!; \
 	wait $$block; wait $$lowpower
 	$(MAKE) --no-print-directory release-defs; echo $$? > build/signoff/release_defs.status
-	for part in full views checks eco release_defs grade 4windows_all lowpower_all spares_all eco2_all; do \
+	for part in $(SIGNOFF_PARTS) $(RATE_PARTS); do echo "$$part: status $$(cat build/signoff/$$part.status)"; done
+	for part in $(SIGNOFF_PARTS) $(RATE_PARTS); do \
 	    status=$$(cat build/signoff/$$part.status); [ $$status -eq 0 ] || exit $$status; \
 	done
 
@@ -2397,11 +2415,18 @@ signoff-block-lane:
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
 	    lockstep-fault bank-figures reset-tests-unmended \
 	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
+	$(MAKE) --no-print-directory rate-256; echo $$? > build/signoff/rate_256.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
+	$(MAKE) --no-print-directory eco-rate-256; echo $$? > build/signoff/eco_rate_256.status
 	$(MAKE) --no-print-directory grade-signoff; echo $$? > build/signoff/grade.status
+	$(MAKE) --no-print-directory grade-rate-256; echo $$? > build/signoff/grade_rate_256.status
 	$(MAKE) --no-print-directory 4windows-signoff; echo $$? > build/signoff/4windows_all.status
+	$(MAKE) --no-print-directory 4windows-rate-256; echo $$? > build/signoff/4windows_rate_256.status
 
 signoff-lowpower-lane:
 	$(MAKE) --no-print-directory lowpower-signoff; echo $$? > build/signoff/lowpower_all.status
+	$(MAKE) --no-print-directory lowpower-rate-256; echo $$? > build/signoff/lowpower_rate_256.status
 	$(MAKE) --no-print-directory spares-signoff; echo $$? > build/signoff/spares_all.status
+	$(MAKE) --no-print-directory spares-rate-256; echo $$? > build/signoff/spares_rate_256.status
 	$(MAKE) --no-print-directory eco2-signoff; echo $$? > build/signoff/eco2_all.status
+	$(MAKE) --no-print-directory eco2-rate-256; echo $$? > build/signoff/eco2_rate_256.status
