@@ -8,7 +8,7 @@ SHIFT_SDC := $(PROJECT)/constraints/shift.sdc
 # given is the one the flow reads, which includes the others. The speed
 # grade sets its own (see SPEED GRADE).
 LEVEL := $(DESIGN)
-FLOW_CONFIG_FILES := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/block/config.mk
 FLOW_CONFIG := $(lastword $(FLOW_CONFIG_FILES))
 
 PDK_ROOT ?= /opt/pdk
@@ -41,7 +41,7 @@ all: place
 # its own inputs and the tools' versions; the key names its stamp file.
 stage_key = $(shell (echo $(1) $(2); cat $(2); $(3)) | sha256sum | cut -c1-16)
 
-FLOW_SETTINGS := $(FLOW_CONFIG_FILES) tools/tools.mk
+FLOW_SETTINGS := $(FLOW_CONFIG_FILES) flow/block/frame.txt tools/tools.mk
 SYNTH_KEY := $(call stage_key,,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOW_SETTINGS) $(FUNC_SDC) \
     flow/floorplan.tcl flow/notch.tcl flow/tracks.tcl flow/fastroute.tcl \
@@ -180,6 +180,32 @@ gds: final
 check-floorplan: $(PLACE_STAMP)
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def $(foreach file,$(FLOW_CONFIG_FILES),--config $(file)) \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+# FRAME
+# The frame file holds release 1.1's outline, macro positions and signal
+# pins, written from its routed DEF, and the block's flow places from it.
+# Since the block keeps that frame, make frame writes the same file again
+# from the block's routed DEF. frame-check compares the block's placed and
+# routed DEFs with it; a copy with one macro moved by a site and one pin
+# moved must fail.
+BLOCK_FRAME := flow/block/frame.txt
+BLOCK_FRAME_DIR := $(PROJECT)/build/frame_check
+
+.PHONY: frame frame-check
+frame: $(FINAL_STAMP)
+	python3 scripts/release_frame.py write $(LAYOUT_DIR)/final.def $(BLOCK_FRAME) --made-by "make frame"
+
+frame-check: $(FINAL_STAMP)
+	rm -rf $(BLOCK_FRAME_DIR)
+	mkdir -p $(BLOCK_FRAME_DIR)
+	for layout in placed final; do \
+	    python3 scripts/release_frame.py compare $(BLOCK_FRAME) $(LAYOUT_DIR)/$$layout.def > $(BLOCK_FRAME_DIR)/$$layout.txt \
+	        || { cat $(BLOCK_FRAME_DIR)/$$layout.txt; exit 1; }; \
+	    tail -2 $(BLOCK_FRAME_DIR)/$$layout.txt; \
+	done
+	sed -f tests/cases/frame_fault.sed $(LAYOUT_DIR)/final.def > $(BLOCK_FRAME_DIR)/frame_fault.def
+	! python3 scripts/release_frame.py compare $(BLOCK_FRAME) $(BLOCK_FRAME_DIR)/frame_fault.def > $(BLOCK_FRAME_DIR)/frame_fault.txt
+	test "$$(grep -c '^FAIL' $(BLOCK_FRAME_DIR)/frame_fault.txt)" = 2
 
 early: $(PLACE_STAMP)
 	signoff run signoff/$(LEVEL).toml --early $(LAYOUT_DIR)/placed.def --out build/signoff/$(LEVEL).early
@@ -1073,21 +1099,37 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 	cp $(TIMING_ECO_RESULTS)/6_final.gds $(TIMING_ECO_DIR)/final.gds
 	touch $@
 
+# The block's finished layout is its timing ECO's: the routed layout left
+# hold misses at the fast corner on extracted wires (four endpoints, the
+# worst by 25 ps), which the flow's repair on estimated wires did not see.
+# finished-X runs target X on
+# it, such as make finished-views or make finished-scan-shift-fault; only
+# targets that wait for LAYOUT_READY alone run this way, since the stage
+# rules would build into the ECO's folder.
+BLOCK_FINISHED = LAYOUT_DIR=$(PROJECT)/build/$(TIMING_ECO_NAME) \
+    RESULTS=$(PROJECT)/build/layout/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME) 'LAYOUT_READY=$$(TIMING_ECO_STAMP)'
+
+.PHONY: finished
+finished: $(TIMING_ECO_STAMP)
+
+finished-%: $(TIMING_ECO_STAMP)
+	$(MAKE) --no-print-directory $* $(BLOCK_FINISHED)
+
 # RELEASED LAYOUTS
-# The final DEFs of the block, ECO 1, the low-power build and the
-# derivative, the speed grade's routed and timing-ECO DEFs, and the mended
+# The final DEFs of ECO 1, the low-power build and the derivative, the
+# block's and the speed grade's routed and timing-ECO DEFs, and the mended
 # base's must stay byte for byte those of release 1.8. The base's and ECO
 # 2's DEFs before their reset mends must stay those of release 1.6, and ECO
 # 2's mended DEF that of release 1.7. runs/release_defs.sha256 holds their
 # hashes, written by sha256sum from those layouts; a copy of each with one
 # changed byte must fail.
 RELEASE_DEFS := runs/release_defs.sha256
-RELEASE_FAULT_DEFS = build/layout/final.def build/eco/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def \
+RELEASE_FAULT_DEFS = build/layout/final.def build/$(TIMING_ECO_NAME)/final.def build/eco/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def \
     build/$(DERIV)/layout/final.def build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(SP)/resets/final.def \
     build/$(E2)/layout/final.def build/$(E2)/resets/final.def
 
 .PHONY: release-defs
-release-defs: $(FINAL_STAMP)
+release-defs: $(FINAL_STAMP) $(TIMING_ECO_STAMP)
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory grade-timing-eco
 	$(MAKE) --no-print-directory 4windows-final
@@ -2398,9 +2440,9 @@ RATE_PARTS := rate_256 eco_rate_256 grade_rate_256 4windows_rate_256 lowpower_ra
 .PHONY: signoff signoff-block-lane signoff-lowpower-lane
 
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts route final
+	$(MAKE) --no-print-directory synth floorplan place cts route final finished
 	mkdir -p build/signoff
-	$(MAKE) --no-print-directory views; echo $$? > build/signoff/views.status
+	$(MAKE) --no-print-directory finished-views; echo $$? > build/signoff/views.status
 	$(MAKE) --no-print-directory signoff-block-lane & block=$$!; \
 	$(MAKE) --no-print-directory signoff-lowpower-lane & lowpower=$$!; \
 	wait $$block; wait $$lowpower
@@ -2412,9 +2454,12 @@ signoff:
 
 signoff-block-lane:
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault reset-check-netlist frozen-rtl-check lockstep \
-	    lockstep-fault bank-figures reset-tests-unmended \
-	    check-floorplan scan-shift-fault clock-report views-fault worst-paths; echo $$? > build/signoff/checks.status
+	status=0; \
+	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault frozen-rtl-check lockstep lockstep-fault \
+	    bank-figures reset-tests-unmended check-floorplan frame-check || status=1; \
+	$(MAKE) --no-print-directory -k $(BLOCK_FINISHED) reset-check-netlist scan-shift-fault clock-report views-fault \
+	    worst-paths || status=1; \
+	echo $$status > build/signoff/checks.status
 	$(MAKE) --no-print-directory rate-256; echo $$? > build/signoff/rate_256.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status
 	$(MAKE) --no-print-directory eco-rate-256; echo $$? > build/signoff/eco_rate_256.status
