@@ -953,7 +953,7 @@ eco-ci: eco-source
 	$(MAKE) --no-print-directory eco-early
 
 # LOCKSTEP OF THE ECO
-# The patched RTL runs beside the release 1.1 RTL, renamed from this tree.
+# The patched RTL runs beside the block's RTL, renamed from this tree.
 ECO_LOCKSTEP_DIR := $(ECO_DIR)/lockstep
 ECO_LOCKSTEP_FAULT_RTL = $(patsubst $(PROJECT)/$(ECO_SOURCE)/%,$(ECO_LOCKSTEP_DIR)/fault/%,$(ECO_RTL))
 
@@ -1148,7 +1148,7 @@ release-defs: $(FINAL_STAMP) $(TIMING_ECO_STAMP)
 	done
 
 # SPEED GRADE: 150 MHZ
-# The release 1.2 function (rtl/ with ECO 1's patches) implemented in full,
+# ECO 1's function (rtl/ with ECO 1's patches) implemented in full,
 # synthesis to GDS, at 6.666 ns, in release 1.1's outline, macro positions
 # and pins, with a build folder of its own. Each grade-X target runs target X
 # of this file with the grade's sources, constraints, flow settings and
@@ -1420,7 +1420,7 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 	done
 
 # LOCKSTEP OF THE DERIVATIVE
-# The derivative, its window 3 never enabled, runs beside release 1.2's RTL,
+# The derivative, its window 3 never enabled, runs beside ECO 1's RTL,
 # renamed and fixed at three windows by the testbench. rdata is left out only
 # for the answers of PARAMS and window 3 reads. The fault run applies a
 # deliberate bug to a copy of the derivative's RTL and must stop on a
@@ -1646,7 +1646,7 @@ lowpower-frame-placed: lowpower-place
 
 # LOCKSTEP OF THE LOW-POWER BUILD
 # These are rules of their own, not target X run with the low-power settings.
-# The low-power RTL runs beside release 1.2's RTL, rebuilt from rtl/ and
+# The low-power RTL runs beside ECO 1's RTL, rebuilt from rtl/ and
 # ECO 1's patches, inside tests/lockstep_lowpower.sv. That wrapper takes the
 # block's name, so the locked bench drives it unchanged. Every output port is
 # compared at each edge of clk and each rise of cfg_clk, every run must pass
@@ -1688,7 +1688,7 @@ lowpower-lockstep: lowpower-source
 	tail -1 $(LP_LOCKSTEP_DIR)/release_source.log
 	diff -r $(LP_LOCKSTEP_RELEASE)/tb $(LP_SOURCE)/tb
 	diff -rq $(LP_LOCKSTEP_RELEASE)/rtl $(LP_SOURCE)/rtl | grep . \
-	    || { echo "$(LP_SOURCE)/rtl is release 1.2's RTL: the low-power patch is missing"; exit 1; }
+	    || { echo "$(LP_SOURCE)/rtl is ECO 1's RTL: the low-power patch is missing"; exit 1; }
 	python3 scripts/frozen_rtl.py --tree --design $(LP_LOCKSTEP_RELEASE)/design.json $(LP_LOCKSTEP_DIR)/release
 	python3 scripts/frozen_rtl.py --tree --design $(LP_SOURCE)/design.json --prefix lowpower_ $(LP_LOCKSTEP_DIR)/lowpower
 	rm -f $(LP_LOCKSTEP_DIR)/release/files.f $(LP_LOCKSTEP_DIR)/lowpower/files.f
@@ -2141,18 +2141,17 @@ eco2-reset-tests-unmended: eco2-source
 	$(MAKE) --no-print-directory reset-tests-unmended $(E2_OVERRIDES)
 
 # LOCKSTEP OF ECO 2
-# ECO 2's RTL runs beside release 1.5's low-power RTL, rebuilt from rtl/ and
-# the patches of ECO 1 and the low-power build, inside tests/lockstep_eco2.sv
+# ECO 2's RTL runs beside the low-power RTL, rebuilt from rtl/ and the
+# patches of ECO 1 and the low-power build, inside tests/lockstep_eco2.sv
 # under ECO 2's bench, in its workload and resets runs. Every output port is
 # compared at each edge of clk and each rise of cfg_clk, except the read data
-# of reads of 0x004 and 0x00C and the AXI4-Lite handshake over resets, and
-# the inputs are traced. The replay plays each trace again and reads every
+# of reads of 0x004 and 0x00C, and the inputs are traced. The replay plays each trace again and reads every
 # register back from both copies, holding PARAMS and DROPPED to their own
 # values. The fault run applies a deliberate bug to a copy of ECO 2's RTL,
 # and its bench run and the replay of the clean trace must both stop on a
 # mismatch. The bug shows only while a flag is set, which the resets run
 # holds over its configuration resets. A second bug keeps awready low after
-# a core reset, which the handshake's exception must not hide.
+# a core reset.
 E2_LOCKSTEP_DIR := $(E2_DIR)/lockstep
 E2_LOCKSTEP_RELEASE := build/$(E2)/lockstep/release_source
 E2_LOCKSTEP_RUNS := workload resets
@@ -2184,7 +2183,7 @@ eco2-lockstep: eco2-source
 	    || { cat $(E2_LOCKSTEP_DIR)/release_source.log; exit 1; }
 	tail -1 $(E2_LOCKSTEP_DIR)/release_source.log
 	diff -rq $(E2_LOCKSTEP_RELEASE)/rtl $(E2_SOURCE)/rtl | grep . \
-	    || { echo "$(E2_SOURCE)/rtl is release 1.5's RTL: ECO 2's patch is missing"; exit 1; }
+	    || { echo "$(E2_SOURCE)/rtl is the low-power RTL: ECO 2's patch is missing"; exit 1; }
 	python3 scripts/frozen_rtl.py --tree --design $(E2_LOCKSTEP_RELEASE)/design.json $(E2_LOCKSTEP_DIR)/release
 	python3 scripts/frozen_rtl.py --tree --design $(E2_SOURCE)/design.json --prefix eco2_ $(E2_LOCKSTEP_DIR)/eco2
 	rm -f $(E2_LOCKSTEP_DIR)/release/files.f $(E2_LOCKSTEP_DIR)/eco2/files.f

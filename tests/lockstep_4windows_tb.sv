@@ -1,4 +1,4 @@
-// Lockstep testbench: the four-window derivative beside release 1.2 at three windows.
+// Lockstep testbench: the four-window derivative beside ECO 1's RTL at three windows.
 `timescale 1ns/1ps
 
 module lockstep_4windows_tb;
@@ -1027,7 +1027,7 @@ module lockstep_4windows_tb;
     function automatic void compare_port(string name, int width, logic [31:0] derivative_value,
                                          logic [31:0] reference_value, bit on_cfg_clk);
         if (derivative_value !== reference_value) begin
-            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0t): derivative %0d'h%0h, release 1.2 %0d'h%0h",
+            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0t): derivative %0d'h%0h, ECO 1 %0d'h%0h",
                    name, clk_cycles, on_cfg_clk ? $sformatf(", cfg_clk cycle %0d", cfg_cycles) : "", $time,
                    width, derivative_value, width, reference_value);
             $finish;

@@ -1,4 +1,4 @@
-// Lockstep wrapper: ECO 2's RTL beside release 1.5's low-power RTL, under the block's name.
+// Lockstep wrapper: ECO 2's RTL beside the low-power RTL, under the block's name.
 module blumenau_spec #(
     parameter int NUM_WINDOWS = 3
 ) (
@@ -165,28 +165,12 @@ module blumenau_spec #(
         return address[11:2] == 10'h001 || address[11:2] == 10'h003;
     endfunction
 
-    // HANDSHAKE LEFT OUT OVER RESETS
-    // ECO 2 closes the AXI4-Lite handshake as either reset asserts, where
-    // release 1.5 closes it at the next cfg_clk edge and keeps a waiting
-    // response over a core reset that spans no cfg_clk edge. The ready and
-    // valid outputs are left out from the assertion of either reset until
-    // both resets are released and both copies show the same handshake,
-    // which must happen within 64 clk cycles of the release.
-    bit     handshake_left_out = 0;
-    longint handshake_released_at = -1;   // clk cycle
-    longint handshake_compares_left_out = 0;
-
-    function automatic bit handshake_differs();
-        return {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}
-            !== {release_awready, release_wready, release_bvalid, release_arready, release_rvalid};
-    endfunction
-
     // COMPARISON
     function automatic void compare_port(string name, int width, logic [31:0] eco2_value,
                                          logic [31:0] release_value, string edge_name);
         if (eco2_value !== release_value) begin
             mismatches++;
-            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0d ps, %s): ECO 2 RTL %0d'h%0h, release 1.5 RTL %0d'h%0h",
+            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0d ps, %s): ECO 2 RTL %0d'h%0h, low-power RTL %0d'h%0h",
                    name, clk_cycles, edge_name == "cfg_clk rise" ? $sformatf(", cfg_clk cycle %0d", cfg_cycles) : "",
                    $time, edge_name, width, eco2_value, width, release_value);
         end
@@ -194,46 +178,20 @@ module blumenau_spec #(
 
     function automatic void compare_outputs(string edge_name);
         compares++;
-        if (rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
-            handshake_left_out = 1;
-            handshake_released_at = -1;
-        end else if (handshake_left_out) begin
-            if (handshake_released_at < 0) begin
-                handshake_released_at = clk_cycles;
-            end
-            if (!handshake_differs()) begin
-                handshake_left_out = 0;
-            end else if (clk_cycles - handshake_released_at > 64) begin
-                handshake_left_out = 0;
-                mismatches++;
-                $error("LOCKSTEP MISMATCH on the AXI4-Lite handshake 64 clk cycles after a reset at clk cycle %0d", clk_cycles);
-            end
-        end
-        handshake_compares_left_out += handshake_left_out;
         compare_port("m_axis_tdata", 32, m_axis_tdata, release_tdata, edge_name);
         compare_port("m_axis_tvalid", 1, m_axis_tvalid, release_tvalid, edge_name);
         compare_port("m_axis_tlast", 1, m_axis_tlast, release_tlast, edge_name);
         compare_port("m_axis_tdest", 3, m_axis_tdest, release_tdest, edge_name);
-        if (!handshake_left_out) begin
-            compare_port("s_axil_awready", 1, s_axil_awready, release_awready, edge_name);
-        end
-        if (!handshake_left_out) begin
-            compare_port("s_axil_wready", 1, s_axil_wready, release_wready, edge_name);
-        end
+        compare_port("s_axil_awready", 1, s_axil_awready, release_awready, edge_name);
+        compare_port("s_axil_wready", 1, s_axil_wready, release_wready, edge_name);
         compare_port("s_axil_bresp", 2, s_axil_bresp, release_bresp, edge_name);
-        if (!handshake_left_out) begin
-            compare_port("s_axil_bvalid", 1, s_axil_bvalid, release_bvalid, edge_name);
-        end
-        if (!handshake_left_out) begin
-            compare_port("s_axil_arready", 1, s_axil_arready, release_arready, edge_name);
-        end
+        compare_port("s_axil_bvalid", 1, s_axil_bvalid, release_bvalid, edge_name);
+        compare_port("s_axil_arready", 1, s_axil_arready, release_arready, edge_name);
         if (!rdata_left_out) begin
             compare_port("s_axil_rdata", 32, s_axil_rdata, release_rdata, edge_name);
         end
         compare_port("s_axil_rresp", 2, s_axil_rresp, release_rresp, edge_name);
-        if (!handshake_left_out) begin
-            compare_port("s_axil_rvalid", 1, s_axil_rvalid, release_rvalid, edge_name);
-        end
+        compare_port("s_axil_rvalid", 1, s_axil_rvalid, release_rvalid, edge_name);
         compare_port("scan_out", 8, scan_out, release_scan_out, edge_name);
         if (mismatches != 0) begin
             $display("LOCKSTEP STOP after %0d compares: %0d ports differ", compares, mismatches);
@@ -354,8 +312,8 @@ module blumenau_spec #(
         signature_before_end = last_rise_at == $time ? signature_before : signature;
         $display("LOCKSTEP wrapper: %0d clk cycles (%0d rising and %0d falling edges) and %0d cfg_clk cycles compared, %s",
                  clk_cycles, clk_cycles, clk_falls, cfg_cycles,
-                 $sformatf("read data of %0d reads of 0x004 and 0x00C and the handshake at %0d compares over resets left out, %0d ports found different",
-                           reads_left_out, handshake_compares_left_out, mismatches));
+                 $sformatf("read data of %0d reads of 0x004 and 0x00C left out, %0d ports found different",
+                           reads_left_out, mismatches));
         if (trace_file != 0) begin
             $fdisplay(trace_file, "end %0d rises %0d period %0d first %0d signature %h", $time, rises_before_end,
                       clk_period, first_rise_at, signature_before_end);

@@ -13,7 +13,7 @@ module lockstep_eco2_tb;
     localparam int WINDOW_STRIDE = 'h20;
     localparam int EXPECTED_ID = 'h4253_5043;
     localparam int EXPECTED_PARAMS = 'h2223;          // ECO 2
-    localparam int RELEASE_PARAMS = 'h1223;           // release 1.5
+    localparam int RELEASE_PARAMS = 'h1223;           // the low-power build
 
     // PORTS
     // The inputs are left unknown, as the trace's first line sets them all at time 0.
@@ -153,22 +153,22 @@ module lockstep_eco2_tb;
         release_resp = dut.release_rresp;
         registers_read++;
         own = address == 'h004 || address == 'h00C;
-        $display("LOCKSTEP READ 0x%03h %s: ECO 2 0x%08h, release 1.5 0x%08h%s", address, name, eco2_data,
+        $display("LOCKSTEP READ 0x%03h %s: ECO 2 0x%08h, low-power 0x%08h%s", address, name, eco2_data,
                  release_data, own ? "  (own values)" : eco2_data === release_data && eco2_resp === release_resp ? "" : "  DIFFERENT");
         if (eco2_resp !== release_resp || (!own && eco2_data !== release_data)) begin
             errors++;
-            $error("LOCKSTEP MISMATCH on register 0x%03h %s at clk cycle %0d: ECO 2 RTL 32'h%0h (resp %b), release 1.5 RTL 32'h%0h (resp %b)",
+            $error("LOCKSTEP MISMATCH on register 0x%03h %s at clk cycle %0d: ECO 2 RTL 32'h%0h (resp %b), low-power RTL 32'h%0h (resp %b)",
                    address, name, dut.clk_cycles, eco2_data, eco2_resp, release_data, release_resp);
         end
         if (address == 'h000 && eco2_data !== EXPECTED_ID) begin
             fail($sformatf("ID reads 0x%08h, expected 0x%08h", eco2_data, EXPECTED_ID));
         end
         if (address == 'h004 && (eco2_data !== EXPECTED_PARAMS || release_data !== RELEASE_PARAMS)) begin
-            fail($sformatf("PARAMS reads 0x%08h and 0x%08h, expected 0x%08h in ECO 2 and 0x%08h in release 1.5",
+            fail($sformatf("PARAMS reads 0x%08h and 0x%08h, expected 0x%08h in ECO 2 and 0x%08h in the low-power build",
                            eco2_data, release_data, EXPECTED_PARAMS, RELEASE_PARAMS));
         end
         if (address == 'h00C && (eco2_data[31:WINDOWS] !== '0 || release_data !== '0)) begin
-            fail($sformatf("DROPPED reads 0x%08h in ECO 2 and 0x%08h in release 1.5, where it is unmapped",
+            fail($sformatf("DROPPED reads 0x%08h in ECO 2 and 0x%08h in the low-power build, where it is unmapped",
                            eco2_data, release_data));
         end
     endtask

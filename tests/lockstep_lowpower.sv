@@ -1,4 +1,4 @@
-// Lockstep wrapper: the low-power RTL beside release 1.2's RTL, under the block's name.
+// Lockstep wrapper: the low-power RTL beside ECO 1's RTL, under the block's name.
 module blumenau_spec #(
     parameter int NUM_WINDOWS = 3
 ) (
@@ -153,7 +153,7 @@ module blumenau_spec #(
                                          logic [31:0] release_value, string edge_name);
         if (lowpower_value !== release_value) begin
             mismatches++;
-            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0d ps, %s): low-power RTL %0d'h%0h, release 1.2 RTL %0d'h%0h",
+            $error("LOCKSTEP MISMATCH on %s at clk cycle %0d%s (%0d ps, %s): low-power RTL %0d'h%0h, ECO 1 RTL %0d'h%0h",
                    name, clk_cycles, edge_name == "cfg_clk rise" ? $sformatf(", cfg_clk cycle %0d", cfg_cycles) : "",
                    $time, edge_name, width, lowpower_value, width, release_value);
         end

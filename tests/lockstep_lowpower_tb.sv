@@ -148,11 +148,11 @@ module lockstep_lowpower_tb;
         release_data = dut.release_rdata;
         release_resp = dut.release_rresp;
         registers_read++;
-        $display("LOCKSTEP READ 0x%03h %s: low-power 0x%08h, release 1.2 0x%08h%s", address, name, lowpower_data,
+        $display("LOCKSTEP READ 0x%03h %s: low-power 0x%08h, ECO 1 0x%08h%s", address, name, lowpower_data,
                  release_data, lowpower_data === release_data && lowpower_resp === release_resp ? "" : "  DIFFERENT");
         if (lowpower_data !== release_data || lowpower_resp !== release_resp) begin
             errors++;
-            $error("LOCKSTEP MISMATCH on register 0x%03h %s at clk cycle %0d: low-power RTL 32'h%0h (resp %b), release 1.2 RTL 32'h%0h (resp %b)",
+            $error("LOCKSTEP MISMATCH on register 0x%03h %s at clk cycle %0d: low-power RTL 32'h%0h (resp %b), ECO 1 RTL 32'h%0h (resp %b)",
                    address, name, dut.clk_cycles, lowpower_data, lowpower_resp, release_data, release_resp);
         end
         if (address == 'h000 && lowpower_data !== EXPECTED_ID) begin
