@@ -1116,23 +1116,24 @@ finished-%: $(TIMING_ECO_STAMP)
 	$(MAKE) --no-print-directory $* $(BLOCK_FINISHED)
 
 # RELEASED LAYOUTS
-# The final DEFs of ECO 1, the low-power build and the derivative, the
-# block's and the speed grade's routed and timing-ECO DEFs, and the mended
+# The final DEFs of ECO 1 and the low-power build, the block's, the speed
+# grade's and the derivative's routed and timing-ECO DEFs, and the mended
 # base's must stay byte for byte those of release 1.8. The base's and ECO
 # 2's DEFs before their reset mends must stay those of release 1.6, and ECO
 # 2's mended DEF that of release 1.7. runs/release_defs.sha256 holds their
 # hashes, written by sha256sum from those layouts; a copy of each with one
 # changed byte must fail.
 RELEASE_DEFS := runs/release_defs.sha256
-RELEASE_FAULT_DEFS = build/layout/final.def build/$(TIMING_ECO_NAME)/final.def build/eco/layout/final.def build/$(GRADE)/$(TIMING_ECO_NAME)/final.def \
-    build/$(DERIV)/layout/final.def build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(SP)/resets/final.def \
+RELEASE_FAULT_DEFS = build/layout/final.def build/$(TIMING_ECO_NAME)/final.def build/eco/layout/final.def \
+    build/$(GRADE)/$(TIMING_ECO_NAME)/final.def build/$(DERIV)/layout/final.def build/$(DERIV)/$(TIMING_ECO_NAME)/final.def \
+    build/$(LP)/layout/final.def build/$(SP)/layout/final.def build/$(SP)/resets/final.def \
     build/$(E2)/layout/final.def build/$(E2)/resets/final.def
 
 .PHONY: release-defs
 release-defs: $(FINAL_STAMP) $(TIMING_ECO_STAMP)
 	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory grade-timing-eco
-	$(MAKE) --no-print-directory 4windows-final
+	$(MAKE) --no-print-directory 4windows-timing-eco
 	$(MAKE) --no-print-directory lowpower-final
 	$(MAKE) --no-print-directory spares-layout
 	$(MAKE) --no-print-directory eco2-layout
@@ -1372,6 +1373,17 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 4windows-%: 4windows-source
 	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES)
 
+# The derivative's finished layout is its timing ECO's: the routed layout
+# left hold misses at the fast corner on extracted wires (five endpoints, the
+# worst by 75 ps). Targets that read the finished layout run as make
+# 4windows-finished-X, such as make 4windows-finished-scan-shift.
+DERIV_FINISHED = LAYOUT_DIR=$(DERIV_DIR)/$(TIMING_ECO_NAME) \
+    RESULTS=$(DERIV_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME) 'LAYOUT_READY=$$(TIMING_ECO_STAMP)'
+
+4windows-finished-%: 4windows-source
+	$(MAKE) --no-print-directory 4windows-timing-eco
+	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES) $(DERIV_FINISHED)
+
 .PHONY: 4windows-bench 4windows-views 4windows-checks 4windows-ci 4windows-signoff
 
 # The lock, the design file and the bench on the derivative's configuration.
@@ -1379,16 +1391,17 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 	signoff run signoff/$(DERIV_LEVEL).toml --only lock,design,bench -j 8 --out build/signoff/$(DERIV_LEVEL).bench
 
 4windows-views: 4windows-source
-	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
-	$(MAKE) --no-print-directory views $(DERIV_OVERRIDES)
+	$(MAKE) --no-print-directory 4windows-timing-eco
+	$(MAKE) --no-print-directory views $(DERIV_OVERRIDES) $(DERIV_FINISHED)
 
 # The block's own checks, run on the derivative's netlist, layout and views.
 4windows-checks: 4windows-source
-	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
+	$(MAKE) --no-print-directory 4windows-timing-eco
 	status=0; \
 	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
-	    reset-tests-unmended clear-paths || status=1; \
+	    check-floorplan reset-tests-unmended || status=1; \
+	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) $(DERIV_FINISHED) reset-check-netlist scan-shift-fault \
+	    clock-report views-fault worst-paths clear-paths || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-bench-fault || status=1; \
 	exit $$status
@@ -1409,7 +1422,7 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 # The derivative's sign-off. The exit status is the command's, then that of
 # the views, then that of the own checks.
 4windows-signoff: 4windows-source
-	$(MAKE) --no-print-directory final $(DERIV_OVERRIDES)
+	$(MAKE) --no-print-directory 4windows-timing-eco
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory 4windows-views; echo $$? > build/signoff/$(DERIV)_views.status
 	signoff run signoff/$(DERIV_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DERIV); \
