@@ -1099,13 +1099,12 @@ $(TIMING_ECO_STAMP): | $(FINAL_STAMP)
 	cp $(TIMING_ECO_RESULTS)/6_final.gds $(TIMING_ECO_DIR)/final.gds
 	touch $@
 
-# The block's finished layout is its timing ECO's: the routed layout left
-# hold misses at the fast corner on extracted wires (four endpoints, the
-# worst by 25 ps), which the flow's repair on estimated wires did not see.
-# finished-X runs target X on
-# it, such as make finished-views or make finished-scan-shift-fault; only
-# targets that wait for LAYOUT_READY alone run this way, since the stage
-# rules would build into the ECO's folder.
+# The block's finished layout is its timing ECO's: the routed layout leaves
+# hold misses at the fast corner on extracted wires (one endpoint, by 8 ps),
+# which the flow's repair on estimated wires does not see. finished-X runs
+# target X on it, such as make finished-views or make
+# finished-scan-shift-fault; only targets that wait for LAYOUT_READY alone
+# run this way, since the stage rules would build into the ECO's folder.
 BLOCK_FINISHED = LAYOUT_DIR=$(PROJECT)/build/$(TIMING_ECO_NAME) \
     RESULTS=$(PROJECT)/build/layout/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME) 'LAYOUT_READY=$$(TIMING_ECO_STAMP)'
 

@@ -29,3 +29,10 @@ export FLOORPLAN_UTILIZATION = 55
 # The workload draws 40.60 mW at 150 MHz (run 16), a switched capacitance of
 # 188.0 pF a cycle, so a 10% droop needs 9 x 188.0 = 1,692 pF.
 export DECAP_TARGET_PF = 1692
+
+# CLOCK BALANCE
+# The routed gap between the clocks fell 170 ps short of the estimate at the
+# tree (-38 ps read, -208 ps at the crossing registers), towards an early
+# clk, past the 150 ps bound, so the balance aims 150 ps later, as the
+# low-power build's does.
+export CLOCK_BALANCE_AIM = 0.15
