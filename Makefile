@@ -1924,7 +1924,7 @@ spares-layout-stage: $(SPR_STAMP)
 # low-power build's sources and synthesis, as ECO 2's read ECO 2's. The
 # outer targets run an inner one under the base's settings, which expands
 # the stamp before the sources are set.
-SPR_LAYOUT_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(LP_RTL)" \
+SPR_LAYOUT_OVERRIDES = LEVEL=$(SP_LEVEL) RTL="$(addprefix $(PROJECT)/$(LP_SOURCE)/,$(SOURCE_FILES))" \
     LAYOUT_DIR=$(SPR_LAYOUT_DIR) RESULTS=$(SPR_RESULTS) LAYOUT_READY=$(SPR_STAMP) \
     SYNTH_DIR=$(LP_DIR)/synth SYNTH_READY= \
     VIEWS_DIR=$(SP_DIR)/views VIEWS_FAULT_DIR=$(SP_DIR)/views_fault \
