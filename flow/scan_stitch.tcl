@@ -44,13 +44,33 @@ proc west_to_east {flops} {
     }
 }
 
-# A synchronizer's first stage takes its reset straight from a reset port and
-# its data from a tie cell. It may sit in a chain but never at its end, where
-# its output would also drive the scan output port.
+# A synchronizer's first stage takes its reset from a reset port, through
+# buffers that repair may have put on the port's net, and its data from a
+# tie cell. It may sit in a chain but never at its end, where its output
+# would also drive the scan output port.
+proc port_behind_buffers {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc is_first_stage {inst} {
     set reset [[$inst findITerm RESET_B] getNet]
     set data [[$inst findITerm D] getNet]
-    if {$reset eq "NULL" || $data eq "NULL" || [llength [$reset getBTerms]] == 0} {
+    if {$reset eq "NULL" || $data eq "NULL" || ![port_behind_buffers $reset]} {
         return 0
     }
     foreach iterm [$data getITerms] {
