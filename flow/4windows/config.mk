@@ -19,6 +19,15 @@ export BOX_HEIGHT = 1549.80
 # lower band.
 export LOWER_BAND_UNITS = u_window[2] u_window[3] u_engine[0].u_fft u_engine[1].u_fft
 
+# PLACEMENT
+# The crossbar and the scheduler, which the rows share, draw their cells
+# towards the engines, and at the block's target density both bands stay
+# under it, so nothing pushes them up: the derivative's layout of the mended
+# RTL filled the lower band to 50.2% and the upper to 44.5%, past the 5
+# points that the floorplan check allows. A target density at the bands'
+# mean fill spreads them over both.
+export PLACE_DENSITY = 0.50
+
 # POWER GRID
 # The TopMetal1 strap next to the notch stands past the ends of the rows
 # above the notch's south edge, so the grid joins no rail to it. Those rails
