@@ -1372,10 +1372,10 @@ DERIV_OVERRIDES = LEVEL=$(DERIV_LEVEL) RTL="$(DERIV_RTL)" \
 4windows-%: 4windows-source
 	$(MAKE) --no-print-directory $* $(DERIV_OVERRIDES)
 
-# The derivative's finished layout is its timing ECO's: the routed layout
-# left hold misses at the fast corner on extracted wires (five endpoints, the
-# worst by 75 ps). Targets that read the finished layout run as make
-# 4windows-finished-X, such as make 4windows-finished-scan-shift.
+# The derivative's finished layout is its timing ECO's, as the grade's is,
+# since the flow repairs hold on estimated wires alone. Targets that read the
+# finished layout run as make 4windows-finished-X, such as make
+# 4windows-finished-scan-shift.
 DERIV_FINISHED = LAYOUT_DIR=$(DERIV_DIR)/$(TIMING_ECO_NAME) \
     RESULTS=$(DERIV_DIR)/layout/results/ihp-sg13g2/$(DESIGN)/$(TIMING_ECO_NAME) 'LAYOUT_READY=$$(TIMING_ECO_STAMP)'
 
