@@ -47,18 +47,24 @@ foreach end $ends {
 }
 
 # TIMED FROM THE CLEAR RESET REGISTER
-# In a layout from synthesis the register is u_config.clear_rst_n; in a
-# metal-only mend it is the spare flop that drives the inverter of net
-# resets_clear_far_0. Each clear input must have a path from its clock pin,
-# launched and captured by cfg_clk, with positive slack.
+# In a layout from synthesis the register is u_config.clear_rst_n (the
+# cells of that name with a clock pin: the tie cell of its reset pin takes
+# the name too); in a metal-only mend it is the spare flop that drives the inverter
+# of net resets_clear_far_0. Each clear input must have a path from its clock
+# pin, launched and captured by cfg_clk, with positive slack.
 set far [get_nets -quiet resets_clear_far_0]
-set synthesized [get_cells -quiet u_config.clear_rst_n*]
+set synthesized {}
+foreach cell [get_cells -quiet u_config.clear_rst_n*] {
+    if {[llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]]} {
+        lappend synthesized $cell
+    }
+}
 if {[llength $synthesized] == 1 && ![llength $far]} {
-    set register $synthesized
+    set register [lindex $synthesized 0]
     puts $report "clear reset register [get_full_name $register]"
 } elseif {![llength $far]} {
     incr failures
-    puts $report "FAIL no clear reset register: no register u_config.clear_rst_n and no net resets_clear_far_0"
+    puts $report "FAIL no clear reset register: [llength $synthesized] registers u_config.clear_rst_n, and no net resets_clear_far_0"
     set ends {}
 } else {
     set inverter_output [get_pins -of_objects $far -filter "direction == output"]
@@ -71,7 +77,7 @@ foreach end $ends {
     set paths [find_timing_paths -from [get_pins -of_objects $register -filter "name == CLK"] -to $end -path_delay max]
     if {![llength $paths]} {
         incr failures
-        puts $report "FAIL [get_full_name $end]: no timed path from [get_full_name $register]"
+        puts $report "FAIL [get_full_name $end]: no timed path from the clear reset register"
         continue
     }
     set path [lindex $paths 0]
@@ -82,7 +88,8 @@ foreach end $ends {
         incr failures
         puts $report [format "FAIL %s: launched by %s, captured by %s, slack %.3f ns" [get_full_name $end] $launch $capture $slack]
     } else {
-        puts $report [format "timed %s: cfg_clk to cfg_clk, slack %.3f ns" [get_full_name $end] $slack]
+        puts $report [format "timed %s: from %s, cfg_clk to cfg_clk, slack %.3f ns" [get_full_name $end] \
+            [get_full_name [get_cells -of_objects [get_property $path startpoint]]] $slack]
     }
 }
 close $report
