@@ -108,11 +108,11 @@ has not run yet says so.
      - AXI4-Lite accepted accesses during a core reset alone.
      - minor
      - Ready and valid outputs low while either domain is in reset. The
-       handshake registers take either reset asynchronously in ECO 2's
-       layout of release 1.7; the other configurations take the core reset
-       at the next ``cfg_clk`` edge and keep the case open.
-     - ``resets``; ``bus_resets`` in ECO 2's bench, which ``make
-       eco2-reset-tests-unmended`` shows failing without the mend.
+       handshake registers take both synchronized resets, combined, as
+       their asynchronous reset, in every configuration.
+     - ``resets`` and ``bus_resets``; ``make reset-tests-unmended`` and its
+       form for each configuration show ``bus_resets`` failing without the
+       mend.
    * - DR-11
      - A core reset mid-packet leaves the formatter without ``tlast``; a
        configuration reset loses an outstanding response.
@@ -710,8 +710,8 @@ has not run yet says so.
        derivative's worst drop sat there too (run 22).
      - minor
      - ``flow/notch_rails.tcl`` carries the rails on to the strap with the
-       grid's via stack, in the derivative. Release 1.1, ECO 1 and the grade
-       keep their grid, so that they rebuild exactly; the grade built with
+       grid's via stack, in the derivative. The block, ECO 1 and the grade
+       keep release 1.1's grid; the grade built with
        the rails lost 36 ps of ``scan_en`` input hold in its views (0.187 ns,
        under the own 0.2 ns), so it kept release 1.3's layout.
      - Run 24 (cause and trial); the derivative's drop, DRC and LVS with the

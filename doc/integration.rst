@@ -72,7 +72,7 @@ The grade's views hold only under these conditions:
   side takes the shorter period.
 - The chip's tree balances our clock pins to the grade's mean register
   arrival, which the grade's Liberty files give as each clock pin's tree
-  path. The grade's tree is not release 1.2's, so its insertion delay
+  path. The grade's tree is not ECO 1's, so its insertion delay
   differs.
 - The grid and the IR feed points are the block's (see Power), on the same
   assumed TopMetal2 grid.
@@ -92,15 +92,15 @@ corner (run 18).
 Release 1.5: low-power build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 adds a low-power build of release 1.2 at 133 MHz. It carries
-release 1.2's function, equal at every port on every cycle, and is
+The low-power build runs at 133 MHz. It carries ECO 1's function, equal
+at every port on every cycle, and is
 synthesized and laid out again in the frame of release 1.1 (see Low-power
 build in the specification). ``make lowpower-views`` writes its views into
 ``build/lowpower/views/``, with the same file names as above. Its ports,
 pins, outline, macro positions, supply straps and supply pins are those of
 releases 1.1 and 1.2: ``make lowpower-frame-check`` compares the routed
 layout with release 1.1's, and ``make lowpower-views`` compares the LEF's
-pins and outline. The views are therefore drop-in for release 1.2's, and the
+pins and outline. The views are therefore drop-in for ECO 1's, and the
 chip swaps them without touching its floorplan. It must take every view of
 the build together (GDS, netlist, SPEF, Liberty, SDC), since the netlist,
 the scan chains and the clock tree are the build's own.
@@ -112,7 +112,7 @@ the scan chains and the clock tree are the build's own.
   give each clock pin's tree path, which the chip's tree balances to as
   before.
 - Test patterns must come from the build's own scan netlist.
-- Software sees release 1.2's registers and cannot tell the builds apart.
+- Software sees ECO 1's registers and cannot tell the builds apart.
 
 With the workload run's activity the build draws 33.79 mW at the typical
 corner, against 35.96 mW for release 1.2, and its own static drop is 0.117%
@@ -374,15 +374,10 @@ the block through synchronizers.
   spectrum formatter must be reset together with ``rst_n``, or it must
   discard a packet cut short.
 - A configuration reset alone, or a core reset alone, drops an AXI4-Lite
-  transaction in progress: the ready and valid outputs go low. The control
-  fabric must be reset together with either reset, or must not have an access
-  outstanding when it asserts one.
-- In ECO 2's layout of release 1.7 the AXI4-Lite ready outputs are low from
-  the assertion of either reset until its release. In the other
-  configurations a core reset reaches them at the next ``cfg_clk`` edge, so
-  the fabric must not offer an access between a core reset's assertion and
-  that edge, and a core reset must span a ``cfg_clk`` rising edge, or a
-  waiting response stays valid.
+  transaction in progress: the ready and valid outputs go low as the reset
+  asserts and stay low until both resets are released, and a waiting
+  response is withdrawn. The control fabric must be reset together with
+  either reset, or must not have an access outstanding when it asserts one.
 
 Power
 -----

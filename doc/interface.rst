@@ -102,10 +102,7 @@ quarter of the bank's 256 channels, not the window's ``SLOT`` field, so a
 ``clk`` cycles after the update's sum is registered at the earliest, and stays
 until it is cleared. Writing 1 to a bit with ``wstrb[0]`` set clears it;
 writing 0 leaves it, and a write with ``wstrb[0]`` low clears nothing. A core
-reset clears the flags, and a configuration reset alone leaves them. Up to
-release 1.6 the clear's mask can take a configuration reset one ``cfg_clk``
-edge after its toggle in silicon, which clears the flags that the last clear
-masked; ECO 2's layout of release 1.7 takes both at one edge.
+reset clears the flags, and a configuration reset alone leaves them.
 
 ``DROPPED`` lets software poll one register for every window's losses
 instead of three counters, and ``DROPS`` counts on as before. The flag of

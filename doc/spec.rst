@@ -403,13 +403,12 @@ both               Everything is cleared.
 ================== ==============================================================
 
 While either domain is in reset, the AXI4-Lite ready and valid outputs are
-low, so no register access is accepted. The first access after a reset is
-accepted normally once both domains are out of reset. This holds from the
-assertion in ECO 2's layout of release 1.7 (see `Reset mend`_). In the other
-configurations the core reset reaches the handshake registers at the next
-``cfg_clk`` edge, so an access offered before that edge is taken and never
-answered, and a core reset that spans no ``cfg_clk`` edge leaves a waiting
-response valid.
+low, from the reset's assertion, so no register access is accepted and no
+response outlives the reset. The handshake registers take both synchronized
+resets, combined, as their asynchronous reset, since the core reset alone
+would reach them only at the next ``cfg_clk`` edge, which would take an
+access offered before it. The first access after a reset is accepted
+normally once both domains are out of reset.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -698,13 +697,14 @@ ECO 1: saturation flags
 -----------------------
 
 Release 1.2 adds a sticky saturation flag for each bank slot, so that
-software can tell a clipped spectrum from a real one. It is made as an ECO on
-the routed database of release 1.1: ports, pins, outline and the placement of
-every cell that stays are unchanged, so the chip takes the new views without
-a change to its floorplan. The sources of release 1.1 stay as they are, and
-``make`` still builds that database exactly. The change to the RTL, the
-testbench and the model is a pair of patches in ``eco/``, which ``make``
-applies to a copy under ``build/eco/source``.
+software can tell a clipped spectrum from a real one. The change to the RTL,
+the testbench and the model is a pair of patches in ``eco/``, which ``make``
+applies to a copy under ``build/eco/source``. ECO 1 is laid out in full with
+the block's flow settings, so it keeps release 1.1's outline, macro
+positions, signal pins and grid (``flow/block/frame.txt``), and the chip
+takes its views without a change to its floorplan. ``make eco-X`` runs
+target X on its sources, such as ``make eco-final`` or ``make
+eco-scan-shift-fault``.
 
 Function
 ~~~~~~~~
@@ -733,71 +733,15 @@ cases where a clip meets a clear.
   reset synchronously by the core reset. A configuration reset returns the
   toggle and the mask to 0 at one edge, so the change that the banks may see
   clears nothing. The copy in the banks has no reset term and follows the
-  toggle, so a core reset alone sends no clear. Both take the synchronizer's
-  output, which asserts asynchronously, as a synchronous term over paths
-  that timing does not relate to ``cfg_clk``, so in silicon the mask can
-  take the reset one edge after the toggle and clear the masked flags. ECO
-  2's layout of release 1.7 times both paths (see `Reset mend`_).
-
-ECO flow
-~~~~~~~~
-
-``make eco`` runs these steps on the routed database of release 1.1:
-
-1. Synthesis of the patched copy with the project's synthesis script.
-2. The registers whose next state changed: an equivalence run between the two
-   syntheses, with registers paired by name, lists the points that differ
-   (``s_axil_rdata[12]``, for ``REVISION``), and every register that reads a
-   new one counts too (``s_axil_rdata[7:0]``).
-3. The cones (``flow/eco_cones.tcl``): from the inputs of the new and
-   changed registers back to register outputs, ports, ties, the reset of an
-   unchanged register, or a bank's clip net. The clip net is found by query,
-   as the net that most sum bits' input cells read, through buffers and
-   inverters, on which one value forces them all to give 1.
-4. The patch (``flow/eco.tcl``): the cones are copied into the database under
-   the prefix ``eco1_``, new registers are scan flops under their own names,
-   and the cells of the old cones that drive nothing any more are removed.
-5. Places: each new cell goes to the free stretch of a row nearest to the
-   cells it connects to, plain fill sites first. Where only decap cells leave
-   room within reach, they give way and go to the nearest free stretch, so
-   the decap capacitance stays at its target.
-
-   The router's own placement commands cannot do this with every unchanged
-   cell fixed. Decap fills about 29% of the L and most of the free sites, and
-   the decap cells are themselves unchanged cells. Held fixed, they leave
-   detailed placement only the scattered gaps of plain fill, so it puts new
-   cells far from their nets or fails. Left movable, they are moved at will
-   together with other cells, and a displaced decap cell cannot be sent to a
-   free stretch elsewhere, so the frozen placement breaks and capacitance is
-   lost. The stage therefore searches the row intervals itself, and a decap
-   cell in the way goes to the nearest free stretch. In run 12 it moved 482
-   decap cells. The sign-off's frozen check leaves decap cells out of its
-   ``cells_moved`` count, which read 0.
-
-6. Trees: resets and ``scan_en`` move to the leaf of their buffer tree
-   nearest to the load with fewer than eight loads. A new flop hangs on a
-   leaf of its port's clock with room, or on a new leaf buffer; the new gate
-   drives its eight flops through a buffer of its own, as every gate of the
-   tree does. New flops join the chain link of their own clock nearest to
-   them, ahead of the flop that ends it.
-7. Routing: only the touched nets lose their wires. After detailed routing,
-   one round of repair on extracted wires works on the new nets alone, with
-   every cell that was there and every other net left as it is. Decap cells
-   that the repair takes for fill are made again in the nearest free site.
-   The router checks the layout once more, then antennas and fill follow.
-8. Views, extraction and GDS come from the ECO's database, as for the release.
-
-The sign-off configuration ``signoff/blumenau_spec_eco1.toml`` includes the
-locked limits of the ECO (equal to the block's), takes the patched RTL and
-its synthesis, and holds the layout frozen against release 1.1: ports, pins,
-pin order, outline, placement and clock tree, except the cells that the ECO
-adds (all carry the prefix but the new registers) and those it removes
-(written by ``make eco-frozen``). Its own targets bound the change, from the
-plan: 28 registers and a gate, the read-data cones of nine bits at about 40
-cells each, the flag logic, ties, clock leaves and repair buffers, with a
-quarter in reserve, give at most 600 cells added; the old cones of the nine
-bits give at most 300 removed; no cell that stays may move; at most 1,500
-nets are routed again.
+  toggle, so a core reset alone sends no clear.
+- The toggle, the mask and the mask's clock gate take the configuration
+  reset from ``clear_rst_n``, a register on ``cfg_clk`` after the
+  synchronizer, over paths timed to ``cfg_clk``. The synchronizer's output
+  asserts asynchronously, and over untimed paths the mask could take it one
+  edge after the toggle and clear the masked flags. The clear's write is
+  decoded under the same register (``clear_write``, equal to ``write_now``
+  whenever a write is held), so no write reaches the clear in the cycle by
+  which its reset trails the synchronizer.
 
 Tests
 ~~~~~
@@ -816,16 +760,15 @@ takes at least 67 million cycles from the ports, and a clip at a chosen
 at, and one and two edges after the clear's toggle.
 
 The lockstep bench (``make eco-lockstep``) runs the patched RTL beside the
-release 1.1 RTL, renamed from this tree, with 0x004 and 0x008 out of its
-reads and stray writes. The project's own checks run again on the ECO's
-netlist, layout and views: ``make eco-views`` writes the views and checks
-them, and compares the LEF's pins and outline with the release's;
-``make eco-checks`` runs clock gating, both reset checks, the bank figures,
-scan shift, the clock report, the views fault and the worst paths, then the
-lockstep and the bank-level bench, each with its fault. The floorplan check
-does not run on the ECO: its utilization counts the placed design before
-decap cells, and the ECO keeps the release's floorplan, which the frozen
-check holds.
+block's RTL, renamed from this tree, with 0x004 and 0x008 out of its reads
+and stray writes. The project's own checks run on ECO 1's netlist, layout
+and views: ``make eco-views`` writes the views and checks them, and compares
+the LEF's pins and outline with the block's; ``make eco-checks`` runs clock
+gating, both reset checks, the bank figures, the floorplan check, scan
+shift, the clock report, the views fault, the worst paths, the reset tests
+without the mend and the clear reset paths (see `Reset mend`_), then the
+frame check against the block's routed DEF, the lockstep and the bank-level
+bench, each with its fault.
 
 Speed grade: 150 MHz
 --------------------
@@ -1096,8 +1039,8 @@ Verification
 ~~~~~~~~~~~~
 
 The testbench is locked: the bench, its data and the bench patch of ECO 1
-judge the grade unchanged. The grade's RTL is release 1.2's, so no latency
-changes, and no lockstep against release 1.2 is needed.
+judge the grade unchanged. The grade's RTL is ECO 1's, so no latency
+changes, and no lockstep against ECO 1's RTL is needed.
 
 Every check of the block runs on the grade. ``make grade-checks`` runs clock
 gating and its fault, both reset checks, the rebin-8 bank figures, the
@@ -1117,7 +1060,7 @@ grade. No test of the locked testbench fails on the grade, so no row of
 Derivative: four windows
 ------------------------
 
-The derivative carries release 1.2's function (saturation flags included)
+The derivative carries ECO 1's function (saturation flags included)
 with four windows and eight SRAMs, for a chip that gives the block a larger
 L. It runs at 133 MHz with the block's ports, edges, clocks, modes and port
 budgets. Its outline is derived again from 53% utilization, exactly as the
@@ -1141,9 +1084,7 @@ Make targets                    ``4windows-X`` for each block target ``X``,
 =============================== ==================================================
 
 ``rtl/``, ``tb/`` and ``eco/`` do not change, because a four-window edit of
-the bench would touch lines that ECO 1's bench patch replaces. Releases 1.1
-to 1.3 therefore still rebuild from this tree, and ``make release-defs``
-holds their DEFs to their hashes.
+the bench would touch lines that ECO 1's bench patch replaces.
 
 Function
 ~~~~~~~~
@@ -1229,8 +1170,8 @@ foot. The derivative gains VSS straps at x = 1,069.80 and 1,429.80 um and
 VDD straps at 1,099.80 and 739.80 um, all of them pins, and the feed points
 include them (run 26).
 
-Release 1.1, ECO 1 and the speed grade keep their grid, so that they rebuild
-exactly. The grade was built once with the rails (run 25): its VDD drop fell
+The block, ECO 1 and the speed grade keep release 1.1's grid, without the
+rails. The grade was built once with the rails (run 25): its VDD drop fell
 from 0.225% to 0.127%, but the layout that came with them left ``scan_en``
 0.187 ns of input hold in the views, under the 0.2 ns that every input
 keeps, so the grade kept release 1.3's layout.
@@ -1273,7 +1214,7 @@ later at the tree, and ``clk`` reaches the crossing registers 21 ps after
 Verification
 ~~~~~~~~~~~~
 
-The bench patch keeps all twelve runs of release 1.2's bench and drives
+The bench patch keeps every run of ECO 1's bench and drives
 window 3: the workload at four windows, rebin 8 with windows 2 and 3 feeding
 bank 1 from both engines, each reset alone in mid-traffic with window 3
 active and an access in the first cycle after it, four spectra queued behind
@@ -1308,9 +1249,9 @@ and requires the runs above to fail on them (the last on the settings read
 right after window 3's enable) and to pass without them. A copy of the bench
 that waits before those reads fails on the counters.
 
-A lockstep holds the derivative with window 3 never enabled to release 1.2
+A lockstep holds the derivative with window 3 never enabled to ECO 1's RTL
 at every output port on every cycle, over six seeds of 150,000 cycles
-(``make 4windows-lockstep``). The reference is release 1.2's source,
+(``make 4windows-lockstep``). The reference is ECO 1's source,
 renamed and instantiated with three windows, and each run shows once that
 ``PARAMS`` reads 0x1224 in the derivative and 0x1223 in the reference. Only
 the read data of ``PARAMS`` and of window 3's registers is left out; writes
@@ -1345,10 +1286,10 @@ early sign-off (``make 4windows-ci``).
 Low-power build
 ---------------
 
-The low-power build carries release 1.2's function, cycle for cycle at
+The low-power build carries ECO 1's function, cycle for cycle at
 every port, in release 1.1's frame (outline, macro positions and
 orientations, signal pins, supply straps and feed points), so the chip swaps
-its views for release 1.2's as it would for the grade's. It runs at 133 MHz
+its views for ECO 1's as it would for the grade's. It runs at 133 MHz
 with the block's constraints, modes, scan and power run, and its goal is the
 workload's power at the typical corner, at most 34.16 mW (5% under release
 1.2's 35.96 mW).
@@ -1368,8 +1309,7 @@ Make targets                    ``lowpower-X`` for each block target ``X``,
                                 and ``lowpower-signoff``
 =============================== ==================================================
 
-``rtl/``, ``tb/``, ``eco/`` and ``derivative/`` do not change, and the
-other builds' layouts stay byte for byte as released (``make release-defs``).
+The patch changes the low-power build's copy alone.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1457,7 +1397,7 @@ Changes left out:
 - SRAM wrappers whose ``WEN`` and ``REN`` follow the port enable would save
   about 0.37 mW of idle-edge energy, but the power check weighs the macro's
   states as if its pins were independent and would drop 2.7 mW of reads and
-  writes that still take place (run 30). The wrappers stay release 1.2's.
+  writes that still take place (run 30). The wrappers stay ECO 1's.
 - Comb delays written in place instead of shifted would save most of the
   combs' flop power, but they change how the function is stored, not when a
   register loads, so they are outside this build.
@@ -1471,7 +1411,7 @@ Verification
 ~~~~~~~~~~~~
 
 - The locked testbench runs on the low-power RTL (``make lowpower-bench``).
-- ``make lowpower-lockstep`` runs the low-power RTL beside release 1.2's, both
+- ``make lowpower-lockstep`` runs the low-power RTL beside ECO 1's, both
   renamed, inside a wrapper with the block's name, under the locked bench's
   workload and resets runs. Every output port is compared at every edge of
   both clocks, and the inputs are recorded. A replay bench then drives the
@@ -1506,10 +1446,8 @@ Sign-off configuration          ``signoff/blumenau_spec_eco2.toml``
 Locked limits                   ``signoff/blumenau_spec_eco2.limits.toml``, the
                                 low-power build's
 Sources                         ``eco2/rtl.patch`` and ``eco2/bench.patch``,
-                                then the reset mend's ``eco2/resets.patch`` and
-                                ``eco2/resets_bench.patch``, applied after ECO
-                                1's patches and the low-power patch to
-                                ``build/eco2/source``
+                                applied after ECO 1's patches and the
+                                low-power patch to ``build/eco2/source``
 Make targets                    ``eco2-source``, ``eco2-synth``, ``eco2-bench``,
                                 ``eco2-bench-run``, ``eco2-lockstep``,
                                 ``eco2-lockstep-fault``, ``eco2-reset-tests``,
@@ -1517,9 +1455,8 @@ Make targets                    ``eco2-source``, ``eco2-synth``, ``eco2-bench``,
                                 and ``eco2-ci``
 =============================== ==================================================
 
-``rtl/``, ``tb/``, ``eco/`` and ``lowpower/`` do not change, so releases 1.1
-to 1.5 still build from this tree. The model computes spectra and no drops,
-so it needs no patch.
+The patches change ECO 2's copy alone. The model computes spectra and no
+drops, so it needs no patch.
 
 Function
 ~~~~~~~~
@@ -1549,9 +1486,9 @@ Register                               Clock   Next state
   toggle and its copy differ, and a drop in that cycle wins. The next write
   takes effect no sooner than two ``cfg_clk`` cycles later, so the mask is
   held while it is used.
-- The write is decoded from the configuration block's ``write_now`` and
-  held write address, and the mask comes from its held write data and byte
-  lane mask, as every setting's does.
+- The write is decoded from the configuration block's ``clear_write`` and
+  held write address, as the saturation clear's is, and the mask comes from
+  its held write data and byte lane mask, as every setting's does.
 - Reads of 0x00C returned 0 before, so the read data register takes the
   flags through an OR into bits 2:0, behind a decode of the held read
   address. ``REVISION`` changes bits 12 and 13 of the read data at 0x004.
@@ -1561,9 +1498,8 @@ Register                               Clock   Next state
   reset. A configuration reset returns the toggle and the mask to 0 at one
   edge, so the change that the scheduler may see clears nothing. The copy
   has no reset and follows the toggle, so a core reset alone sends no clear.
-  In release 1.6 the toggle and the mask take the configuration reset over
-  untimed paths, as ``SATURATED``'s do, through AND gates in different
-  clusters; release 1.7 mends this (see `Reset mend`_).
+  The toggle and the mask take the configuration reset from ``clear_rst_n``,
+  as the saturation clear's do (see `Reset mend`_).
 
 ``make eco2-synth`` synthesizes the patched copy with the low-power build's
 settings into ``build/eco2/synth``, as the reference for the spare-cell
@@ -1633,7 +1569,11 @@ Item                            Name or value
 =============================== ==================================================
 Configurations                  ``signoff/blumenau_spec_spares.toml`` (the base)
                                 and ``signoff/blumenau_spec_eco2.toml``
-Base: source and synthesis      the low-power build's (``build/lowpower``)
+Base: source and synthesis      release 1.5's RTL, the low-power sources
+                                without the reset mend (``build/spares/source``,
+                                ``build/spares/synth``)
+Base: reset mend                ``spares/resets.tcl``, built by
+                                ``flow/eco2.tcl`` (``make spares-layout``)
 Base: flow                      ``flow/spares/config.mk``, the low-power
                                 settings and frame with the spare stage
                                 ``flow/spares.tcl`` after global placement
@@ -1715,43 +1655,41 @@ added, removed or moved (run 37).
 Reset mend
 ~~~~~~~~~~
 
-Release 1.7 mends two reset defects of the configuration block in ECO 2's
-layout, as a second change of metal and vias on ECO 2's routed database.
-The other configurations keep their release's RTL and layout, so both
-defects stay in them.
+Two reset rules of the configuration block hold in every configuration, by
+the same change of its RTL.
 
 - The handshake registers of the AXI4-Lite slave (``write_address_held``,
   ``write_data_held``, ``s_axil_awready``, ``s_axil_wready``,
   ``s_axil_bvalid``, ``read_address_held``, ``s_axil_arready`` and
   ``s_axil_rvalid``) take both synchronized resets, combined, on their
   asynchronous reset, so the bus closes as either reset asserts.
-- The toggles and masks of both clears take the configuration reset from a
+- The toggles and masks of the clears take the configuration reset from a
   register on ``cfg_clk`` after the synchronizer (``clear_rst_n``), and the
-  clears decode their writes under it (``clear_write``, which equals
-  ``write_now`` whenever a write is held). The paths from that register to a
-  toggle, to its mask and to the mask's clock gate are timed to ``cfg_clk``,
-  so both take the reset at one edge. No write can reach the clears in the
-  cycle by which their reset trails the synchronizer.
+  clears decode their writes under it (``clear_write``). The paths from that
+  register to a toggle, to its mask and to the mask's clock gate are timed
+  to ``cfg_clk``, so both take the reset at one edge.
 - The window settings keep the synchronizer's output. The core takes every
   setting at the enable's rising edge, so the order in which they reset
   does not reach the ports.
 
-The gate netlist ``eco2/resets.tcl`` is built by ECO 2's stage
-(``flow/eco2.tcl``) on ECO 2's routed database, and ``make eco2-layout`` runs
-both. It takes 13 spares: the flop on ``cfg_clk``, four inverters, two each
-of NAND, NOR and OR gates and two buffers, one of them a relay. No AND gate
-is left near the bus registers, so their reset is a NOR of the inverted
-resets. The spare flops on ``cfg_clk`` stand near the bus, about 900 um from
-the saturation clear's reset term, so three cells carry the register's
-output there within the 440 um reach. ECO 2's layout of release 1.6 stays
-in ``build/eco2/layout``, and ``make release-defs`` rebuilds it to the byte.
-The sign-off and every check of ECO 2 read the mended layout in
-``build/eco2/resets``.
-``make eco2-clear-paths`` times every input of both clears (the toggles,
-the masks and the mask's clock gate) at the sign-off's slow parasitics: each
-must have a path from the clear reset register, launched and captured by
-``cfg_clk`` with positive slack, and none a path from the synchronizer.
-Release 1.6's ECO 2 layout fails it (``make eco2-clear-paths-fault``).
+The first rule is in ``rtl/``, the second in ``eco/rtl.patch``, and ECO 2's
+patch extends it to its drop clear. The block, ECO 1, the grade, the
+derivative and the low-power build are laid out from their sources. The
+base's cells stay those of release 1.5's RTL, since the chip tapes them out,
+so its sources for the layout are the low-power build's with the mend taken
+out (``unmended/flags.patch``), and the mend is a change of metal and vias
+on its routed database: ``spares/resets.tcl``, built by ECO 2's stage
+(``flow/eco2.tcl``, ``make spares-layout``), takes 12 spares: the flop on
+``cfg_clk``, four inverters, two each of NAND, NOR and OR gates and a
+buffer. Their reset is a NOR of the inverted resets, as in ECO 2's layout,
+where no AND gate is left near the bus registers, and three cells carry the
+register's output about 900 um to the saturation clear's reset term within
+the 440 um reach. ECO 2 keeps its
+layout: ``eco2/resets.tcl`` makes the same change on ECO 2's routed
+database with 13 spares, the drop clear included. The base's layout before
+the mend stays in ``build/spares/layout``, where ECO 2 starts, and the base's
+sign-off reads the mended layout in ``build/spares/resets``, frozen to the
+base as ECO 2 is.
 
 ``+test=bus_resets`` offers a write and a read in the ``cfg_clk`` cycle in
 which a core reset, a configuration reset or both assert, with widths of 1
@@ -1759,14 +1697,27 @@ to 8 ``clk`` cycles, from a fabric that is not reset. Every ready and valid
 output must be low at every ``cfg_clk`` edge within a reset, and each access
 must be answered after the release. The run also holds a write response,
 then read data, over a core reset pulse that spans no ``cfg_clk`` edge.
-``+test=clear_resets`` brings both toggles to 1 with masks of all ones, sets
-flags again and applies a configuration reset alone. Both join the
-``resets`` run of ECO 2's bench. In a simulator run the probe
-``tb/clear_probes.sv`` with ``+hold_clear_masks`` holds each mask over the
-first ``cfg_clk`` edge of the reset, as a slow reset path would. ``make
-eco2-reset-tests`` runs both with the probe, and ``make
-eco2-reset-tests-unmended`` requires each to fail on ECO 2's sources
-without ``eco2/resets.patch``.
+Where there are flags, ``+test=clear_resets`` brings the toggles to 1 with
+masks of all ones, sets flags again and applies a configuration reset
+alone, which must leave every flag. Both join the ``resets`` run of the
+bench. In a simulator run the probe ``tb/clear_probes.sv`` with
+``+hold_clear_masks`` holds each mask over the first ``cfg_clk`` edge of the
+reset, as a slow reset path would.
+
+=================================== ================================================
+Check                               Make target, for the block and in the form of
+                                    each configuration (``eco-``, ``grade-``,
+                                    ``4windows-``, ``lowpower-``, ``spares-``,
+                                    ``eco2-``)
+=================================== ================================================
+Both runs pass, the clear run with   ``reset-tests``
+the probe
+Both runs fail on the sources with   ``reset-tests-unmended``, with the patch in
+the mend taken out                   ``unmended/`` of the configuration's block
+Every input of the clears timed      ``clear-paths``, at the sign-off's slow
+from ``clear_rst_n``, cfg_clk to     parasitics; ``clear-paths-fault`` requires the
+cfg_clk, none from the synchronizer  base's layout before the mend to fail
+=================================== ================================================
 
 Sign-off
 --------
@@ -1812,6 +1763,16 @@ and pins equal release 1.1's   routed DEF, ``grade-frame-placed`` against the
                                each shows that a planted difference fails
 The grade's constraints equal  ``grade-constraints-check``, which fails on a
 the block's but for the clocks copy with one budget changed
+The block's outline, macros    ``frame-check`` against ``flow/block/frame.txt``,
+and pins equal release 1.1's   which fails on a copy with a macro and a pin
+                               moved
+Bus closed at a reset's        ``reset-tests``; ``reset-tests-unmended`` shows
+assertion, flags kept by a     that each run fails without the mend (see
+configuration reset alone      `Reset mend`_)
+Clear inputs timed from the    ``clear-paths``; ``clear-paths-fault`` shows that
+clear reset register           the base before the mend fails
+One sample in 10 cycles with   ``rate-256``, which fails above 10
+256-point frames
 ============================== ================================================
 
 Each check of the block runs on the grade too, as ``grade-X`` (see Speed

@@ -52,6 +52,8 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 39   403fb8b  256-point rate      -         -       -         -        -         -
 40   403fb8b  reset mend sign-off +0.651    0       +0.051    -        0         1,238,424
 41   d76063c  release 1.7, clean  +0.651    0       +0.051    -        0         1,238,424
+42   1ded684  reset mend layouts  +0.541    0       +0.043    -        -         1,222,026
+43   e865ca6  release 1.8, cut    -         -       -         -        -         -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -92,12 +94,16 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``30_lowpower_breakdown.rst``, ``31_lowpower_trials.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
 ``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``,
-``39_rate_256.rst``, ``40_reset_mend.rst``, ``41_release.rst``.
+``39_rate_256.rst``, ``40_reset_mend.rst``, ``41_release.rst``,
+``42_reset_mend_layouts.rst``, ``43_release.rst``.
 
 Releases
 --------
 
-Each release is signed off from a clean checkout of its commit.
+Each release's run is ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of its commit. The verdicts below are the sign-off command's, per
+configuration. No release is signed off, since the rate with 256-point
+frames misses in every one (``rate-256`` in ``signoff/pending``).
 
 ======= ======== ============ ==============================================
 Release Commit   Sign-off run Verdict
@@ -125,6 +131,8 @@ Release Commit   Sign-off run Verdict
 1.7     d76063c  41           SIGNOFF PASS under the release bars, for all
                               seven configurations, ECO 2 with the reset
                               mend, in one run from a clean clone
+1.8     e865ca6  43           not run to its end; run 42 passed every
+                              check it ran on all seven configurations
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -181,8 +189,19 @@ all seven configurations passed (the block 30 checks, ECO 1 31, the grade
 with its views and every own check, and ``make release-defs`` found nine
 DEFs equal to their hashes and caught seven planted bytes.
 
+Release 1.8 is commit ``e865ca6``: the reset mend in every configuration,
+with new layouts of the block, ECO 1, the grade, the derivative and the
+low-power build, the base mended in metal, and ECO 2's layout release 1.7's
+to the byte. Its release run (run 43) was stopped before its end; its
+figures are run 42's, on the same DEFs (see run 42's record).
+
 Notes to the README's targets
 -----------------------------
+
+The notes below were written for the figures of release 1.7. The README's
+table now takes every figure from run 42, whose record gives the figures
+of each configuration; where a note below names an older run's figure, the
+README's figure replaces it.
 
 The README's targets table takes each configuration's figures from one run
 (run 11 for the block, 12 for ECO 1, 18 for the grade, 28 for the
@@ -435,11 +454,11 @@ Open
   in window 3's own path shows in the bench alone.
 - The derivative's scan chains and views are its own, and nothing of its
   layout is drop-in for the releases' (see the integration notes).
-- The block, ECO 1 and the grade keep their grids, so that they rebuild
-  exactly: their rails above the notch end 44.92 um (VSS) and 54.92 um (VDD)
-  past their last via, and beside the bank SRAMs 41.08 and 51.08 um, with no
-  pair split (``scripts/rail_ends.py`` on each routed DEF, run 26). Their drops are 0.109% to 0.225%. A grade with the
-  rails to the notch-side strap first needs hold repair on ``scan_en``'s
+- The block, ECO 1 and the grade keep release 1.1's grid: their rails above
+  the notch end 44.92 um (VSS) and 54.92 um (VDD) past their last via, and
+  beside the bank SRAMs 41.08 and 51.08 um, with no pair split
+  (``scripts/rail_ends.py`` on each routed DEF, run 26). A grade with the
+  rails to the notch-side strap first needed hold repair on ``scan_en``'s
   input path to the views' margin (runs 24 and 25).
 - The derivative's ``cfg_clk`` balance aim rests on three layouts of the
   derivative; no balance on routed parasitics was tried.
@@ -449,22 +468,16 @@ Open
   (run 25), which is why the grade kept release 1.3's layout. Its worst hold
   is into an engine's data SRAM at the fast corner, as in every
   configuration.
-- The timing ECO has not been seen to close a real sign-off miss, since the
-  grade had none. Its endpoints were misses by the router's extraction only
-  (run 17).
+- The timing ECO closes hold misses that the flow's repair on estimated
+  wires leaves: one endpoint in the block and five in the derivative's
+  first new layout (run 42). The grade's were misses by the router's
+  extraction only (run 17).
 - The grade's scan chains are stitched by its own placement, so test
   patterns must come from its own scan netlist.
-- The frame file is generated and committed. If release 1.1's layout ever
-  changes, ``make grade-frame-check`` fails until the frame is written again.
-- The ECO's worst path is its own event path (+0.52 ns, run 12). The stage
-  placed the event registers about 300 um from their decode gates, between
-  those and the flags, because it weighs every data net alike. It meets with
-  margin.
-- The read-data cones copy the reset synchronizers' ``scan_mode``
-  multiplexers (four cells) instead of reading the synchronized resets
-  (run 12). The equivalence check proves the result.
-- ``cfg_clk``'s skew in the ECO grew from 75 to 233 ps (own limit 300 ps),
-  because the clear mask's flops arrive 0.2 ns early (run 12).
+- The frame files are generated and committed, from release 1.1's routed
+  layout. The block's flow now places from its own copy, so ``make frame``
+  writes the same file again; a change of the frame must be made in the
+  frame files themselves.
 - Dynamic drop is not analysed. The decap amount rests on a charge-sharing
   estimate over the workload's average cycle. A 10% droop at the slow corner
   lies below the voltage at which setup is signed off, busier cycles (both
@@ -481,14 +494,15 @@ Open
 - Two mutants survive without an effect at the ports (a power unit's
   head-tag load condition, a bank SRAM's port B enable), and the hold branch
   of the ADC input register cannot be covered, since its clock runs only
-  while it loads. The sign-off's draw placed no mutant in the ECO's logic,
-  and nine made by hand were caught (run 12).
+  while it loads.
 - A sum of exactly 0xFFFF_FFFF and a clip at a chosen ``clk`` edge are
   beyond the ports' reach in a bench run. The bank-level bench covers them
   (run 12).
 - ``signoff/pending`` lists, under the project's own keys, the mutants
   that survive (the mutant check passes) and the rate with 256-point
-  frames, which the bench measures and no sign-off check judges (run 39).
+  frames, 16.00 cycles per sample against 10 (run 39). ``make signoff``
+  runs ``make rate-256`` on every configuration and fails on it, so no
+  release is signed off while that row stands.
 
 How the runs are made
 ---------------------
@@ -496,17 +510,21 @@ How the runs are made
 ``make ci`` is the test command that CI runs. It runs the model and script
 tests, the bench under the sign-off command, the four-state reset check, the
 lockstep comparison of the working RTL with the RTL of the freeze (``make
-lockstep``, with ``make lockstep-fault`` showing that a planted difference
-fails), the rebin 8 bank figures, synthesis with the clock gating check and
+lockstep``, with ``make lockstep-fault`` showing that two planted
+differences fail), the rebin 8 bank figures, the reset tests with their runs
+on the unmended sources, synthesis with the clock gating check and
 its fault run, the flow through global placement with its constraint,
 macro, supply and gate test enable checks (and a fault run of the last), the
 floorplan check, equivalence of the placed netlist with the RTL, and the
 early sign-off.
 
-For the ECO it then runs the patched sources' bench and coverage under the
-sign-off command, their early sign-off, a proof of their synthesis, the
-model tests, the lockstep against release 1.1 and the bank-level bench, each
-with its fault. For the 150 MHz grade (``make grade-ci``) it runs the lock,
+For ECO 1 (``make eco-ci``) it then runs the patched sources' bench and
+coverage under the sign-off command, the model tests, the lockstep against
+the block's RTL and the bank-level bench, each with its fault, the reset
+tests with their unmended runs, and ECO 1's flow through global placement
+with the placement checks and their fault, equivalence of its placed
+netlist and its early sign-off. Each configuration's CI target below runs
+its reset tests with their unmended runs too. For the 150 MHz grade (``make grade-ci``) it runs the lock,
 design and bench checks of the sign-off command on the grade's
 configuration (the ECO's bench and RTL under the grade's clocks), its flow
 through global placement with the placement checks and their fault, the
@@ -519,7 +537,7 @@ placement checks and their fault, the floorplan check with the two bands'
 fill, equivalence of its placed netlist and its early sign-off. For the
 low-power build (``make lowpower-ci``) it runs the lock, design and bench
 checks on its configuration (the locked bench on the low-power RTL), its
-lockstep against release 1.2 with the fault, its synthesis and flow through
+lockstep against ECO 1's RTL with the fault, its synthesis and flow through
 global placement with the placement checks and their fault, the floorplan
 check, the frame check against the committed frame with its fault,
 equivalence of its placed netlist and its early sign-off. For the
@@ -527,7 +545,7 @@ spare-cell base (``make spares-ci``) it runs the lock, design and bench
 checks on its configuration and its flow through global placement with the
 spare stage and the placement checks; for ECO 2 (``make eco2-ci``) its bench
 run, its reset tests with their runs on the unmended sources, and its
-lockstep against release 1.5's low-power RTL with both faults; and
+lockstep against the low-power RTL with both faults; and
 ``make mutant-tests`` runs each surviving mutant's test on the mutant, where
 it must fail, and mutant 2's proof.
 
@@ -541,53 +559,66 @@ heavy run beside it. Before release 1.6 CI took 9 minutes (9m22s) in a clean clo
 beside the low-power build's sign-off (run 32). The ECO's mutants run in ``make signoff``
 (the ECO's whole sign-off) rather than in CI, to keep CI near 20 minutes.
 
-``make signoff`` rebuilds every stage from the committed files, writes the
-hand-off views (``make views``: GDS, LEF, Liberty at slow and fast, scan
-netlist, SPEF, SDC of each mode), checks them as the chip reads them
-(``make check-views``), runs the whole sign-off command and the project's
-own checks, and fails if any of the three fails. It then does the same for
-the ECO (``make eco-signoff``: ``make eco``, ``make eco-views``, the
-sign-off of ``blumenau_spec_eco1`` and ``make eco-checks``), does the same for the
-grade (``make grade-signoff``: the grade's flow and timing ECO, ``make
+``make signoff`` rebuilds every stage from the committed files. For the
+block it runs the flow and the timing ECO (``make finished``), writes the
+hand-off views of the finished layout (``make finished-views``: GDS, LEF,
+Liberty at slow and fast, scan netlist, SPEF, SDC of each mode), checks them
+as the chip reads them (``make check-views``), runs the whole sign-off
+command and the project's own checks, and the rate with 256-point frames
+(``make rate-256``). It then does the same for ECO 1 (``make eco-signoff``:
+its flow, ``make eco-views`` with the LEF compared to the block's, the
+sign-off of ``blumenau_spec_eco1`` and ``make eco-checks``), the grade
+(``make grade-signoff``: the grade's flow and timing ECO, ``make
 grade-views``, the sign-off of ``blumenau_spec_150mhz`` and ``make
-grade-checks``), and then for the derivative (``make 4windows-signoff``: its
-flow, ``make 4windows-views``, the sign-off of ``blumenau_spec_4windows``
-and ``make 4windows-checks``, which adds its lockstep against release 1.2),
-and last for the low-power build (``make lowpower-signoff``: its flow,
-``make lowpower-views`` with the LEF compared to release 1.1's, the sign-off
-of ``blumenau_spec_lowpower`` and ``make lowpower-checks``, which adds its
-frame check and its lockstep against release 1.2), the spare-cell base
-(``make spares-signoff``) and ECO 2 (``make eco2-signoff``, whose checks add
-the reset tests and the clear paths). The configurations run in two lanes
-side by side, the block with ECO 1, the grade and the derivative, and the
-low-power build with the base and ECO 2, and ``make release-defs``, which
-holds every released layout to its hashes, comes last. ``make signoff SIGNOFF_ARGS=--release`` applies the release bars to
-all seven.
+grade-checks``), the derivative (``make 4windows-signoff``: its flow and
+timing ECO, ``make 4windows-views``, the sign-off of
+``blumenau_spec_4windows`` and ``make 4windows-checks``, which adds its
+lockstep against ECO 1's RTL), the low-power build (``make
+lowpower-signoff``: its flow, ``make lowpower-views`` with the LEF compared
+to release 1.1's, the sign-off of ``blumenau_spec_lowpower`` and ``make
+lowpower-checks``, which adds its frame check and its lockstep against ECO
+1's RTL), the spare-cell base (``make spares-signoff``: the base's flow and
+its reset mend, ``make spares-layout``) and ECO 2 (``make eco2-signoff``),
+each followed by its rate with 256-point frames. Every configuration's
+checks run its reset tests without the mend, and those with flags the
+clear reset paths. The configurations run in two lanes side by side, the
+block with ECO 1, the grade and the derivative, and the low-power build
+with the base and ECO 2, and ``make release-defs``, which holds every
+released layout to its hashes, comes last. The run fails if the command,
+the views, an own check, the release DEFs or a rate fails, in that order.
+``make signoff SIGNOFF_ARGS=--release`` applies the release bars to all
+seven.
 
-Every block target X runs on the grade as ``make grade-X`` (build folder
-``build/grade_150mhz``), and ``make grade-finished-X`` runs a check of the
-finished layout on the timing ECO's database. In the same way ``make
-4windows-X`` runs target X on the derivative (build folder
-``build/4windows``), such as ``make 4windows-final``, ``make
-4windows-scan-shift-fault`` or ``make 4windows-ir-sources``. ``make
-4windows-lockstep`` and ``make 4windows-lockstep-fault`` are its own. ``make
-lowpower-X`` runs target X on the low-power build (build folder
-``build/lowpower``), and ``make lowpower-lockstep``, ``make
-lowpower-frame-check`` and ``make lowpower-lef-compare`` are its own.
+``make finished-X`` runs a check of the block's finished layout on its
+timing ECO's database. Every block target X runs on ECO 1 as ``make eco-X``
+(build folder ``build/eco``) and on the grade as ``make grade-X`` (build
+folder ``build/grade_150mhz``), and ``make grade-finished-X`` runs a check
+of the grade's finished layout. In the same way ``make 4windows-X`` runs
+target X on the derivative (build folder ``build/4windows``), such as
+``make 4windows-final``, ``make 4windows-scan-shift-fault`` or ``make
+4windows-ir-sources``, and ``make 4windows-finished-X`` on its finished
+layout. ``make 4windows-lockstep`` and ``make 4windows-lockstep-fault`` are
+its own. ``make lowpower-X`` runs target X on the low-power build (build
+folder ``build/lowpower``), and ``make lowpower-lockstep``, ``make
+lowpower-frame-check`` and ``make lowpower-lef-compare`` are its own. ``make
+spares-X`` runs target X on the base before its reset mend, and ``make
+spares-layout`` adds the mend.
 
 Other targets:
 
 - ``make final`` (layout to GDS), ``make scan-shift``, ``make
   clock-report``, ``make worst-paths``, ``make worst-paths-early``, ``make
   congestion-map``, ``make views-fault`` and ``make test``
-- ``make layout-picture``, ``make decap-picture`` and ``make eco-picture``
+- ``make layout-picture`` and ``make decap-picture``
 - ``make decap-capacitance`` (the decap cells' capacitance and leakage in
   the circuit simulator)
-- ``make eco`` (the ECO's database, views source and GDS), ``make
-  eco-rerouted``, ``make eco-frozen`` (writes the removed cells into the
-  ECO's frozen exceptions) and ``make eco-function``
-- ``make grade-timing-eco`` and ``make grade-frame`` (writes the grade's
-  frame file from release 1.1's layout)
+- ``make eco-function`` (ECO 1's bench, coverage and mutants under the
+  sign-off command)
+- ``make frame``, ``make grade-frame`` and ``make lowpower-frame`` (write the
+  frame files from the block's layout, which keeps release 1.1's frame),
+  ``make frame-check``, ``make grade-timing-eco``
+- ``make reset-tests``, ``make reset-tests-unmended``, ``make clear-paths``
+  and ``make rate-256``, and their forms for each configuration
 - ``make bench-run PLUSARGS=+test=NAME`` (one bench run in the simulator)
   and ``make bank-figures``
 
@@ -597,11 +628,21 @@ The repository holds:
 Folder            Content
 ================= ============================================================
 ``rtl/``          SystemVerilog, one module per file, top ``blumenau_spec``
-                  (release 1.1)
 ``eco/``          the RTL, bench and model change of ECO 1 (release 1.2) as
-                  patches, which the grade and the derivative apply too
+                  patches, which the grade, the derivative and the low-power
+                  build apply too
+``unmended/``     patches that take the reset mend out of each form of the
+                  configuration block, for the base's cells and the tests
+                  that must fail without the mend
+``spares/``       the base's reset mend as a spare-cell gate netlist
 ``derivative/``   the four-window derivative's RTL and bench patches, applied
                   after ECO 1's
+``lowpower/``     the low-power build's RTL patch, applied after ECO 1's
+``eco2/``         ECO 2's RTL and bench patches, applied after the low-power
+                  patch, and the spare-cell gate netlists of ECO 2 and its
+                  reset mend; ``resets.patch`` and ``resets_bench.patch``, the
+                  mend's patches of release 1.7 (``d76063c``), are folded into
+                  the others and no longer applied
 ``tb/``           self-checking top-level testbench and its port of the model
 ``model/``        bit-exact reference model and the frame-scheduling model
 ``tests/``        model and script tests, reset, scan and lockstep benches
@@ -611,16 +652,21 @@ Folder            Content
                   functional mode in ``grade_150mhz/``
 ``flow/``         layout settings and hook scripts (floorplan, macros, pins,
                   grid, rails to the notch-side strap, scan, clock, decap,
-                  routing), the ECO stage and the timing ECO stage, with the
-                  grade's settings and frame in ``grade_150mhz/`` and the
-                  derivative's settings in ``4windows/``
+                  routing), the timing ECO stage and the spare-cell ECO
+                  stage, the block's frame in ``block/``, the grade's
+                  settings and frame in ``grade_150mhz/``, the derivative's
+                  settings in ``4windows/``, the low-power build's in
+                  ``lowpower/`` and the base's in ``spares/``; the ECO stage
+                  of releases 1.2 to 1.7 (``eco.tcl``, ``eco_cones.tcl``,
+                  ``eco_registers.tcl``, ``eco_common.tcl``) is kept but no
+                  longer built
 ``scripts/``      floorplan, views, frame and clock gating checks, scan chain
                   tracer, clock report, worst paths, decap cell simulation,
                   IR feed points, clock-sink and drop analysis, IR maps,
                   rail ends
-``signoff/``      sign-off configurations of the block, the ECO, the grade
-                  and the derivative, their shared settings, the IR feed
-                  points of each outline and the locked limits
+``signoff/``      sign-off configurations of the seven configurations, their
+                  shared settings, the IR feed points of each outline, the
+                  locked limits and the pending list
 ``doc/``          specification, interface, design review, integration notes
 ``runs/``         run table and records
 ``tools/``        tool commands, synthesis script, versions and log excerpts

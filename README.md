@@ -8,15 +8,20 @@ integrated in two accumulator banks, which flag every slot whose sums
 clipped. Spectra leave on a 32-bit AXI4-Stream, and settings and status sit
 behind AXI4-Lite. The core is hardened flat on IHP SG13G2 in an L-shaped
 outline with seven SRAMs, and the chip places it twice, mirrored. Seven
-configurations are built here: the block at 133 MHz (release 1.1), ECO 1 on
-its layout (release 1.2), a 150 MHz grade in the same frame (release 1.3),
-a four-window derivative with eight SRAMs in an outline of its own
-(release 1.4), a low-power build of release 1.2 in release 1.1's frame
-(release 1.5), and that build laid out again with 43 clusters of spare
-cells, the base that the chip tapes out, with ECO 2 made from its spares in
-metal and vias only (release 1.6). Release 1.7 mends two reset defects of
-the configuration block in ECO 2's layout, from the same spares; the other
-configurations keep them.
+configurations are built here: the block at 133 MHz, ECO 1 (the saturation
+flags) laid out in the block's frame, a 150 MHz grade in the same frame, a
+four-window derivative with eight SRAMs in an outline of its own, a
+low-power build in the block's frame, and that build laid out again with 43
+clusters of spare cells, the base that the chip tapes out, with ECO 2 made
+from its spares in metal and vias only. In every configuration the AXI4-Lite
+slave closes as either reset asserts, and the clears of the flags take a
+configuration reset at one timed `cfg_clk` edge.
+
+**The design is not signed off.** The rate with 256-point frames is missed
+in every configuration (16.00 cycles per sample against at most 10), the row
+`rate-256` of `signoff/pending` stands, and `make signoff` fails on it.
+While that row stands, no release below is signed off, whatever the sign-off
+command's verdict on each configuration.
 
 ![Routed layout of ECO 2](runs/images/eco2_40.png)
 
@@ -27,90 +32,128 @@ lighter. The other layouts are in `doc/images/` and `runs/images/`.
 
 ## Releases
 
-Each release is signed off from a clean checkout of its commit with `make
-signoff SIGNOFF_ARGS=--release` and builds again from that commit.
+Each release's run is `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of its commit, and each release builds again from its commit. The
+sign-off command's verdicts are per configuration; the design is signed off
+only when they pass and every own check and target is met, so no release is
+signed off.
 
-| Release | Commit | Sign-off run | What it brought |
-|---|---|---|---|
-| 1.0 | `817e4ee` | 09 | clock gating throughout, the views check |
-| 1.1 | `544e16d` | 11 | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
-| 1.2 | `e0de69f` | 13 | the saturation flags (`SATURATED`, `PARAMS` revision 1), made as ECO 1 on the routed release 1.1 database, and the ECO stage |
-| 1.3 | `cbdcce4` | 19 | the 150 MHz speed grade of release 1.2, laid out in full in release 1.1's frame, with a timing ECO stage; releases 1.1 and 1.2 rebuilt byte for byte |
-| 1.3.1 | `421366f` | 25 | releases 1.1 to 1.3 unchanged to the byte (`make release-defs` now holds the grade too); the four-window derivative's first pass, signed off under the release bars (not a release of its own) |
-| 1.4 | `cdf2f76` | 29 | the four-window derivative at its locked outline, with no split strap pair in its grid, its clocks balanced after routing and window 3 in every bench run that concerns it; all four configurations signed off in one release run, and `make release-defs` holding 1.1 to 1.4 |
-| 1.5 | `29a596e` | 33 | a low-power build of release 1.2 at 33.79 mW on the workload (35.96 mW before), drop-in in release 1.1's frame, cycle-equal at every port |
-| 1.6 | `8d4f7af` | 38 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only; a test for each surviving mutant; seven configurations in one release run, `make release-defs` holding 1.1 to 1.6 |
-| 1.7 | `d76063c` | 41 | the reset mend in ECO 2's layout, in metal only (the AXI4-Lite handshake closed at either reset's assertion, both clears reset at one timed edge); the rate with 256-point frames measured and listed as a miss; seven configurations signed off in two lanes, `make release-defs` holding 1.1 to 1.7 |
+| Release | Commit | Release run | Signed off | What it brought |
+|---|---|---|---|---|
+| 1.0 | `817e4ee` | 09 | no: the rate with 256-point frames misses | clock gating throughout, the views check |
+| 1.1 | `544e16d` | 11 | no: as 1.0 | decap cells inside the block, 0.2 ns of input hold in the views, scan chains that start at their ports, every bench run passing in both simulators |
+| 1.2 | `e0de69f` | 13 | no: as 1.0 | the saturation flags (`SATURATED`, `PARAMS` revision 1) as ECO 1 on the routed release 1.1 database |
+| 1.3 | `cbdcce4` | 19 | no: as 1.0 | the 150 MHz speed grade, laid out in full in release 1.1's frame, with a timing ECO stage |
+| 1.3.1 | `421366f` | 25 | no: as 1.0 | releases 1.1 to 1.3 unchanged to the byte; the four-window derivative's first pass |
+| 1.4 | `cdf2f76` | 29 | no: as 1.0 | the four-window derivative at its locked outline |
+| 1.5 | `29a596e` | 33 | no: as 1.0 | a low-power build at 33.79 mW on the workload, drop-in in release 1.1's frame |
+| 1.6 | `8d4f7af` | 38 | no: as 1.0 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only |
+| 1.7 | `d76063c` | 41 | no: as 1.0; the rate was measured from here on, and the reset defects stood in six configurations | the reset mend in ECO 2's layout; the rate with 256-point frames measured |
+| 1.8 | `e865ca6` | 43, not run to its end (see Open) | no: the rate with 256-point frames misses | the reset mend in every configuration: new layouts of the block, ECO 1, the grade, the derivative and the low-power build, the base mended in metal from its spares; `make signoff` runs and judges the rate with 256-point frames |
 
 ## Targets and results
 
-The block's, ECO 1's, the grade's and the derivative's figures stand at
-release 1.4 (`cdf2f76`, run 29 rebuilt them to the byte), the low-power
-build's at run 32, whose layout release 1.5 rebuilt to the byte. The base's
-come from run 36 at commit `ce0e21f`, whose DEF release 1.6 (`8d4f7af`, run
-38) rebuilt to the byte. ECO 2's come from run 40 at `403fb8b`, with the
-reset mend, whose DEF release 1.7 (`d76063c`, run 41) rebuilt to the byte and
-signed off with all seven configurations in 2 hours 19 minutes, and the rate
-with 256-point frames from run 39. Later commits change documents and run
-records only. Each column takes its figures from the run in its
-heading unless a cell names another; notes on each row are in
-`runs/index.rst`.
+Every figure comes from run 42, one `make signoff` with the sign-off
+command's `--record` over every check but coverage, mutants, DRC, LVS and
+faults, on one build of `1ded684`, whose DEFs are those of release 1.8
+(`e865ca6`, which changes the clear paths check and the record files only);
+the clear paths ran at `2b6d039`. Cells that name another run come from it.
+The base's and ECO 2's layouts are release 1.6's and 1.7's to the byte.
+Notes on each row are in `runs/index.rst`.
 
-| Target | Limit | Block, 11 | ECO 1, 12 | 150 MHz, 18 | Four windows, 28 | Low power, 32 | Base, 36 | ECO 2, 40 |
+| Target | Limit | Block | ECO 1 | 150 MHz | Four windows | Low power | Base | ECO 2 |
 |---|---|---|---|---|---|---|---|---|
-| Setup, functional, slow | slack >= 0 | +0.844 ns | +0.524 ns | +0.627 ns | +0.866 ns | +0.834 ns | +0.651 ns | +0.651 ns |
-| Accumulate loop, slow | slack >= 0 | +1.350 ns (12) | +1.239 ns | +0.971 ns | +1.557 ns | +1.350 ns | +1.315 ns | +1.296 ns |
-| CIC integrator, FFT butterfly, slow | slack >= 0 | +0.842, +0.866 ns (09) | - | +0.649, +0.669 ns | +0.973, +0.865 ns | +0.990, +0.847 ns | +0.758, +0.728 ns | +0.758, +0.720 ns |
-| Hold, both modes, fast | slack >= 0 | +0.075 ns | +0.074 ns | +0.056 ns | +0.061 ns | +0.049 ns | +0.051 ns | +0.051 ns |
-| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.63 ns | +25.82 ns | +25.65 ns | +25.55 ns | +25.46 ns | +24.85 ns |
+| Setup, functional, slow | slack >= 0 | +0.703 ns | +0.963 ns | +0.541 ns | +0.795 ns | +0.702 ns | +0.651 ns | +0.651 ns |
+| Accumulate loop, slow | slack >= 0 | +1.193 ns | +1.399 ns | +1.371 ns | +1.392 ns | +1.388 ns | +1.314 ns | +1.296 ns |
+| CIC integrator, FFT butterfly, slow | slack >= 0 | +1.032, +1.026 ns | +1.045, +0.962 ns | +0.626, +0.693 ns | +0.871, +0.795 ns | +0.802, +0.704 ns | +0.758, +0.728 ns | +0.758, +0.720 ns |
+| Hold, both modes, fast | slack >= 0 | +0.051 ns | +0.055 ns | +0.069 ns | +0.056 ns | +0.043 ns | +0.051 ns | +0.051 ns |
+| Setup, scan shift, slow | slack >= 0 at 50 ns | +25.71 ns | +25.21 ns | +25.59 ns | +24.74 ns | +25.58 ns | +25.42 ns | +24.85 ns |
 | 256-point transform | at most 4,800 cycles | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 |
 | Workload mix, cycles per sample | at most 10 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 |
-| Two windows at 256 points, cycles per sample | at most 10 | 16.00 (39) | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 |
-| Bank updates, rebin 8 | 1 per cycle, none lost | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 |
-| Standard cells | at most 48,000 (four windows 67,500) | 38,345 | 38,517 | 38,874 | 43,731 | 37,453 | 37,453 | 37,475 |
-| Outline, placed share of the L | 2,919,341 um2 (four windows 3,362,447) | 2,021.76 x 1,443.96 um, 54.3% | same box | same, 54.9% (15) | 2,169.60 x 1,549.80 um, 54.6% (21) | same box, 54.6% | same box, 55.0% | same box and cells |
-| Clock gates, flops behind one | every group of 8 bits or more | 488, 97.2% | 489, 96.9% | 479, 96.9% | 516, 97.1% | 503, 96.9% | 503, 96.9% | 503, 96.8% |
-| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.98% | 1,677 pF | 1,692 pF, 10.0% (16) | 1,972 pF, 9.91% (29) | 1,677 pF, 9.50% | 1,677 pF, 9.57% | 1,677 pF, 9.56% |
-| Static IR drop, VDD, VSS | at most 3% with the chip | 0.115%, 0.109% | 0.115%, 0.108% | 0.225%, 0.132% | 0.117%, 0.104% | 0.117%, 0.103% | 0.105%, 0.105% | 0.106%, 0.105% |
-| DRC with the kit's extra rules, LVS | clean, match | clean (10), match | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match |
-| Line, branch coverage | 90% each | 99.9%, 97.3% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.2% | 99.9%, 97.1% | 99.9%, 97.1% | 99.4%, 96.8% |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 90.0%, 100% (34) | 90.0%, 100% | 90.0%, 95.0% |
-| Skew, clk and cfg_clk, slow | at most 300 ps | 155, 75 ps | 156, 233 ps | 225, 42 ps | 213, 59 ps | 287, 79 ps | 278, 53 ps | 284, 47 ps |
-| clk against cfg_clk, slow, fast | at most 150 ps | -95, -26 ps | -107 ps, - | -51, -7 ps | +21, +16 ps | +35, +15 ps | +78, +40 ps | +80, +41 ps |
+| Two windows at 256 points, cycles per sample | at most 10 | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** |
+| Standard cells, synthesis | at most 48,000 (four windows 67,500) | 38,318 | 38,557 | 38,928 | 45,617 | 38,955 | 38,955 | 39,098 |
+| Outline | 2,919,341 um2 (four windows 3,362,447) | 2,021.76 x 1,443.96 um | same box | same box | 2,169.60 x 1,549.80 um | same box | same box | same box |
+| Clock gates, flops behind one | every group of 8 bits or more | 481, 97.2% | 473, 96.9% | 473, 96.9% | 516, 97.1% | 503, 96.9% | the low-power build's | the low-power build's |
+| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.93% | 1,677 pF, **10.23%, missed** | 1,692 pF, **10.002%, missed** | 1,972 pF, 10.00% | 1,677 pF, 9.52% | 1,677 pF, 9.57% | 1,677 pF, 9.56% |
+| Static IR drop, VDD, VSS | at most 3% with the chip | 0.158%, 0.122% | 0.185%, 0.127% | 0.359%, 0.146% | 0.127%, 0.105% | 0.117%, 0.104% | 0.105%, 0.105% | 0.106%, 0.105% |
+| DRC with the kit's extra rules, LVS | clean, match | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | clean, match (41, same GDS source) | clean, match (41, same DEF) |
+| Line, branch coverage; mutants | 90% each; 85% of 30, 70% of 20 | passed in CI (`make ci` at `1ded684`), figures not recorded | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 |
+| Skew, clk and cfg_clk, slow | at most 300 ps | 195, 46 ps | 200, 71 ps | 171, 66 ps | 232, 85 ps | 244, 100 ps | 279, 52 ps | 284, 47 ps |
+| clk against cfg_clk, slow, fast | at most 150 ps | -19, +6 ps | +14, +18 ps | -6, +10 ps | -28, +8 ps | +132, +65 ps | +78, +40 ps | +80, +41 ps |
 | Scan shift, reset check, views | every chain, no unknown, every item | pass | pass | pass | pass | pass | pass | pass |
-| Bus closed at a reset's assertion, clears reset at one timed edge | both | no | no | no | no | no | no | yes |
-| Ports equal to the earlier RTL | every cycle | the freeze's | release 1.1's | RTL is 1.2's | 1.2's, window 3 off | 1.2's | 1.5's | 1.5's but 0x004, 0x00C, handshake in resets |
-| Frame equal to release 1.1's | equal | - | frozen | equal | own outline | equal, straps too | equal, straps too | equal; frozen to the base |
-| Input hold in the views | at least 0.2 ns | 0.246 ns | 0.248 ns | 0.223 ns | 0.251 ns | 0.325 ns | 0.360 ns | 0.363 ns |
-| Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.70 mW | 35.96 mW | 40.60 mW | 41.64 mW | 33.79 mW | 34.07 mW | 34.02 mW |
-| ECO cells added, removed, moved | ECO 1: 600, 300, 2,400; ECO 2: 0 each | - | 431, 197, 0 | 5, 0, 0 | - | - | - | 0, 0, 0 |
+| Bus closed at a reset's assertion, clears reset at one timed edge | both | yes | yes | yes | yes | yes | yes | yes |
+| Input hold in the views | at least 0.2 ns | 0.292 ns | 0.244 ns | 0.257 ns | 0.240 ns | 0.337 ns | 0.360 ns | 0.363 ns |
+| Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.50 mW | 36.67 mW | 40.62 mW | 42.06 mW | 33.88 mW | 34.07 mW | 34.02 mW |
 
-## Closed at release 1.7
+## Closed at release 1.8
 
-- In ECO 2's layout the AXI4-Lite ready and valid outputs fall as either reset asserts, and both clears take a configuration reset from a register on `cfg_clk`, so a toggle and its mask reset at one timed edge; 13 spares in metal, equivalence and frozen checks passing (run 40).
-- `bus_resets` and `clear_resets` fail on ECO 2's sources without the mend and pass with it, and `make eco2-clear-paths` fails on release 1.6's layout (run 40).
-- The rate with 256-point frames is measured (run 39) and listed as a miss.
-- All seven configurations passed the sign-off under the release bars in one run from a clean clone of `d76063c`, the own rows of `signoff/pending` leaving every verdict at SIGNOFF PASS, and `make release-defs` holds releases 1.1 to 1.7 (run 41).
+- Both reset mends in every configuration's RTL: the AXI4-Lite handshake
+  registers take both synchronized resets, combined, on their asynchronous
+  reset, and the clears' toggles and masks take the configuration reset from
+  `clear_rst_n`, a register on `cfg_clk`. The block, ECO 1, the grade, the
+  derivative and the low-power build are laid out again from them; the
+  base keeps release 1.6's cells and DEF and is mended in metal from 12
+  spares (`spares/resets.tcl`); ECO 2 keeps release 1.7's layout.
+- `bus_resets` and `clear_resets` fail on each configuration's sources with
+  the mend taken out (`unmended/`) and pass with it, and `make clear-paths`
+  in each configuration's form shows every clear input timed from the clear
+  reset register, `cfg_clk` to `cfg_clk`, with its fault run failing on the
+  base before the mend (run 42).
+- The block and ECO 1 keep release 1.1's frame (`flow/block/frame.txt`,
+  `make frame-check`); the block and the derivative are finished by the
+  timing ECO stage (`make finished`, `make 4windows-finished-X`).
+- `make signoff` runs the rate with 256-point frames on every
+  configuration, and `make rate-256` fails above 10 cycles per sample.
+- In run 42 the sign-off command passed every check it ran on all seven
+  configurations (25 each, verdict PARTIAL since coverage, mutants, DRC,
+  LVS and faults were left out), with views and every own check passing
+  once the clear paths check was mended at `2b6d039`; `make ci` passed in a
+  clean clone of `1ded684` in 30 minutes.
 
 ## Open
 
-- Two 256-point windows at decimations 16 and 128 complete one sample in 16.00 cycles, not 10: a 256-word window buffer holds one 256-point frame, which can wait only R - 8 cycles for an engine held about 4,700 cycles, a limit of the required memories (run 39, `rate-256` in `signoff/pending`).
-- The block, ECO 1, the grade, the derivative, the low-power build and the base keep both reset defects: a core reset reaches the AXI4-Lite handshake at the next `cfg_clk` edge, and the clears' masks can take a configuration reset one edge after their toggles in silicon. The integration notes give the rules that avoid the first.
-- Power is 0.09 mW under the 34.16 mW goal on the base: a spare flop draws about 5.3 uW, twice the plan's figure, so `clk` spare flops stand in 22 clusters, not in all 43 (run 36).
-- The spare flop is `sdfrbpq_1`, the design's own scan flop, not the plan's `sdfrbp_1`; 1.29% of logic cells lie beyond 140 um of a cluster.
-- ECO 2's longest new connection is 439.7 um, beyond the plan's 400 um; the reset mend's is 434.0 um. One `cfg_clk` spare flop is left.
-- Mutants 11 and 13 are caught only by probes that see inside the design; ECO 2's mutant 106 survives with no proof.
-- The power check weighs the SRAMs' pin states as independent, so SRAM enables (about 0.37 mW) were left out (run 30).
-- `clk` skew at the slow corner is 278 to 287 ps in the low-power build, base and ECO 2, under the own 300 ps limit.
-- The derivative's bench leaves window 3 idle in some phases, its lockstep sees only logic shared with release 1.2, and its layout is not drop-in.
-- The releases' rails above the notch end 45 to 55 um past their last strap; the frame files must be written again if release 1.1's layout changes.
-- The clock balance aims rest on few layouts: the derivative's on three, the low-power build's on run 31's trials.
-- The grade's `scan_en` input hold is 23 ps above the own limit (run 18); the timing ECO has not closed a real miss.
-- Test patterns of the grade, low-power build, base and ECO 2 must come from their own scan netlists.
-- ECO 1's worst path is its own event path (+0.52 ns), its read-data cones copy four `scan_mode` multiplexers, and its `cfg_clk` skew is 233 ps.
-- Dynamic drop is not analysed; the IR figures rest on an assumed chip grid; the SRAM timing rests on the kit's Liberty views alone.
-- The rebin 8 bank figures come from an own check; a sum of exactly 0xFFFF_FFFF is reached by the bank-level bench only; one hold branch cannot be covered.
-- `signoff/pending` holds, under the project's own keys, the surviving mutants and the rate with 256-point frames.
+- **Not signed off.** Two 256-point windows at decimations 16 and 128
+  complete one sample in 16.00 cycles, not 10: a 256-word window buffer
+  holds one 256-point frame, which can wait only R - 8 cycles for an engine
+  held about 4,700 cycles, a limit of the required memories (`rate-256` in
+  `signoff/pending`; `make signoff` fails on it).
+- Release 1.8's release run (run 43, `make signoff SIGNOFF_ARGS=--release`
+  in a clean clone of `e865ca6`) was started and did not run to its end, so
+  DRC, LVS, coverage, mutants and the faults have not run on the new
+  layouts of the block, ECO 1, the grade, the derivative and the low-power
+  build, and no release verdict of the sign-off command stands for 1.8.
+- ECO 1's decap leaves a droop of 10.23% on the average cycle (36.67 mW,
+  1,677 pF), and the grade's 10.002% (40.62 mW, 1,692 pF, 0.4 pF short),
+  over the 10% target: their flows take their decap amounts from earlier
+  power figures (`eco1-droop`, `grade-droop` in `signoff/pending`).
+- Power is 0.09 mW under the 34.16 mW goal on the base: a spare flop draws
+  about 5.3 uW, so `clk` spare flops stand in 22 clusters, not in all 43
+  (run 36).
+- The spare flop is `sdfrbpq_1`, the design's own scan flop, not the plan's
+  `sdfrbp_1`; 1.29% of logic cells lie beyond 140 um of a cluster.
+- ECO 2's longest new connection is 439.7 um, beyond the plan's 400 um; its
+  reset mend's is 434.0 um and the base's 430.4 um. One `cfg_clk` spare flop
+  is left in ECO 2.
+- Mutants 11 and 13 are caught only by probes that see inside the design;
+  ECO 2's mutant 106 survives with no proof.
+- The power check weighs the SRAMs' pin states as independent, so SRAM
+  enables (about 0.37 mW) were left out (run 30).
+- `clk` skew at the slow corner is 244 to 284 ps in the low-power build,
+  base and ECO 2, under the own 300 ps limit.
+- The derivative's bench leaves window 3 idle in some phases, its lockstep
+  sees only logic shared with ECO 1, and its layout is not drop-in.
+- The lockstep benches of the block and ECO 1 leave the handshake out from
+  a reset's assertion until both copies agree, within 64 `clk` cycles, since
+  their references take a core reset at the next `cfg_clk` edge.
+- Test patterns of every configuration must come from its own scan netlist.
+- Dynamic drop is not analysed; the IR figures rest on an assumed chip grid;
+  the SRAM timing rests on the kit's Liberty views alone.
+- The rebin 8 bank figures come from an own check; a sum of exactly
+  0xFFFF_FFFF is reached by the bank-level bench only; one hold branch
+  cannot be covered.
+- ECO 1's former ECO stage (`eco/` scripts in `tools/`) and ECO 2's reset
+  patches `eco2/resets*.patch` are no longer built; they ran last at
+  `d76063c` (release 1.7).
 
 ## Building and testing
 
@@ -128,14 +171,17 @@ The test command, which CI runs, is:
 `make signoff` rebuilds every configuration from the committed files, writes
 and checks its hand-off views, runs the sign-off command and the project's
 own checks, and fails if any of them fails. `make signoff
-SIGNOFF_ARGS=--release` applies the release bars. Every block target X runs
+SIGNOFF_ARGS=--release` applies the release bars. Every block target X runs on ECO 1 as `make eco-X`,
 on the grade as `make grade-X`, on the derivative as `make 4windows-X`, on
 the low-power build as `make lowpower-X` and on the base as `make spares-X`;
 ECO 2 has `make eco2-layout`, `eco2-checks`, `eco2-signoff`,
 `eco2-reset-tests` and `eco2-clear-paths`.
+The block's layout is finished by the timing ECO stage: `make finished`,
+and `make finished-X` runs target X on the finished layout. `make rate-256`
+and its form for each configuration fail above 10 cycles per sample.
 Other targets: `make final` (GDS), `make views`, `make test`, `make
 lockstep`, `make scan-shift`, `make clock-report`, `make worst-paths`, `make
-bank-figures`, `make rate-256`, `make eco`, `make release-defs` and `make
+bank-figures`, `make rate-256`, `make release-defs` and `make
 bench-run PLUSARGS=+test=NAME`. What `make ci` and `make signoff` run, and the other
 targets, are listed in `runs/index.rst`. The integration notes are in
 `doc/integration.rst`.
