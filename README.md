@@ -146,6 +146,9 @@ Notes on each row are in `runs/index.rst`.
   a reset's assertion until both copies agree, within 64 `clk` cycles, since
   their references take a core reset at the next `cfg_clk` edge.
 - Test patterns of every configuration must come from its own scan netlist.
+- The integration notes still give the per-configuration figures (power,
+  drop, input hold, clock arrival) of the layouts before release 1.8; the
+  README's table and run 42 give those of the current layouts.
 - Dynamic drop is not analysed; the IR figures rest on an assumed chip grid;
   the SRAM timing rests on the kit's Liberty views alone.
 - The rebin 8 bank figures come from an own check; a sum of exactly
