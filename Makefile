@@ -844,6 +844,26 @@ views-fault:
 	    ! grep -qF "FAIL $$fault" $(VIEWS_FAULT_DIR)/views.txt || { echo "reported without the fault: $$fault"; exit 1; }; \
 	done < tests/cases/views_fault.txt
 
+# DROOP
+# The droop of the average workload cycle on the decap of the DEF that the
+# configuration's sign-off file names, from the power and period of its last
+# sign-off run (scripts/droop.py), at most 10%. The check must fail on a copy
+# of that DEF in which every decap_8 is a fill_8.
+.PHONY: droop droop-fault
+DROOP_ARGS = signoff/$(LEVEL).toml $(SIGNOFF_DIR)/report.json $(foreach file,$(FLOW_CONFIG_FILES),--config $(file))
+
+droop:
+	python3 scripts/droop.py $(DROOP_ARGS) > $(SIGNOFF_DIR)_droop.txt; status=$$?; \
+	cat $(SIGNOFF_DIR)_droop.txt; exit $$status
+
+droop-fault: droop
+	def=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' signoff/$(LEVEL).toml) && \
+	sed 's/ sg13g2_decap_8 / sg13g2_fill_8 /' $$def > $(SIGNOFF_DIR)_droop_fault.def
+	! python3 scripts/droop.py $(DROOP_ARGS) --def $(SIGNOFF_DIR)_droop_fault.def > $(SIGNOFF_DIR)_droop_fault.txt
+	cat $(SIGNOFF_DIR)_droop_fault.txt
+	grep -q '^DROOP FAIL' $(SIGNOFF_DIR)_droop_fault.txt
+	rm -f $(SIGNOFF_DIR)_droop_fault.def
+
 # DECAP CELLS
 # Capacitance and leakage of the kit's decap cells at each corner, from the
 # circuit simulator. The flow settings take the slow corner's capacitance.
@@ -932,7 +952,7 @@ eco-checks: eco-source
 	status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
 	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
-	    reset-tests-unmended clear-paths || status=1; \
+	    reset-tests-unmended clear-paths droop-fault || status=1; \
 	$(MAKE) --no-print-directory -k eco-frame-check eco-lockstep-fault eco-saturation || status=1; \
 	exit $$status
 
@@ -1286,7 +1306,7 @@ grade-checks: grade-source
 	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
 	    check-floorplan reset-tests-unmended || status=1; \
 	$(MAKE) --no-print-directory -k $(GRADE_OVERRIDES) $(GRADE_FINISHED) reset-check-netlist scan-shift-fault \
-	    clock-report views-fault worst-paths clear-paths || status=1; \
+	    clock-report views-fault worst-paths clear-paths droop-fault || status=1; \
 	$(MAKE) --no-print-directory -k grade-frame-check grade-constraints-check || status=1; \
 	exit $$status
 
@@ -1400,7 +1420,7 @@ DERIV_FINISHED = LAYOUT_DIR=$(DERIV_DIR)/$(TIMING_ECO_NAME) \
 	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
 	    check-floorplan reset-tests-unmended || status=1; \
 	$(MAKE) --no-print-directory -k $(DERIV_OVERRIDES) $(DERIV_FINISHED) reset-check-netlist scan-shift-fault \
-	    clock-report views-fault worst-paths clear-paths || status=1; \
+	    clock-report views-fault worst-paths clear-paths droop-fault || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory -k 4windows-bench-fault || status=1; \
 	exit $$status
@@ -1770,7 +1790,7 @@ lowpower-checks: lowpower-source
 	status=0; \
 	$(MAKE) --no-print-directory -k $(LP_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
 	    check-floorplan reset-check-netlist scan-shift-fault clock-report views-fault worst-paths \
-	    reset-tests-unmended clear-paths || status=1; \
+	    reset-tests-unmended clear-paths droop-fault || status=1; \
 	$(MAKE) --no-print-directory -k lowpower-frame-check lowpower-lockstep-fault || status=1; \
 	exit $$status
 
@@ -2036,7 +2056,7 @@ spares-checks: spares-layout lowpower-source
 
 spares-checks-inner:
 	$(MAKE) --no-print-directory -k $(SPR_LAYOUT_OVERRIDES) clock-gating-fault reset-check-fault bank-figures \
-	    reset-check-netlist scan-shift-fault clock-report views-fault worst-paths
+	    reset-check-netlist scan-shift-fault clock-report views-fault worst-paths droop-fault
 
 # CI: the flow through global placement with its spare stage, the spare
 # report of the placed layout, the placement checks in both modes and their
@@ -2411,7 +2431,7 @@ eco2-checks: eco2-layout eco2-source eco2-synth
 
 eco2-checks-inner:
 	$(MAKE) --no-print-directory -k $(E2_LAYOUT_OVERRIDES) clock-gating-fault reset-check-fault \
-	    bank-figures reset-check-netlist scan-shift-fault clock-report views-fault worst-paths
+	    bank-figures reset-check-netlist scan-shift-fault clock-report views-fault worst-paths droop-fault
 
 eco2-signoff: eco2-layout eco2-source eco2-synth
 	mkdir -p build/signoff
@@ -2469,7 +2489,7 @@ signoff-block-lane:
 	$(MAKE) --no-print-directory -k clock-gating-fault reset-check-fault frozen-rtl-check lockstep lockstep-fault \
 	    bank-figures reset-tests-unmended check-floorplan frame-check || status=1; \
 	$(MAKE) --no-print-directory -k $(BLOCK_FINISHED) reset-check-netlist scan-shift-fault clock-report views-fault \
-	    worst-paths || status=1; \
+	    worst-paths droop-fault || status=1; \
 	echo $$status > build/signoff/checks.status
 	$(MAKE) --no-print-directory rate-256; echo $$? > build/signoff/rate_256.status
 	$(MAKE) --no-print-directory eco-signoff; echo $$? > build/signoff/eco.status

@@ -1757,6 +1757,10 @@ reads them, and 0.2 ns of      ``views-fault`` shows that planted faults fail
 hold at every input
 Decap capacitance placed       the decap report of ``final``, which fails
                                when the rows hold less than the target
+Droop of the average workload  ``droop``, from the sign-off run's power and
+cycle at most 10%              period and the decap cells of the signed-off
+                               DEF; ``droop-fault`` shows that the DEF with
+                               its ``decap_8`` cells made fill fails
 The grade's outline, macros    ``grade-frame-check`` against release 1.1's
 and pins equal release 1.1's   routed DEF, ``grade-frame-placed`` against the
                                frame file, ``grade-lef-compare`` on the LEF;
@@ -1774,6 +1778,11 @@ clear reset register           the base before the mend fails
 One sample in 10 cycles with   ``rate-256``, which fails above 10
 256-point frames
 ============================== ================================================
+
+The droop check takes the power at the sign-off command's power corner
+(typical, 1.20 V) and the formula of `Decoupling`_, and the capacitance of
+each decap cell at the slow corner. Each configuration's own checks run it
+after its sign-off run.
 
 Each check of the block runs on the grade too, as ``grade-X`` (see Speed
 grade).
