@@ -883,7 +883,8 @@ ir-sources: $(FINAL_STAMP)
 # ECO 1: SATURATION FLAGS
 # Release 1.2's function, rtl/ with ECO 1's patches (eco/), in a copy under
 # build/eco/source, laid out in full with the block's flow settings, so in
-# release 1.1's outline, macro placement, pins and grid. Each eco-X target
+# release 1.1's outline, macro placement, pins and grid, and with its own
+# decap target (flow/eco1/config.mk). Each eco-X target
 # runs target X of this file with ECO 1's sources and folders, such as make
 # eco-place or make eco-scan-shift-fault. rtl/, tb/ and eco/ stay as they
 # are.
@@ -893,8 +894,11 @@ ECO_DIR := $(PROJECT)/build/eco
 ECO_SOURCE := build/eco/source
 # The patches add no source file, so the patched RTL has the release's files.
 ECO_RTL := $(patsubst $(PROJECT)/%,$(PROJECT)/$(ECO_SOURCE)/%,$(RTL))
+# The block's settings and frame, and ECO 1's decap target.
+ECO_CONFIG_FILES := flow/config.mk flow/block/config.mk flow/eco1/config.mk
 
 ECO_OVERRIDES = LEVEL=$(DESIGN)_$(ECO_NAME) RTL="$(ECO_RTL)" \
+    FLOW_CONFIG_FILES="$(ECO_CONFIG_FILES)" FLOW_SETTINGS="$(ECO_CONFIG_FILES) flow/block/frame.txt tools/tools.mk" \
     SYNTH_DIR=$(ECO_DIR)/synth LAYOUT_DIR=$(ECO_DIR)/layout \
     EQUIVALENCE_DIR=$(realpath $(PROJECT)/build)/eco/equivalence PICTURE_DIR=$(ECO_DIR)/pictures \
     VIEWS_DIR=$(ECO_DIR)/views VIEWS_FAULT_DIR=$(ECO_DIR)/views_fault SCAN_DIR=$(ECO_DIR)/scan_shift \
@@ -1135,9 +1139,10 @@ finished-%: $(TIMING_ECO_STAMP)
 	$(MAKE) --no-print-directory $* $(BLOCK_FINISHED)
 
 # RELEASED LAYOUTS
-# The final DEFs of ECO 1 and the low-power build, the block's, the speed
-# grade's and the derivative's routed and timing-ECO DEFs, and the mended
-# base's must stay byte for byte those of release 1.8. The base's and ECO
+# The final DEFs of the low-power build, the block's and the derivative's
+# routed and timing-ECO DEFs, and the mended base's must stay byte for byte
+# those of release 1.8, and ECO 1's final DEF and the speed grade's routed
+# and timing-ECO DEFs those of release 1.9. The base's and ECO
 # 2's DEFs before their reset mends must stay those of release 1.6, and ECO
 # 2's mended DEF that of release 1.7. runs/release_defs.sha256 holds their
 # hashes, written by sha256sum from those layouts; a copy of each with one

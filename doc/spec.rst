@@ -702,7 +702,11 @@ the testbench and the model is a pair of patches in ``eco/``, which ``make``
 applies to a copy under ``build/eco/source``. ECO 1 is laid out in full with
 the block's flow settings, so it keeps release 1.1's outline, macro
 positions, signal pins and grid (``flow/block/frame.txt``), and the chip
-takes its views without a change to its floorplan. ``make eco-X`` runs
+takes its views without a change to its floorplan. Its one setting of its
+own (``flow/eco1/config.mk``) is its decap target: its workload drew
+36.67 mW in run 42, 191.0 pF a cycle, which the block's 1,677 pF held to a
+droop of 10.23%, so the target is 9 x 191.0 pF and 2% for the power that
+the layout itself moves, 1,754 pF. ``make eco-X`` runs
 target X on its sources, such as ``make eco-final`` or ``make
 eco-scan-shift-fault``.
 
@@ -993,6 +997,11 @@ Capacitance placed                      1,677.0 pF   1,692.0 pF
 Cells                                   53,202       53,648
 Slots left to plain fill                7,298        6,852
 ======================================= ============ ============
+
+The layout of the reset mend drew 40.62 mW (run 42), 188.1 pF a cycle, for
+which 1,692 pF left a droop of 10.002%. Since release 1.9 the target is
+9 x 188.1 pF and 2% for the power that the layout itself moves, 1,727 pF,
+which the decap step placed in 54,730 cells with 5,796 slots left (run 44).
 
 Each slot left is a ``decap_8`` or a ``decap_4``, so the rows of run 17 still
 hold between 115 and 230 pF more. The grade's cells leave room for its own

@@ -2,7 +2,8 @@ include = ["signoff/blumenau_spec_eco1.limits.toml", "signoff/common.toml", "sig
 design = "build/eco/source/design.json"
 
 # Release 1.2's function (eco/, copied by make eco-source), laid out in full
-# with the block's flow settings in release 1.1's frame.
+# with the block's flow settings in release 1.1's frame, and its own decap
+# target (flow/eco1/config.mk).
 [files]
 synth = "build/eco/synth/blumenau_spec.v"
 def = "build/eco/layout/final.def"

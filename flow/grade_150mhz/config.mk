@@ -26,9 +26,12 @@ export PIN_FRAME = $(GRADE_FLOW_DIR)/frame.txt
 export FLOORPLAN_UTILIZATION = 55
 
 # DECOUPLING
-# The workload draws 40.60 mW at 150 MHz (run 16), a switched capacitance of
-# 188.0 pF a cycle, so a 10% droop needs 9 x 188.0 = 1,692 pF.
-export DECAP_TARGET_PF = 1692
+# The workload drew 40.60 mW at 150 MHz in run 16, a switched capacitance of
+# 188.0 pF a cycle, so a 10% droop needed 9 x 188.0 = 1,692 pF. The mended
+# layout drew 40.62 mW (run 42), 188.1 pF a cycle, and 1,692 pF left a droop
+# of 10.002%. The target is 9 x 188.1 pF and 2% for the power that the layout
+# itself moves: 1,727 pF.
+export DECAP_TARGET_PF = 1727
 
 # CLOCK BALANCE
 # The routed gap between the clocks fell 170 ps short of the estimate at the
