@@ -24,7 +24,7 @@ blumenau_spec_150mhz,exceptions,7
 blumenau_spec_150mhz,hold_slack_ns,0.069331
 blumenau_spec_150mhz,max_delays_ns,3.75
 blumenau_spec_150mhz,period_ns,6.666
-blumenau_spec_150mhz,power_mw,40.6166
+blumenau_spec_150mhz,power_mw,40.6174
 blumenau_spec_150mhz,setup_slack_ns,0.541473
 blumenau_spec_150mhz,synth_cells,38928
 blumenau_spec_150mhz,timed_endpoints,33268
@@ -54,11 +54,11 @@ blumenau_spec_eco1,exceptions,7
 blumenau_spec_eco1,hold_slack_ns,0.054883
 blumenau_spec_eco1,max_delays_ns,3.75
 blumenau_spec_eco1,period_ns,7.5
-blumenau_spec_eco1,power_mw,36.6714
+blumenau_spec_eco1,power_mw,36.6733
 blumenau_spec_eco1,setup_slack_ns,0.963016
 blumenau_spec_eco1,synth_cells,38557
 blumenau_spec_eco1,timed_endpoints,33268
-blumenau_spec_eco1,wire_length_um,2.05753e+06
+blumenau_spec_eco1,wire_length_um,2.05755e+06
 blumenau_spec_eco2,bench_cycles_per_sample,9.85
 blumenau_spec_eco2,bench_transform_cycles,4672
 blumenau_spec_eco2,cell_area_um2,798448
