@@ -469,7 +469,10 @@ has not run yet says so.
        integration notes give the grade's power.
      - The grade's power (40.60 mW at 150 MHz, run 16), its decap target of
        1,692 pF (``DECAP_TARGET_PF``), placed in full (run 17), and the droop
-       of 10.0% in runs 16 and 17.
+       of 10.0% in runs 16 and 17. The layout of release 1.8 drew 40.62 mW,
+       a droop of 10.002% (run 42); since release 1.9 the target is 1,727 pF
+       and ``make grade-droop`` computes the droop from the sign-off run and
+       the signed-off DEF, 9.818% (run 44).
    * - SG-3
      - A grade RTL patch that adds a pipeline stage shifts the first
        ``m_axis`` beat, and a lockstep against release 1.2 cycle by cycle

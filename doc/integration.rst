@@ -30,6 +30,28 @@ The notch carries no obstruction in the LEF, so the formatter's cells may be
 placed there. The timing models do not contain the block's internal paths
 between ``clk`` and ``cfg_clk``.
 
+Figures of the current layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The subsections below give each configuration's figures at the release
+that brought it. The layouts of release 1.9, signed off in its release run
+(run 45), give these, at the typical corner for power and at the slow
+corner for clock arrival:
+
+============================ ======== ======== ======== ======== ======== ======== ========
+Figure                       Block    ECO 1    Grade    4 win.   Low pwr  Base     ECO 2
+============================ ======== ======== ======== ======== ======== ======== ========
+Power, workload, mW          35.50    36.67    40.62    42.06    33.88    34.07    34.02
+Static drop VDD, VSS, %      0.158,   0.185,   0.359,   0.127,   0.117,   0.105,   0.106,
+                             0.122    0.127    0.146    0.105    0.104    0.105    0.105
+Decap, pF                    1,677    1,754    1,727    1,972    1,677    1,677    1,677
+Droop, average cycle, %      9.930    9.820    9.818    9.998    9.520    9.568    9.557
+Thinnest input hold, ns      0.292    0.244    0.257    0.240    0.337    0.360    0.363
+``clk`` mean insertion, ns   1.460    1.753    1.665    1.714    1.852    1.832    1.834
+``clk`` minus ``cfg_clk`` at -19      +14      -6       -28      +132     +78      +80
+the crossings, ps
+============================ ======== ======== ======== ======== ======== ======== ========
+
 Release 1.2
 ~~~~~~~~~~~
 
@@ -83,8 +105,9 @@ before. Software sees the registers of release 1.2, ``PARAMS`` included, and
 cannot tell the grades apart. With the workload run's activity the grade
 draws 40.60 mW at the typical corner, and its own static drop is 0.225% on
 VDD and 0.132% on VSS (runs 16 and 18), which leaves the chip 2.77% of the
-3% limit on VDD. The grade's decap cells hold 1,692 pF, derived from its own
-power for a droop of 10% (see the specification's Speed grade). Its thinnest
+3% limit on VDD. The grade's decap cells held 1,692 pF up to release 1.8
+and hold 1,727 pF since release 1.9, derived from its own power for a
+droop of 10% (see the specification's Speed grade). Its thinnest
 input hold in the views is ``scan_en`` at 0.223 ns beyond the uncertainty,
 and ``clk``'s insertion delay to the registers averages 1.50 ns at the slow
 corner (run 18).
@@ -215,7 +238,9 @@ TopMetal1 straps                centred on the block's  centred on the
 IR feed points                  ``signoff/power_block`` ``signoff/power_4windows``
                                 ``.toml``               ``.toml``
 Power, workload, typical        35.70 to 40.60 mW       41.64 mW (run 28)
-Decap cells                     1,677 or 1,692 pF       1,972 pF
+Decap cells                     1,677 pF; since 1.9,    1,972 pF
+                                ECO 1 1,754 pF and the
+                                grade 1,727 pF
 Thinnest input hold in the      0.223 ns or more        0.251 ns
 views                                                   (``scan_in[1]``)
 ``clk`` mean insertion, slow    1.50 to 1.57 ns         1.60 ns (run 28)
@@ -409,7 +434,9 @@ SRAM test                       The SRAMs' BIST pins are tied inside the block, 
                                 the memories have no test access from the ports.
                                 Scan covers the logic only.
 Decoupling                      The block holds 1,677 pF of decap cells (52,999
-                                cells, run 10),
+                                cells, run 10), and since release 1.9 ECO 1
+                                holds 1,754 pF and the grade 1,727 pF, each
+                                from its own power (run 44), all
                                 placed before detailed routing (see Decoupling in
                                 the specification). They hold the droop of an
                                 average workload cycle to 10% by charge sharing.

@@ -53,15 +53,18 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 40   403fb8b  reset mend sign-off +0.651    0       +0.051    -        0         1,238,424
 41   d76063c  release 1.7, clean  +0.651    0       +0.051    -        0         1,238,424
 42   1ded684  reset mend layouts  +0.541    0       +0.043    -        -         1,222,026
-43   e865ca6  release 1.8, cut    -         -       -         -        -         -
+43   e865ca6  release 1.8, cut    -         -       -         -        0         -
+44   39a708a  decap targets       +0.541    0       +0.055    -        -         -
+45   f40e3ba  release 1.9, clean  +0.541    0       +0.043    -        0         -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, written by the sign-off command's ``--record`` (run 10 for the
 block, run 12 for the ECO, run 18 for the 150 MHz grade, run 28 for the
 four-window derivative, run 32 for the low-power build, run 36 for the
-spare-cell base, run 40 for ECO 2); later runs are held
-to it within 2%. Runs 14 to 19
+spare-cell base, run 40 for ECO 2, then run 42 for all seven layouts of the
+reset mend and run 44 for ECO 1 and the grade with their decap targets);
+later runs are held to it within 2%. Runs 14 to 19
 time the grade at 6.666 ns. Runs 20 to 23, 26 and 28 are the four-window
 derivative in its own outline, and the rows of runs 25 and 29 give the
 derivative's figures. Run 27 changed the derivative's bench and took its
@@ -76,9 +79,13 @@ the spare-cell base, the low-power build laid out again with 43 spare
 clusters, and run 37 is ECO 2 made from its spares in metal only, each
 signed off at ``ce0e21f``. Run 39 measures the rate with 256-point frames on
 every configuration's RTL, and run 40 is the reset mend, made on ECO 2's
-layout from the same spares and signed off in its place. ECO 1 and ECO 2
-route incrementally on the global route of their base, so they have no
-overflow figure of their own.
+layout from the same spares and signed off in its place. Run 42 lays the
+block, ECO 1, the grade, the derivative and the low-power build out again
+with the reset mend, and mends the base in metal; run 44 gives ECO 1 and
+the grade decap targets of their own. The rows of runs 42, 44 and 45 give
+the worst setup and hold over the configurations that they signed off.
+ECO 1 up to release 1.7 and ECO 2 route incrementally on the global route
+of their base, so they have no overflow figure of their own.
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_first_route.rst``, ``04_clock_balance.rst``, ``05_signoff.rst``, ``06_release.rst``,
@@ -95,7 +102,8 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``32_lowpower_signoff.rst``, ``33_release.rst``, ``34_mutant_tests.rst``,
 ``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``,
 ``39_rate_256.rst``, ``40_reset_mend.rst``, ``41_release.rst``,
-``42_reset_mend_layouts.rst``, ``43_release.rst``.
+``42_reset_mend_layouts.rst``, ``43_release.rst``, ``44_decap_droop.rst``,
+``45_release.rst``.
 
 Releases
 --------
@@ -131,8 +139,12 @@ Release Commit   Sign-off run Verdict
 1.7     d76063c  41           SIGNOFF PASS under the release bars, for all
                               seven configurations, ECO 2 with the reset
                               mend, in one run from a clean clone
-1.8     e865ca6  43           not run to its end; run 42 passed every
-                              check it ran on all seven configurations
+1.8     e865ca6  43           stopped after SIGNOFF PASS under the
+                              release bars for the block, ECO 1 and the
+                              low-power build
+1.9     f40e3ba  45           SIGNOFF PASS under the release bars, for all
+                              seven configurations, in one run from a
+                              clean clone
 ======= ======== ============ ==============================================
 
 Release 1.3.1 is commit ``421366f``: releases 1.1 to 1.3 unchanged to the
@@ -192,20 +204,33 @@ DEFs equal to their hashes and caught seven planted bytes.
 Release 1.8 is commit ``e865ca6``: the reset mend in every configuration,
 with new layouts of the block, ECO 1, the grade, the derivative and the
 low-power build, the base mended in metal, and ECO 2's layout release 1.7's
-to the byte. Its release run (run 43) was stopped before its end; its
-figures are run 42's, on the same DEFs (see run 42's record).
+to the byte. Its release run (run 43) passed the block, ECO 1 and the
+low-power build under the release bars, each with its views and every own
+check, and was stopped before the others, since release 1.9 followed; its
+figures are run 42's, on the same DEFs (see run 42's record). ECO 1's and
+the grade's decap left droops of 10.23% and 10.002%.
+
+Release 1.9 is commit ``f40e3ba``: ECO 1 and the grade laid out again with
+decap targets from their own power, and the droop check in every
+configuration's own checks, with the block's, the derivative's, the
+low-power build's, the base's and ECO 2's DEFs release 1.8's to the byte.
+Its release run (run 45) was one ``make signoff SIGNOFF_ARGS=--release`` in
+a clean clone of that commit beside the locked limits, in two lanes, end to
+end in 72 minutes: all seven configurations passed (the block 30 checks,
+ECO 1 30, the grade 31, the derivative 30, the low-power build 30, the
+base 31, ECO 2 31), each with its views and every own check, ``make
+release-defs`` found twelve DEFs equal to their hashes and caught eleven
+planted bytes, and ``make rate-256`` failed on every configuration, so
+``make signoff`` ended with status 2.
 
 Notes to the README's targets
 -----------------------------
 
-The notes below were written for the figures of release 1.7. The README's
-table now takes every figure from run 42, whose record gives the figures
-of each configuration; where a note below names an older run's figure, the
-README's figure replaces it.
-
-The README's targets table takes each configuration's figures from one run
-(run 11 for the block, 12 for ECO 1, 18 for the grade, 28 for the
-derivative and 32 for the low-power build) unless a cell names another. What did not fit in its cells:
+The README's targets table takes every figure from run 45, the release run
+of 1.9, on one build of its commit, unless a cell names another run. The
+notes below give what did not fit in its cells. Where a note names an older
+run's figure, that figure describes the layout of that run, and the
+README's figure is the current one.
 
 ================================ ==============================================
 Target                           Detail
@@ -238,12 +263,16 @@ Clock gating                     Every register group of 8 bits or more that
                                  97.1% of 7,590 in the derivative and 96.9%
                                  of 6,438 in the low-power build, 503 gates
                                  (``make clock-gating``).
-Decoupling                       Own target, by charge sharing. The block has
-                                 52,999 decap cells. ECO 1 keeps the same
-                                 cells and moved 482 of them. The grade's and
-                                 the derivative's amounts are derived from
-                                 their own power, the derivative's 1,972 pF
-                                 (release 1.4) in 62,529 cells.
+Decoupling                       Own target, by charge sharing, computed by
+                                 ``make droop`` in every configuration since
+                                 release 1.9 (``make droop-fault`` shows a
+                                 DEF without its ``decap_8`` cells failing).
+                                 The block, the low-power build and the base
+                                 hold 1,677 pF. ECO 1's 1,754 pF and the
+                                 grade's 1,727 pF (release 1.9, run 44) and
+                                 the derivative's 1,972 pF (release 1.4)
+                                 are derived from their own power; the
+                                 derivative's leaves 0.5 pF to spare.
 Static IR drop                   The 3% per rail is shared with the chip, and
                                  we aim near 1%.
 DRC with the kit's extra rules   A ``--release`` run of a block over 10,000
@@ -271,8 +300,9 @@ Hand-off views                   ECO 1's and the grade's LEF pins and outline
                                  are held to its own box and passed in runs
                                  25, 28 and 29 (run 23's check failed until it
                                  took that box).
-Frame                            ECO 1's is held by the sign-off's frozen
-                                 check. The grade's equals release 1.1's at
+Frame                            ECO 1's was held by the sign-off's frozen
+                                 check up to release 1.7, and since release
+                                 1.8 by ``make eco-frame-check``. The grade's equals release 1.1's at
                                  placement, route and timing ECO, and a
                                  planted move fails (``make
                                  grade-frame-check``). The low-power build's
@@ -280,22 +310,24 @@ Frame                            ECO 1's is held by the sign-off's frozen
                                  and pins as well, and a moved strap fails
                                  (``make lowpower-frame-check``).
 Input hold in the views          Beyond the uncertainty at the fast corner,
-                                 own limit 0.2 ns. The thinnest input is
-                                 ``scan_in[1]`` in the block and ECO 1,
-                                 ``scan_en`` in the grade, ``scan_in[1]``
-                                 in the derivative (``scan_in[0]`` until run
-                                 26) and ``scan_in[0]`` in the low-power
-                                 build.
-Power                            Leakage is 50 uW in the block, ECO 1 and
-                                 the low-power build, 51 uW in the grade and
-                                 58 uW in the derivative. The low-power
+                                 own limit 0.2 ns. In run 45 the thinnest
+                                 input is ``scan_in[2]`` in the block,
+                                 ``scan_in[0]`` in ECO 1, the derivative and
+                                 the low-power build, ``scan_en`` in the
+                                 grade and ``scan_in[1]`` in the base and
+                                 ECO 2.
+Power                            In run 45 leakage is 50 uW in the block,
+                                 the low-power build, the base and ECO 2,
+                                 51 uW in the grade, 52 uW in ECO 1 and
+                                 59 uW in the derivative. The low-power
                                  build's goal of 34.16 mW is in its locked
                                  limits, with the power run's mode and
                                  corner; its ``workload_ns`` equals release
                                  1.2's (1,023,487.5 ns), and its workload
                                  energy is 34,581 nJ against 36,805 nJ
                                  (runs 30 and 32).
-ECO cells                        The limits are ECO 1's. Decap cells that
+ECO cells                        The limits are ECO 1's, as an ECO stage up
+                                 to release 1.7. Decap cells that
                                  moved are not counted (482 in ECO 1, 5 in the
                                  grade's timing ECO, whose counts are the
                                  grade's 5, 0 and 0).

@@ -49,16 +49,18 @@ signed off.
 | 1.5 | `29a596e` | 33 | no: as 1.0 | a low-power build at 33.79 mW on the workload, drop-in in release 1.1's frame |
 | 1.6 | `8d4f7af` | 38 | no: as 1.0 | the spare-cell base and ECO 2 (`DROPPED`, `PARAMS` revision 2) in metal only |
 | 1.7 | `d76063c` | 41 | no: as 1.0; the rate was measured from here on, and the reset defects stood in six configurations | the reset mend in ECO 2's layout; the rate with 256-point frames measured |
-| 1.8 | `e865ca6` | 43, not run to its end (see Open) | no: the rate with 256-point frames misses | the reset mend in every configuration: new layouts of the block, ECO 1, the grade, the derivative and the low-power build, the base mended in metal from its spares; `make signoff` runs and judges the rate with 256-point frames |
+| 1.8 | `e865ca6` | 43, stopped after the block, ECO 1 and the low-power build passed | no: the rate with 256-point frames misses, and ECO 1's and the grade's droops were over 10% | the reset mend in every configuration: new layouts of the block, ECO 1, the grade, the derivative and the low-power build, the base mended in metal from its spares; `make signoff` runs and judges the rate with 256-point frames |
+| 1.9 | `f40e3ba` | 45 | no: the rate with 256-point frames misses | decap targets of ECO 1 and the grade from their own power, and a droop check in every configuration's own checks; the other five layouts are release 1.8's to the byte |
 
 ## Targets and results
 
-Every figure comes from run 42, one `make signoff` with the sign-off
-command's `--record` over every check but coverage, mutants, DRC, LVS and
-faults, on one build of `1ded684`, whose DEFs are those of release 1.8
-(`e865ca6`, which changes the clear paths check and the record files only);
-the clear paths ran at `2b6d039`. Cells that name another run come from it.
-The base's and ECO 2's layouts are release 1.6's and 1.7's to the byte.
+Every figure comes from run 45, the release run of 1.9 (`make signoff
+SIGNOFF_ARGS=--release` in a clean clone of `f40e3ba`), in which the
+sign-off command passed all seven configurations under the release bars
+with every views and own check, and `make signoff` failed on the rate with
+256-point frames alone. The block's, the derivative's and the low-power
+build's layouts are release 1.8's to the byte, the base's and ECO 2's
+release 1.6's and 1.7's before their metal mends.
 Notes on each row are in `runs/index.rst`.
 
 | Target | Limit | Block | ECO 1 | 150 MHz | Four windows | Low power | Base | ECO 2 |
@@ -74,16 +76,36 @@ Notes on each row are in `runs/index.rst`.
 | Standard cells, synthesis | at most 48,000 (four windows 67,500) | 38,318 | 38,557 | 38,928 | 45,617 | 38,955 | 38,955 | 39,098 |
 | Outline | 2,919,341 um2 (four windows 3,362,447) | 2,021.76 x 1,443.96 um | same box | same box | 2,169.60 x 1,549.80 um | same box | same box | same box |
 | Clock gates, flops behind one | every group of 8 bits or more | 481, 97.2% | 473, 96.9% | 473, 96.9% | 516, 97.1% | 503, 96.9% | the low-power build's | the low-power build's |
-| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.93% | 1,677 pF, **10.23%, missed** | 1,692 pF, **10.002%, missed** | 1,972 pF, 10.00% | 1,677 pF, 9.52% | 1,677 pF, 9.57% | 1,677 pF, 9.56% |
+| Decap, droop of the average cycle | at most 10% | 1,677 pF, 9.930% | 1,754 pF, 9.820% | 1,727 pF, 9.818% | 1,972 pF, 9.998% | 1,677 pF, 9.520% | 1,677 pF, 9.568% | 1,677 pF, 9.557% |
 | Static IR drop, VDD, VSS | at most 3% with the chip | 0.158%, 0.122% | 0.185%, 0.127% | 0.359%, 0.146% | 0.127%, 0.105% | 0.117%, 0.104% | 0.105%, 0.105% | 0.106%, 0.105% |
-| DRC with the kit's extra rules, LVS | clean, match | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | clean, match (41, same GDS source) | clean, match (41, same DEF) |
-| Line, branch coverage; mutants | 90% each; 85% of 30, 70% of 20 | passed in CI (`make ci` at `1ded684`), figures not recorded | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 | not run at 1.8 |
+| DRC (590 rules), LVS | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match | clean, match |
+| Line, branch coverage; mutants caught | 90% each; 85% of 30, 70% of 20 | 99.3%, 97.0%; 28, 20 | 99.3%, 96.9%; 28, 20 | 99.3%, 96.9%; 28, 20 | 99.3%, 96.9%; 28, 20 | 99.4%, 96.8%; 27, 20 | 99.4%, 96.8%; 27, 20 | 99.4%, 96.8%; 27, 19 |
 | Skew, clk and cfg_clk, slow | at most 300 ps | 195, 46 ps | 200, 71 ps | 171, 66 ps | 232, 85 ps | 244, 100 ps | 279, 52 ps | 284, 47 ps |
 | clk against cfg_clk, slow, fast | at most 150 ps | -19, +6 ps | +14, +18 ps | -6, +10 ps | -28, +8 ps | +132, +65 ps | +78, +40 ps | +80, +41 ps |
 | Scan shift, reset check, views | every chain, no unknown, every item | pass | pass | pass | pass | pass | pass | pass |
 | Bus closed at a reset's assertion, clears reset at one timed edge | both | yes | yes | yes | yes | yes | yes | yes |
 | Input hold in the views | at least 0.2 ns | 0.292 ns | 0.244 ns | 0.257 ns | 0.240 ns | 0.337 ns | 0.360 ns | 0.363 ns |
 | Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.50 mW | 36.67 mW | 40.62 mW | 42.06 mW | 33.88 mW | 34.07 mW | 34.02 mW |
+
+## Closed at release 1.9
+
+- ECO 1 and the grade carry decap targets derived from their own workload
+  power, with 2% for what the layout moves: 1,754 pF
+  (`flow/eco1/config.mk`) and 1,727 pF, for droops of 9.820% and 9.818%
+  of the average cycle (run 44), against 10.23% and 10.002% at release 1.8.
+  Their new decap cells take slots of plain fill, and their timing is
+  release 1.8's to the picosecond.
+- `make droop` computes the droop from the sign-off run's power and period
+  and the decap cells of the signed-off DEF, and fails above 10%; every
+  configuration's own checks run it with its fault (`make droop-fault`, a
+  DEF whose `decap_8` cells are fill must fail). In run 45 it passed
+  on all seven (9.520% to 9.998%), and each fault run failed.
+- Run 45, the release run of `f40e3ba`: the sign-off command passed all
+  seven configurations under the release bars (30 or 31 checks each, DRC,
+  LVS, coverage and mutants included), views and every own check passed,
+  `make release-defs` found twelve DEFs equal to their hashes and caught
+  eleven planted bytes, and `make signoff` failed on `make rate-256` alone.
+  `make ci` passed in a clean clone of `f40e3ba` in 939 s.
 
 ## Closed at release 1.8
 
@@ -117,15 +139,17 @@ Notes on each row are in `runs/index.rst`.
   holds one 256-point frame, which can wait only R - 8 cycles for an engine
   held about 4,700 cycles, a limit of the required memories (`rate-256` in
   `signoff/pending`; `make signoff` fails on it).
-- Release 1.8's release run (run 43, `make signoff SIGNOFF_ARGS=--release`
-  in a clean clone of `e865ca6`) was started and did not run to its end, so
-  DRC, LVS, coverage, mutants and the faults have not run on the new
-  layouts of the block, ECO 1, the grade, the derivative and the low-power
-  build, and no release verdict of the sign-off command stands for 1.8.
-- ECO 1's decap leaves a droop of 10.23% on the average cycle (36.67 mW,
-  1,677 pF), and the grade's 10.002% (40.62 mW, 1,692 pF, 0.4 pF short),
-  over the 10% target: their flows take their decap amounts from earlier
-  power figures (`eco1-droop`, `grade-droop` in `signoff/pending`).
+- The derivative's droop of 9.998% leaves 0.5 pF of its 1,972 pF to spare
+  (run 45): a change of its layout that raised its power by 0.03% would
+  miss the target, so any new layout of it needs a new decap target.
+- The droop figure is the specification's charge-sharing estimate of the
+  average cycle; busier cycles droop further, and the slow corner's 10%
+  droop lies below the voltage at which setup is signed off (see
+  Decoupling in the specification).
+- Release 1.8's release run (run 43) was stopped after the block, ECO 1
+  and the low-power build had passed, so release 1.8 has no release
+  verdict for the grade, the derivative, the base and ECO 2; release 1.9
+  carries their DEFs but the grade's, and run 45 passed them.
 - Power is 0.09 mW under the 34.16 mW goal on the base: a spare flop draws
   about 5.3 uW, so `clk` spare flops stand in 22 clusters, not in all 43
   (run 36).
@@ -146,9 +170,6 @@ Notes on each row are in `runs/index.rst`.
   a reset's assertion until both copies agree, within 64 `clk` cycles, since
   their references take a core reset at the next `cfg_clk` edge.
 - Test patterns of every configuration must come from its own scan netlist.
-- The integration notes still give the per-configuration figures (power,
-  drop, input hold, clock arrival) of the layouts before release 1.8; the
-  README's table and run 42 give those of the current layouts.
 - Dynamic drop is not analysed; the IR figures rest on an assumed chip grid;
   the SRAM timing rests on the kit's Liberty views alone.
 - The rebin 8 bank figures come from an own check; a sum of exactly
@@ -184,7 +205,7 @@ and `make finished-X` runs target X on the finished layout. `make rate-256`
 and its form for each configuration fail above 10 cycles per sample.
 Other targets: `make final` (GDS), `make views`, `make test`, `make
 lockstep`, `make scan-shift`, `make clock-report`, `make worst-paths`, `make
-bank-figures`, `make rate-256`, `make release-defs` and `make
+bank-figures`, `make rate-256`, `make droop`, `make release-defs` and `make
 bench-run PLUSARGS=+test=NAME`. What `make ci` and `make signoff` run, and the other
 targets, are listed in `runs/index.rst`. The integration notes are in
 `doc/integration.rst`.
