@@ -33,55 +33,66 @@ between ``clk`` and ``cfg_clk``.
 Figures of the current layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The subsections below give each configuration's figures at the release
-that brought it. The layouts of release 1.9, signed off in its release run
-(run 45), give these, at the typical corner for power and at the slow
-corner for clock arrival:
+Every figure that the chip needs of a configuration's layout is given here
+once. All come from run 45, the release run of release 1.9, in which the
+sign-off command passed every configuration under the release bars: power
+at the typical corner with the workload run's activity, static drop with
+the feed points of Power, clock arrival at the slow corner, input hold in
+the views at the fast corner beyond the 50 ps of uncertainty. The sections
+below say what each configuration is and what the chip must do with it.
 
-============================ ======== ======== ======== ======== ======== ======== ========
-Figure                       Block    ECO 1    Grade    4 win.   Low pwr  Base     ECO 2
-============================ ======== ======== ======== ======== ======== ======== ========
-Power, workload, mW          35.50    36.67    40.62    42.06    33.88    34.07    34.02
-Static drop VDD, VSS, %      0.158,   0.185,   0.359,   0.127,   0.117,   0.105,   0.106,
-                             0.122    0.127    0.146    0.105    0.104    0.105    0.105
-Decap, pF                    1,677    1,754    1,727    1,972    1,677    1,677    1,677
-Droop, average cycle, %      9.930    9.820    9.818    9.998    9.520    9.568    9.557
-Thinnest input hold, ns      0.292    0.244    0.257    0.240    0.337    0.360    0.363
-``clk`` mean insertion, ns   1.460    1.753    1.665    1.714    1.852    1.832    1.834
-``clk`` minus ``cfg_clk`` at -19      +14      -6       -28      +132     +78      +80
-the crossings, ps
-============================ ======== ======== ======== ======== ======== ======== ========
+============================================== ========== ========== ========== ========== ========== ========== ==========
+Figure                                         Block      ECO 1      Grade      4 windows  Low power  Base       ECO 2
+============================================== ========== ========== ========== ========== ========== ========== ==========
+Power, workload, mW                            35.50      36.67      40.62      42.06      33.88      34.07      34.02
+Own static drop, VDD, %                        0.158      0.185      0.359      0.127      0.117      0.105      0.106
+Own static drop, VSS, %                        0.122      0.127      0.146      0.105      0.104      0.105      0.105
+Chip's share of the 3% limit, VDD, %           2.842      2.815      2.641      2.873      2.883      2.895      2.894
+Chip's share of the 3% limit, VSS, %           2.878      2.873      2.854      2.895      2.896      2.895      2.895
+Decap, pF                                      1,677      1,754      1,727      1,972      1,677      1,677      1,677
+Decap cells                                    53,068     55,294     54,730     62,453     53,176     53,131     53,131
+Droop, average cycle, %                        9.930      9.820      9.818      9.998      9.520      9.568      9.557
+Thinnest input hold, ns                        0.292      0.244      0.257      0.240      0.337      0.360      0.363
+Its port                                       scan_in[2] scan_in[0] scan_en    scan_in[0] scan_in[0] scan_in[1] scan_in[1]
+``clk`` mean insertion, ns                     1.460      1.753      1.665      1.714      1.852      1.832      1.834
+``clk`` minus ``cfg_clk`` at the crossings, ps -19        +14        -6         -28        +132       +78        +80
+============================================== ========== ========== ========== ========== ========== ========== ==========
 
-Release 1.2
-~~~~~~~~~~~
+The chip's share is the 3% limit less the configuration's own drop on the
+same rail: the chip's grid and package may drop at most that much where
+they feed the configuration that it takes. The decap cells are
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` in the signed-off DEF, as the
+droop check counts them.
 
-Release 1.2 adds the saturation flags as an ECO on the routed layout of
-release 1.1. ``make eco-views`` writes its views into ``build/eco/views/``,
-with the same files as above. The ports, pins, outline and supply straps are
-those of release 1.1: the sign-off's frozen check holds them in the layout,
-and ``make eco-views`` compares the LEF's pins and outline with the
-release's. The views check passes on them (run 12), with the thinnest input
-hold 0.248 ns beyond the uncertainty (``scan_in[1]``, fast). The chip takes
-every view of release 1.2 (GDS, netlist, SPEF,
-Liberty, SDC), and its floorplan stays. Software sees the new ``SATURATED``
-register and ``PARAMS`` revision 1 (see the interface). With the workload
-run's activity the block draws 35.96 mW at the typical corner, and its own
-static drop is 0.115% on VDD and 0.108% on VSS (run 12). The decap cells hold
-the same 1,677 pF; 482 of them moved to make room for the ECO's cells.
+ECO 1: saturation flags
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3: 150 MHz speed grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ECO 1 is the block with the saturation flags (see the interface:
+``SATURATED`` and ``PARAMS`` revision 1). It is synthesized and laid out in
+full with the block's flow settings, in the frame that the block keeps from
+release 1.1: outline, macro positions, signal pins, supply straps and
+supply pins. Its one setting of its own is its decap target. ``make
+eco-frame-check`` compares its placed and routed layouts with the block's,
+and ``make eco-views`` writes its views into ``build/eco/views/``, with the
+same files as above, and compares the LEF's pins and outline with the
+block's. The chip therefore takes ECO 1's views without a change to its
+floorplan, but it must take every view of ECO 1 together (GDS, netlist,
+SPEF, Liberty, SDC): the netlist, the scan chains and the clock tree are
+ECO 1's own, so test patterns must come from its scan netlist.
 
-Release 1.3 adds a speed grade with ``clk`` at 150 MHz. It carries the
-function of release 1.2 and is synthesized and laid out again in the outline
-of release 1.1 (see Speed grade in the specification). ``make grade-views``
-writes its views into ``build/grade_150mhz/views/``, with the same file names
-as above: its own Liberty files at slow and fast, LEF, netlist, SPEF, GDS and
-constraints. The ports, pins, outline, macro positions and supply straps are
-those of releases 1.1 and 1.2, and ``make grade-views`` compares the LEF's
-pins and outline with release 1.1's. Both grades therefore share pins,
-outline and macro positions, and the chip swaps one grade's views for the
-other's without touching its floorplan. It must take every view of the grade
+150 MHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs ``clk`` at 150 MHz. It carries ECO 1's function and is
+synthesized and laid out again in release 1.1's frame (see Speed grade in
+the specification). ``make grade-views`` writes its views into
+``build/grade_150mhz/views/``, with the same file names as above: its own
+Liberty files at slow and fast, LEF, netlist, SPEF, GDS and constraints.
+The ports, pins, outline, macro positions and supply straps are release
+1.1's, and ``make grade-views`` compares the LEF's pins and outline with
+the block's. The grade and the 133 MHz configurations therefore share
+pins, outline and macro positions, and the chip swaps one for the other
+without touching its floorplan. It must take every view of the grade
 together (GDS, netlist, SPEF, Liberty, SDC).
 
 The grade's views hold only under these conditions:
@@ -94,103 +105,107 @@ The grade's views hold only under these conditions:
   side takes the shorter period.
 - The chip's tree balances our clock pins to the grade's mean register
   arrival, which the grade's Liberty files give as each clock pin's tree
-  path. The grade's tree is not ECO 1's, so its insertion delay
-  differs.
+  path. The grade's tree is its own, so its insertion delay differs from
+  the other configurations' (see the table above).
 - The grid and the IR feed points are the block's (see Power), on the same
-  assumed TopMetal2 grid.
+  assumed TopMetal2 grid. The grade's own drop is the largest of the seven,
+  so the chip's share beside it is the smallest.
 
-The scan chains are stitched again by the grade's placement, so test
+The scan chains are stitched by the grade's own placement, so test
 patterns must come from the grade's scan netlist. Shift runs at 20 MHz as
-before. Software sees the registers of release 1.2, ``PARAMS`` included, and
-cannot tell the grades apart. With the workload run's activity the grade
-draws 40.60 mW at the typical corner, and its own static drop is 0.225% on
-VDD and 0.132% on VSS (runs 16 and 18), which leaves the chip 2.77% of the
-3% limit on VDD. The grade's decap cells held 1,692 pF up to release 1.8
-and hold 1,727 pF since release 1.9, derived from its own power for a
-droop of 10% (see the specification's Speed grade). Its thinnest
-input hold in the views is ``scan_en`` at 0.223 ns beyond the uncertainty,
-and ``clk``'s insertion delay to the registers averages 1.50 ns at the slow
-corner (run 18).
+before. Software sees ECO 1's registers, ``PARAMS`` included, and cannot
+tell the grades apart. The grade's decap target comes from its own power
+for a droop of 10% (see the specification's Speed grade).
 
-Release 1.5: low-power build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Low-power build
+~~~~~~~~~~~~~~~
 
 The low-power build runs at 133 MHz. It carries ECO 1's function, equal
 at every port on every cycle, and is
-synthesized and laid out again in the frame of release 1.1 (see Low-power
+synthesized and laid out again in release 1.1's frame (see Low-power
 build in the specification). ``make lowpower-views`` writes its views into
 ``build/lowpower/views/``, with the same file names as above. Its ports,
-pins, outline, macro positions, supply straps and supply pins are those of
-releases 1.1 and 1.2: ``make lowpower-frame-check`` compares the routed
+pins, outline, macro positions, supply straps and supply pins are release
+1.1's: ``make lowpower-frame-check`` compares the routed
 layout with release 1.1's, and ``make lowpower-views`` compares the LEF's
-pins and outline. The views are therefore drop-in for ECO 1's, and the
-chip swaps them without touching its floorplan. It must take every view of
-the build together (GDS, netlist, SPEF, Liberty, SDC), since the netlist,
-the scan chains and the clock tree are the build's own.
+pins and outline with the block's. The views are therefore drop-in for
+ECO 1's, and the chip swaps them without touching its floorplan. It must
+take every view of the build together (GDS, netlist, SPEF, Liberty, SDC),
+since the netlist, the scan chains and the clock tree are the build's own.
 
 - Clocks, port budgets, modes and the grid's feed points are the block's.
-- The clock tree is built of smaller buffers with more insertion delay:
-  ``clk`` reaches the registers 0.39 ns later than in release 1.2 at the slow
-  corner (a mean of 1.96 ns against 1.57 ns, run 32). The Liberty files
-  give each clock pin's tree path, which the chip's tree balances to as
-  before.
+- The clock tree is built of smaller buffers and has more insertion delay
+  than ECO 1's (see the table above). The Liberty files give each clock
+  pin's tree path, which the chip's tree balances to as before.
 - Test patterns must come from the build's own scan netlist.
 - Software sees ECO 1's registers and cannot tell the builds apart.
+- The decap cells hold the block's 1,677 pF.
 
-With the workload run's activity the build draws 33.79 mW at the typical
-corner, against 35.96 mW for release 1.2, and its own static drop is 0.117%
-on VDD and 0.103% on VSS (run 32). The decap cells hold the block's
-1,677 pF, so the droop of the average cycle falls to 9.50%. Its thinnest
-input hold in the views is ``scan_in[0]`` at 0.325 ns beyond the
-uncertainty.
+Spare-cell base and ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6: spare-cell base and ECO 2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.6 holds two layouts of release 1.5's frame (see Spare cells and
-the metal-only ECO in the specification). The spare-cell base is the
-low-power build laid out again with 43 clusters of spare cells, with
-release 1.5's function, and it is the base-layer set that the chip tapes
-out. ECO 2 adds ``DROPPED`` and ``PARAMS`` revision 2 (see the interface)
-to the base by a change of metal and via layers alone. ``make spares-views``
+Two layouts share the low-power build's frame (see Spare cells and the
+metal-only ECO in the specification). The spare-cell base is the low-power
+build laid out again with 43 clusters of spare cells, with the low-power
+build's function, and it is the base-layer set that the chip tapes out.
+ECO 2 adds ``DROPPED`` and ``PARAMS`` revision 2 (see the interface) to
+the base by a change of metal and via layers alone. Both carry the reset
+mend, made from the base's spares in metal alone. ``make spares-views``
 and ``make eco2-views`` write their views into ``build/spares/views/`` and
 ``build/eco2/views/``, with the same file names as above.
 
 - Both layouts keep release 1.1's outline, macro positions, signal pins,
   supply straps and supply pins (``make spares-frame-check``, ``make
   eco2-frame-check``), and both LEFs give release 1.1's pins and outline,
-  so each is drop-in for release 1.5's views without a change to the
-  chip's floorplan. The chip takes every view of one layout together.
-- ECO 2 changes Metal1 to Metal5 and Via1 to Via4 against the base. Every
-  cell, fill and decap included, stands where the base has it, and
-  TopMetal1 and TopVia1, which carry the block's straps, are unchanged, as
-  the sign-off's frozen check shows. The chip's masks from Activ to
+  so each is drop-in for the low-power build's views without a change to
+  the chip's floorplan. The chip takes every view of one layout together.
+- ECO 2 and both reset mends change Metal1 to Metal5 and Via1 to Via4
+  against the base as laid out. Every cell, fill and decap included,
+  stands where the base has it, and TopMetal1 and TopVia1, which carry the
+  block's straps, are unchanged, as the sign-off's frozen check shows (0
+  cells added, removed and moved in both). The chip's masks from Activ to
   Contact, and TopMetal1 and above, are the base's.
 - Clocks, port budgets, modes and the grid's feed points are the block's,
   and the clock tree is the base's in both. The scan chains are the base's,
   spare flops included, so test patterns for either must come from the
   base's scan netlist, and ECO 2's netlist shifts the same chains.
-- Software sees release 1.5's registers on the base and cannot tell it
-  from release 1.5. On ECO 2 it sees ``PARAMS`` 0x2223 and ``DROPPED``.
+- Software sees the low-power build's registers on the base and cannot
+  tell the two apart. On ECO 2 it sees ``PARAMS`` 0x2223 and ``DROPPED``.
 
-A later metal fix takes the spares that ECO 2 left: 648 of them, among
-them 18 scan flops on ``clk`` (a checkerboard of clusters, less clusters 2,
-4, 12 and 19) and two on ``cfg_clk`` near the configuration block's bus
-registers (``make spares-report`` lists the clusters). The fix is
-written as a gate netlist in ``eco2/netlist.tcl``'s form, for a copy of
-``flow/eco2.tcl`` on ECO 2's routed database, which chooses the spares,
-rewires them and routes only the touched nets. A new register must be one
-of the free spare flops on its clock, since no clock wire may change.
+A later metal fix takes the spares that ECO 2 and its reset mend left. The
+mend's stage found 648 free spares on ECO 2's database and took 13 of them
+(run 45, ``build/eco2/resets/eco.txt``), which leaves 635:
+
+========================= ======================================================
+Spares left in ECO 2      Count
+========================= ======================================================
+scan flops on ``clk``     18, one in each cluster of a checkerboard, less
+                          clusters 2, 4, 12 and 19
+scan flops on ``cfg_clk`` one, ``spare_07_cfgflop_0`` in cluster 7, near the
+                          configuration block's bus registers
+inverters, buffers        81, 35
+nand2, nor2, and2, or2    74, 76, 68, 73
+xor2, mux2                41, 40
+a21oi, o21ai              43, 43
+delay cells               42
+========================= ======================================================
+
+``make spares-report`` lists the clusters and their places. The fix is
+written as a gate netlist in the form of ``eco2/resets.tcl``, for a copy
+of ``flow/eco2.tcl`` on ECO 2's mended database, which chooses the spares,
+rewires them and routes only the touched nets, as the reset mend was made.
+A new register must be one of the free spare flops on its clock, since no
+clock wire may change, so a fix may add at most one register on
+``cfg_clk``.
 
 Four-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The four-window derivative is a block of its own for a chip that gives it a
 larger L. Its ports, clocks, modes and port budgets are the block's, but
-nothing of its layout is drop-in: a chip built for releases 1.1 to 1.3 must
+nothing of its layout is drop-in: a chip built for the block's frame must
 change its floorplan to take it, and must take every view of the derivative
-together. Its figures stand at the release named in the README, with the
-runs named there.
+together. Its figures are in the table of the current layouts above.
 
 ``make 4windows-views`` builds the derivative's layout to GDS if needed and
 writes its views into ``build/4windows/views/``, under the block's file
@@ -215,20 +230,20 @@ File                            Content
 
 The views check reads the derivative's box from the derivative's section of
 the specification and its settings from ``flow/config.mk`` and
-``flow/4windows/config.mk``, so the views are held to their own outline. It
-passed with the release bars in release 1.4's run (run 29), with the
-thinnest input hold ``scan_in[1]`` at 0.251 ns beyond the uncertainty (run
-28). No LEF comparison with
-release 1.1 applies, since the outline differs.
+``flow/4windows/config.mk``, so the views are held to their own outline. No
+LEF comparison with release 1.1 applies, since the outline differs.
 
 =============================== ======================= =======================
-Item                            Releases 1.1 to 1.3     Derivative
+Item                            Block's frame           Derivative
 =============================== ======================= =======================
 Bounding box                    2,021.76 x 1,443.96 um  2,169.60 x 1,549.80 um
 Notch (the chip's)              1,010.88 x 721.98 um    1,084.80 x 774.90 um
 SRAM macros                     seven                   eight (window 3's buffer
                                                         joins row B)
-``PARAMS``                      0x0223 (1.1), 0x1223    0x1224
+``PARAMS``                      0x0223 (block), 0x1223  0x1224
+                                (ECO 1, grade, low
+                                power, base), 0x2223
+                                (ECO 2)
 Window registers                0x100 to 0x15C          0x100 to 0x17C (window 3
                                                         at 0x160 to 0x17C)
 ``m_axis_tdest``                0 to 2                  0 to 3
@@ -237,24 +252,15 @@ TopMetal1 straps                centred on the block's  centred on the
                                                         13.92 um further west
 IR feed points                  ``signoff/power_block`` ``signoff/power_4windows``
                                 ``.toml``               ``.toml``
-Power, workload, typical        35.70 to 40.60 mW       41.64 mW (run 28)
-Decap cells                     1,677 pF; since 1.9,    1,972 pF
-                                ECO 1 1,754 pF and the
-                                grade 1,727 pF
-Thinnest input hold in the      0.223 ns or more        0.251 ns
-views                                                   (``scan_in[1]``)
-``clk`` mean insertion, slow    1.50 to 1.57 ns         1.60 ns (run 28)
 =============================== ======================= =======================
 
 Pins keep the block's rules on the new edges, and their places follow the
 box, so the chip's routing to the block changes with it. The ranges below
 come from ``flow/pins.tcl`` on each box (inner corner at half the box's
-width and height). The derivative's LEF from run 26 puts every pin inside
-its range, release 1.4's layout (run 28) has the same pins (the pin
-sections of the two DEFs are equal), and the LEF gives the exact places.
+width and height), and the LEF gives the exact places.
 
 ======================== =========================== ===========================
-Pins                     Releases 1.1 to 1.3         Derivative
+Pins                     Block's frame               Derivative
 ======================== =========================== ===========================
 ``clk``, ``cfg_clk``,    south edge, x = 950.88 to   south edge, x = 1,024.80 to
 ``rst_n``, ``cfg_rst_n`` 1,010.88 um                 1,084.80 um
@@ -287,16 +293,13 @@ from the derivative's routed layout into ``signoff/power_4windows.toml``,
 which its sign-off configuration includes in place of the block's list. The
 rows above the notch's south edge end short of the TopMetal1 strap that
 stands in the notch's margin, so the derivative carries their rails to it
-(``flow/notch_rails.tcl``). Since release 1.4 the same script adds a strap
-of the missing supply wherever a row end splits a pair, with its mirror
-image: VSS straps at x = 1,069.80 um (above the notch's south edge) and
-1,429.80 um (beside the bank SRAMs), and VDD straps at x = 1,099.80 um (over
-the foot) and 739.80 um. All four are pins like the other straps, so the
-chip's TopMetal2 straps must via down to them too, and the feed points
-include them. The drop figures are in the run records and the README. The
-feed points must come from the same release as the other views. With the
-workload run's activity the derivative draws 41.64 mW at the typical corner
-(run 28), and its decap cells hold 1,972 pF.
+(``flow/notch_rails.tcl``). The same script adds a strap of the missing
+supply wherever a row end splits a pair, with its mirror image: VSS straps
+at x = 1,069.80 um (above the notch's south edge) and 1,429.80 um (beside
+the bank SRAMs), and VDD straps at x = 1,099.80 um (over the foot) and
+739.80 um. All four are pins like the other straps, so the chip's
+TopMetal2 straps must via down to them too, and the feed points include
+them. The feed points must come from the same release as the other views.
 
 Views check
 ~~~~~~~~~~~
@@ -347,20 +350,16 @@ check names each fault. The check ends with the ten thinnest margins of any
 kind, thinnest first.
 
 The arcs of the Liberty views count from the clock pins, so an input's hold
-constraint carries the clock tree's insertion delay (up to 1.2 ns at slow).
+constraint carries the clock tree's insertion delay.
 The check moves each arc to the mean of its clock pin's tree path, which the
 same file gives, so that it counts from where the budgets count.
 
-On the views of run 10 every item passes. The thinnest margins are the hold
-of ``scan_in[1]`` and ``scan_in[0]``, 0.246 and 0.247 ns at fast beyond the
-50 ps of uncertainty, then ``scan_in[2]`` and ``m_axis_tready`` at about
-0.30 ns. Release 1.0's views held ``scan_in[6]`` to 4 ps, because its chain
-began 1,070 um from its pin and hold repair trusted an estimate of that wire
-that was 0.31 ns too slow. The chains now begin and end near the scan ports
-(see Scan in the specification). The views of run 05 failed two items, which
-the layout of the clock gating change fixed: the input hold and four short
-edge straps that did not mirror (row pieces at the strip ends are now cut,
-so the grid adds no such straps).
+On the views of run 45 every item passes in all seven configurations. The
+thinnest margins are input holds at the fast corner, of the scan inputs in
+six configurations and of ``scan_en`` in the grade (see the table of the
+current layouts). The scan chains begin and end near the scan ports (see
+Scan in the specification), which keeps the wire from each scan input to
+its chain's first flop short.
 
 Clocks
 ------
@@ -382,12 +381,12 @@ deep inside the block. The views check holds every arc against the budgets
 from the mean of the clock tree path (see Views check) and requires 0.2 ns of
 hold beyond the uncertainty at every input. The layout repairs input hold with
 0.35 ns to spare from the mean register arrival, because the midpoint of the
-tree path lies about 0.12 ns earlier at the fast corner.
+tree path lies earlier at the fast corner.
 
-The block gates its own clocks: about 480 clock gates sit behind the two
-clock pins (see Clock gating in the specification). Every gate opens on
-``scan_en``, so the chip's test controller must hold ``scan_en`` high while
-the chains shift.
+The block gates its own clocks: 473 to 516 clock gates, by configuration
+(run 45), sit behind the two clock pins (see Clock gating in the
+specification). Every gate opens on ``scan_en``, so the chip's test
+controller must hold ``scan_en`` high while the chains shift.
 
 Resets
 ------
@@ -413,16 +412,17 @@ grid at the same positions. Mirroring swaps the VDD and VSS straps, so the
 chip's vias land on different straps in the two copies. TopMetal2 is not
 used inside the block.
 
-The static IR-drop limit of 3% per rail is shared with the chip. We measure
-the block's own share with the supply fed where an assumed chip grid crosses
-our straps: horizontal TopMetal2 straps at a pitch of 75.6 um, one VDD and one
-VSS in each pitch, VDD from y = 18.9 um and VSS from y = 56.7 um above the
-block's south edge. ``scripts/ir_sources.py`` computes the feed points. With
-the workload run's activity (35.70 mW at the typical corner, run 10), the
-block's own drop is 0.115% on VDD and 0.109% on VSS, so the chip may spend up
-to 2.88% of the limit. The figure hardly depends on the pitch: in run 05,
-feeding every TopMetal1 pin shape gave 0.137%, against 0.121% and 0.140% with
-the feed points.
+The static IR-drop limit of 3% per rail is shared with the chip, since the
+drops of the two levels add. We measure each configuration's own share with
+the supply fed where an assumed chip grid crosses our straps: horizontal
+TopMetal2 straps at a pitch of 75.6 um, one VDD and one VSS in each pitch,
+VDD from y = 18.9 um and VSS from y = 56.7 um above the block's south edge.
+``scripts/ir_sources.py`` computes the feed points. The table of the
+current layouts gives each configuration's own drop with the workload
+run's activity and the chip's share that it leaves on each rail: 3% less
+the own drop, from 2.641% on VDD beside the grade to 2.896% on VSS beside
+the low-power build. The chip must hold its own drop to the share of the
+configuration that it takes.
 
 Test access and decoupling
 --------------------------
@@ -433,12 +433,10 @@ Item                            What the chip must know
 SRAM test                       The SRAMs' BIST pins are tied inside the block, so
                                 the memories have no test access from the ports.
                                 Scan covers the logic only.
-Decoupling                      The block holds 1,677 pF of decap cells (52,999
-                                cells, run 10), and since release 1.9 ECO 1
-                                holds 1,754 pF and the grade 1,727 pF, each
-                                from its own power (run 44), all
+Decoupling                      Each configuration holds the decap of its own
+                                target (see the table of the current layouts),
                                 placed before detailed routing (see Decoupling in
-                                the specification). They hold the droop of an
+                                the specification). The cells hold the droop of an
                                 average workload cycle to 10% by charge sharing.
                                 Dynamic drop is not analysed inside the block: the
                                 chip's dynamic analysis must confirm it, with the
@@ -447,7 +445,7 @@ Decoupling                      The block holds 1,677 pF of decap cells (52,999
                                 fill cells' LEF class (``CORE SPACER``), so an ECO
                                 that removes fill by class removes them too; the
                                 project's ECO stage removes fill by master.
-IR drop                         The block's share (see Power) rests on the
+IR drop                         The chip's share (see Power) rests on the
                                 assumed TopMetal2 grid. The chip must confirm its
                                 grid, or feed the block as densely.
 =============================== ==================================================

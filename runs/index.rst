@@ -235,15 +235,15 @@ README's figure is the current one.
 ================================ ==============================================
 Target                           Detail
 ================================ ==============================================
-Accumulate loop, slow            The block's +1.350 ns is ``make worst-paths``
-                                 on the release layout that run 12 rebuilt.
-CIC integrator, FFT butterfly    Classes of ``make worst-paths``. The block's
-                                 come from run 09, and ECO 1 has no figure of
-                                 its own.
+Accumulate loop, CIC integrator, Classes of ``make worst-paths`` at the slow
+FFT butterfly                    corner on each configuration's signed-off
+                                 layout and extracted parasitics.
 Workload mix                     The derivative's mix is four windows at
                                  decimations 16, 64, 64 and 128.
 Bank updates, rebin 8            Both engines on one bank. The figures come
-                                 from ``make bank-figures``.
+                                 from ``make bank-figures`` in each
+                                 configuration's own checks, which fails
+                                 unless the bench run prints both figures.
 Standard cells                   The plan was 32,000 cells with a ceiling of
                                  48,000, and 45,000 and 67,500 for the
                                  derivative. The derivative's synthesis held
@@ -257,12 +257,13 @@ Outline                          The block's box (2,919,341 um2) is frozen.
                                  bound of 55% +-5 (run 15) and 54.6% for the
                                  derivative (run 21).
 Clock gating                     Every register group of 8 bits or more that
-                                 holds its value is gated: 97.2% of 6,413
-                                 flops in the block, 96.9% of 6,440 in ECO 1
-                                 (489 gates in the layout) and in the grade,
-                                 97.1% of 7,590 in the derivative and 96.9%
-                                 of 6,438 in the low-power build, 503 gates
-                                 (``make clock-gating``).
+                                 holds its value is gated (``make
+                                 clock-gating`` on each synthesis): 97.2% of
+                                 6,413 flops in the block, 96.9% of 6,441 in
+                                 ECO 1 and in the grade, 97.1% of 7,591 in
+                                 the derivative, 96.9% of 6,439 in the
+                                 low-power build and the base, and 96.8% of
+                                 6,447 in ECO 2.
 Decoupling                       Own target, by charge sharing, computed by
                                  ``make droop`` in every configuration since
                                  release 1.9 (``make droop-fault`` shows a
@@ -295,11 +296,11 @@ Ports against the earlier RTL    The block against the RTL of the freeze over
                                  workload and resets runs (239,810 cycles),
                                  then all 29 registers read back (``make
                                  lowpower-lockstep``).
-Hand-off views                   ECO 1's and the grade's LEF pins and outline
-                                 equal release 1.1's. The derivative's views
-                                 are held to its own box and passed in runs
-                                 25, 28 and 29 (run 23's check failed until it
-                                 took that box).
+Hand-off views                   The LEF pins and outline of ECO 1, the
+                                 grade, the low-power build, the base and
+                                 ECO 2 equal the block's, which keeps release
+                                 1.1's frame. The derivative's views are held
+                                 to its own box.
 Frame                            ECO 1's was held by the sign-off's frozen
                                  check up to release 1.7, and since release
                                  1.8 by ``make eco-frame-check``. The grade's equals release 1.1's at
@@ -326,11 +327,18 @@ Power                            In run 45 leakage is 50 uW in the block,
                                  1.2's (1,023,487.5 ns), and its workload
                                  energy is 34,581 nJ against 36,805 nJ
                                  (runs 30 and 32).
-ECO cells                        The limits are ECO 1's, as an ECO stage up
-                                 to release 1.7. Decap cells that
-                                 moved are not counted (482 in ECO 1, 5 in the
-                                 grade's timing ECO, whose counts are the
-                                 grade's 5, 0 and 0).
+ECO cells                        The sign-off command's counts against the
+                                 DEF that the frozen check starts from: the
+                                 base as laid out for the base's reset mend
+                                 and for ECO 2, whose goals are 0
+                                 each; the grade's routed DEF for its timing
+                                 ECO, which has no limit. The grade's stage
+                                 report counts 8 cells added (7 hold buffers
+                                 and a tie cell), none removed and 10 decap
+                                 cells moved; the one cell that the sign-off
+                                 command counts as removed was not traced.
+                                 ECO 1 is laid out in full and has no ECO
+                                 stage.
 ================================ ==============================================
 
 Closed at release 1.5

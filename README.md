@@ -73,6 +73,7 @@ Notes on each row are in `runs/index.rst`.
 | 256-point transform | at most 4,800 cycles | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 | 4,672 |
 | Workload mix, cycles per sample | at most 10 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 | 9.85 |
 | Two windows at 256 points, cycles per sample | at most 10 | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** | **16.00, missed** |
+| Bank updates, rebin 8, both engines on one bank | 1 per cycle, none lost | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 | 1.00, 0 |
 | Standard cells, synthesis | at most 48,000 (four windows 67,500) | 38,318 | 38,557 | 38,928 | 45,617 | 38,955 | 38,955 | 39,098 |
 | Outline | 2,919,341 um2 (four windows 3,362,447) | 2,021.76 x 1,443.96 um | same box | same box | 2,169.60 x 1,549.80 um | same box | same box | same box |
 | Clock gates, flops behind one | every group of 8 bits or more | 481, 97.2% | 473, 96.9% | 473, 96.9% | 516, 97.1% | 503, 96.9% | the low-power build's | the low-power build's |
@@ -86,6 +87,7 @@ Notes on each row are in `runs/index.rst`.
 | Bus closed at a reset's assertion, clears reset at one timed edge | both | yes | yes | yes | yes | yes | yes | yes |
 | Input hold in the views | at least 0.2 ns | 0.292 ns | 0.244 ns | 0.257 ns | 0.240 ns | 0.337 ns | 0.360 ns | 0.363 ns |
 | Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.50 mW | 36.67 mW | 40.62 mW | 42.06 mW | 33.88 mW | 34.07 mW | 34.02 mW |
+| ECO cells added, removed, moved | 0 each (base, ECO 2) | - | - | 8, 1, 0 (timing ECO, no limit) | - | - | 0, 0, 0 | 0, 0, 0 |
 
 ## Closed at release 1.9
 
