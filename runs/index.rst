@@ -56,6 +56,7 @@ Run  Commit   Stage reached       WNS ns    TNS ns  Hold ns   Overflow DRC      
 43   e865ca6  release 1.8, cut    -         -       -         -        0         -
 44   39a708a  decap targets       +0.541    0       +0.055    -        -         -
 45   f40e3ba  release 1.9, clean  +0.541    0       +0.043    -        0         -
+46   c52cf7f  release 1.9.1, docs +0.541    0       +0.043    -        0         -
 ==== ======== =================== ========= ======= ========= ======== ========= ===============
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
@@ -82,7 +83,8 @@ every configuration's RTL, and run 40 is the reset mend, made on ECO 2's
 layout from the same spares and signed off in its place. Run 42 lays the
 block, ECO 1, the grade, the derivative and the low-power build out again
 with the reset mend, and mends the base in metal; run 44 gives ECO 1 and
-the grade decap targets of their own. The rows of runs 42, 44 and 45 give
+the grade decap targets of their own; run 46 is run 45's build again at a
+commit that changes documents alone. The rows of runs 42, 44, 45 and 46 give
 the worst setup and hold over the configurations that they signed off.
 ECO 1 up to release 1.7 and ECO 2 route incrementally on the global route
 of their base, so they have no overflow figure of their own.
@@ -103,7 +105,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``35_eco2_function.rst``, ``36_spares_signoff.rst``, ``37_eco2_signoff.rst``, ``38_release.rst``,
 ``39_rate_256.rst``, ``40_reset_mend.rst``, ``41_release.rst``,
 ``42_reset_mend_layouts.rst``, ``43_release.rst``, ``44_decap_droop.rst``,
-``45_release.rst``.
+``45_release.rst``, ``46_release.rst``.
 
 Releases
 --------
@@ -143,6 +145,9 @@ Release Commit   Sign-off run Verdict
                               release bars for the block, ECO 1 and the
                               low-power build
 1.9     f40e3ba  45           SIGNOFF PASS under the release bars, for all
+                              seven configurations, in one run from a
+                              clean clone
+1.9.1   c52cf7f  46           SIGNOFF PASS under the release bars, for all
                               seven configurations, in one run from a
                               clean clone
 ======= ======== ============ ==============================================
@@ -711,3 +716,16 @@ Folder            Content
 ``runs/``         run table and records
 ``tools/``        tool commands, synthesis script, versions and log excerpts
 ================= ============================================================
+
+Release 1.9.1 is commit ``c52cf7f``: release 1.9 with its documents
+mended (the integration notes' figures of the current layouts, the chip's
+share of the IR-drop limit, the README's targets of bank updates and ECO
+cells), every layout release 1.9's to the byte. Its release run (run 46)
+was one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that
+commit beside the locked limits, in two lanes, end to end in 74 minutes:
+all seven configurations passed with the same check counts as run 45, each
+with its views and every own check, ``make release-defs`` found twelve DEFs
+equal to their hashes and caught eleven planted bytes, every sign-off
+figure but the RTL simulation's run time equalled run 45's, and ``make
+rate-256`` failed on every configuration, so ``make signoff`` ended with
+status 2.

@@ -51,6 +51,7 @@ signed off.
 | 1.7 | `d76063c` | 41 | no: as 1.0; the rate was measured from here on, and the reset defects stood in six configurations | the reset mend in ECO 2's layout; the rate with 256-point frames measured |
 | 1.8 | `e865ca6` | 43, stopped after the block, ECO 1 and the low-power build passed | no: the rate with 256-point frames misses, and ECO 1's and the grade's droops were over 10% | the reset mend in every configuration: new layouts of the block, ECO 1, the grade, the derivative and the low-power build, the base mended in metal from its spares; `make signoff` runs and judges the rate with 256-point frames |
 | 1.9 | `f40e3ba` | 45 | no: the rate with 256-point frames misses | decap targets of ECO 1 and the grade from their own power, and a droop check in every configuration's own checks; the other five layouts are release 1.8's to the byte |
+| 1.9.1 | `c52cf7f` | 46 | no: the rate with 256-point frames misses | documents alone: the integration notes give each layout's figures once, with the chip's share of the IR-drop limit for each configuration; the bank update and ECO cell targets back in the table below; every layout release 1.9's to the byte |
 
 ## Targets and results
 
@@ -58,7 +59,9 @@ Every figure comes from run 45, the release run of 1.9 (`make signoff
 SIGNOFF_ARGS=--release` in a clean clone of `f40e3ba`), in which the
 sign-off command passed all seven configurations under the release bars
 with every views and own check, and `make signoff` failed on the rate with
-256-point frames alone. The block's, the derivative's and the low-power
+256-point frames alone. Run 46, the release run of 1.9.1 (`c52cf7f`), gave
+the same verdicts and every sign-off figure again but the RTL simulation's
+run time. The block's, the derivative's and the low-power
 build's layouts are release 1.8's to the byte, the base's and ECO 2's
 release 1.6's and 1.7's before their metal mends.
 Notes on each row are in `runs/index.rst`.
@@ -88,6 +91,22 @@ Notes on each row are in `runs/index.rst`.
 | Input hold in the views | at least 0.2 ns | 0.292 ns | 0.244 ns | 0.257 ns | 0.240 ns | 0.337 ns | 0.360 ns | 0.363 ns |
 | Power, workload, typical | at most 34.16 mW (low power, base, ECO 2) | 35.50 mW | 36.67 mW | 40.62 mW | 42.06 mW | 33.88 mW | 34.07 mW | 34.02 mW |
 | ECO cells added, removed, moved | 0 each (base, ECO 2) | - | - | 8, 1, 0 (timing ECO, no limit) | - | - | 0, 0, 0 | 0, 0, 0 |
+
+## Closed at release 1.9.1
+
+- The integration notes give every figure of the current layouts once, in
+  one table from run 45: among them the chip's share of the 3% IR-drop
+  limit for each configuration and rail, 3% less its own drop (2.641% on
+  VDD beside the grade to 2.896% on VSS beside the low-power build), and
+  the spares left in ECO 2 after its reset mend (635). The sections on
+  each configuration describe the current layouts.
+- The targets table has its rows of bank updates at rebin 8 (1.00 per
+  cycle, 0 lost in every configuration) and of ECO cells (0 added, removed
+  and moved in the base and ECO 2) again.
+- Run 46, the release run of `c52cf7f`, passed all seven configurations
+  under the release bars with every views and own check, found twelve DEFs
+  equal to their hashes and failed on the rate with 256-point frames
+  alone. `make ci` passed in a clean clone of `c52cf7f` in 998 s.
 
 ## Closed at release 1.9
 
@@ -160,6 +179,9 @@ Notes on each row are in `runs/index.rst`.
 - ECO 2's longest new connection is 439.7 um, beyond the plan's 400 um; its
   reset mend's is 434.0 um and the base's 430.4 um. One `cfg_clk` spare flop
   is left in ECO 2.
+- The sign-off command counts one cell removed by the grade's timing ECO
+  (8, 1 and 0), where the stage's own report counts none removed; the
+  difference was not traced (run 45).
 - Mutants 11 and 13 are caught only by probes that see inside the design;
   ECO 2's mutant 106 survives with no proof.
 - The power check weighs the SRAMs' pin states as independent, so SRAM
